@@ -1,0 +1,503 @@
+Tracker design specification
+============================
+
+The tracker follows up to ``MAX_TRACKS`` features (1,024 in the prototype)
+on each of two 1280 x 720 cameras at 60 frames a second. Each frame is
+filtered into a four-level pyramid as it arrives, and every track is matched
+coarse to fine against the previous frame with a census transform and a
+winner-take-all Hamming search. Only the newest rows of each level stay on
+chip, in ring buffers we call row bands. The previous frame lives in SDRAM as
+its coarse levels plus one 13 x 13 level-0 patch per track. New features are
+seeded from Harris corners, one per grid cell.
+
+Census matching and the texture gate follow the fixed-window scheme of "A Real
+Time 3D Sensor for Smart Cameras" (sections 4.2 to 4.4), applied here to
+motion instead of disparity.
+
+Everything in the subsystem ``trk_subsys`` is plain Verilog with generic
+cells. The prototype shell around it (camera receivers, SDRAM controller,
+USB bridge, trace) is FPGA-only. Ports, registers and memory formats are in
+the subsystem interface document, and the shell units have their own
+documents (camera receiver, memory controller, pin plan).
+
+All arithmetic below is integer. ``>>`` on a signed value is an arithmetic
+shift (floor). ``clamp(v, lo, hi)`` limits v to the range. The bit-exact model
+(``model/``) follows this text line by line, and the RTL track lists must
+equal the model's.
+
+Matching scheme
+---------------
+
+Pyramid
+~~~~~~~
+
+Level 0 is the camera image reduced to 8 bits (bits 11:4 of the 12-bit
+video). Level l+1 is level l filtered by the separable kernel [1 2 1] x
+[1 2 1] / 16 and decimated by two, so pixel (x, y) of level l+1 sits exactly
+over pixel (2x, 2y) of level l::
+
+   L[l+1](x, y) = ( sum over a, b in {-1, 0, 1} of
+                    w(a) * w(b) * P[l](2x + a, 2y + b)  + 8 ) >> 4
+   w(-1) = 1, w(0) = 2, w(1) = 1
+
+Every read of a level, here and everywhere else, clamps its coordinates to
+the level::
+
+   P[l](x, y) = L[l](clamp(x, 0, W_l - 1), clamp(y, 0, H_l - 1))
+
+so the border pixels repeat. Level sizes at 1280 x 720 are 640 x 360,
+320 x 180 and 160 x 90. Level l+1 row k is complete once level l row 2k+1 is,
+so level-3 row k is complete once level-0 row 8k+7 is.
+
+Census and cost
+~~~~~~~~~~~~~~~
+
+The census of pixel (x, y) at level l has 24 bits, one for each neighbour
+in its 5 x 5 neighbourhood, in raster order (dy from -2 to 2, dx from -2 to 2
+within each dy) with the centre skipped. Bit 0 is (-2, -2) and bit 23 is
+(2, 2). A bit is set when the neighbour is darker than the centre::
+
+   bit = P[l](x + dx, y + dy) < P[l](x, y)
+
+A window centred on (x, y) is the 25 census vectors at (x + i, y + j) with i
+and j in -2..2, so it covers 9 x 9 pixels. The cost between a reference
+window and a candidate window is the sum of the 25 Hamming distances between
+the vectors at the same offset, at most 600. The census is computed on the
+fly from band pixels, because storing 24 bits per pixel would triple the
+band memory.
+
+Track state
+~~~~~~~~~~~
+
+A track holds its position S and its last displacement V, both in eighths of
+a pixel, per axis (x and y are treated alike unless stated). V is zero for a
+new track. From them the engine derives::
+
+   R0 = (S + 4) >> 3                 integer level-0 reference centre
+   r_l = (R0 + 2^(l-1)) >> l         reference centre at level l = 1..3
+   p3 = (V + 32) >> 6                predicted displacement at level 3
+
+R0 is exactly the position at which the track's level-0 patch was captured
+in the previous frame. The reference window at level l is centred on r_l in
+the previous frame's level l, and at level 0 it is the centre 9 x 9 of the
+stored patch.
+
+Coarse-to-fine search
+~~~~~~~~~~~~~~~~~~~~~
+
+The search is kept as a displacement d of the content, in pixels of the
+current level. The candidate window for displacement d at level l is centred
+on r_l + d in the current frame's level l.
+
+============ =================== ================ =========== ==========
+Level        Centre of search    Radius (x, y)    Candidates  Winner
+============ =================== ================ =========== ==========
+3            p3                  4, 1             27          d3
+2            2 * d3              2, 1             15          d2
+1            2 * d2              2, 1             15          d1
+0            2 * d1              2, 2             25          d0
+============ =================== ================ =========== ==========
+
+The winner is the candidate of lowest cost. On a tie the first candidate in
+scan order wins, scanning rows of the search (dy ascending) and, within a
+row, dx ascending.
+
+The coarse winner is doubled and nothing else is added. The content moves by
+D/2^l pixels at level l wherever the reference window sits, so a winner
+within half a pixel at level l+1 leaves the true displacement within one
+pixel of 2 * d(l+1) at level l, which the radius of 1 covers. Level 0 needs a
+radius of 2 because its winner must not lie on the border (its parabola needs
+both neighbours). Adding the prediction's bits at each level, as an earlier
+version of the plan did, counts the coarse motion twice: a feature moving 7
+rows down with a correct prediction of 7 lands on the level-0 border and is
+lost. The design review lists that case.
+
+The reach around the level-3 centre 8 * p3 is +/-16 rows searched and
++/-15 rows accepted vertically, and +/-40 and +/-39 columns horizontally,
+because 8 * p3 differs from the prediction V/8 by at most 4 pixels the
+reach guaranteed around the prediction itself is +/-11 rows and +/-35
+columns.
+
+Subpixel refinement
+~~~~~~~~~~~~~~~~~~~
+
+Let d0 = 2 * d1 + (i0, j0). When ``|i0| = 2`` or ``|j0| = 2`` the track is
+rejected with ``SEARCH_BORDER``. Otherwise each axis is refined by a parabola
+through the costs at the winner and its two neighbours on that axis::
+
+   num = cost(best - 1) - cost(best + 1)
+   den = cost(best - 1) - 2 * cost(best) + cost(best + 1)
+   s   = 0                                          when den = 0
+   s   = sign(num) * ((8 * |num| + den) / (2 * den))   otherwise
+
+The division truncates, so s is 4 * num / den rounded half away from zero,
+in eighths of a pixel. Because the winner's cost is never above its
+neighbours', den >= 0 and ``|s| <= 4``. The new position and displacement
+are::
+
+   D = 8 * d0 + s          displacement, eighths
+   c = S + D               new position, eighths
+   C = (c + 4) >> 3        nearest integer position
+
+Gates
+~~~~~
+
+The checks run in this order, and the first that fails sets the status.
+
+1. ``SEARCH_BORDER`` as above.
+2. ``IMAGE_EDGE`` when C is outside the tracking margin, that is when
+   ``C.x < 8``, ``C.x > W - 9``, ``C.y < 8`` or ``C.y > H - 9``.
+3. ``LOW_TEXTURE`` when the gradient energy of the winner's window is below
+   ``TEXTURE_MIN``. With W0 = R0 + d0 the integer winner centre::
+
+      E = sum over y in -4..4, x in -4..3 of |P0(W0 + (x+1, y)) - P0(W0 + (x, y))|
+        + sum over y in -4..3, x in -4..4 of |P0(W0 + (x, y+1)) - P0(W0 + (x, y))|
+
+   E has 144 terms and at most 36,720. The census alone cannot tell texture
+   from sensor noise, so this gate uses pixel differences.
+4. ``NOT_UNIQUE`` when ``16 * best > UNIQUE_RATIO * second``, where best is
+   the winner's cost and second is the lowest cost among the level-0
+   candidates at a Chebyshev distance of 2 or more from the winner (16 of
+   the 25, since the winner is inside the inner 3 x 3).
+5. Backward check. The current level-0 window at C is the reference, and the
+   candidates are the windows centred on R0 + b, b in -2..2 per axis, in the
+   previous frame's level 0 (all inside the stored patch, which covers
+   R0 +/- 6). The winner b is chosen with the same tie rule. ``BACK_BORDER``
+   when ``|b.x| = 2`` or ``|b.y| = 2``. Otherwise b is refined to sb by the
+   same parabola and::
+
+      landing = 8 * (R0 + b) + sb
+      trip    = D + landing - 8 * C
+
+   ``BACK_MISMATCH`` when ``|trip.x| > 4`` or ``|trip.y| > 4``.
+
+The backward window is taken at C rather than at the exact result c, so the
+round trip adds (landing - C) to the forward displacement c - S instead of
+comparing the landing with S. An exact match of (+2.375, +0.375) lands 0.375
+pixel off S in each axis, but its round trip is zero.
+
+A track that passes every gate is ``TRACKED``: S becomes c, V becomes D, the
+age goes up by one (saturating at 2047), and the 13 x 13 level-0 patch of
+the current frame centred on C is stored for the next frame. Because C is
+inside the margin of 8, the patch never needs clamping. A rejected track is
+dropped and its slot freed.
+
+Records and status
+~~~~~~~~~~~~~~~~~~
+
+The record format and status codes are in the subsystem interface document.
+The record of a matched track carries c when ``TRACKED`` and S otherwise,
+its slot, the best level-0 cost (zero where level 0 never ran), and its age
+(after the increment when ``TRACKED``).
+
+Ordering and admission
+----------------------
+
+At the start of a frame every active track gets a stripe key, the row of its
+level-3 search centre::
+
+   k = clamp(r3.y + p3.y, 0, H/8 - 1)
+
+Tracks are put in order of (k, slot) by a counting sort over the slots in
+ascending order. Within each key the first 20 tracks are admitted and the
+rest are rejected with ``OVERLOAD`` without being matched. The list holds one
+record per track active at the frame start, in (k, slot) order, followed by
+the records of the new tracks.
+
+Admission limit
+~~~~~~~~~~~~~~~
+
+Two budgets set the limit of 20, and they agree.
+
+The engine must finish a stripe's tracks before the oldest row they need
+leaves the level-0 band. From the row-band section that slack is 6 line
+times, or 6 x 1,111 = 6,667 cycles at 50 MHz, and the engine's limit is 320
+cycles a track, so at most 20 tracks fit. Because a stripe arrives every 8
+line times (8,889 cycles), the backlog never carries into the next stripe.
+
+Each track moves 848 bytes of SDRAM traffic (the row "Traffic per track"
+below). The traffic that does not depend on admission comes to 84.0 MB/s,
+which leaves 280 - 84.0 = 196 MB/s of the usable bandwidth for tracks, or
+98 MB/s per camera. In one stripe time of 177.8 us a camera can therefore
+move 98 MB/s x 177.8 us / 848 B = 20.5 tracks. The arbiter reserves half of
+the track traffic for each camera.
+
+At 1,024 tracks the average is 1,024 / 90 = 11.4 tracks a stripe.
+
+Row bands
+---------
+
+Depth
+~~~~~
+
+For a track with key k (and no clamping) the rows read at each level follow
+from the search radii, the 9 x 9 window and, at level 0, the patch capture:
+
+===== ============================= ====================================
+Level Rows read                     Derivation
+===== ============================= ====================================
+3     k - 5 .. k + 5                k +/- 1 search, +/- 4 window
+2     2k - 8 .. 2k + 8              r2 within 2 r3 +/- 1, d2 within
+                                    2 p3 +/- 3, +/- 4 window
+1     4k - 13 .. 4k + 13            r1 within 4 r3 +/- 2, d1 within
+                                    4 p3 +/- 7, +/- 4 window
+0     8k - 26 .. 8k + 25            R0 within 8 r3 - 4 .. 8 r3 + 3,
+                                    C within 8 p3 +/- 16, +/- 6 patch
+===== ============================= ====================================
+
+A track is dispatched once level-3 row min(k + 5, H/8 - 1) is complete, which
+is when level-0 row 8k + 47 is in (or the last row). The level-3 row is the
+latest to arrive, so all other rows are in by then. At dispatch the bands
+hold:
+
+===== ====== ======================== =============== ===================
+Level Depth  Rows held at dispatch    Oldest needed   Slack (line times)
+===== ====== ======================== =============== ===================
+0     80     8k - 32 .. 8k + 47       8k - 26         6
+1     48     4k - 24 .. 4k + 23       4k - 13         22
+2     24     2k - 12 .. 2k + 11       2k - 8          16
+3     16     k - 10 .. k + 5          k - 5           40
+===== ====== ======================== =============== ===================
+
+Level 0 sets the slack, and with it the admission limit above. The earlier
+plan measured from the predicted row rather than from R0 and found 10 line
+times; R0 can sit 4 rows above the stripe, which costs 4.
+
+Organisation
+~~~~~~~~~~~~
+
+===== ===== ======= ============ =========== ======
+Level Banks Rows a  Word         Words a row EBR
+            bank
+===== ===== ======= ============ =========== ======
+0     5     16      32 bits, 4 px 320        50
+1     3     16      16 bits, 2 px 320        15
+2     2     12      16 bits, 2 px 160        4
+3     2     8       16 bits, 2 px 80         2
+===== ===== ======= ============ =========== ======
+
+That is 71 EBR a camera. Every band is a ring whose write position runs on
+across frame boundaries. Frame row r of level l goes to ring position::
+
+   q = (P_l + r) mod D_l,   bank = q mod B_l,   bank row = q div B_l
+
+where ``P_l`` is the number of level-l rows written since reset, modulo
+D_l, at the frame's start. With the position running on, the first rows of
+frame N+1 replace the oldest rows of frame N rather than its newest ones,
+which the tail of frame N may still be matching. At 720 lines ``P_0`` is
+always 0, but at level 2 it alternates between 0 and 12.
+
+Each bank is a true dual-port RAM. Port A belongs to the pyramid, which
+writes the new row into its bank and reads the rows it filters from the
+others. Port B belongs to the match engine. Word w of a bank row holds pixels
+4w to 4w+3 at level 0 (2w and 2w+1 elsewhere), the lowest x in the lowest
+byte.
+
+Overwrite guard
+~~~~~~~~~~~~~~~
+
+Rows are also counted absolutely, since reset. A track's oldest level-0 row
+is 8k - 26 (clamped to 0) of its frame. When the engine has finished the
+track's last band read, it compares that row with the number of level-0 rows
+written so far. If the ring has passed it (``written - 80 > oldest``), the
+track's result is replaced by ``BAND_OVERWRITE`` and the error counted. The
+guard never fires in normal operation and is not in the model.
+
+Frame schedule
+~~~~~~~~~~~~~~
+
+Keys 84 to 89 all dispatch at the last row, so up to 120 tracks run after the
+last active line (6 x 20 x 320 = 38,400 cycles, or 34.6 line times). Key j's
+oldest row is overwritten when row 8j - 26 - 640 of the next frame is
+written, which leaves 7 line times plus the vertical blanking for key 84 and
+more for the others. The next frame's first dispatch is at its row 47, after
+the tail, seeding and the next sort (about 45,000 cycles, 40.5 line times).
+So the schedule holds with no vertical blanking at all, and the standard 30
+lines leave 36 line times spare.
+
+Seeding
+-------
+
+Harris response
+~~~~~~~~~~~~~~~
+
+Corner strength is computed at every level-0 pixel inside the margin of 8,
+from the five rows that the level-0 band already streams::
+
+   Ix = (P0(x+1, y) - P0(x-1, y)) >> 1          -128 .. 127
+   Iy = (P0(x, y+1) - P0(x, y-1)) >> 1
+   Sxx, Syy, Sxy = sums of Ix*Ix, Iy*Iy, Ix*Iy over the 3 x 3 around (x, y)
+   A = Sxx >> 4,  B = Syy >> 4,  G = Sxy >> 4
+   R = A * B - G * G - ((A + B) * (A + B) >> 4)
+
+A is at most 9,216, so each product fits an 18 x 18 multiplier and R fits in
+32 bits signed. A pixel is a candidate when ``R > HARRIS_MIN``.
+
+Grid
+~~~~
+
+The frame is divided into cells of 32 x 24 pixels, 40 x 30 = 1,200 cells at
+1280 x 720. The cell index is ``(y / 24) * (W / 32) + x / 32``. Each cell
+keeps its strongest candidate, the first in raster order on a tie.
+
+An earlier plan used 32 x 32 cells, 920 of them. With one seed a cell and
+seeds only in cells that hold no track, a static well-textured scene then
+stops at 920 tracks, short of 1,024 (and of 1,126 after the budget change).
+1,200 cells leave 176 spare at 1,024 tracks and 74 at 1,126.
+
+Candidate patches
+~~~~~~~~~~~~~~~~~
+
+The best candidate of each cell is stored as a 13 x 13 patch in the
+candidate area. A candidate of cell row j lies on rows up to 24j + 23, so
+its patch needs rows up to 24j + 29. The patches of cell row j are written
+once row min(24j + 29, H - 1) is in, and the margin keeps every patch inside
+the frame. The oldest row they need, 24j - 6, stays in the band until row
+24j + 74 arrives.
+
+Selection
+~~~~~~~~~
+
+When the frame's tracks are done, a cell is eligible if it has a candidate
+and no track that is ``TRACKED`` in this frame has its C in the cell. With F
+free slots (``MAX_TRACKS`` minus the tracks kept), the eligible candidates are
+ranked by a strength key and the first F are taken::
+
+   e   = index of the leading one of R
+   m   = ((R << 3) >> e) & 7
+   key = 8 * e + m                 (a floating-point R to 1/8 octave)
+
+The ranking is key descending, then cell index ascending. The taken
+candidates are then assigned the free slots in ascending order, in cell-index
+order, and listed as ``NEW`` records in that order. A new track has S = 8 x
+the corner, V = 0, age 0, and its level-0 reference is its candidate patch.
+
+Track lists
+-----------
+
+At the end of a frame the list header is written after its records, an
+event is raised, and ``IRQ_STATUS`` is set. The ring of four slots and its
+drop and lock rules are in the interface document. Nothing in the tracking
+pipeline waits for the reader, so a stalled host can lose lists but never
+frames.
+
+Aborted frames
+--------------
+
+A camera that loses its link (``camN_lost``), or delivers a frame of the wrong
+geometry, aborts its frame. The pipeline stops dispatching, lets the engine
+finish or drop its current track, collects every outstanding memory
+response, and writes a list in which every track active at the frame start
+is ``LINK_LOST`` (in slot order, at S, with header flag bit 28). The table is
+then empty, and the camera waits for the next frame start that the receiver
+delivers. The other camera is not affected. When the loss arrives after the
+last row of a frame, that frame finishes normally and the loss aborts the
+next one, whose list then reports the surviving and new tracks as lost.
+
+A memory error response aborts both cameras' frames the same way with
+``MEMORY_ERROR`` and header flag bit 29, since the reference data can no
+longer be trusted. An aborted frame stores no coarse levels or patches, so
+the next frame has nothing to match and only seeds.
+
+The model takes a sequence of events per camera: a frame, a lost frame, or a
+memory error, and gives one list per event.
+
+Memory traffic
+--------------
+
+Traffic per track
+~~~~~~~~~~~~~~~~~
+
+======================================= =========
+Transfer                                Bytes
+======================================= =========
+coarse references, 3 levels x 9 rows    432
+x 16 bytes (two 8-byte words a row)
+level-0 reference patch, 13 x 16        208
+level-0 patch written                   208
+total                                   848
+======================================= =========
+
+A coarse reference row spans two aligned 8-byte words of a tile row, or two
+tiles when it starts in the last word of a tile row. It is then read as two
+single-beat bursts.
+
+Budget
+~~~~~~
+
+All figures are at 60 frames a second for both cameras and at 1,024 tracks a
+camera, with every track kept. Peak is with every stripe at the admission
+limit.
+
+=========================================== ========= ========
+Traffic                                     Average   Peak
+                                            MB/s      MB/s
+=========================================== ========= ========
+coarse levels 1 to 3 written (302,400 B a    36.3      36.3
+frame)
+coarse references read                       53.1      97.2
+level-0 reference patches read               25.6      46.8
+level-0 patches written                      25.6      46.8
+candidate patches written (1,200 x 208 B)    30.0      30.0
+level-1 preview read, one camera             13.8      13.8
+track lists written and read (2,048          3.9       3.9
+records a frame at most)
+total                                        188.3     274.8
+=========================================== ========= ========
+
+The usable figure is 280 MB/s, 70 % of the 400 MB/s bus. The earlier plan
+counted 12 bytes a coarse reference row and 920 cells, which gave 166 MB/s.
+The peak is within 2 % of the usable figure, so the controller's measured
+efficiency on this mix decides whether the admission limit holds (memory
+controller document). At 1,126 tracks the average rises to 199.1 MB/s and
+the peak is unchanged.
+
+Latency
+-------
+
+The track list must leave within 3 ms of the frame's last active line. The
+budget runs from that line:
+
+================================================ ==========
+Step                                             Time
+================================================ ==========
+tail of at most 120 tracks, 320 cycles each      0.77 ms
+seed selection (two passes over 1,200 cells)     0.05 ms
+list completion, header and event                0.01 ms
+USB transfer of both lists, 2 x 18 KB at 20 MB/s 1.80 ms
+(assumed host rate)
+total                                            2.63 ms
+================================================ ==========
+
+The host rate of 20 MB/s is an assumed figure for a USB 2.0 bulk endpoint
+through the bridge. With lists of typical size (about 1,100 records, 9 KB),
+the transfer takes 0.9 ms.
+
+Resources
+---------
+
+The customer's estimate is 48,200 LUTs, 114 EBR and 80 multipliers. The
+estimate does not carry the level-3 latency into the band depth, and the
+bands alone take 142 EBR. The project budget below keeps the customer's LUT
+and multiplier figures and sets the EBR per unit from the memories each unit
+holds.
+
+=========================================== ===== ======= ==== ==== =======
+Unit                                        Count LUT4    EBR  Mult EBR
+                                                  each    each each total
+=========================================== ===== ======= ==== ==== =======
+camera receiver and bridge FIFO             2     700     1    0    2
+pyramid, census and seeding                 2     6,500   4    24   8
+row bands and match engine                  2     10,000  72   10   144
+track table, prediction and ordering        2     2,600   8    6    16
+SDRAM controller and memory bridge          1     3,600   4    0    4
+USB bridge, stream mux, registers, I2C      1     2,400   6    0    6
+trace capture (2,048 x 72 buffer)           1     2,600   8    0    8
+total                                             48,200       80   188
+=========================================== ===== ======= ==== ==== =======
+
+The device has 83,640 LUT4, 208 EBR, 156 multipliers and 4 PLLs, and the
+prototype uses one PLL. The pyramid needs no line buffers of its own,
+because it reads the rows it filters from the bands, and its 4 EBR hold the
+candidate table (two frames of 1,200 cells, 18 bits each). Measured figures
+are in the README with the run that made them.

@@ -64,8 +64,10 @@ A frame is ``FRAME_H`` lines of ``FRAME_W/2`` beats. A frame that starts
 without ``sof``, has a line of another length, or has another number of lines
 is a geometry error and is handled like a lost link (section "Link loss"
 below). The subsystem may hold ``camN_ready`` low. The receiver's FIFO
-absorbs this, and the average acceptance rate is at least one beat in two
-cycles.
+absorbs this. A 720p60 line brings 640 beats in 1,111 cycles of a 50 MHz
+``clk``, up to 37 million beats a second while the line is active. The
+subsystem takes one beat a cycle and holds ``camN_ready`` low only while a
+frame start waits for a candidate buffer that the previous frame still holds.
 
 Memory master (``mem_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,7 +107,7 @@ The subsystem never offers write data before its address has been accepted
 and never has more than 8 reads or 8 writes outstanding. ``mem_rready`` and
 ``mem_bready`` are always high, so the memory side must be able to deliver a
 beat every cycle. A response with SLVERR aborts the frames of both cameras
-(section "Memory error").
+(section "Memory error" below).
 
 Register slave (``apb_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -198,12 +200,13 @@ Bits   Field
 ====== =====================================================================
 15:0   frame number (counts lists written for this camera since reset)
 16     camera
-27:17  record count (at most ``2*MAX_TRACKS``)
-31:28  flags: bit 28 link lost or geometry error, bit 29 memory error,
-       bit 30 band overwrite seen, bit 31 overload seen
-39:32  lists dropped since the previous list (saturating at 255)
-51:40  active tracks after this frame
-63:52  ``0xA5C`` (list marker)
+28:17  record count (at most ``2*MAX_TRACKS``, which needs 12 bits)
+32:29  flags: bit 29 link lost or geometry error, bit 30 memory error,
+       bit 31 band overwrite seen, bit 32 overload seen
+40:33  lists dropped since the previous list (saturating at 255)
+52:41  active tracks after this frame
+55:53  zero
+63:56  ``0xA5`` (list marker)
 ====== =====================================================================
 
 Record, 64 bits:
@@ -290,3 +293,22 @@ never written. With one slot locked and the other three full, the oldest of
 the three is dropped. The reader locks the slot that it is sending through
 ``LIST_LOCK`` and frees it through ``LIST_ACK``. A lock and a list start in
 the same cycle: the lock wins, and the writer picks again.
+
+Link loss
+~~~~~~~~~
+
+While ``camN_lost`` is high, or after a geometry error, the camera's frame is
+aborted. Its list holds every track that was active at the frame start, in
+slot order, with status ``LINK_LOST``, the start position and header flag bit
+29. The camera's table is then empty, ``LOSSES`` counts one, and the camera
+takes no tracks until the next beat with ``sof`` after ``camN_lost`` has
+fallen. The other camera is not affected. A loss that arrives after the last
+row of a frame aborts the next frame instead.
+
+Memory error
+~~~~~~~~~~~~
+
+A response with SLVERR aborts the frame in progress on both cameras. Each
+list holds the tracks active at its frame start with status
+``MEMORY_ERROR`` and header flag bit 30, and ``IRQ_STATUS`` bit 4 is set.
+Both tables are empty afterwards.

@@ -388,14 +388,14 @@ A camera that loses its link (``camN_lost``), or delivers a frame of the wrong
 geometry, aborts its frame. The pipeline stops dispatching, lets the engine
 finish or drop its current track, collects every outstanding memory
 response, and writes a list in which every track active at the frame start
-is ``LINK_LOST`` (in slot order, at S, with header flag bit 28). The table is
+is ``LINK_LOST`` (in slot order, at S, with header flag bit 29). The table is
 then empty, and the camera waits for the next frame start that the receiver
 delivers. The other camera is not affected. When the loss arrives after the
 last row of a frame, that frame finishes normally and the loss aborts the
 next one, whose list then reports the surviving and new tracks as lost.
 
 A memory error response aborts both cameras' frames the same way with
-``MEMORY_ERROR`` and header flag bit 29, since the reference data can no
+``MEMORY_ERROR`` and header flag bit 30, since the reference data can no
 longer be trusted. An aborted frame stores no coarse levels or patches, so
 the next frame has nothing to match and only seeds.
 

@@ -452,6 +452,31 @@ efficiency on this mix decides whether the admission limit holds (memory
 controller document). At 1,126 tracks the average rises to 199.1 MB/s and
 the peak is unchanged.
 
+Frame slots in memory
+~~~~~~~~~~~~~~~~~~~~~
+
+Frame N writes its coarse levels, track patches and candidate patches into
+slot N mod 2 and reads frame N-1's from the other slot. The slot that frame
+N+1 writes is therefore frame N-1's, which the tail of frame N may still be
+reading. The two never meet on an address, because they work at opposite
+ends of the frame:
+
+- The tail of frame N runs for at most 34.6 line times after the last row
+  (section "Frame schedule"), and its tracks have keys 84 to 89. They read
+  level-1 rows 323 and below, level-2 rows 160 and below, level-3 rows 79
+  and below, and candidate patches of cell rows 27 to 29.
+- In the same 34.6 line times frame N+1 writes level-1 rows up to 17,
+  level-2 rows up to 8 and level-3 rows up to 4 (all in tile row 0), and
+  candidate patches of cell row 0 at most.
+- Track patches are written by the engine only, one track at a time, so frame
+  N+1's first patch write follows frame N's last read.
+
+The rule that verification checks is the one behind it: every read of slot
+N-1 by frame N happens before frame N+1 writes the same address. The
+top-level testbench's memory model records the last writer of every word and
+fails on a read that returns data written by a later frame than the one the
+reader expects.
+
 Latency
 -------
 
@@ -472,6 +497,27 @@ total                                            2.63 ms
 The host rate of 20 MB/s is an assumed figure for a USB 2.0 bulk endpoint
 through the bridge. With lists of typical size (about 1,100 records, 9 KB),
 the transfer takes 0.9 ms.
+
+USB budget
+----------
+
+The USB bridge carries the track lists of both cameras, one level-1 preview
+stream, register access and trace read-out on one bulk endpoint.
+
+========================================================= =========
+Stream                                                    MB/s
+========================================================= =========
+track lists, 2 x 2,048 records of 8 bytes at 60 frames    2.0
+(largest lists; about 1.1 MB/s at typical size)
+level-1 preview, 640 x 360 bytes at 60 frames, one camera 13.8
+register access and trace read-out, on demand             under 0.5
+total                                                     16.3
+========================================================= =========
+
+The bridge bus moves 96 MB/s (16 bits at 48 MHz). A USB 2.0 bulk endpoint
+through the bridge is assumed to sustain 20 MB/s to the host (assumed host
+figure), which leaves 3.7 MB/s spare. Track lists have priority over the
+preview, and a preview frame that cannot be sent whole is skipped.
 
 Resources
 ---------

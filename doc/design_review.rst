@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reading it against the
+requirements and working concrete cases through it. A second review of the
+plan followed, and our own derivations while writing the specification found
+three more faults. Each row gives the failing case, its severity, what the
+design does about it and the test or run that shows it. A test named here as
+not built yet is part of the test plan and is listed in the README's known
+issues until it runs.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Level 0 searched +/-1 rows and rejected winners on the border, so only
+       a zero vertical step survived. A still feature on row 301 sits at
+       level-1 row 150.5, level 0 is centred on row 300 or 302, and row 301 is
+       on the border. About half of all tracks were rejected every frame.
+     - high
+     - Level 0 searches +/-2 in both axes (25 candidates).
+     - model test: static and subpixel translation, accepted fraction above
+       90 % on textured scenes
+   * - 2
+     - The backward window is taken at the rounded result C, not at the exact
+       result c. An exact match moving (+2.375, +0.375) lands 0.375 pixel off
+       in each axis and uses up the half-pixel tolerance.
+     - high
+     - The round trip is D + landing - 8C, within half a pixel per axis.
+     - model test: subpixel sweep over all 64 offsets, no good track lost to
+       the backward check
+   * - 3
+     - Candidate patches were captured when a cell row closed, but a candidate
+       on the cell's bottom row needs rows below it that were not yet written
+       and still held data from 80 lines earlier.
+     - medium
+     - Cell row j's patches are written once row min(24j + 29, H - 1) is in
+       (32 x 24 cells, see second review case 2).
+     - model test: seeds on the bottom rows of a cell track in the next frame;
+       pyramid bench: candidate patches equal to the model's
+   * - 4
+     - Level 3 was centred on floor(y/8) and finer levels only doubled, so the
+       reach depended on the row phase. A track predicted at row 103 moving 10
+       pixels down was out of reach.
+     - medium
+     - The search runs in displacement, centred on the prediction at level 3,
+       and the reach is stated around 8 * p3 (second review case 1 corrects
+       the plan's fix).
+     - model test: motion sweep to the stated reach at every row phase mod 8
+   * - 5
+     - At 40 admitted tracks per stripe, two dense cameras ask 406 MB/s of
+       SDRAM against 280 usable, and three dense stripes overrun the band
+       slack.
+     - high
+     - At most 20 tracks per camera per stripe, derived from both the SDRAM
+       share and the engine's cycles per track. The rest get ``OVERLOAD``.
+     - top-level test: both cameras with a dense band of texture, no
+       overwrite error, overloads counted (not built yet)
+   * - 6
+     - 200 engine cycles per track cannot be met at one candidate a cycle,
+       because the window loads alone take about 145 cycles.
+     - high
+     - The engine's limit is 320 cycles a track.
+     - engine bench: cycles per track logged and checked against 320
+   * - 7
+     - A stalled or absent USB host blocked the list stream and stalled both
+       tracking pipelines past the band slack.
+     - high
+     - Lists go to a four-slot ring in SDRAM per camera, nothing in tracking
+       waits for USB, and the oldest unsent list is dropped whole and counted.
+     - table bench: ring rule and drops; host stall and IFCLK stop at the top
+       level (USB bridge not built yet)
+   * - 8
+     - Crossing FIFOs were reset one half at a time. A USB reset replayed old
+       commands, and a LOCK glitch made the core read stale pixels and rejoin
+       on a stale frame start.
+     - high
+     - One reset for both halves of each crossing FIFO, each side refusing
+       transfers until the other has left reset, link health written with the
+       pixels, host commands framed with a start flag.
+     - camera receiver bench: each domain reset alone mid-line, a 5 us LOCK
+       glitch, an access in the first cycle after reset
+   * - 9
+     - An SDRAM-domain reset with bursts in flight left the core waiting for
+       beats that never came, a core reset let stale beats reach the next
+       request, and a cut read burst drove DQ into the first write.
+     - high
+     - The memory crossing resets as one unit, completes orphaned bursts with
+       an error and the full beat count, tags requests with an epoch, sends a
+       write only when its beats are in, and leaves DQ undriven through
+       initialisation.
+     - memory bench: SDRAM and core resets mid-burst with bus contention
+       flagged by the SDRAM model; Murphi model of the crossing's reset
+       protocol
+   * - 10
+     - Coarse bands addressed by frame row modulo depth put frame N+1's first
+       rows over frame N's newest coarse rows while frame N's last stripes
+       still read them.
+     - medium
+     - Every band's write position runs on across frames.
+     - pyramid bench: back-to-back frames; top-level test with dense bottom
+       stripes and minimum blanking (not built yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Adding the prediction's bit at each finer level counts the coarse
+       motion twice. A feature moving 7 rows down a frame with a correct
+       prediction of 7 ends on the level-0 search border and is rejected.
+     - high
+     - Each finer level is centred on twice the coarser winner and nothing
+       else. The reach is restated in the specification.
+     - model test: steady motion of 7 rows a frame stays tracked
+   * - S2
+     - 32 x 32 cells give 40 x 23 = 920 cells. With one seed a cell and seeds
+       only in cells without a track, a static textured scene stops at 920
+       tracks, short of 1,024.
+     - high
+     - Cells of 32 x 24 pixels, 1,200 at 720p. Candidate writes rise to
+       30 MB/s and the peak to 274.8 MB/s.
+     - model test (full size): a static textured scene reaches 1,024 tracks
+   * - S3
+     - A list could be overwritten while the USB reader was sending it, so
+       the host accepted a list that mixed two frames.
+     - medium
+     - The reader locks the slot it sends (``LIST_LOCK``) and frees it
+       (``LIST_ACK``). A locked slot is never written, and a lock in the same
+       cycle as a list start wins.
+     - table bench: lock, lock-and-start collision, locked slot under a full
+       ring (USB reader not built yet)
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The level-0 band slack was measured from the predicted row. R0 can sit
+       4 rows above the stripe, so the slack is 6 line times, not 10.
+     - medium
+     - The admission limit is derived from 6 line times (6,667 cycles, 20
+       tracks of 320 cycles), and the SDRAM share gives the same 20.
+     - engine bench cycle check; top-level overwrite guard (not built yet)
+   * - D2
+     - A list can hold 2 x 1,024 records (every track rejected and every slot
+       reseeded), which overflows an 11-bit count, and 2,252 at 1,126 tracks.
+     - medium
+     - The header's count is 12 bits.
+     - model format test; table bench
+   * - D3
+     - Frame N+1 writes the memory slot of frame N-1 while frame N's tail may
+       still read it.
+     - medium
+     - The tail reads the bottom of the frame while N+1 writes its top; the
+       rule and its arithmetic are in the specification (section "Frame slots
+       in memory").
+     - top-level memory model checks the writer of every word read (not built
+       yet)

@@ -153,17 +153,17 @@ Memory map
 
 Each camera owns 4 MB, camera 1 at ``0x400000``. Offsets within a camera:
 
-=========== ======== ====================================================
-Offset      Size     Content
-=========== ======== ====================================================
-``0x000000`` 512 KB  coarse levels, frame slot 0 (even frame numbers)
-``0x080000`` 512 KB  coarse levels, frame slot 1 (odd frame numbers)
-``0x100000`` 512 KB  track patches, slot 0
-``0x180000`` 512 KB  track patches, slot 1
-``0x200000`` 512 KB  candidate patches, slot 0
-``0x280000`` 512 KB  candidate patches, slot 1
-``0x300000`` 128 KB  track-list ring, four slots of 32 KB
-=========== ======== ====================================================
+============ ======== ====================================================
+Offset       Size     Content
+============ ======== ====================================================
+``0x000000`` 512 KB   coarse levels, frame slot 0 (even frame numbers)
+``0x080000`` 512 KB   coarse levels, frame slot 1 (odd frame numbers)
+``0x100000`` 512 KB   track patches, slot 0
+``0x180000`` 512 KB   track patches, slot 1
+``0x200000`` 512 KB   candidate patches, slot 0
+``0x280000`` 512 KB   candidate patches, slot 1
+``0x300000`` 128 KB   track-list ring, four slots of 32 KB
+============ ======== ====================================================
 
 Frame number N writes coarse slot ``N mod 2``, track-patch slot ``N mod 2``
 and candidate slot ``N mod 2``, and reads the other slot of each.

@@ -266,15 +266,15 @@ times; R0 can sit 4 rows above the stripe, which costs 4.
 Organisation
 ~~~~~~~~~~~~
 
-===== ===== ======= ============ =========== ======
-Level Banks Rows a  Word         Words a row EBR
+===== ===== ======= ============= =========== ======
+Level Banks Rows a  Word          Words a row EBR
             bank
-===== ===== ======= ============ =========== ======
-0     5     16      32 bits, 4 px 320        50
-1     3     16      16 bits, 2 px 320        15
-2     2     12      16 bits, 2 px 160        4
-3     2     8       16 bits, 2 px 80         2
-===== ===== ======= ============ =========== ======
+===== ===== ======= ============= =========== ======
+0     5     16      32 bits, 4 px 320         50
+1     3     16      16 bits, 2 px 320         15
+2     2     12      16 bits, 2 px 160         4
+3     2     8       16 bits, 2 px 80          2
+===== ===== ======= ============= =========== ======
 
 That is 71 EBR a camera. Every band is a ring whose write position runs on
 across frame boundaries. Frame row r of level l goes to ring position::

@@ -1,0 +1,79 @@
+Clock and reset plan
+====================
+
+The prototype has five clock domains. The subsystem itself has one clock,
+``clk``, and everything else belongs to the shell around it.
+
+=============== =============================================== =========
+Clock           Source                                          Frequency
+=============== =============================================== =========
+``clk_core``    system PLL from the 25 MHz oscillator           50 MHz
+``clk_sdram``   system PLL                                      100 MHz
+``clk_sdram_o`` system PLL, phase-shifted, to the SDRAM CLK pin 100 MHz
+``clk_usb``     IFCLK of the USB bridge, on a clock-capable pin 48 MHz
+``clk_pix0/1``  deserializer PCLK, on left-side clock pins      74.25 MHz
+                                                                nominal
+=============== =============================================== =========
+
+The register port runs on ``clk`` with the phase enable ``pclk_en`` of a
+divide-by-two, which the subsystem gives at its boundary. Each camera's
+pipeline sits behind a clock gate that closes only when the camera is
+disabled and idle. The FPGA passes the gated clock through, so every register
+behind the gate also holds its state by its own enable, and the subsystem
+testbench asserts that nothing behind a closed gate changes.
+
+Resets
+------
+
+Every domain has its own reset, asserted asynchronously and released through
+a two-flop synchronizer in that domain. While a domain is in reset, every
+port that faces it refuses transfers, and the first cycle after the release
+is a normal cycle.
+
+=============== ==========================================================
+Domain in reset What happens
+=============== ==========================================================
+camera N pixel  The camera's bridge FIFO is reset as a unit. The core side
+                sees ``camN_lost``, the frame in progress is aborted with a
+                ``LINK_LOST`` list, and the camera rejoins at the first frame
+                start written after the link is up again. The other camera
+                is not affected.
+core            The whole subsystem restarts with empty tables and list ring.
+                The reset is stretched to the memory crossing, which drops
+                every response still in flight, and to the write side of both
+                camera FIFOs, which refuse pixels until the core is out of
+                reset.
+SDRAM           The memory crossing resets as a unit. Bursts in flight are
+                completed towards the core with an error and their full beat
+                count, so both cameras abort with ``MEMORY_ERROR``. The
+                controller keeps DQ undriven through its full
+                initialisation. Memory contents are lost, so the next frames
+                only seed.
+USB             Not built yet. Its FIFOs will be reset as a unit, and host
+                commands carry a start flag so that a command cut by the reset
+                is dropped whole. Tracking never waits for USB.
+=============== ==========================================================
+
+Crossings
+---------
+
+=========================== ================== =================================
+Crossing                    Domains            Method
+=========================== ================== =================================
+camera bridge FIFO (x2)     pixel to core      dual-clock RAM, Gray pointers,
+                                               link health with the pixels
+PCLK alive (x2)             pixel to core      toggle through a two-flop
+                                               synchronizer, watchdog in core
+LOCK (x2)                   pad to core        two-flop synchronizer
+memory command, write and   core and SDRAM     dual-clock FIFOs, Gray pointers,
+read FIFOs                                     epoch bit, one reset for all
+reset handshakes            each pair          two-flop synchronizers
+``init_done``, error count  SDRAM to core      two-flop synchronizer, count held
+                                               stable while it crosses
+USB up and down FIFOs       USB and core       not built yet
+=========================== ================== =================================
+
+nextpnr cannot be told that a crossing is asynchronous, so it times the
+paths between related PLL outputs as ordinary paths and leaves unrelated
+clocks untimed. The flow reads the routed delay of every crossing path from
+nextpnr's report and checks it against the period of the faster clock.

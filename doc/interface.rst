@@ -294,6 +294,12 @@ the three is dropped. The reader locks the slot that it is sending through
 ``LIST_LOCK`` and frees it through ``LIST_ACK``. A lock and a list start in
 the same cycle: the lock wins, and the writer picks again.
 
+The first list after reset goes to slot 0. One slot at most is locked: a
+``LIST_LOCK`` write with bit 4 set locks the slot in bits 1:0 and releases
+any other, and a write with bit 4 clear releases the lock. ``LIST_ACK`` of
+the locked slot frees and unlocks it. A drop is counted when the list that
+causes it starts, and that list's header reports it.
+
 Link loss
 ~~~~~~~~~
 

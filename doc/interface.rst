@@ -260,7 +260,7 @@ Address Name             Acc Description
                              camera 0/1, bit 4 memory error
 0x00C   ``IRQ_ENABLE``   RW  same bits, reset 0
 0x010   ``TEXTURE_MIN``  RW  16 bits, reset 400
-0x014   ``UNIQUE_RATIO`` RW  5 bits, in sixteenths, reset 13
+0x014   ``UNIQUE_RATIO`` RW  5 bits, in sixteenths, reset 9
 0x018   ``HARRIS_MIN``   RW  31 bits, reset 20000
 0x01C   ``CAPACITY``     RO  bits 11:0 ``MAX_TRACKS``, bits 20:16 admission
                              limit (20)

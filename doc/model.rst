@@ -75,7 +75,7 @@ Call                                 Result
 ==================================== ======================================
 
 The matching call is ``match_track(prev_pyr, cur_pyr, prev_patch13, S, V,
-texture_min=400, unique_ratio=13)``, with S and V in eighths of a pixel.
+texture_min=400, unique_ratio=9)``, with S and V in eighths of a pixel.
 ``match_tracks`` takes the same arguments with a leading track axis on the
 patch, S and V. ``prev_pyr`` and ``cur_pyr`` are lists of four levels or ``Pyramid``
 objects. A ``Pyramid`` keeps its census arrays, so a testbench that matches
@@ -114,7 +114,7 @@ Camera
 ~~~~~~
 
 ``Camera(width=1280, height=720, max_tracks=1024, camera=0, reader='ack',
-texture_min=400, unique_ratio=13, harris_min=20000)`` holds one camera's
+texture_min=400, unique_ratio=9, harris_min=20000)`` holds one camera's
 table, its previous pyramid and its list ring.
 
 ================================== ========================================

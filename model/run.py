@@ -54,7 +54,7 @@ def main(argv=None):
     parser.add_argument("--camera", type=int, default=0, choices=(0, 1))
     parser.add_argument("--reader", default="ack", choices=("ack", "none"))
     parser.add_argument("--texture-min", type=int, default=400)
-    parser.add_argument("--unique-ratio", type=int, default=13)
+    parser.add_argument("--unique-ratio", type=int, default=9)
     parser.add_argument("--harris-min", type=int, default=20000)
     args = parser.parse_args(argv)
 

@@ -448,7 +448,7 @@ def track_result(batch, index):
     return result
 
 
-def match_track(prev_pyr, cur_pyr, prev_patch13, S, V, texture_min=400, unique_ratio=13):
+def match_track(prev_pyr, cur_pyr, prev_patch13, S, V, texture_min=400, unique_ratio=9):
     """Match one track and return every intermediate result (see track_result)."""
     batch = match_tracks(prev_pyr, cur_pyr, np.asarray(prev_patch13)[None],
                          np.asarray(S)[None], np.asarray(V)[None],
@@ -669,7 +669,7 @@ class Camera:
     """Track table, matching, seeding and list ring of one camera."""
 
     def __init__(self, width=1280, height=720, max_tracks=1024, camera=0, reader="ack",
-                 texture_min=400, unique_ratio=13, harris_min=20000,
+                 texture_min=400, unique_ratio=9, harris_min=20000,
                  admission_limit=ADMISSION_LIMIT):
         if width % 64 or width <= 0 or width * 8 > 0x3FFF + 1:
             raise ValueError("width must be a multiple of 64 and fit the 14-bit x field")

@@ -1,0 +1,50 @@
+# Model accuracy on the synthetic sequences
+
+The bit-exact model was run over the measurement set (nine cases, seeds 101 to 103,
+621 frames at 1280 x 720) at the default thresholds and with `UNIQUE_RATIO` at 9,
+the value chosen on the tuning seeds 901 to 903. The run used commit 5962b9d, with
+`model/` unchanged from that commit (`model/trk_model.py` sha256 e5f1f072be707da7...).
+Both summaries are in this folder. Metric definitions are in the model verification
+document.
+
+```
+python3 tools/accuracy.py --json runs/model_accuracy/summary_default.json
+python3 tools/accuracy.py --unique-ratio 9 --json runs/model_accuracy/summary_unique9.json
+```
+
+| Thresholds | Matched | Kept | Kept within 1/2 px | Must-drop tracks | Dropped | Flat dropped | Covered dropped |
+|---|---|---|---|---|---|---|---|
+| defaults (400, 13, 20000) | 607,508 | 97.91 % | 99.61 % | 2,994 | 81.00 % | 86.41 % | 73.21 % |
+| `UNIQUE_RATIO` 9 | 607,424 | 97.14 % | 99.82 % | 2,682 | 94.44 % | 95.91 % | 92.40 % |
+
+At the defaults the accuracy target (95 %) is met and the drop target (90 %) is
+missed at 81.0 %. The kept must-drop tracks are tracks next to an occluder edge. On
+the tuning seeds at the defaults, 581 of the 600 kept ones started within 40 pixels of
+an occluder edge (160 within 8 pixels), which is inside the level-3 window and search.
+When the occluder covers them, the coarse levels lock onto the moving edge, and the
+level-0 match along the edge passes the uniqueness gate at 13/16.
+With `UNIQUE_RATIO` at 9 both targets are met, at a cost of 0.8 points of kept tracks.
+On the tuning seeds the same change moved the drop figure from 80.40 % to 94.65 % and
+kept tracks from 97.84 % to 97.01 %.
+
+Per case with `UNIQUE_RATIO` 9:
+
+```
+case        frames  matched  accept%  within%     bad   drop%   flat%   occl% overload
+drift           60    58320    97.77    99.88       0     n/a     n/a     n/a       48
+fast            60    58329    96.40    99.88       0     n/a     n/a     n/a       39
+mixed           60    58251    94.38    99.50    1196   93.14   94.68   91.26      117
+occlusion       60    58251    96.30    99.67    1240   94.92   96.21   93.46      117
+static          30    27648    99.98   100.00       0     n/a     n/a     n/a        0
+subpixel       195   196407    98.31    99.96       0     n/a     n/a     n/a      201
+untextured      60    58206    96.15    99.58     246   98.37   98.37     n/a      162
+zoom_in         48    46020    95.18    99.77       0     n/a     n/a     n/a       60
+zoom_out        48    45992    98.42    99.89       0     n/a     n/a     n/a       88
+overall        621   607424    97.14    99.82    2682   94.44   95.91   92.40      832
+```
+
+Not checked here: real camera images, low-contrast texture (every generated texture is
+far above `TEXTURE_MIN`, and raising it to 800 on the tuning seeds changed the drop
+figure by less than a point), rotation, and motion beyond the reach. A separate model
+test shows that 15 to 34 % of the tracks whose motion lies beyond the searched reach
+are kept with a wrong displacement at the defaults, which no sequence here exercises.

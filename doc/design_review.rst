@@ -28,16 +28,17 @@ Plan review
        on the border. About half of all tracks were rejected every frame.
      - high
      - Level 0 searches +/-2 in both axes (25 candidates).
-     - model test: static and subpixel translation, accepted fraction above
-       90 % on textured scenes
+     - ``test_review1_static_and_subpixel_accepted`` (model)
    * - 2
      - The backward window is taken at the rounded result C, not at the exact
        result c. An exact match moving (+2.375, +0.375) lands 0.375 pixel off
        in each axis and uses up the half-pixel tolerance.
      - high
      - The round trip is D + landing - 8C, within half a pixel per axis.
-     - model test: subpixel sweep over all 64 offsets, no good track lost to
-       the backward check
+     - ``test_review2_subpixel_sweep_backward_check`` (model): 101
+       backward rejects among 11,796 kept tracks, 89 of them with a forward
+       result within half a pixel, so the check still costs some good tracks
+       at half-pixel offsets
    * - 3
      - Candidate patches were captured when a cell row closed, but a candidate
        on the cell's bottom row needs rows below it that were not yet written
@@ -45,8 +46,8 @@ Plan review
      - medium
      - Cell row j's patches are written once row min(24j + 29, H - 1) is in
        (32 x 24 cells, see second review case 2).
-     - model test: seeds on the bottom rows of a cell track in the next frame;
-       pyramid bench: candidate patches equal to the model's
+     - ``test_review3_seeds_on_bottom_rows_of_a_cell`` (model); pyramid
+       bench compares candidate patches with the model
    * - 4
      - Level 3 was centred on floor(y/8) and finer levels only doubled, so the
        reach depended on the row phase. A track predicted at row 103 moving 10
@@ -55,7 +56,9 @@ Plan review
      - The search runs in displacement, centred on the prediction at level 3,
        and the reach is stated around 8 * p3 (second review case 1 corrects
        the plan's fix).
-     - model test: motion sweep to the stated reach at every row phase mod 8
+     - ``test_review4_vertical_reach_every_row_phase`` and
+       ``test_review4_horizontal_reach`` (model);
+       ``test_review4_outside_reach_rejected`` fails (known issue)
    * - 5
      - At 40 admitted tracks per stripe, two dense cameras ask 406 MB/s of
        SDRAM against 280 usable, and three dense stripes overrun the band
@@ -107,8 +110,9 @@ Plan review
        still read them.
      - medium
      - Every band's write position runs on across frames.
-     - pyramid bench: back-to-back frames; top-level test with dense bottom
-       stripes and minimum blanking (not built yet)
+     - pyramid bench: back-to-back frames;
+       ``test_review10_dense_bottom_stripes_next_frame`` (model, lists only);
+       top-level test with dense bottom stripes and minimum blanking
 
 Second review
 -------------
@@ -129,7 +133,8 @@ Second review
      - high
      - Each finer level is centred on twice the coarser winner and nothing
        else. The reach is restated in the specification.
-     - model test: steady motion of 7 rows a frame stays tracked
+     - ``test_second_review_seven_rows_a_frame`` and
+       ``test_second_review_steady_motions`` (model)
    * - S2
      - 32 x 32 cells give 40 x 23 = 920 cells. With one seed a cell and seeds
        only in cells without a track, a static textured scene stops at 920
@@ -137,7 +142,8 @@ Second review
      - high
      - Cells of 32 x 24 pixels, 1,200 at 720p. Candidate writes rise to
        30 MB/s and the peak to 274.8 MB/s.
-     - model test (full size): a static textured scene reaches 1,024 tracks
+     - ``test_second_review_static_scene_fills_the_table`` (model, full
+       size): 1,024 active tracks from the first frame on
    * - S3
      - A list could be overwritten while the USB reader was sending it, so
        the host accepted a list that mixed two frames.
@@ -174,6 +180,14 @@ Found while writing the specification
      - The header's count is 12 bits.
      - model format test; table bench
    * - D3
+     - The uniqueness ratio of 13/16 kept 19 % of the tracks whose window an
+       occluder covers, mostly next to the occluder's edge, where the coarse
+       levels lock onto the moving edge.
+     - high
+     - ``UNIQUE_RATIO`` resets to 9/16, chosen on tuning seeds that the
+       measurement never uses.
+     - accuracy run on the measurement seeds (model accuracy record)
+   * - D4
      - Frame N+1 writes the memory slot of frame N-1 while frame N's tail may
        still read it.
      - medium

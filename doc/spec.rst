@@ -112,11 +112,20 @@ version of the plan did, counts the coarse motion twice: a feature moving 7
 rows down with a correct prediction of 7 lands on the level-0 border and is
 lost. The design review lists that case.
 
-The reach around the level-3 centre 8 * p3 is +/-16 rows searched and
-+/-15 rows accepted vertically, and +/-40 and +/-39 columns horizontally,
-because 8 * p3 differs from the prediction V/8 by at most 4 pixels the
-reach guaranteed around the prediction itself is +/-11 rows and +/-35
-columns.
+The searched range around the level-3 centre 8 * p3 adds up the radii
+scaled to level 0: 8 x 4 + 4 x 2 + 2 x 2 + 2 = 46 columns and 8 x 1 + 4 x 1 +
+2 x 1 + 2 = 16 rows, of which 45 and 15 can be accepted (the outermost
+candidates are border winners). The match is only sure to lock, however, while
+the level-3 winner is the nearest level-3 pixel to the true motion, that is
+within 4.5 level-3 pixels across and 1.5 down of p3. That reach is +/-36
+columns and +/-12 rows around 8 * p3 at every row phase, because the search
+runs in displacement. Between it and the searched range a track is found
+only when the coarse levels happen to pick the right side. Because 8 * p3
+lies within 4 pixels of the prediction V/8, the sure reach around the
+prediction itself is +/-32 columns and +/-8 rows. A track whose motion lies
+beyond the searched range has no correct candidate at all, and nothing but
+the uniqueness and backward checks stops it from being kept at a wrong
+position (listed as a known limit in the README).
 
 Subpixel refinement
 ~~~~~~~~~~~~~~~~~~~

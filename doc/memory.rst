@@ -1,0 +1,514 @@
+Memory controller and crossing
+==============================
+
+``trk_sdram_top`` takes the subsystem's AXI memory port at 50 MHz and serves
+it from a 4M x 32 SDR SDRAM at 100 MHz. A 64-bit beat becomes two 32-bit
+words, low word first, so the 400 MB/s of the bus match the 400 MB/s of the
+port. Three dual-clock FIFOs carry commands and write data towards the
+SDRAM and read beats and write completions back. The core side
+(``trk_membridge_core``) turns the two AXI channels into one command stream,
+and the SDRAM side (``trk_sdram_ctrl``) runs the device with one row open per
+bank.
+
+======================== ============= =====================================
+Module                   Clock         Function
+======================== ============= =====================================
+``trk_membridge_core``   ``clk_core``  AXI slave, read and write queues,
+                                       epoch, completion of cut bursts
+``trk_membridge_fifo``   both          dual-clock FIFO, Gray pointers,
+                                       show-ahead head
+``trk_sdram_ctrl``       ``clk_sdram`` initialisation, refresh, scheduling,
+                                       read capture
+``trk_sdram_top``        both          resets, the three FIFOs, wiring
+======================== ============= =====================================
+
+Ports and parameters
+--------------------
+
+The AXI ports carry the names and meaning of the subsystem's memory master
+(subsystem interface document, section "Memory master"). The SDRAM outputs
+are registers, and the I/O ring (``trk_io_sdram``) registers them once more
+in the I/O cells, as it does with the read data.
+
+================= === ======================================================
+Port              Dir Description
+================= === ======================================================
+``clk_core``      in  50 MHz
+``rst_core_n``    in  asynchronous, active low
+``clk_sdram``     in  100 MHz
+``rst_sdram_n``   in  asynchronous, active low
+``mem_*``         --  AXI subset slave, as the subsystem's master ports
+``sdram_a``       out 12 bits, row or column address
+``sdram_ba``      out 2 bits
+``sdram_ras_n``   out command
+``sdram_cas_n``   out command
+``sdram_we_n``    out command
+``sdram_dq_out``  out 32 bits, write data
+``sdram_dq_oe``   out drive DQ
+``sdram_dq_in``   in  32 bits, read data already registered once in the I/O
+                      cell on ``clk_sdram``
+``init_done``     out ``clk_core`` domain, the SDRAM is initialised and the
+                      crossing is up
+``err_count``     out ``clk_core`` domain, bursts completed with SLVERR since
+                      the core reset, saturating at 255
+================= === ======================================================
+
+==================== ======= ===============================================
+Parameter            Default Meaning
+==================== ======= ===============================================
+``CAS_LATENCY``      3       2 or 3, written to the mode register
+``READ_LATENCY``     CL + 3  ``clk_sdram`` cycles from the READ leaving our
+                             output register to the first word at
+                             ``sdram_dq_in``
+``INIT_CYCLES``      20000   the 200 us power-up wait
+``REFRESH_INTERVAL`` 1400    cycles between refresh requests (14.0 us)
+==================== ======= ===============================================
+
+``READ_LATENCY`` counts one cycle in the output register of the I/O cell,
+one for the SDRAM to see the command, CL cycles to the word and one cycle
+in the input register of the I/O cell. An I/O ring that packed our own
+registers into the I/O cells would need CL + 2.
+
+Address map and bursts
+----------------------
+
+The byte address splits as follows, so that the 1 KB coarse tiles fall on
+whole SDRAM rows and neighbouring tiles fall in different banks.
+
+========= =============
+Bits      Field
+========= =============
+23:12     row
+11:10     bank
+9:2       column
+========= =============
+
+The mode register sets a burst of two words, so every 64-bit beat is one
+READ or WRITE command, and a burst of up to 32 beats is up to 32 commands
+on even columns. A command slot is then free between every two data
+commands, and we use it to precharge and activate the bank of the next
+request. The interface never lets a burst cross 1 KB. If one did, its
+column would wrap inside the row. Only length bits 4:0 and address bits
+23:3 are used, and the beat count comes from the length, not from
+``wlast``.
+
+Controller
+----------
+
+Commands are served in the order the core side sent them, one at a time,
+with one command loaded behind the current one. Each cycle the scheduler
+issues the first of these that is allowed:
+
+1. a precharge of all banks or a refresh, once a refresh is due and the
+   current command has finished;
+2. the next READ or WRITE of the current command;
+3. a precharge or activate for the current command's bank;
+4. a precharge or activate for the next command's bank, when that is
+   another bank and no refresh is due.
+
+A row stays open until another row of its bank is needed or a refresh
+comes. Counters per bank enforce tRCD, tRAS, tRC, tRP and tWR, and global
+ones tRRD, the two-cycle spacing of bursts and the turnaround. A WRITE
+follows a READ after CL + 3 cycles, so the last read word and its hold
+time have left the bus before we drive it (cycle figures below). A READ
+follows a WRITE after two cycles.
+
+A command is loaded only when its results have room in the return FIFO and,
+for a write, when all its beats are in the write FIFO. So a burst never
+stalls once started. Refresh is requested every 1,400 cycles and waits only
+for the command in progress. We estimate the longest wait at about 100
+cycles (a 32-beat write to a bank that is open on another row), which keeps
+the interval below 15.6 us, and the model checks every interval.
+
+Read words are captured ``READ_LATENCY`` cycles after their READ through a
+delay line of tags, paired into 64-bit beats and pushed into the return
+FIFO together with the command's epoch. A write completion travels the
+same delay line, so it never meets a read beat at the FIFO.
+
+Timing figures of the assumed part, as cycles of 10 ns:
+
+========== ========= ======= ===========================================
+Figure     Part (ns) Cycles  Source
+========== ========= ======= ===========================================
+tRCD       20        2       part's table
+tRP        20        2       assumed, same as tRCD
+tRAS       42        5       part's table
+tRC        70        7       part's table
+tRFC       70        7       part's table
+tRRD       14        2       assumed
+tWR        14        2       assumed (one clock plus 7 ns)
+tMRD       2 clocks  2       assumed
+tREFI      15,625    1,400   4,096 refreshes in 64 ms, part's table
+========== ========= ======= ===========================================
+
+All part figures are those of a typical 128 Mb x32 SDR SDRAM of speed grade
+-7, taken from the electrical characteristics table of the Micron
+MT48LC4M32B2 data sheet. They are assumed, not those of a chosen part, and
+must be checked against the part that is fitted.
+
+Crossing and reset
+------------------
+
+Reset structure
+~~~~~~~~~~~~~~~
+
+The crossing has one reset, the AND of ``rst_core_n`` and ``rst_sdram_n``,
+asserted at once in both domains and released through a ``gen_rst_sync`` in
+each. It clears all three FIFOs, the SDRAM side and the core side's view of
+the link. Only the AXI queues and the epoch of the core side stay on
+``rst_core_n`` alone, so that they can finish the bursts that an
+SDRAM-domain reset cut off. Each side sends a flag that it is out of reset
+through a two-flop synchronizer, and neither side moves anything until it
+has seen the other's.
+
+A core-domain reset therefore also resets the SDRAM side, which runs the
+full initialisation again. Memory contents are undefined after any reset of
+the crossing.
+
+Ports and epoch
+~~~~~~~~~~~~~~~
+
+Every request is stamped with a one-bit epoch, and so are its returned
+beats. The link flag (``link_up``) closes the ports as soon as the crossing
+resets. A synchronized copy of it moves the epoch on, and from then on
+requests of the old epoch are orphans:
+
+* an orphaned read is given SLVERR beats up to its full length, with
+  ``rlast`` on the last;
+* an orphaned write takes and drops its remaining beats and is then
+  answered with SLVERR;
+* a returned beat of another epoch is dropped.
+
+Read beats and write responses leave through output registers, so a beat
+that has been offered stays stable until it is taken, even when a reset
+clears the return FIFO behind it. Such a beat completes with OKAY, and the
+rest of its burst with SLVERR.
+
+The ports open again only when the link is up, its synchronized copy has
+been seen, and no orphan is left. Without the last condition a second
+reset moves the one-bit epoch back, and an orphan that is still waiting for
+``rready`` or for its write beats looks current again. The crossing model
+found this (section "Model checking").
+
+Writes and DQ
+~~~~~~~~~~~~~
+
+A write command enters the command FIFO only after its last beat has
+entered the write FIFO, and the controller also checks the beat count
+before it loads the command. The controller starts every write burst with
+all its data at hand and never waits on the core side in mid-burst.
+
+After any reset the controller precharges all banks 16 cycles after
+release, then keeps every command idle for the 200 us wait and initialises
+the device (precharge all, two refreshes, mode register). DQ is never
+driven during this time, because a read burst cut by the reset may still be
+on the bus. The early precharge closes the rows that the reset left open,
+which would otherwise stay open past tRAS(max) of 120 us. At power-up it
+comes long after the FPGA was configured, so the device has had its own
+power-up pause.
+
+From reset to traffic
+~~~~~~~~~~~~~~~~~~~~~
+
+=========================================== ==============================
+Step                                        Time
+=========================================== ==============================
+ports closed, orphans completed             from reset assertion
+crossing released in each domain            2 cycles of that domain
+other side seen, link seen, ports open      about 7 ``clk_core`` cycles
+requests accepted into the FIFOs            from then on
+first SDRAM command served                  after the 200 us wait and the
+                                            initialisation
+``init_done`` high                          2 ``clk_core`` cycles later
+=========================================== ==============================
+
+A request offered in the first cycle after a reset ends waits for
+``awready`` or ``arready`` and is then served normally.
+
+SDRAM pin timing budget
+-----------------------
+
+All SDRAM signals pass through I/O-cell registers on ``clk_sdram``. The SDRAM clock
+leaves through an output DDR register, clocked by the phase-shifted PLL
+output ``clk_sdram_out``, on the same bank as the other SDRAM outputs. Let
+phi be the PLL phase of ``clk_sdram_out`` against ``clk_sdram`` (negative
+is earlier), and d the delay from an output register to the SDRAM pin,
+trace included. The SDRAM clock edge then arrives at s = phi + d_clk after
+the internal edge.
+
+Assumed figures (none of them measured):
+
+===================================== ========= ===============================
+Figure                                Value     Note
+===================================== ========= ===============================
+output register to pin                1.5-5.0   assumed for LVCMOS33, fast
+                                                slew, over all corners
+board trace                           0.3-1.0   assumed, under 15 cm
+d (both together)                     1.8-6.0
+skew between two outputs of the bank  0.6       assumed, matched traces
+FPGA input register setup, hold       1.0, 1.0  assumed, pin to I/O register
+SDRAM input setup, hold (tAS, tAH)    2.0, 1.0  part's table, -7
+SDRAM access time tAC at CL 3, CL 2   5.5, 8.0  part's table, -7
+SDRAM output hold tOH                 2.5       part's table, -7
+===================================== ========= ===============================
+
+Outputs. A command and its clock edge leave through the same kind of
+register, so only phi and the skew count. The command launched at edge 0 is
+sampled at 10 + phi + d_clk and arrives by d_clk + 0.6, which needs
+phi >= 0.6 + 2.0 - 10 = -7.4 ns. The next command arrives no earlier than
+d_clk - 0.6, and the SDRAM holds the previous one until phi + d_clk + 1.0,
+which needs phi <= -1.6 ns.
+
+Inputs. A word is valid at the FPGA pin from s + tAC + trace after its
+SDRAM edge until s + 10 + tOH + trace. The I/O input register samples it one
+period after that edge. At CL 3, setup needs s <= 10 - 1.0 - 5.5 - 1.0 =
+2.5 ns and hold needs s >= 1.0 - 2.5 - 0.3 = -1.8 ns. Here d_clk does not
+cancel, because the clock goes out and the data comes back.
+
+=============== ====================== ====================================
+Transfer        Window                 In terms of phi
+=============== ====================== ====================================
+outputs         -7.4 <= phi <= -1.6    5.8 ns wide
+inputs, CL 3    -1.8 <= s <= 2.5       -3.6 <= phi <= -3.5 for d_clk of
+                                       1.8 to 6.0
+inputs, CL 2    -1.8 <= s <= 0.0       no phi, the window is narrower
+                                       than the 4.2 ns spread of d_clk
+=============== ====================== ====================================
+
+With phi = -3.55 ns (``clk_sdram_out`` 6.45 ns late, 232 degrees) the
+outputs keep 3.8 ns of setup and 1.9 ns of hold margin, but the read
+capture keeps only 0.05 ns either side. The input window of 4.3 ns is
+nearly used up by the assumed 4.2 ns spread of the clock's output path over
+all corners. So the read capture is the hard spot of the SDRAM pins, and CL
+3 is required (``READ_LATENCY`` = 6 with the present I/O ring).
+
+The spread above is a cautious assumption. The real minimum and maximum
+output delay of the chosen I/O type must replace it. If the real spread
+leaves no margin, the read data must be captured on a clock fed back from a
+spare pin next to the SDRAM clock, which the I/O ring would have to provide.
+
+Efficiency
+----------
+
+The testbench measures efficiency as the fraction of ``clk_sdram`` cycles
+that carry a data word on DQ, over 40,000 cycles with refreshes included,
+while the AXI master keeps up to 8 reads and 8 writes outstanding without
+stalls. The tracker mix follows the budget table of the design
+specification (section "Memory traffic") by burst count: 2-beat reads 67 %
+(coarse references), 4-beat writes 23 % (coarse levels), 26-beat reads 4 %
+(level-0 patches and the preview) and 26-beat writes 6 % (track and
+candidate patches), at addresses spread over all banks and rows.
+
+===================================== ======== ======== ===========
+Traffic                               CL 3     CL 2     MB/s at CL 3
+===================================== ======== ======== ===========
+tracker mix, random addresses         82.7 %   84.2 %   331
+tracker mix, 9 coarse reads a row     84.9 %   85.7 %   340
+random lengths 1 to 32 beats          93.4 %   93.6 %   374
+===================================== ======== ======== ===========
+
+The specification counts on 70 % (280 MB/s) and its peak is 274.8 MB/s. The
+tracker mix reaches 331 MB/s with no address locality at all. The loss has
+not been broken down by cause.
+
+SDRAM model
+-----------
+
+``tb/models/sdram_model.v`` is our own behavioural model of the part. It
+decodes commands at the rising edge, keeps four banks of 4,096 rows of 256
+words, and runs bursts of 1, 2, 4 or 8 words at CL 2 or 3, including
+bursts cut by a later READ, WRITE or PRECHARGE. Every check below stops the
+simulation with a message:
+
+* tRCD, tRP, tRAS, tRAS(max), tRC, tRRD, tWR, tRFC and tMRD, in nanoseconds
+  against simulation time;
+* the power-up sequence: nothing but NOP and precharge all before 200 us,
+  then precharge all, two refreshes and the mode register before any
+  activate;
+* refresh: a gap longer than 15.625 us is only accepted when a full
+  initialisation follows it, and any other command after such a gap is an
+  error;
+* a command to a bank in the wrong state, refresh or mode register with a
+  bank open, auto precharge, burst terminate and unsupported modes;
+* bus contention: the controller drives DQ in a period where the model
+  drives it (from one period before the first read word to one period after
+  the last);
+* write data not driven, or unknown, during a write burst, unless the
+  controller is in reset at that moment, and DQ driven at any other time;
+* an unknown level on RAS#, CAS# or WE#.
+
+The model keeps its contents across a new initialisation. The testbench
+treats every word as unknown after a reset instead.
+
+Testbench
+---------
+
+``tb/mem/run`` lints the RTL with Verilator and runs the testbench in
+Icarus. A random AXI master drives the core side at 49.93 MHz, so the
+phases of the two clocks drift, against a shadow memory of all 2M beats.
+It stalls valid, ``rready`` and ``bready`` at random (20 % of cycles) and
+keeps reads off words with writes outstanding and writes off words with any
+request outstanding. It checks every OKAY read beat against the shadow, the
+beat count and ``rlast`` of every burst, that SLVERR only reaches requests
+that a reset cut, and that an offered beat or response stays stable until
+it is taken. It fails when a request makes no progress for 400 us.
+
+================================ ==========================================
+Run                              Content
+================================ ==========================================
+``full_cl3``, ``full_cl2``       300 us of random traffic across many
+                                 refreshes, an SDRAM-domain reset while a
+                                 read burst drives DQ, a core-domain reset
+                                 in mid-traffic, a 2 ns SDRAM reset glitch,
+                                 an access offered in the first cycle after
+                                 each reset ends, then the efficiency
+                                 windows
+``two_resets_held_data``         two SDRAM resets while a read waits for
+                                 ``rready`` and a write has sent one of its
+                                 four beats
+``reset_after_last_beat``        SDRAM reset just after a write's last
+                                 beat, before its command crosses
+``reset_during_read_return``     SDRAM reset while read beats return
+``reset_with_queued_commands``   SDRAM reset with commands in the command
+                                 FIFO
+``trailing_write_data``          write beats held back 400 cycles after
+                                 their address
+``core_reset_during_write_data`` core reset while write beats are taken
+================================ ==========================================
+
+Every directed run also offers an access in the first cycle after its
+reset ends and then runs 400 us of random traffic.
+
+``tb/mem/mutants`` plants one bug at a time in a copy of the RTL and
+requires the testbench to fail. The turnaround, refresh interval, tRAS and
+tWR mutants are caught by the model, the capture latency and the one-bit
+epoch mutants by the data check, the missing orphan completion by the
+progress check, and DQ driven during initialisation by the model's check
+of DQ outside write bursts. A tRCD of one cycle was tried as well and turned out equivalent,
+because the registered row state already keeps the READ two cycles after
+its ACTIVE.
+
+Model checking
+--------------
+
+``formal/murphi/crossing.m`` models the reset protocol of the crossing
+message by message, at the smallest size where requests collide. Its master
+has up to two reads and two writes of two beats outstanding, the FIFOs are
+two deep, the SDRAM side serves one command at a time, and up to three
+resets of either domain can come at any point. Every beat carries the id
+and beat index of its request, and each receiver checks them. A message
+that its receiver does not expect is an error.
+
+What it checks:
+
+* ownership: read beats, write beats and write responses reach the request
+  they belong to;
+* order and count: beats in order, every request completed with all its
+  beats, SLVERR only on requests that a reset cut;
+* data: a write burst starts only with all its own beats, none of another
+  burst;
+* the master's and the bridge's queues agree;
+* deadlock: a state with no rule enabled is an error, and from every state
+  a state with no request outstanding must be reachable.
+
+What it leaves out: data values and the SDRAM itself (timing, refresh,
+rows), the delay between the Gray pointers of different FIFOs (a push is
+seen at once), addresses and lengths, queues deeper than two, and more than
+three resets. The initialisation is one step at any time after release.
+
+What we had to decide for it, and what the RTL follows:
+
+* A crossing reset asserts on both sides at once and releases on each side
+  on its own.
+* ``link_up`` stays low for longer than its synchronizer takes, so the
+  epoch always moves on before the link can come up again.
+* The ports open only when the link is up, has been seen, and no orphan is
+  left (found by the model, see below).
+* An orphaned write leaves the fill position with its last beat, and no
+  write beat is taken while a complete burst waits to cross.
+* Reads and writes share one command stream, and nothing orders a read
+  against a write.
+
+``formal/murphi/run`` builds it with rumur and gcc ``-O2 -mcx16`` in
+``build/mem/murphi/`` and fails if rumur is missing or any property fails.
+It then turns off each design choice in turn and requires a counterexample.
+
+Results
+~~~~~~~
+
+The model passes with 407,110 states and 1,808,202 rules fired in 3 s. With
+each design choice turned off it fails, and the run script requires that.
+These runs use one thread, so their traces are the shortest ones and do
+not change from run to run. Every counterexample the model gave, during its
+writing and since, became a directed test:
+
+=================================== ======================================= =================================
+Counterexample                      Cause and outcome                       Directed test
+=================================== ======================================= =================================
+write beat for another burst        the first model took a beat while a     ``reset_after_last_beat``
+                                    complete burst waited to cross. The
+                                    model was made to follow the RTL's
+                                    ``wready``.
+write burst started without its     the first design moved the epoch at     ``two_resets_held_data``
+data                                every reset, and two resets made a
+                                    half-sent write current again. Ports
+                                    now open only after the orphans.
+returned read beat of another       epoch off: a read across a reset takes  ``reset_during_read_return``
+request                             the beat of a later read
+returned read beat of another       ports open on ``link_up`` alone: a      ``reset_after_last_beat``, with
+request                             read taken before the epoch moved       its access in the first cycle
+                                    shares the old epoch                    after the reset
+returned read beat of another       draining off: a read still waiting      ``two_resets_held_data``
+request                             over two resets looks current
+returned read beat of another       reset of one FIFO half only: an old     ``reset_with_queued_commands``
+request                             command is replayed
+write burst started without its     write command sent before its beats     ``trailing_write_data``
+data
+=================================== ======================================= =================================
+
+Timing and resources
+--------------------
+
+``tb/mem/timing`` synthesizes ``trk_sdram_top`` with ``synth_ecp5
+-nowidelut`` and places and routes it out of context with the static
+placer, constrained to 67 MHz for ``clk_core`` and 133 MHz for
+``clk_sdram``.
+
+==== ============== ============
+Seed ``clk_sdram``  ``clk_core``
+==== ============== ============
+1    135.3 MHz      109.5 MHz
+2    142.6 MHz      111.5 MHz
+3    138.0 MHz      118.3 MHz
+==== ============== ============
+
+============ ======= ======
+Resource     Used    Budget
+============ ======= ======
+LUT4         1,314   3,600
+flip-flops   789
+EBR (DP16KD) 4       4
+============ ======= ======
+
+The LUT4 figure counts 882 logic, 228 carry and 204 LUT RAM cells.
+
+The EBR are the write FIFO and the return FIFO, 512 entries of 64 and 66
+bits each. The command FIFO and the AXI queues are in LUT RAM.
+
+Weaknesses
+----------
+
+* The pin budget rests on assumed FPGA and board figures, and with them the
+  read capture has only 0.05 ns of margin. It must be redone with the real
+  output delays of the chosen I/O type and the board's trace lengths.
+* Commands are served strictly in order with one command of lookahead, so
+  two requests to different rows of one bank cannot overlap.
+* A core-domain reset re-initialises the SDRAM, which takes 200 us.
+* The model does not check the 200 us wait of an initialisation after
+  reset, only at power-up.
+* The crossing model abstracts the delay between the FIFOs' pointers, which
+  the RTL covers with its beat count check.
+* The testbench runs in Icarus only, and no line coverage was measured.
+* Timing was run out of context, without the I/O cells, and the routed
+  delays of the crossing paths were not checked. Efficiency was measured
+  with one AXI master, not with the arbiter's six clients.

@@ -39,10 +39,11 @@ camera N pixel  The camera's bridge FIFO is reset as a unit. The core side
                 start written after the link is up again. The other camera
                 is not affected.
 core            The whole subsystem restarts with empty tables and list ring.
-                The reset is stretched to the memory crossing, which drops
-                every response still in flight, and to the write side of both
-                camera FIFOs, which refuse pixels until the core is out of
-                reset.
+                The reset is stretched to the memory crossing and the SDRAM
+                controller, which drop every response still in flight and
+                run the full initialisation again, so memory contents are
+                undefined. The write side of both camera FIFOs refuses
+                pixels until the core is out of reset.
 SDRAM           The memory crossing resets as a unit. Bursts in flight are
                 completed towards the core with an error and their full beat
                 count, so both cameras abort with ``MEMORY_ERROR``. The
@@ -68,8 +69,9 @@ LOCK (x2)                   pad to core        two-flop synchronizer
 memory command, write and   core and SDRAM     dual-clock FIFOs, Gray pointers,
 read FIFOs                                     epoch bit, one reset for all
 reset handshakes            each pair          two-flop synchronizers
-``init_done``, error count  SDRAM to core      two-flop synchronizer, count held
-                                               stable while it crosses
+``init_done``               SDRAM to core      two-flop synchronizer
+error count                 core               counted on the core side of the
+                                               crossing, no crossing
 USB up and down FIFOs       USB and core       not built yet
 =========================== ================== =================================
 

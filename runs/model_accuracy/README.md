@@ -1,5 +1,13 @@
 # Model accuracy on the synthetic sequences
 
+`UNIQUE_RATIO` now resets to 9. The measurement was run again with the
+defaults at commit 8b3f768, where that value first became the default:
+`python3 tools/accuracy.py --json runs/model_accuracy/summary_defaults_8b3f768.json`.
+It gave exactly the figures of the `UNIQUE_RATIO` 9 row below: 97.14 % of
+matched tracks kept, 99.82 % of kept tracks within half a pixel (target 95 %),
+and 94.44 % of the must-drop tracks dropped (target 90 %). Both targets are
+met. The runs below were made before the change, at commit 5962b9d.
+
 The bit-exact model was run over the measurement set (nine cases, seeds 101 to 103,
 621 frames at 1280 x 720) at the default thresholds and with `UNIQUE_RATIO` at 9,
 the value chosen on the tuning seeds 901 to 903. The run used commit 5962b9d, with

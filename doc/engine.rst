@@ -1,0 +1,331 @@
+Match engine
+============
+
+``trk_engine`` matches one track at a time. It fetches the job's previous-frame
+references from memory, searches levels 3 to 0 of the current frame in the
+bands, refines the level-0 winner, applies the gates of the design
+specification (section "Gates") and, for a track that passes the forward
+gates, writes the 13 x 13 patch at C back to memory. One result leaves per
+job, in job order. Everything is in the ``clk`` domain and uses only the
+generic cells.
+
+The engine searches by streaming. A level's pixels are loaded from the bands
+into a register array, and the array is read one column at a time into a
+five-column pixel window. The window yields seven census vectors a column,
+which shift into a five-column census window, and three cost lanes compare
+three overlapping 5 x 5 blocks of it with the reference at once. A column
+cycle therefore scores one candidate in each of three search rows. Level 3
+(three rows of nine candidates) and levels 2 and 1 (three rows of five) need
+one pass each, level 0 and the backward check (five rows of five) two.
+
+Pipeline
+--------
+
+Job queue and reference fetch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine holds two jobs. While one is matched, the references of the next
+are fetched into one half of a 256 x 64 reference buffer (``gen_ram_sdp``).
+Each job reads 80 beats, always in this order, so the beat count alone tells
+where a beat goes:
+
+===== ============================================ ====== ===========
+Part  Source                                       Beats  Buffer words
+===== ============================================ ====== ===========
+L3    9 rows x 16 bytes around r3, coarse slot     18     0 to 17
+L2    9 rows x 16 bytes around r2                  18     18 to 35
+L1    9 rows x 16 bytes around r1                  18     36 to 53
+patch 13 x 16 bytes, track slot or candidate cell  26     54 to 79
+===== ============================================ ====== ===========
+
+A coarse row starts at the aligned word that holds x - 4, clamped to
+``[0, W_l - 16]``, and rows are clamped to the level, so the clamped reads of
+the specification come for free. A row that starts in the last word of a tile
+row is read as two single-beat bursts. A new track (``job_new``) reads the
+candidate patch of cell ``(R0.y / 24) * (W / 32) + R0.x / 32``.
+
+Band loader
+~~~~~~~~~~~
+
+Each level is loaded into one of two arrays. Levels 3 to 1 share a 13-row
+array of nine 16-bit words and level 0 has a 21-row array of five 32-bit
+words. For a window that lies inside the level, the reads are:
+
+===== ============= ========== ======= ================ ==========
+Level Rows          Columns    Words   Row groups       Reads
+===== ============= ========== ======= ================ ==========
+3     centre +/- 5  +/- 8      9       6 (2 banks)      54
+2     centre +/- 5  +/- 6      7       6 (2 banks)      42
+1     centre +/- 5  +/- 6      7       4 or 5 (3 banks) 28 or 35
+0     centre +/- 8  +/- 8      5       4 or 5 (5 banks) 20 or 25
+===== ============= ========== ======= ================ ==========
+
+Every read cycle addresses the same bank row in all banks of the level, so
+consecutive frame rows come in groups of B. Array row j always takes bank
+``j mod B``, which avoids a rotator in front of the arrays. Window row i
+(frame row ``y_s + i``, with y_s the first row of the window) is placed in
+array row ``i + a``, where ``a = (P_l + y_s) mod B_l``. Only frame rows and
+words inside the level are read, so a window at a border takes fewer
+cycles. The ring position of y_s is reduced by conditional subtractions of
+8, 4, 2 and 1 times D_l over two cycles, which is exact while
+``P_l + y_s < 16 D_l`` (frames up to 1,200 lines). Set-up takes four cycles
+from the centre to the first read.
+
+Words are read in word-major order (all groups of word 0, then word 1), so
+columns complete from the left and the stream of the level runs behind the
+load instead of after it. The level-0 window is 17 x 17 pixels because C can
+be two pixels from the search centre and the patch at C reaches six beyond.
+Columns outside the level are clamped when the array is read. Rows of a
+pass come from the array at a fixed offset (up to 9 at level 0, up to 2 at
+levels 3 to 1), except rows outside the level, which take the first or last
+frame row of the window instead. This keeps the row select small.
+
+Column stream
+~~~~~~~~~~~~~
+
+A pass issues columns of one array, 13 pixels high, at one column a cycle
+(held while the column's word is still being loaded). The stages are:
+
+============ ==================================================== ======
+Stage        Function                                             Cycles
+============ ==================================================== ======
+issue        column and row select of the array                   1
+census       24 comparisons for rows 2 to 8 of the window centre  1
+lanes        25 Hamming distances, five row sums, total           3
+pick         lowest of three lanes, then lowest so far            2
+============ ==================================================== ======
+
+The census and the lanes read their windows as they will be after the shift,
+so the windows themselves add no stage. A candidate becomes valid after nine
+columns of a pass. Each column carries its pass settings with it, so a pass
+can be issued right behind another one. The winner logic compares the scan
+index as well as the cost, which gives the specification's tie rule (rows
+ascending, then columns) although three rows are scored at once.
+
+References come from the reference buffer through the same stream: a
+reference pass of nine columns captures lane 2's window into the 600-bit
+reference register. The coarse references are loaded into a third array
+(13 rows of 16 pixels) 18 beats at a time, and the level-0 patch stays there
+for the backward check.
+
+Level sequence
+~~~~~~~~~~~~~~
+
+Before the first band read the engine loads the level-3 reference, runs its
+reference pass and sets up the level-3 load. The load is then held until
+level-3 row ``min(k + 5, H/8 - 1)`` of the job's frame is complete
+(``frm_rows`` of level 3 above that row, or ``frm_seq`` different from
+``job_seq``). The reference pass of each lower level runs while that level
+is being loaded, so it costs no time. The winner of a level gives the next
+centre ``r_(l-1) + 2 d_l`` directly.
+
+Refinement, gates and patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level-0 costs are kept in a 25-entry array, and the winner's neighbours
+are registered before the parabola. The parabola of each axis uses
+comparisons only: with ``A = 8 |num| + den``, the step is the number of
+the values 2 den, 4 den, 6 den and 8 den that A reaches, which equals the
+truncating division because ``|s| <= 4``. D, c and C follow in two cycles.
+
+A track that is not rejected by ``SEARCH_BORDER`` or ``IMAGE_EDGE`` gets one
+combined pass of 13 columns around C. It captures the patch column by column,
+the backward reference (lane 2 at C), and the gradient energy E over the
+9 x 9 at W0, whose rows are the pass rows offset by ``W0.y - C.y + 2``.
+Meanwhile the second-best cost is found by a scan over a copy of the level-0
+costs, two entries a cycle. The two backward passes over the stored patch are
+issued right behind the combined pass. As soon as E and the second best are
+known, a track that passes ``LOW_TEXTURE`` and ``NOT_UNIQUE`` starts its
+patch write (one request of 26 beats into track-patch slot ``job_slot`` of
+area ``job_par``), so the write overlaps the backward check. A track that
+then fails the backward check has written a patch that nothing reads,
+because its slot is free and can only be reused by a new track, whose
+reference is a candidate patch.
+
+The result is raised only after the write response, but the engine does not
+wait for it. When a job's status is known, its result fields move to the
+result registers and the next job starts, so the next job's set-up overlaps
+the write. While the backward passes drain, the next job's level-3
+reference is already loaded from the reference buffer. A job's own patch
+write waits until the result before it has been taken.
+
+Results
+~~~~~~~
+
+``res_cx``, ``res_cy``, ``res_dx``, ``res_dy``, ``res_ix`` and ``res_iy``
+carry c, D and C whenever they were computed. ``res_cost`` is the best
+level-0 cost. A read error on any reference beat of the job, or an error
+response to its patch write, makes the status ``MEMORY_ERROR``. Otherwise a
+level-0 load that finished after the guard fired makes it
+``BAND_OVERWRITE``. The guard compares, at the end of the level-0 load,
+``frm_abs0 - job_abs0`` with ``80 + max(8k - 26, 0)``.
+
+Abort and errors
+~~~~~~~~~~~~~~~~
+
+``abort`` closes the job port, drops the queued job, the one in hand and a
+result not yet taken (``res_valid`` falls), lets a write burst that the
+arbiter has accepted finish, and waits for every outstanding read beat.
+``eng_idle`` then rises with an empty queue. ``eng_err`` pulses for every read beat or
+write response with an error.
+
+Ports beyond the microarchitecture
+----------------------------------
+
+=============== === ==================================================
+Port            Dir Description
+=============== === ==================================================
+``abort``       in  pulse from the table
+``eng_idle``    out no job held, no memory transfer open
+``eng_err``     out one pulse per error response seen
+``CAM_BASE``    par camera base address (``24'h400000`` for camera 1)
+=============== === ==================================================
+
+``frm_rows`` is read as four 10-bit counts with level 0 in bits 9:0, and
+``job_base`` as four 7-bit positions with level 0 in bits 6:0.
+``res_cycles`` starts counting on the cycle the held level-3 load is
+released, one cycle before the first band read, so it never undercounts.
+
+Where the documents leave a choice, the engine does the following:
+
+- A track that fails the backward check has still written its patch (see
+  above). Tracks rejected earlier write nothing.
+- ``MEMORY_ERROR`` takes precedence over ``BAND_OVERWRITE``, which takes
+  precedence over the matching status. Both keep the level-0 cost.
+- For a winner on the border of its search the parabola uses the clamped
+  neighbours, so ``res_cx`` to ``res_iy`` always carry some c, D and C. The
+  testbench compares them only where the model defines them (every status
+  after ``SEARCH_BORDER``).
+- A window entirely outside the level collapses onto its first or last row
+  and column, which gives the same census as clamped reads.
+- The cell of a new track is taken from R0, which equals S/8 because S is a
+  multiple of 8.
+
+Cycle budget
+------------
+
+The specification's limit of 320 cycles a track applies twice: to the time
+from a job's first band read to its result (``res_cycles``) and to the pace
+at which jobs of one stripe follow each other, which is what the admission
+arithmetic needs. The figures below are for a typical tracked track of the
+testbench (289 cycles to its result):
+
+=============================== ====== ==============================================
+Phase                           Cycles Arithmetic
+=============================== ====== ==============================================
+level 3                         64     54 reads + 2 latency + 8 to the winner
+level 2                         57     5 set-up + 42 reads + 2 + 8
+level 1                         44     5 + 28 + 3 + 8
+level 0, two passes             51     5 + 20 + 2, then 13 columns + 8 + 3
+refinement and edge gate        5      neighbours, two parabola cycles, D, c and C
+combined and backward passes    51     3 x 13 columns + 8 drain + 4
+backward parabola and trip      3
+waiting for the write response  14     overlapped with the next job's set-up
+=============================== ====== ==============================================
+
+The band reads alone take 144 to 156 cycles, fixed by the port widths
+(level 3 moves four pixels a cycle). Over the 600 tracks of ``main`` and
+``second`` the result comes after at most 312 cycles, and in ``crowd`` the
+first band reads of the 20 jobs of one stripe are 297 to 309 cycles apart. The next job's set-up
+(its level-3 reference pass, about 30 cycles) runs while the write is
+finishing. The patch write is the only memory access on the critical path:
+the testbench memory accepts a write beat with probability 0.7 and answers
+3 to 12 cycles after the last beat. With slower memory (accept 0.3, reads
+after 40 to 120 cycles) the worst result takes 374 cycles.
+
+Memory access
+-------------
+
+Each job reads 80 beats and writes 26. The coarse rows go out as 27 requests
+of two beats, or as two single-beat requests where a row crosses a tile, then
+the patch as one request of 26 beats. The fetcher issues at most one request
+every two cycles and works one job ahead, so the reads of the next job are
+normally complete before it starts. The patch write has priority over reads
+at the request port. Writes never overlap: a job's write waits until the
+previous result has been taken, which also keeps the write response of each
+result unambiguous.
+
+Resources
+---------
+
+The unit alone was synthesized with ``synth_ecp5 -nowidelut`` (Yosys 0.69)
+and placed and routed out of context with ``nextpnr-ecp5 --85k --package
+CABGA381 --speed 8 --placer static --freq 67 --seed 1``:
+
+================================= =========== ===========
+Figure                            Engine      Budget
+================================= =========== ===========
+LUT4 after synthesis              16,428
+CCU2C (two LUT4 each)             2,384
+logic cells after packing         23,286      about 10,000
+flip-flops                        13,165
+EBR (DP16KD)                      2           few
+multipliers (MULT18X18D)          4           10
+Fmax of ``clk``, seed 1           80.0 MHz    67 MHz
+Fmax of ``clk``, seed 2           79.8 MHz    67 MHz
+================================= =========== ===========
+
+The engine meets its clock but is more than twice its logic budget. Most of
+the logic is in two places. The three cost lanes take about 4,650 cells
+(one lane alone synthesizes to 1,448 LUT4 and 100 CCU2C, because every
+candidate cycle compares 600 census bits). The column selects of the three
+pixel arrays take roughly 4,000 cells, since every array row picks one of up
+to 20 pixels each cycle. Three lanes are what the cycle budget needs: with
+two, every level and the backward check need one more pass, which by our
+count adds about 70 cycles a track. The arrays could move into distributed
+RAM (one ``gen_ram_sdp`` per array row), which saves the column selects at
+the cost of one more pipeline stage, but that depends on how the FPGA
+wrapper maps small memories and was not tried.
+
+Testbench
+---------
+
+``tb/engine/run`` builds the testbench with Verilator for three engine
+configurations and runs twelve cases, in about three minutes. Test data come
+from the bit-exact model: a textured frame with flat, weak and periodic regions is shifted by a
+subpixel motion, and tracks are drawn near the borders, on the flat region,
+with wild or poor predictions, as new tracks, and crowded into one stripe.
+The band model returns, for each ring position, the newest frame row written
+there so far, and the frame advances one level-0 row every 1,111 cycles, so
+a read of a row that is not yet in, or already overwritten, gives wrong
+data. The memory model accepts requests and beats at random and returns
+reads after a random latency. For every job the checker compares status,
+cost, c, D and C with the model, the written patch bytes with the model's
+patch (three zero bytes a row), and the cycle count with 320. In ``crowd``
+it also checks the time between the first band reads of consecutive jobs
+of one stripe against 320. It fails on any missing or extra result or
+write, an unparsed line, a protocol error seen by the memory model, or a
+timeout.
+
+======== ==============================================================
+Case     Content
+======== ==============================================================
+smoke    12 tracks, one row every 200 cycles
+main     300 tracks, motion (2.375, -1.625)
+second   300 tracks, motion (-3.625, 4.25)
+crowd    20 tracks admitted in stripe 40, run back to back
+camera1  60 tracks, ``CAM_BASE`` 0x400000
+short    60 tracks, 1280 x 120
+tail     20 tracks in stripe 87, the next frame starts 50 cycles after
+         the last row, so dispatch depends on ``frm_seq``
+overrun  60 tracks with one row every 30 cycles, so the guard fires;
+         every result is the model's or ``BAND_OVERWRITE``
+slowmem  60 tracks, slow memory, cycle limit not checked
+readerr  error on read burst 100, exactly one ``MEMORY_ERROR``
+writeerr error on the third write, exactly one ``MEMORY_ERROR``
+abort    abort in the sixth job, drain, then the jobs again
+======== ==============================================================
+
+The smoke case also passes under Icarus Verilog, four-state, which takes
+about five minutes and is left out of the script (``iverilog -g2005`` on the
+testbench, the engine and ``gen_ram_sdp``, then ``vvp`` with
+``+data=<case directory> +LINE=200``). The testbench reads a few engine
+signals by hierarchical name, for its ``+trace`` output and to place the
+abort inside a job.
+
+Four faults planted in copies of the engine were each caught by the cases
+above: the lane tie order (``main``), the parabola's last comparison
+(``main``), the horizontal texture terms (``main``) and the guard threshold
+(``overrun``, where reads of overwritten rows then give wrong results).
+Not covered: frames narrower than 1280, an abort while a patch write is in
+flight, and a memory error together with an abort.

@@ -1,0 +1,292 @@
+Track table
+===========
+
+``trk_table`` owns the track slots of one camera. At each frame start it
+sorts the active slots by stripe key, offers the admitted tracks to the
+engine in (key, slot) order and writes one record per slot as the results
+come back. When the frame's tracks are done it seeds new tracks into the free
+slots, closes the list with its header and raises the list event. An aborted
+frame instead lists every track that was active at its start and leaves the
+table empty. The submodules are the slot memory (``trk_table_slots``), seed
+selection (``trk_table_seed``), the list writer (``trk_table_writer``) and
+the list ring (``trk_table_ring``).
+
+Storage
+-------
+
+Every slot is one 71-bit word in three banks of 512 words, so 1,126 slots
+need no power-of-two depth.
+
+========= ====== =============================================================
+Field     Bits   Content
+========= ====== =============================================================
+S         14+13  position in eighths
+V         15+14  last displacement in eighths, signed
+age       11     frames tracked, saturating at 2047
+active    1      slot holds a track
+change    3      what the current frame did to the slot (see "Aborts")
+========= ====== =============================================================
+
+V is kept in 15 and 14 bits because a kept displacement is c - S with both
+positions inside the frame, so it stays below 8 x 1280 across and 8 x 720
+down. The engine still gets 16-bit ``job_vx`` and ``job_vy``.
+
+The order memory (2,048 x 18) holds the sorted ``{key, slot}`` list from
+address 0, the cell occupancy map from 1536 (16 cells a word) and the key
+counts of the sort or the strength histogram of the seeding from 1792. This
+limits ``MAX_TRACKS`` to 1,536. The list writer has a 128 x 32 buffer of 64
+records.
+
+Frame sequence
+--------------
+
+Frames and aborts queue as entries, four deep. A ``frm_start`` opens a frame
+entry and samples the register settings (``cfg_*``) and ``HARRIS_MIN`` for
+the pyramid. ``frm_seq``, ``frm_base`` and ``frm_abs0`` are taken one cycle
+later, and they must stay valid until the next ``frm_start``. The table works
+through the entries in order:
+
+1. List start. The ring slot is chosen and the list begins at offset 8.
+2. Sort (below), then dispatch and collection run side by side. Jobs are
+   offered as soon as the sort ends, and the engine decides when to start.
+3. Seed selection, once every result is in and the pyramid has pulsed
+   ``frm_mem_done`` for the frame.
+4. The remaining records are flushed, and when every record burst has its
+   write response the header is written. Its response raises
+   ``list_event``.
+
+``frm_par`` is the parity of the frame number that the entry's list will
+carry. It is valid in the ``frm_start`` cycle and held until the next one.
+A frame that starts with ``cfg_enable`` low produces no list and takes no
+frame number. Its candidate buffer is simply released.
+
+The candidate buffer of a frame is released (``cand_release``) once the table
+is done with it, in frame order, and only for frames that pulsed
+``frm_mem_done``. A frame that the pyramid cut with ``frm_abort`` gets no
+release, because the pyramid frees that buffer itself.
+
+Sort and admission
+------------------
+
+The key ``k = clamp(r3.y + p3.y, 0, H/8 - 1)`` is computed from the slot
+word as it is read. The sort is a counting sort in two passes over the slots,
+with a prefix sum over the keys in between:
+
+* count: one pass over all slots, counting active slots per key. This pass
+  also writes every slot back with its change code cleared;
+* prefix: the counts become the start position of each key;
+* place: a second pass in slot order writes ``{key, slot}`` at the position
+  of its key and advances it, so each key keeps slot order.
+
+The admission count runs along the sorted list. Dispatch and collection
+each count the entries of the current key, and an entry past the 20th of its
+key (``ADMIT_LIMIT``) is an ``OVERLOAD`` record that never reaches the
+engine. Collection writes one record per entry in list order, taking the
+next engine result for every admitted entry.
+
+=============== ==========================================================
+Result          Record and slot update
+=============== ==========================================================
+``TRACKED``     record at c with age + 1; S = c, V = D, occupancy set at C
+other codes     record at S with the result's cost; slot freed
+``OVERLOAD``    record at S with cost 0; slot freed
+=============== ==========================================================
+
+Selection
+---------
+
+A cell is eligible when the candidate table marks it valid and no
+``TRACKED`` result of this frame has its C in the cell, with the cell of C
+computed as ``(C.y / 24) * (W / 32) + C.x / 32`` (the division by 24 is
+``((C.y >> 3) * 43) >> 7``, exact up to row 1023). With F free slots we
+take the first F eligible candidates by strength key descending, then cell
+ascending.
+
+1. Count pass. One cell a cycle, counting eligible candidates per key into
+   the 256-entry histogram. Two cells in a row with the same key are handled
+   by forwarding the first count, because its write and the second read fall
+   in the same cycle.
+2. Threshold scan. When more cells are eligible than F, the histogram is
+   read from key 255 downwards until the running sum reaches F. That key is
+   the threshold T, and F minus the sum above T is the number taken at T.
+3. Take pass. Cells above T are taken, and cells at T until their quota is
+   used. Each taken cell gets the lowest free slot, found by a scan of the
+   slot memory that runs ahead into a two-entry queue, and a ``NEW`` record
+   at 8 x the corner.
+
+For example, with F = 3 and eligible cells 5 (key 90), 7 (key 120), 9 (key
+90) and 12 (key 90), the threshold is 90 with two taken there, so cells 5, 7
+and 9 are taken and receive the three lowest free slots in that order.
+
+List writer and ring
+--------------------
+
+Records are packed into bursts of up to 32 beats that stop at every 1 KB
+boundary. The records of a list start at offset 8, so the first kilobyte
+holds 127 of them in bursts of 32, 32, 32 and 31 beats, and every later
+kilobyte takes four full bursts. A partial burst leaves only at the end of
+the list. The buffer takes a record in two cycles and gives a beat every
+two cycles.
+
+The ring follows the interface document. We resolved the open points as
+follows:
+
+* ``LIST_LOCK`` holds a single slot, so a new lock moves it and a write with
+  bit 4 low unlocks.
+* The lock register is read as it will be after the cycle, so a lock that
+  arrives with the list start wins and the writer picks without that slot.
+* An acknowledgement in the same cycle as a list start applies after the
+  choice. An acknowledgement of the slot being written leaves it being
+  written but releases its lock.
+* A slot being written reads 3 in ``LIST_STATE`` even when locked.
+* If the header's write response is an error, no event is raised, the slot
+  goes back to free and ``LAST_LIST`` keeps its value. The frame number still
+  advances.
+
+Aborts
+------
+
+An entry is aborted by ``frm_abort`` while its frame is open (link loss or
+geometry) or by ``mem_err`` while its list has not yet issued its header. A
+``frm_abort`` with no frame open, or a ``mem_err`` that finds no such list,
+creates an entry of its own, which gives an abort list right after the list
+in progress. An abort that arrives during the sort waits for the sort to
+end, because the sort clears the change codes of the previous frame.
+
+The sequence pulses ``eng_abort``, accepts and drops any results, lets the
+writer finish the bursts already requested, and waits for ``eng_idle`` and
+every write response. The list then starts again at offset 8 of the same
+ring slot with one ``LINK_LOST`` or ``MEMORY_ERROR`` record per track active
+at the frame start, in slot order, and every slot is cleared.
+
+The slots were updated in place during the frame, so the start state is
+rebuilt from each word's change code:
+
+========= ============================================ =====================
+Code      Meaning                                      State at frame start
+========= ============================================ =====================
+none      untouched                                    as stored
+step      ``TRACKED``                                  S - V, age - 1
+held      ``TRACKED`` at age 2047                      S - V, age 2047
+freed     rejected or overload                         active, as stored
+new       seeded into a slot free at the start         not active
+reseed    seeded into a slot freed in this frame       S and age from the V
+                                                       and age fields
+========= ============================================ =====================
+
+A new track has V = 0 and age 0, which is why a reseeded slot can park the
+old position and age in those fields. Reads for the current state treat a
+reseeded word as V = 0 and age 0, and the next sort writes it back cleaned.
+
+Ports
+-----
+
+The ports follow the microarchitecture document. These were added or named
+here:
+
+====================== === ====================================================
+Port                   Dir Description
+====================== === ====================================================
+``frm_par``            out frame number parity of the frame being received
+``frm_harris_min``     out ``HARRIS_MIN`` sampled at ``frm_start``
+``cfg_enable`` etc.    in  ``CTRL`` bit, ``TEXTURE_MIN``, ``UNIQUE_RATIO``,
+                           ``HARRIS_MIN``, sampled at ``frm_start``
+``eng_abort``          out the engine's ``abort`` pulse
+``mem_err``            in  pulse, any error response of either camera
+``list_lock/ack``      in  pulses from the register block
+``list_command``       in  {lock bit, slot} of that write
+``list_state``         out ``LIST_STATE``, drops saturate at 255
+``last_list``          out {frame, slot} of the newest complete list
+``frame_count`` etc.   out ``FRAME_COUNT``, ``ACTIVE``, ``OVERLOADS``,
+                           ``OVERWRITES``, ``LOSSES``
+``list_event*``        out one-cycle event: frame, slot, count, flags
+``idle``               out nothing queued, nothing in flight
+====================== === ====================================================
+
+The event FIFO lives in the register block. ``FRAME_COUNT`` counts every
+list, including aborted ones, and equals the next frame number.
+``OVERLOADS`` and ``OVERWRITES`` count the records of completed lists only,
+as the model does. ``LOSSES`` counts link-loss lists, and ``ACTIVE`` is the
+count after the newest list. ``res_slot`` is not used, because the order
+already names the slot.
+
+Cycle counts
+------------
+
+After reset the table clears its slots in ``MAX_TRACKS`` cycles, and a frame
+that starts meanwhile waits in the queue.
+
+The sort takes 512 cycles to clear the count and occupancy areas, 4 cycles
+an active slot and 3 an empty one in the count pass, 2 cycles a key for the
+prefix, and 5 cycles an active slot and 3 an empty one in the place pass.
+With 1,126 active slots and 90 keys that is 512 + 4 x 1,126 + 180 + 5 x 1,126
+= 10,826 cycles, which the testbench measures exactly. The first dispatch is
+needed about 52,000 cycles after the frame start, so the sort uses a fifth
+of that time.
+
+Seed selection takes 1,200 + 75 cycles for the count pass (one cycle every
+16 cells loads an occupancy word), up to 257 for the threshold scan and
+1,275 for the take pass, about 2,800 cycles or 0.056 ms. A frame that seeds
+about a thousand tracks at once is paced by the writer at two cycles a
+record, and the largest count in the testbench is 3,612 cycles (0.072 ms)
+against 0.05 ms in the latency budget. The list close after the last record
+takes up to 191 cycles with the testbench's memory latencies. Dispatch and
+collection take about 6 cycles a track, far below the engine's 320.
+
+Resources
+---------
+
+Out of context on the LFE5U-85F, ``MAX_TRACKS`` = 1,126, 1280 x 720, with
+``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --placer static --freq 67
+--seed 1``:
+
+=============== ========= ========
+Resource        Used      Budget
+=============== ========= ========
+LUT4            2,483     2,600
+CCU2C           355
+TRELLIS_COMB    3,439
+FF              1,765
+EBR             9         8
+Multipliers     2         6
+Fmax            69.6 MHz  67 MHz
+=============== ========= ========
+
+The EBR are the slot banks (3 x 2), the order memory (2) and the writer
+buffer (1). At 1,024 slots two banks suffice and the count is 7. Counting the
+carry cells as two LUT4 each the logic comes to about 3,190 LUT4, above the
+budget. The largest parts are the main sequence with its memory port
+multiplexers, the seed pipeline and the frame queue. The critical path runs
+from the slot memory output through the stripe key into the count address
+register, with 0.4 ns to spare at 67 MHz.
+
+Testbench
+---------
+
+``tb/table/run`` runs three cases: 1280 x 720 with 1,126 slots (39 steps),
+1280 x 96 with 1,024 slots, and 1280 x 720 with 1,024 slots. For each case
+``gen.py`` runs the model's ``Camera`` with its matching and Harris steps
+replaced by scripted engine results and candidates, so the sort, admission,
+records, seeding, ring and aborts are the model's own code. The testbench
+replays the same results through a behavioural engine with random
+back-pressure and latency, serves the candidates and frame status from a
+behavioural pyramid, and accepts the list writes in a memory model with
+random ready and response delays. ``check.py`` then requires every list,
+word for word, every job of every completed frame and the counter registers
+to equal the model.
+
+The steps cover overload at 21 and more tracks a key, seeding with
+thresholds and ties, the ring without a reader, a locked slot under a full
+ring, a lock in the same cycle as the list start, link loss during the sort
+and during dispatch, a loss after the last row, memory errors during the
+sort, dispatch and seed selection and between frames, a disabled frame,
+frames back to back, a reset in the middle of a frame and a frame start in
+the first cycle after each reset. The memory model checks burst length,
+alignment, the 1 KB rule, ``mc_wlast``, data only after its request, no
+write into the locked slot and a header only after its records.
+
+Not covered by the testbench: a header write that returns an error, age
+saturation at 2047 (and with it the held change code), ``BAND_OVERWRITE``
+against a model that knows the guard (the expected header gets bit 31 from
+the records), more than one event queued behind a long frame, and the
+integration with the real pyramid, engine and register block.

@@ -1,0 +1,389 @@
+// Seed selection: picks the strongest free candidates and fills free slots.
+// A first pass over the cells counts the eligible candidates by strength key
+// into the histogram, a scan from the top key finds the threshold, and a second
+// pass takes the candidates at or above it in cell order, each into the lowest
+// free slot. Both passes take one cell a cycle plus one cycle every 16 cells to
+// load the occupancy word.
+module trk_table_seed #(
+    parameter FRAME_W    = 1280,
+    parameter FRAME_H    = 720,
+    parameter MAX_TRACKS = 1024
+) (
+    input             clk,
+    input             rst_n,
+
+    input             start,
+    input             cancel,
+    input      [11:0] free_slots,
+    output reg        done,
+    output reg [11:0] seeded,
+
+    // order memory: occupancy map and histogram
+    output reg        order_rd_en,
+    output reg [10:0] order_rd_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input      [17:0] order_rd_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg        order_wr_en,
+    output reg [10:0] order_wr_addr,
+    output reg [17:0] order_wr_data,
+
+    // candidate table
+    output            cand_rd_en,
+    output     [10:0] cand_rd_cell,
+    input      [18:0] cand_rd_data,
+
+    // slot memory
+    output            slot_rd_en,
+    output     [10:0] slot_rd_addr,
+    // A free slot's V field is of no use here
+    /* verilator lint_off UNUSEDSIGNAL */
+    input      [70:0] slot_rd_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output            slot_wr_en,
+    output     [10:0] slot_wr_addr,
+    output     [70:0] slot_wr_data,
+
+    // NEW records
+    output reg        rec_valid,
+    output reg [63:0] rec_data,
+    input             rec_ready
+);
+
+    localparam CELL_COLS = FRAME_W / 32;
+    localparam CELLS     = CELL_COLS * (FRAME_H / 24);
+    localparam [10:0] OCC_BASE   = 11'd1536;
+    localparam [10:0] COUNT_BASE = 11'd1792;
+    /* verilator lint_off WIDTHTRUNC */
+    localparam [10:0] LAST_CELL  = CELLS - 1;
+    localparam [10:0] LAST_COL   = CELL_COLS - 1;
+    localparam [10:0] LAST_SLOT  = MAX_TRACKS - 1;
+    /* verilator lint_on WIDTHTRUNC */
+
+    // Slot word, as in trk_table
+    localparam [2:0] CH_FREED  = 3'd3;
+    localparam [2:0] CH_NEW    = 3'd4;
+    localparam [2:0] CH_RESEED = 3'd5;
+    localparam [3:0] ST_NEW    = 4'd1;
+
+    localparam [1:0] PASS_IDLE   = 2'd0;
+    localparam [1:0] PASS_COUNT  = 2'd1;
+    localparam [1:0] PASS_THRESH = 2'd2;
+    localparam [1:0] PASS_TAKE   = 2'd3;
+
+    reg [1:0]  pass;
+    reg        restart;
+    wire       busy = pass != PASS_IDLE;
+    reg [11:0] free;
+    reg [11:0] eligible;
+    reg        take_all;
+    reg [7:0]  threshold;
+    reg [11:0] take_at_threshold;
+
+    // ------------------------------------------------------------------
+    // Cell stream shared by both passes
+
+    reg [10:0] issue_cell;
+    reg        issuing;
+    reg        occ_loaded;
+    reg        s1_valid;
+    reg [3:0]  s1_bit;
+    reg        s1_first;
+    reg [5:0]  s1_col;
+    reg [4:0]  s1_row;
+    reg [15:0] occ_word;
+    wire       stall;
+
+    wire scan_pass  = pass == PASS_COUNT || pass == PASS_TAKE;
+    wire group_head = issue_cell[3:0] == 4'd0;
+    wire issue_occ  = scan_pass && issuing && group_head && !occ_loaded && !s1_valid && !stall;
+    wire issue_cand = scan_pass && issuing && !stall &&
+                      (!group_head || occ_loaded || issue_occ);
+
+    wire [15:0] occ_now   = s1_first ? order_rd_data[15:0] : occ_word;
+    wire        occupied  = occ_now[s1_bit];
+    wire [7:0]  cand_key  = cand_rd_data[17:10];
+    wire        eligible_cell = cand_rd_data[18] && !occupied;
+
+    assign cand_rd_en   = issue_cand;
+    assign cand_rd_cell = issue_cell;
+
+    // ------------------------------------------------------------------
+    // Histogram, with the count of the previous cell forwarded when it has
+    // the same key, because its write and this read fall in one cycle.
+
+    reg        s2_valid;
+    reg [7:0]  s2_key;
+    reg        s2_forward;
+    reg [10:0] last_value;
+    wire       forward = s2_valid && s2_key == cand_key;
+    wire [10:0] count_value = s2_forward ? last_value : order_rd_data[10:0];
+
+    // Threshold scan from the top key
+    reg [7:0]  scan_key;
+    reg        scan_issue;
+    reg        t1_valid;
+    reg [7:0]  t1_key;
+    reg [11:0] sum;
+    wire [11:0] sum_next = sum + {1'b0, order_rd_data[10:0]};
+
+    // Order memory port
+    always @(*) begin
+        order_rd_en = 1'b0;
+        order_rd_addr = OCC_BASE + {4'd0, issue_cell[10:4]};
+        order_wr_en = 1'b0;
+        order_wr_addr = COUNT_BASE + {3'd0, s2_key};
+        order_wr_data = {7'd0, count_value + 1'b1};
+        if (issue_occ)
+            order_rd_en = 1'b1;
+        else if (pass == PASS_COUNT && s1_valid && eligible_cell && !forward) begin
+            order_rd_en = 1'b1;
+            order_rd_addr = COUNT_BASE + {3'd0, cand_key};
+        end else if (pass == PASS_THRESH && scan_issue) begin
+            order_rd_en = 1'b1;
+            order_rd_addr = COUNT_BASE + {3'd0, scan_key};
+        end
+        if (pass == PASS_COUNT && s2_valid)
+            order_wr_en = 1'b1;
+    end
+
+    // ------------------------------------------------------------------
+    // Free slots, found ahead of the take pass
+
+    reg [10:0] free_scan;
+    reg        free_scanning;
+    reg        free_inflight;
+    reg [10:0] free_inflight_slot;
+    reg [1:0]  fifo_count;
+    reg [49:0] fifo [0:1];
+
+    wire       take = s1_valid && eligible_cell &&
+                      (take_all || cand_key > threshold ||
+                       (cand_key == threshold && take_at_threshold != 12'd0));
+    wire       rec_free = !rec_valid || rec_ready;
+    assign     stall = pass == PASS_TAKE && take && !(fifo_count != 2'd0 && rec_free);
+    wire       taking = pass == PASS_TAKE && take && !stall;
+    wire       scan_read = busy && free_scanning &&
+                           {1'b0, fifo_count} + {2'd0, free_inflight} < 3'd2;
+
+    wire [49:0] head = fifo[0];
+    wire [10:0] corner_x = {s1_col, cand_rd_data[9:5]};
+    wire [9:0]  corner_y = {s1_row, 4'd0} + {1'b0, s1_row, 3'd0} + {5'd0, cand_rd_data[4:0]};
+
+    assign slot_rd_en   = scan_read;
+    assign slot_rd_addr = free_scan;
+    assign slot_wr_en   = taking;
+    assign slot_wr_addr = head[10:0];
+    assign slot_wr_data = head[11] ?
+        {CH_RESEED, 1'b1, head[49:39], 1'b0, head[38:26], 1'b0, head[25:12],
+         corner_y, 3'd0, corner_x, 3'd0} :
+        {CH_NEW, 1'b1, 11'd0, 14'd0, 15'd0, corner_y, 3'd0, corner_x, 3'd0};
+
+    wire        found_free = free_inflight && !slot_rd_data[67];
+    wire [49:0] found_entry = {slot_rd_data[66:56], slot_rd_data[26:14], slot_rd_data[13:0],
+                               slot_rd_data[70:68] == CH_FREED, free_inflight_slot};
+
+    // ------------------------------------------------------------------
+
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            pass <= PASS_IDLE;
+            restart <= 1'b0;
+            done <= 1'b0;
+            seeded <= 12'd0;
+            free <= 12'd0;
+            eligible <= 12'd0;
+            take_all <= 1'b0;
+            threshold <= 8'd0;
+            take_at_threshold <= 12'd0;
+            issue_cell <= 11'd0;
+            issuing <= 1'b0;
+            occ_loaded <= 1'b0;
+            s1_valid <= 1'b0;
+            s1_bit <= 4'd0;
+            s1_first <= 1'b0;
+            s1_col <= 6'd0;
+            s1_row <= 5'd0;
+            occ_word <= 16'd0;
+            s2_valid <= 1'b0;
+            s2_key <= 8'd0;
+            s2_forward <= 1'b0;
+            last_value <= 11'd0;
+            scan_key <= 8'd0;
+            scan_issue <= 1'b0;
+            t1_valid <= 1'b0;
+            t1_key <= 8'd0;
+            sum <= 12'd0;
+            free_scan <= 11'd0;
+            free_scanning <= 1'b0;
+            free_inflight <= 1'b0;
+            free_inflight_slot <= 11'd0;
+            fifo_count <= 2'd0;
+            fifo[0] <= 50'd0;
+            fifo[1] <= 50'd0;
+            rec_valid <= 1'b0;
+            rec_data <= 64'd0;
+        end else begin
+            done <= 1'b0;
+            if (rec_valid && rec_ready)
+                rec_valid <= 1'b0;
+
+            // Second pass over the cells
+            if (restart && pass == PASS_TAKE) begin
+                restart <= 1'b0;
+                issue_cell <= 11'd0;
+                issuing <= 1'b1;
+                occ_loaded <= 1'b0;
+                s1_col <= 6'd0;
+                s1_row <= 5'd0;
+            end
+
+            // Cell stream
+            if (issue_cand) begin
+                issue_cell <= issue_cell + 1'b1;
+                if (issue_cell == LAST_CELL)
+                    issuing <= 1'b0;
+                if (issue_cell[3:0] == 4'd15)
+                    occ_loaded <= 1'b0;
+            end
+            if (issue_occ)
+                occ_loaded <= 1'b1;
+            if (!stall) begin
+                s1_valid <= issue_cand;
+                s1_bit <= issue_cell[3:0];
+                s1_first <= issue_occ;
+                if (s1_valid) begin
+                    if (s1_first)
+                        occ_word <= order_rd_data[15:0];
+                    if ({5'd0, s1_col} == LAST_COL) begin
+                        s1_col <= 6'd0;
+                        s1_row <= s1_row + 1'b1;
+                    end else
+                        s1_col <= s1_col + 1'b1;
+                end
+            end
+
+            case (pass)
+                PASS_COUNT: begin
+                    s2_valid <= s1_valid && eligible_cell;
+                    s2_key <= cand_key;
+                    s2_forward <= forward;
+                    if (s2_valid)
+                        last_value <= count_value + 1'b1;
+                    if (s1_valid && eligible_cell)
+                        eligible <= eligible + 1'b1;
+                    if (!issuing && !s1_valid && !s2_valid) begin
+                        sum <= 12'd0;
+                        scan_key <= 8'd255;
+                        scan_issue <= 1'b1;
+                        t1_valid <= 1'b0;
+                        restart <= 1'b1;
+                        if (eligible <= free) begin
+                            take_all <= 1'b1;
+                            pass <= PASS_TAKE;
+                        end else
+                            pass <= PASS_THRESH;
+                    end
+                end
+
+                PASS_THRESH: begin
+                    t1_valid <= scan_issue;
+                    t1_key <= scan_key;
+                    if (scan_issue) begin
+                        scan_key <= scan_key - 1'b1;
+                        if (scan_key == 8'd0)
+                            scan_issue <= 1'b0;
+                    end
+                    if (t1_valid) begin
+                        if (sum_next >= free) begin
+                            threshold <= t1_key;
+                            take_at_threshold <= free - sum;
+                            scan_issue <= 1'b0;
+                            restart <= 1'b1;
+                            pass <= PASS_TAKE;
+                        end else
+                            sum <= sum_next;
+                    end
+                end
+
+                PASS_TAKE: begin
+                    if (taking) begin
+                        rec_valid <= 1'b1;
+                        rec_data <= {11'd0, 10'd0, head[10:0], 1'b0, ST_NEW,
+                                     corner_y, 3'd0, corner_x, 3'd0};
+                        seeded <= seeded + 1'b1;
+                        if (!take_all && cand_key == threshold)
+                            take_at_threshold <= take_at_threshold - 1'b1;
+                    end
+                    if (!restart && !issuing && !s1_valid && rec_free) begin
+                        pass <= PASS_IDLE;
+                        done <= 1'b1;
+                    end
+                end
+
+                default: ;
+            endcase
+
+            // Free slot queue
+            free_inflight <= scan_read;
+            free_inflight_slot <= free_scan;
+            if (scan_read) begin
+                free_scan <= free_scan + 1'b1;
+                if (free_scan == LAST_SLOT)
+                    free_scanning <= 1'b0;
+            end
+            case ({found_free, taking})
+                2'b10: begin
+                    fifo[fifo_count[0]] <= found_entry;
+                    fifo_count <= fifo_count + 1'b1;
+                end
+                2'b01: begin
+                    fifo[0] <= fifo[1];
+                    fifo_count <= fifo_count - 1'b1;
+                end
+                2'b11: begin
+                    if (fifo_count == 2'd1)
+                        fifo[0] <= found_entry;
+                    else begin
+                        fifo[0] <= fifo[1];
+                        fifo[1] <= found_entry;
+                    end
+                end
+                default: ;
+            endcase
+
+            if (start) begin
+                pass <= PASS_COUNT;
+                free <= free_slots;
+                seeded <= 12'd0;
+                eligible <= 12'd0;
+                take_all <= 1'b0;
+                threshold <= 8'd255;
+                take_at_threshold <= 12'd0;
+                issue_cell <= 11'd0;
+                issuing <= 1'b1;
+                occ_loaded <= 1'b0;
+                s1_valid <= 1'b0;
+                s1_col <= 6'd0;
+                s1_row <= 5'd0;
+                s2_valid <= 1'b0;
+                free_scan <= 11'd0;
+                free_scanning <= 1'b1;
+                free_inflight <= 1'b0;
+                fifo_count <= 2'd0;
+            end
+
+            if (cancel) begin
+                pass <= PASS_IDLE;
+                restart <= 1'b0;
+                issuing <= 1'b0;
+                s1_valid <= 1'b0;
+                s2_valid <= 1'b0;
+                free_scanning <= 1'b0;
+                free_inflight <= 1'b0;
+                rec_valid <= 1'b0;
+            end
+        end
+
+endmodule

@@ -10,8 +10,8 @@ job, in job order. Everything is in the ``clk`` domain and uses only the
 generic cells.
 
 The engine searches by streaming. A level's pixels are loaded from the bands
-into a register array, and the array is read one column at a time into a
-five-column pixel window. The window yields seven census vectors a column,
+into an array of small RAMs, one RAM per array row, and the array is read one
+column at a time into a five-column pixel window. The window yields seven census vectors a column,
 which shift into a five-column census window, and three cost lanes compare
 three overlapping 5 x 5 blocks of it with the reference at once. A column
 cycle therefore scores one candidate in each of three search rows. Level 3
@@ -49,7 +49,10 @@ Band loader
 
 Each level is loaded into one of two arrays. Levels 3 to 1 share a 13-row
 array of nine 16-bit words and level 0 has a 21-row array of five 32-bit
-words. For a window that lies inside the level, the reads are:
+words. Every array row is a ``gen_ram_sdp`` of 16 words (16 or 32 bits
+wide), which the FPGA maps to distributed RAM. The upper half of the level-0
+rows also holds the references (see below). For a window that lies inside
+the level, the reads are:
 
 ===== ============= ========== ======= ================ ==========
 Level Rows          Columns    Words   Row groups       Reads
@@ -84,19 +87,39 @@ Column stream
 ~~~~~~~~~~~~~
 
 A pass issues columns of one array, 13 pixels high, at one column a cycle
-(held while the column's word is still being loaded). The stages are:
+(held while the column's word is still being loaded). The row RAMs are read
+a cycle ahead of the issue, with the index the issue stage will hold next,
+so the RAM output register lines up with the issue and the stream keeps its
+length. Each row RAM gives a word, and the column's pixel is picked from it
+(one of four at level 0, one of two above). The pass rows are then taken
+from the array rows by a shifter on the pass offset (0 to 9), and rows
+outside the level are replaced by the first or last frame row.
+
+Because a read in the same cycle as a write of the same word is undefined
+in the generic RAM, a word may only be issued two cycles after its last
+write. The issue stage therefore compares against ``words_ready``, which is
+``words_done`` a cycle late. This costs one cycle a level wherever the
+stream waits for the load, about four cycles a track.
+
+The stages are:
 
 ============ ==================================================== ======
 Stage        Function                                             Cycles
 ============ ==================================================== ======
-issue        column and row select of the array                   1
-census       24 comparisons for rows 2 to 8 of the window centre  1
+issue        RAM output, pixel select, row shifter                1
+census       census of rows 2 to 8 of the window centre           1
 lanes        25 Hamming distances, five row sums, total           3
 pick         lowest of three lanes, then lowest so far            2
 ============ ==================================================== ======
 
 The census and the lanes read their windows as they will be after the shift,
-so the windows themselves add no stage. A candidate becomes valid after nine
+so the windows themselves add no stage. Each pixel pair of the census is
+compared once. The centre is compared with the pixels to its right and
+below, which gives its own bit and the bit of the other pixel, and that
+second bit is held for one or two shifts until the other pixel is the
+centre. Only pairs whose other pixel never becomes a centre row (rows 0, 1,
+9 and 10) are compared directly, so a column takes 84 pair comparisons and
+15 single ones instead of 168. A candidate becomes valid after nine
 columns of a pass. Each column carries its pass settings with it, so a pass
 can be issued right behind another one. The winner logic compares the scan
 index as well as the cost, which gives the specification's tie rule (rows
@@ -104,15 +127,28 @@ ascending, then columns) although three rows are scored at once.
 
 References come from the reference buffer through the same stream: a
 reference pass of nine columns captures lane 2's window into the 600-bit
-reference register. The coarse references are loaded into a third array
-(13 rows of 16 pixels) 18 beats at a time, and the level-0 patch stays there
-for the backward check.
+reference register. The references are written into the upper half of
+level-0 rows 2 to 14, which holds two slots of 13 rows of 16 pixels, so a
+reference pass is a level-0 pass with its rows offset by two. The parts of a
+job go into the slots in the order L3, L2, L1, patch (slots 0, 1, 0, 1), and
+the patch stays in slot 1 for the backward check. A beat is written as two
+half beats through the bank inputs of the rows, so a part of n beats takes
+2n cycles. Band writes of level 0 have priority, and the reference loader
+waits while one is in progress.
+
+A part is loaded as soon as its slot is free. L2 goes in at the start of
+the job, L1 once the level-3 reference pass has been issued, and the patch
+once the level-2 pass has been issued. Level 3 of the next job goes into
+slot 0 once the level-1 pass has been issued and the patch is in, if the
+next job's beats have arrived. Each slot carries a tag (valid, job half,
+part), and a reference pass waits for the tag of its own part.
 
 Level sequence
 ~~~~~~~~~~~~~~
 
-Before the first band read the engine loads the level-3 reference, runs its
-reference pass and sets up the level-3 load. The load is then held until
+Before the first band read the engine runs the level-3 reference pass (the
+reference is normally already loaded during the previous job) and sets up
+the level-3 load. The load is then held until
 level-3 row ``min(k + 5, H/8 - 1)`` of the job's frame is complete
 (``frm_rows`` of level 3 above that row, or ``frm_seq`` different from
 ``job_seq``). The reference pass of each lower level runs while that level
@@ -145,9 +181,8 @@ reference is a candidate patch.
 The result is raised only after the write response, but the engine does not
 wait for it. When a job's status is known, its result fields move to the
 result registers and the next job starts, so the next job's set-up overlaps
-the write. While the backward passes drain, the next job's level-3
-reference is already loaded from the reference buffer. A job's own patch
-write waits until the result before it has been taken.
+the write. A job's own patch write waits until the result before it has been
+taken.
 
 Results
 ~~~~~~~

@@ -22,6 +22,12 @@ Module           Function
 
 The units talk through the interfaces below. All are in the ``clk``
 domain, and a valid/ready pair transfers on a cycle where both are high.
+The tables give the signals that every unit shares. The design notes of the
+pyramid, engine, table and subsystem top give the few signals that were added
+while each unit was designed (``frm_par``, ``abort``, ``eng_idle``,
+``eng_err``, ``overrun``, the list lock and acknowledge pulses and the list
+event) with their cycle timing, and the subsystem note lists every
+connection.
 
 Frame status (pyramid to engine and table)
 ------------------------------------------

@@ -489,9 +489,12 @@ module trk_engine #(
     reg  [6:0]  ref_load_base;
     reg  [4:0]  ref_load_count;
     reg  [4:0]  ref_load_last;
-    reg         ref_load_data;
-    reg  [4:0]  ref_load_word;
-    reg         ref_load_done;
+    reg  [1:0]  ref_load_part;
+    reg         ref_have;
+    reg  [4:0]  ref_word;
+    reg         ref_sub;
+    wire        ref_write;
+    wire        ref_read;
     wire [63:0] ref_read_data;
 
     gen_ram_sdp #(.DATA_W(64), .ADDR_W(8)) reference_buffer (
@@ -499,7 +502,7 @@ module trk_engine #(
         .wr_en   (mc_rvalid),
         .wr_addr ({rx_sel, rx_count}),
         .wr_data (mc_rdata),
-        .rd_en   (ref_load_busy),
+        .rd_en   (ref_read),
         .rd_addr ({ref_load_half, ref_load_base + {2'd0, ref_load_count}}),
         .rd_data (ref_read_data)
     );
@@ -509,11 +512,10 @@ module trk_engine #(
     //------------------------------------------------------------------
 
     // Current levels 1 to 3, 13 rows of 9 words; current level 0, 21 rows of
-    // 5 words; references, 13 rows of 16 pixels. Rows of the band arrays are
-    // placed by bank, so array row j always takes bank j mod B.
-    reg [13*144-1:0] array_coarse;
-    reg [21*160-1:0] array_fine;
-    reg [13*128-1:0] array_ref;
+    // 5 words. Rows are placed by bank, so array row j always takes bank
+    // j mod B. Each row is a small RAM, read a cycle ahead of the issue. The
+    // upper half of level-0 rows 2 to 14 holds two reference slots of 13 rows
+    // of 16 pixels.
 
     //------------------------------------------------------------------
     // Band loader
@@ -552,6 +554,7 @@ module trk_engine #(
     reg  [2:0]  load_g;
     reg  [3:0]  load_w;
     reg  [3:0]  words_done;
+    reg  [3:0]  words_ready;
     reg         band_finish;
 
     wire [6:0] band_depth = (band_level == 2'd0) ? 7'd80 : (band_level == 2'd1) ? 7'd48 :
@@ -604,36 +607,33 @@ module trk_engine #(
             band_mod = band_mod - {4'b0, band_depth};
     end
 
-    // Quotient by a small constant, read off the thermometer code of the value
-    function [3:0] quotient;
-        input [6:0] value;
-        input [6:0] divisor;
-        reg [15:0] above;
-        integer k;
-        begin
-            above[0] = 1'b1;
-            for (k = 1; k < 16; k = k + 1)
-                above[k] = {25'd0, value} >= k * {25'd0, divisor};
-            quotient[3] = above[8];
-            quotient[2] = above[8] ? above[12] : above[4];
-            quotient[1] = above[{quotient[3:2], 2'b10}];
-            quotient[0] = above[{quotient[3:1], 1'b1}];
+    // Quotients by 5 and 3 of values below 128, capped at 15, as constant tables
+    wire [511:0] fifths;
+    wire [511:0] thirds;
+    genvar qv;
+
+    generate
+        for (qv = 0; qv < 128; qv = qv + 1) begin : quotient
+            localparam integer FIFTH = (qv / 5 > 15) ? 15 : qv / 5;
+            localparam integer THIRD = (qv / 3 > 15) ? 15 : qv / 3;
+            assign fifths[4*qv +: 4] = FIFTH[3:0];
+            assign thirds[4*qv +: 4] = THIRD[3:0];
         end
-    endfunction
+    endgenerate
 
     // Bank and bank row of the first row, then the groups to read
     reg [2:0] band_q0_mod;
     reg [3:0] band_q0_div;
     reg [2:0] band_g_first;
     reg [2:0] band_g_last;
-    wire [3:0] band_q0_div5 = quotient(band_q0, 7'd5);
-    wire [3:0] band_q0_div3 = quotient(band_q0, 7'd3);
+    wire [3:0] band_q0_div5 = fifths[4*band_q0 +: 4];
+    wire [3:0] band_q0_div3 = thirds[4*band_q0 +: 4];
     wire [4:0] band_first_row = band_off_first + {2'd0, band_a};
     wire [4:0] band_last_row_a = band_off_last + {2'd0, band_a};
-    wire [3:0] band_first_div5 = quotient({2'd0, band_first_row}, 7'd5);
-    wire [3:0] band_last_div5 = quotient({2'd0, band_last_row_a}, 7'd5);
-    wire [3:0] band_first_div3 = quotient({2'd0, band_first_row}, 7'd3);
-    wire [3:0] band_last_div3 = quotient({2'd0, band_last_row_a}, 7'd3);
+    wire [3:0] band_first_div5 = fifths[4*band_first_row +: 4];
+    wire [3:0] band_last_div5 = fifths[4*band_last_row_a +: 4];
+    wire [3:0] band_first_div3 = thirds[4*band_first_row +: 4];
+    wire [3:0] band_last_div3 = thirds[4*band_last_row_a +: 4];
 
     always @(*)
         case (band_level)
@@ -691,8 +691,10 @@ module trk_engine #(
             load_g <= 3'd0;
             load_w <= 4'd0;
             words_done <= 4'd0;
+            words_ready <= 4'd0;
             band_finish <= 1'b0;
         end else begin
+            words_ready <= words_done;
             band_read <= 1'b0;
             band_finish <= 1'b0;
             load_valid <= band_read;
@@ -768,18 +770,37 @@ module trk_engine #(
     assign bb_addr_l2 = {2{band_addr[11:0]}};
     assign bb_addr_l3 = {2{band_addr[9:0]}};
 
-    // Band words into the arrays, row j from bank j mod B
-    genvar fr, fw, cr2, cw;
+    // Level being searched, set by the job sequencer
+    reg  [1:0]   level;
+
+    // Band words into the array RAMs, row j from bank j mod B. A reference
+    // half beat goes through every bank, so it needs no mux per row, and it
+    // waits while a level-0 word is written.
+    wire [4:0]   array_read_index;
+    wire [3:0]   fine_read_addr;
+    wire [3:0]   fine_write_addr = ref_write ? {1'b1, ref_load_part[0], ref_word[0], ref_sub} : {1'b0, load_w[2:0]};
+    wire [159:0] fine_write_data = ref_write ? {5{ref_sub ? ref_read_data[63:32] : ref_read_data[31:0]}} : bb_data_l0;
+    wire [167:0] fine_column;
+    wire [103:0] coarse_column;
+    reg  [4:0]   issue_idx;
+    genvar fr, cr2;
 
     generate
         for (fr = 0; fr < 21; fr = fr + 1) begin : fine_row
             localparam integer GROUP = fr / 5;
-            for (fw = 0; fw < 5; fw = fw + 1) begin : word
-                localparam integer WORD = fw;
-                always @(posedge clk)
-                    if (load_valid && load_level == 2'd0 && load_g == GROUP[2:0] && load_w == WORD[3:0])
-                        array_fine[fr*160 + fw*32 +: 32] <= bb_data_l0[32*(fr % 5) +: 32];
-            end
+            localparam integer REF_ROW = fr - 2;
+            wire [31:0] word;
+            wire take_ref = fr >= 2 && fr <= 14 && ref_write && ref_word[4:1] == REF_ROW[3:0];
+            gen_ram_sdp #(.DATA_W(32), .ADDR_W(4)) row_ram (
+                .clk     (clk),
+                .wr_en   (take_ref || (load_valid && load_level == 2'd0 && load_g == GROUP[2:0])),
+                .wr_addr (fine_write_addr),
+                .wr_data (fine_write_data[32*(fr % 5) +: 32]),
+                .rd_en   (1'b1),
+                .rd_addr (fine_read_addr),
+                .rd_data (word)
+            );
+            assign fine_column[8*fr +: 8] = word[8*issue_idx[1:0] +: 8];
         end
 
         for (cr2 = 0; cr2 < 13; cr2 = cr2 + 1) begin : coarse_row
@@ -790,12 +811,17 @@ module trk_engine #(
                                                       bb_data_l3[16*(cr2 % 2) +: 16];
             wire take = load_valid && (load_level == 2'd1 ? load_g == GROUP3[2:0] :
                                        load_level != 2'd0 && load_g == GROUP2[2:0]);
-            for (cw = 0; cw < 9; cw = cw + 1) begin : word
-                localparam integer WORD = cw;
-                always @(posedge clk)
-                    if (take && load_w == WORD[3:0])
-                        array_coarse[cr2*144 + cw*16 +: 16] <= data;
-            end
+            wire [15:0] word;
+            gen_ram_sdp #(.DATA_W(16), .ADDR_W(4)) row_ram (
+                .clk     (clk),
+                .wr_en   (take),
+                .wr_addr (load_w),
+                .wr_data (data),
+                .rd_en   (1'b1),
+                .rd_addr (array_read_index[4:1]),
+                .rd_data (word)
+            );
+            assign coarse_column[8*cr2 +: 8] = issue_idx[0] ? word[15:8] : word[7:0];
         end
     endgenerate
 
@@ -803,11 +829,20 @@ module trk_engine #(
     // Reference loader
     //------------------------------------------------------------------
 
+    // Parts are loaded in the order L3, L2, L1, patch, into slots 0, 1, 0, 1.
+    // Each beat is written as two half beats, so a part of n beats takes 2n
+    // cycles.
     reg        ref_start;
     reg        ref_start_half;
+    reg [1:0]  ref_start_part;
     reg        preloaded;
-    reg [6:0]  ref_start_base;
-    reg [4:0]  ref_start_last;
+    reg [3:0]  slot_tag0;
+    reg [3:0]  slot_tag1;
+    wire [6:0] ref_start_base = (ref_start_part == 2'd3) ? 7'd54 : {1'b0, ref_start_part, 4'd0} + {3'd0, ref_start_part, 1'b0};
+    wire       ref_done = ref_write && ref_sub && ref_word == ref_load_last;
+
+    assign ref_write = ref_have && !(load_valid && load_level == 2'd0);
+    assign ref_read = ref_load_busy && (!ref_have || (ref_write && ref_sub));
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -816,39 +851,53 @@ module trk_engine #(
             ref_load_base <= 7'd0;
             ref_load_count <= 5'd0;
             ref_load_last <= 5'd0;
-            ref_load_data <= 1'b0;
-            ref_load_word <= 5'd0;
-            ref_load_done <= 1'b0;
+            ref_load_part <= 2'd0;
+            ref_have <= 1'b0;
+            ref_word <= 5'd0;
+            ref_sub <= 1'b0;
+            slot_tag0 <= 4'd0;
+            slot_tag1 <= 4'd0;
         end else begin
-            ref_load_data <= ref_load_busy;
-            ref_load_word <= ref_load_count;
             if (ref_start) begin
                 ref_load_busy <= 1'b1;
                 ref_load_base <= ref_start_base;
                 ref_load_half <= ref_start_half;
+                ref_load_part <= ref_start_part;
                 ref_load_count <= 5'd0;
-                ref_load_last <= ref_start_last;
-                ref_load_done <= 1'b0;
-            end else if (ref_load_busy) begin
-                if (ref_load_count == ref_load_last)
-                    ref_load_busy <= 1'b0;
+                ref_load_last <= (ref_start_part == 2'd3) ? 5'd25 : 5'd17;
+                ref_sub <= 1'b0;
+                if (ref_start_part[0])
+                    slot_tag1 <= 4'd0;
                 else
-                    ref_load_count <= ref_load_count + 5'd1;
+                    slot_tag0 <= 4'd0;
+            end else begin
+                if (ref_read) begin
+                    ref_word <= ref_load_count;
+                    if (ref_load_count == ref_load_last)
+                        ref_load_busy <= 1'b0;
+                    else
+                        ref_load_count <= ref_load_count + 5'd1;
+                end
+                if (ref_read)
+                    ref_have <= 1'b1;
+                else if (ref_write && ref_sub)
+                    ref_have <= 1'b0;
+                if (ref_write)
+                    ref_sub <= ~ref_sub;
             end
-            if (ref_load_data && ref_load_word == ref_load_last)
-                ref_load_done <= 1'b1;
-        end
 
-    genvar rw;
-
-    generate
-        for (rw = 0; rw < 26; rw = rw + 1) begin : ref_word
-            localparam integer WORD = rw;
-            always @(posedge clk)
-                if (ref_load_data && ref_load_word == WORD[4:0])
-                    array_ref[rw*64 +: 64] <= ref_read_data;
+            // Tag of a complete slot: valid, job half, part
+            if (ref_done) begin
+                if (ref_load_part[0])
+                    slot_tag1 <= {1'b1, ref_load_half, ref_load_part};
+                else
+                    slot_tag0 <= {1'b1, ref_load_half, ref_load_part};
+            end
+            if (drain_done) begin
+                slot_tag0 <= 4'd0;
+                slot_tag1 <= 4'd0;
+            end
         end
-    endgenerate
 
     //------------------------------------------------------------------
     // Column stream
@@ -878,66 +927,53 @@ module trk_engine #(
 
     reg         issue_active;
     reg  [4:0]  issue_n;
-    reg  [4:0]  issue_idx;
     wire [103:0] column;
 
+    // A word may be issued two cycles after its last write, because the
+    // array RAMs are read a cycle ahead and a read beside a write is undefined
     wire [3:0] issue_word = (pass_src == SRC_FINE) ? {1'b0, issue_idx[4:2]} : issue_idx[4:1];
-    wire issue_ready = pass_src == SRC_REF || issue_word < words_done;
+    wire issue_ready = pass_src == SRC_REF || issue_word < words_ready;
     wire issue = issue_active && issue_ready;
 
     // Rows of a pass are the array rows from an offset on, except rows outside
     // the frame, which repeat the first or last frame row
-    wire signed [15:0] pass_offset = pass_y0 - band_ys + $signed({13'd0, band_a});
+    wire signed [15:0] pass_offset = (pass_src == SRC_REF) ? pass_y0 + 16'sd2 :
+                                     pass_y0 - band_ys + $signed({13'd0, band_a});
     wire signed [15:0] pass_last = level_h(band_level) - 16'sd1;
     wire signed [15:0] edge_top = $signed({13'd0, band_a}) - band_ys;
     wire signed [15:0] edge_bottom = pass_last - band_ys + $signed({13'd0, band_a});
-    reg  [9:0]  offset_fine_next;
-    reg  [2:0]  offset_coarse_next;
-    reg  [2:0]  offset_ref_next;
+    reg         row_valid_next;
     reg  [12:0] top_next;
     reg  [12:0] bottom_next;
     reg  [20:0] top_row_next;
     reg  [20:0] bottom_row_next;
     integer hr;
 
+    // Each flag set is one subtraction and a decode of its low bits
+    wire signed [15:0] above_top = 16'sd0 - pass_y0;
+    wire signed [15:0] below_room = pass_last - pass_y0;
+    wire above_many = above_top > 16'sd12;
+    wire offset_small = pass_offset[15:4] == 12'd0;
+    wire edge_top_small = edge_top[15:5] == 11'd0;
+    wire edge_bottom_small = edge_bottom[15:5] == 11'd0;
+
     always @(*) begin
-        offset_fine_next = 10'd0;
-        offset_coarse_next = 3'd0;
-        offset_ref_next = 3'd0;
+        row_valid_next = offset_small && pass_offset[3:0] < ((pass_src == SRC_COARSE) ? 4'd3 : 4'd10);
         top_next = 13'd0;
         bottom_next = 13'd0;
         top_row_next = 21'd0;
         bottom_row_next = 21'd0;
-        if (pass_src == SRC_REF) begin
-            offset_ref_next[0] = pass_y0 < 16'sd0;
-            offset_ref_next[1] = pass_y0 == 16'sd0;
-            offset_ref_next[2] = pass_y0 > 16'sd0;
-        end else begin
-            for (hr = 0; hr < 10; hr = hr + 1)
-                if (pass_src == SRC_FINE)
-                    offset_fine_next[hr] = pass_offset == $signed(hr[15:0]);
-                else if (hr < 3)
-                    offset_coarse_next[hr] = pass_offset == $signed(hr[15:0]);
+        if (pass_src != SRC_REF) begin
             for (hr = 0; hr < 13; hr = hr + 1) begin
-                top_next[hr] = pass_y0 + $signed(hr[15:0]) < 16'sd0;
-                bottom_next[hr] = pass_y0 + $signed(hr[15:0]) > pass_last;
+                top_next[hr] = pass_y0[15] && (above_many || above_top[3:0] > hr[3:0]);
+                bottom_next[hr] = below_room[15] || (below_room < 16'sd12 && below_room[3:0] < hr[3:0]);
             end
             for (hr = 0; hr < 21; hr = hr + 1) begin
-                top_row_next[hr] = edge_top == $signed(hr[15:0]);
-                bottom_row_next[hr] = edge_bottom == $signed(hr[15:0]);
+                top_row_next[hr] = edge_top_small && edge_top[4:0] == hr[4:0];
+                bottom_row_next[hr] = edge_bottom_small && edge_bottom[4:0] == hr[4:0];
             end
         end
     end
-
-    // Column and rows are held one-hot, so the array reads are AND-OR selects
-    function [19:0] one_hot20;
-        input [4:0] index;
-        integer k;
-        begin
-            for (k = 0; k < 20; k = k + 1)
-                one_hot20[k] = index == k[4:0];
-        end
-    endfunction
 
     // Columns are counted relative to the array, so the clamp is the only
     // arithmetic between two issues
@@ -951,10 +987,11 @@ module trk_engine #(
     wire signed [15:0] next_index = clamp(issue_u, issue_u_low, issue_u_high);
     wire [4:0]  issue_idx_first = go_index[4:0];
     wire [4:0]  issue_idx_next = next_index[4:0];
-    reg  [19:0] issue_column;
-    reg  [9:0]  offset_fine;
-    reg  [2:0]  offset_coarse;
-    reg  [2:0]  offset_ref;
+    assign array_read_index = pass_go ? issue_idx_first : issue ? issue_idx_next : issue_idx;
+    assign fine_read_addr = (pass_src == SRC_REF) ? {1'b1, ~level[0], array_read_index[3:2]}
+                                                  : {1'b0, array_read_index[4:2]};
+    reg  [3:0]  row_shift;
+    reg         row_valid;
     reg  [12:0] row_top;
     reg  [12:0] row_bottom;
     reg  [20:0] top_row;
@@ -965,13 +1002,11 @@ module trk_engine #(
             issue_active <= 1'b0;
             issue_n <= 5'd0;
             issue_idx <= 5'd0;
-            issue_column <= 20'd0;
             issue_u <= 16'sd0;
             issue_u_low <= 16'sd0;
             issue_u_high <= 16'sd0;
-            offset_fine <= 10'd0;
-            offset_coarse <= 3'd0;
-            offset_ref <= 3'd0;
+            row_shift <= 4'd0;
+            row_valid <= 1'b0;
             row_top <= 13'd0;
             row_bottom <= 13'd0;
             top_row <= 21'd0;
@@ -980,13 +1015,11 @@ module trk_engine #(
             issue_active <= 1'b1;
             issue_n <= 5'd0;
             issue_idx <= issue_idx_first;
-            issue_column <= one_hot20(issue_idx_first);
             issue_u <= go_u + 16'sd1;
             issue_u_low <= go_low;
             issue_u_high <= go_high;
-            offset_fine <= offset_fine_next;
-            offset_coarse <= offset_coarse_next;
-            offset_ref <= offset_ref_next;
+            row_shift <= pass_offset[3:0];
+            row_valid <= row_valid_next;
             row_top <= top_next;
             row_bottom <= bottom_next;
             top_row <= top_row_next;
@@ -994,67 +1027,40 @@ module trk_engine #(
         end else if (issue) begin
             issue_n <= issue_n + 5'd1;
             issue_idx <= issue_idx_next;
-            issue_column <= one_hot20(issue_idx_next);
             issue_u <= issue_u + 16'sd1;
             if (issue_n == pass_cols - 5'd1)
                 issue_active <= 1'b0;
         end
 
-    // Column read: the pixel of every array row, then the rows of the pass
-    wire [167:0] fine_column;
-    wire [103:0] coarse_column;
-    wire [103:0] ref_column;
+    // Rows of the pass, taken from the array rows by a shifter on the
+    // offset. Rows 13 to 20 only exist at level 0.
+    wire [167:0] array_rows;
     reg  [7:0]   edge_top_value;
     reg  [7:0]   edge_bottom_value;
     genvar ar, orow;
 
     generate
-        for (ar = 0; ar < 21; ar = ar + 1) begin : fine_read
-            reg [7:0] value;
-            integer k;
-            always @(*) begin
-                value = 8'd0;
-                for (k = 0; k < 20; k = k + 1)
-                    value = value | ({8{issue_column[k]}} & array_fine[ar*160 + 8*k +: 8]);
+        for (ar = 0; ar < 21; ar = ar + 1) begin : array_row
+            if (ar < 13) begin : shared
+                assign array_rows[8*ar +: 8] = (pass_src == SRC_COARSE) ? coarse_column[8*ar +: 8]
+                                                                         : fine_column[8*ar +: 8];
+            end else begin : fine_only
+                assign array_rows[8*ar +: 8] = fine_column[8*ar +: 8];
             end
-            assign fine_column[8*ar +: 8] = value;
         end
+    endgenerate
 
-        for (ar = 0; ar < 13; ar = ar + 1) begin : coarse_read
-            reg [7:0] value;
-            reg [7:0] value_ref;
-            integer k;
-            always @(*) begin
-                value = 8'd0;
-                value_ref = 8'd0;
-                for (k = 0; k < 18; k = k + 1)
-                    value = value | ({8{issue_column[k]}} & array_coarse[ar*144 + 8*k +: 8]);
-                for (k = 0; k < 16; k = k + 1)
-                    value_ref = value_ref | ({8{issue_column[k]}} & array_ref[ar*128 + 8*k +: 8]);
-            end
-            assign coarse_column[8*ar +: 8] = value;
-            assign ref_column[8*ar +: 8] = value_ref;
-        end
+    wire [255:0] shift_in = {88'd0, array_rows};
+    wire [159:0] shift_8 = row_shift[3] ? shift_in[64 +: 160] : shift_in[0 +: 160];
+    wire [127:0] shift_4 = row_shift[2] ? shift_8[32 +: 128] : shift_8[0 +: 128];
+    wire [111:0] shift_2 = row_shift[1] ? shift_4[16 +: 112] : shift_4[0 +: 112];
+    wire [103:0] shift_1 = row_shift[0] ? shift_2[8 +: 104] : shift_2[0 +: 104];
 
+    generate
         for (orow = 0; orow < 13; orow = orow + 1) begin : pass_row
-            // Arrays padded so that every offset row exists
-            wire [8*31-1:0] fine_rows = {80'd0, fine_column};
-            wire [8*16-1:0] coarse_rows = {24'd0, coarse_column};
-            wire [8*18-1:0] ref_rows = {24'd0, ref_column, 16'd0};
-            reg [7:0] value;
-            integer k;
-            always @(*) begin
-                value = 8'd0;
-                for (k = 0; k < 10; k = k + 1)
-                    value = value | ({8{offset_fine[k]}} & fine_rows[8*(orow+k) +: 8]);
-                for (k = 0; k < 3; k = k + 1)
-                    value = value | ({8{offset_coarse[k]}} & coarse_rows[8*(orow+k) +: 8]);
-                value = value | ({8{offset_ref[0]}} & ref_rows[8*orow +: 8])
-                              | ({8{offset_ref[1]}} & ref_rows[8*(orow+2) +: 8])
-                              | ({8{offset_ref[2]}} & ref_rows[8*(orow+5) +: 8]);
-            end
             assign column[8*orow +: 8] = row_top[orow] ? edge_top_value :
-                                         row_bottom[orow] ? edge_bottom_value : value;
+                                         row_bottom[orow] ? edge_bottom_value :
+                                         shift_1[8*orow +: 8] & {8{row_valid}};
         end
     endgenerate
 
@@ -1065,12 +1071,8 @@ module trk_engine #(
         edge_top_value = 8'd0;
         edge_bottom_value = 8'd0;
         for (ek = 0; ek < 21; ek = ek + 1) begin
-            edge_top_value = edge_top_value | ({8{top_row[ek] && pass_src == SRC_FINE}} & fine_column[8*ek +: 8]);
-            edge_bottom_value = edge_bottom_value | ({8{bottom_row[ek] && pass_src == SRC_FINE}} & fine_column[8*ek +: 8]);
-        end
-        for (ek = 0; ek < 13; ek = ek + 1) begin
-            edge_top_value = edge_top_value | ({8{top_row[ek] && pass_src == SRC_COARSE}} & coarse_column[8*ek +: 8]);
-            edge_bottom_value = edge_bottom_value | ({8{bottom_row[ek] && pass_src == SRC_COARSE}} & coarse_column[8*ek +: 8]);
+            edge_top_value = edge_top_value | ({8{top_row[ek]}} & array_rows[8*ek +: 8]);
+            edge_bottom_value = edge_bottom_value | ({8{bottom_row[ek]}} & array_rows[8*ek +: 8]);
         end
     end
 
@@ -1119,20 +1121,58 @@ module trk_engine #(
             s3_tag <= s1_tag;
         end
 
+    // Census of the centre column. Each pixel pair is compared once: the
+    // centre against the pixels to its right and below gives both census
+    // bits, and the bit of the later centre is kept for one or two shifts.
     wire [167:0] census_column;
+    wire [83:0]  pair_less;
+    wire [83:0]  pair_more;
+    reg  [83:0]  pair_more_1;
+    reg  [83:0]  pair_more_2;
 
-    genvar cr, cb;
+    genvar cr, cb, pp;
     generate
         for (cr = 0; cr < 7; cr = cr + 1) begin : census_row
             wire [7:0] centre = pixel_window_next[2*104 + (cr+2)*8 +: 8];
+
+            // Pairs right (dx 1 and 2, dy -2 to 2) and below (dx 0, dy 1 and 2)
+            for (pp = 0; pp < 12; pp = pp + 1) begin : pair
+                localparam integer PX = (pp < 10) ? 1 + pp / 5 : 0;
+                localparam integer PY = (pp < 10) ? pp % 5 - 2 : pp - 9;
+                wire [7:0] other = pixel_window_next[(2+PX)*104 + (cr+2+PY)*8 +: 8];
+                wire [8:0] difference = {1'b0, other} - {1'b0, centre};
+                assign pair_less[12*cr + pp] = difference[8];
+                assign pair_more[12*cr + pp] = !difference[8] && difference[7:0] != 8'd0;
+            end
+
             for (cb = 0; cb < 24; cb = cb + 1) begin : census_bit
-                localparam POS = (cb < 12) ? cb : cb + 1;
-                localparam DX = POS % 5;
-                localparam DY = POS / 5;
-                assign census_column[24*cr + cb] = pixel_window_next[DX*104 + (cr+DY)*8 +: 8] < centre;
+                localparam integer POS = (cb < 12) ? cb : cb + 1;
+                localparam integer OX = POS % 5 - 2;
+                localparam integer OY = POS / 5 - 2;
+                localparam integer OTHER = cr + OY;
+                localparam integer FORWARD = (OX > 0) ? (OX - 1) * 5 + OY + 2 : 9 + OY;
+                localparam integer BACKWARD = (OX < 0) ? (-OX - 1) * 5 - OY + 2 : 9 - OY;
+                if (OX > 0 || (OX == 0 && OY > 0)) begin : forward
+                    assign census_column[24*cr + cb] = pair_less[12*cr + FORWARD];
+                end else if (OTHER < 0 || OTHER > 6) begin : direct
+                    assign census_column[24*cr + cb] =
+                        pixel_window_next[(OX+2)*104 + (cr+2+OY)*8 +: 8] < centre;
+                end else if (OX == 0) begin : below
+                    assign census_column[24*cr + cb] = pair_more[12*OTHER + BACKWARD];
+                end else if (OX == -1) begin : left
+                    assign census_column[24*cr + cb] = pair_more_1[12*OTHER + BACKWARD];
+                end else begin : far_left
+                    assign census_column[24*cr + cb] = pair_more_2[12*OTHER + BACKWARD];
+                end
             end
         end
     endgenerate
+
+    always @(posedge clk)
+        if (s1_valid) begin
+            pair_more_1 <= pair_more;
+            pair_more_2 <= pair_more_1;
+        end
 
     always @(posedge clk) begin
         if (issue)
@@ -1294,15 +1334,24 @@ module trk_engine #(
     reg  [135:0] tex_diff_next;
     integer tr;
 
+    // One subtraction and a conditional negate
     function [7:0] absdiff;
         input [7:0] a;
         input [7:0] b;
-        absdiff = (a > b) ? a - b : b - a;
+        reg [8:0] difference;
+        begin
+            difference = {1'b0, a} - {1'b0, b};
+            absdiff = (difference[7:0] ^ {8{difference[8]}}) + {7'd0, difference[8]};
+        end
     endfunction
 
     // Rows W0.y-4 to W0.y+4 of this column and the one before
     wire [103:0] tex_column = s1_pixels >> {pass_tex_row, 3'b000};
-    wire [103:0] tex_before = pixel_window[4*104 +: 104] >> {pass_tex_row, 3'b000};
+    reg  [71:0]  tex_before;
+
+    always @(posedge clk)
+        if (s1_valid)
+            tex_before <= tex_column[71:0];
 
     always @(*) begin
         tex_diff_next = 136'd0;
@@ -1471,7 +1520,6 @@ module trk_engine #(
     wire signed [15:0] proc_p3y = (proc_vy + 16'sd32) >>> 6;
 
     reg  [4:0]  state;
-    reg  [1:0]  level;
     reg  [10:0] slot;
     reg  [13:0] start_x;
     reg  [12:0] start_y;
@@ -1520,6 +1568,13 @@ module trk_engine #(
 
     assign proc_release = state == P_WRITE_WAIT && !result_held && !write_start;
 
+    // Reference part still to load for this job, and the levels whose
+    // reference pass is done (bit l - 1 for level l)
+    reg  [2:0]  ref_part;
+    reg  [2:0]  ref_used;
+    wire [3:0]  ref_slot_tag = level[0] ? slot_tag0 : slot_tag1;
+    wire        ref_slot_ok = ref_slot_tag == {1'b1, proc_sel, 2'd3 - level};
+
     // Levels 1 to 3 of r_l, 16 bits each, level in the index
     wire signed [15:0] ref_x_level = $signed(ref_xs[16*level +: 16]);
     wire signed [15:0] ref_x_start = clamp((ref_x_level - 16'sd4) & ~16'sd7, 16'sd0, level_w(level) - 16'sd16);
@@ -1537,42 +1592,79 @@ module trk_engine #(
     wire [2:0] nb_yp = (best_dy == 3'd4) ? 3'd4 : best_dy + 3'd1;
     wire [3:0] nb_xm = (best_dx == 4'd0) ? 4'd0 : best_dx - 4'd1;
     wire [3:0] nb_xp = (best_dx == 4'd4) ? 4'd4 : best_dx + 4'd1;
-    function [9:0] cost_at;
+    function [49:0] cost_row;
         input [249:0] table_costs;
         input [2:0] row;
-        input [3:0] col;
-        integer k, kr, kc;
-        begin
-            cost_at = 10'd0;
-            for (k = 0; k < 25; k = k + 1) begin
-                kr = k / 5;
-                kc = k % 5;
-                cost_at = cost_at | ({10{row == kr[2:0] && col == kc[3:0]}} & table_costs[10*k +: 10]);
-            end
-        end
+        case (row)
+            3'd0:    cost_row = table_costs[49:0];
+            3'd1:    cost_row = table_costs[99:50];
+            3'd2:    cost_row = table_costs[149:100];
+            3'd3:    cost_row = table_costs[199:150];
+            default: cost_row = table_costs[249:200];
+        endcase
     endfunction
 
-    wire [9:0] cost_c  = cost_at(costs, best_dy, best_dx);
-    wire [9:0] cost_xm = cost_at(costs, best_dy, nb_xm);
-    wire [9:0] cost_xp = cost_at(costs, best_dy, nb_xp);
-    wire [9:0] cost_ym = cost_at(costs, nb_ym, best_dx);
-    wire [9:0] cost_yp = cost_at(costs, nb_yp, best_dx);
+    function [9:0] cost_col;
+        input [49:0] row_costs;
+        input [3:0] col;
+        case (col)
+            4'd0:    cost_col = row_costs[9:0];
+            4'd1:    cost_col = row_costs[19:10];
+            4'd2:    cost_col = row_costs[29:20];
+            4'd3:    cost_col = row_costs[39:30];
+            default: cost_col = row_costs[49:40];
+        endcase
+    endfunction
+
+    // The winner's own entry is the best cost. Its row gives the
+    // horizontal neighbours and its column the vertical ones.
+    wire [49:0] winner_row = cost_row(costs, best_dy);
+    wire [49:0] winner_col;
+    genvar wc;
+
+    generate
+        for (wc = 0; wc < 5; wc = wc + 1) begin : winner_column
+            assign winner_col[10*wc +: 10] = cost_col(costs[50*wc +: 50], best_dx);
+        end
+    endgenerate
+
+    wire [9:0] cost_c  = best_cost;
+    wire [9:0] cost_xm = cost_col(winner_row, nb_xm);
+    wire [9:0] cost_xp = cost_col(winner_row, nb_xp);
+    wire [9:0] cost_ym = cost_col(winner_col, {1'b0, nb_ym});
+    wire [9:0] cost_yp = cost_col(winner_col, {1'b0, nb_yp});
 
     // Second best, two level-0 costs a cycle
+    // Row, column and closeness of small indices, as constant tables
+    wire [95:0] index_rows;
+    wire [95:0] index_cols;
+    wire [63:0] close_pairs;
+    genvar iv;
+
+    generate
+        for (iv = 0; iv < 32; iv = iv + 1) begin : index_table
+            localparam integer ROW = iv / 5;
+            localparam integer COL = iv % 5;
+            assign index_rows[3*iv +: 3] = ROW[2:0];
+            assign index_cols[3*iv +: 3] = COL[2:0];
+        end
+        for (iv = 0; iv < 64; iv = iv + 1) begin : close_table
+            localparam integer A = iv / 8;
+            localparam integer B = iv % 8;
+            assign close_pairs[iv] = A - B <= 1 && B - A <= 1;
+        end
+    endgenerate
+
     function far_from_winner;
         input [4:0] index;
         input [2:0] winner_x;
         input [2:0] winner_y;
-        reg [4:0] row;
-        reg [4:0] col;
-        reg [2:0] dist_x;
-        reg [2:0] dist_y;
+        input [95:0] rows;
+        input [95:0] cols;
+        input [63:0] close;
         begin
-            row = index / 5'd5;
-            col = index - {row[2:0], 2'b00} - row;
-            dist_x = (col[2:0] > winner_x) ? col[2:0] - winner_x : winner_x - col[2:0];
-            dist_y = (row[2:0] > winner_y) ? row[2:0] - winner_y : winner_y - row[2:0];
-            far_from_winner = index < 5'd25 && (dist_x >= 3'd2 || dist_y >= 3'd2);
+            far_from_winner = index < 5'd25 && !(close[{cols[3*index +: 3], winner_x}]
+                                                 && close[{rows[3*index +: 3], winner_y}]);
         end
     endfunction
 
@@ -1580,8 +1672,8 @@ module trk_engine #(
     wire [4:0] scan_odd = {scan[3:0], 1'b1};
     wire [9:0] scan_cost_even = scan_costs[10*scan_even +: 10];
     wire [9:0] scan_cost_odd = (scan_odd < 5'd25) ? scan_costs[10*scan_odd +: 10] : 10'h3FF;
-    wire       scan_far_even = far_from_winner(scan_even, win_x, win_y);
-    wire       scan_far_odd = far_from_winner(scan_odd, win_x, win_y);
+    wire       scan_far_even = far_from_winner(scan_even, win_x, win_y, index_rows, index_cols, close_pairs);
+    wire       scan_far_odd = far_from_winner(scan_odd, win_x, win_y, index_rows, index_cols, close_pairs);
     wire [9:0] scan_pick_even = scan_far_even ? scan_cost_even : 10'h3FF;
     wire [9:0] scan_pick_odd = scan_far_odd ? scan_cost_odd : 10'h3FF;
     wire [9:0] scan_cost = (scan_pick_odd < scan_pick_even) ? scan_pick_odd : scan_pick_even;
@@ -1705,10 +1797,11 @@ module trk_engine #(
             band_centre_x <= 16'sd0;
             band_centre_y <= 16'sd0;
             ref_start <= 1'b0;
-            ref_start_base <= 7'd0;
-            ref_start_last <= 5'd0;
+            ref_start_part <= 2'd0;
             ref_start_half <= 1'b0;
+            ref_part <= 3'd4;
             preloaded <= 1'b0;
+            ref_used <= 3'd0;
             pass_go <= 1'b0;
             pass_src <= SRC_REF;
             pass_mode <= MODE_REF;
@@ -1747,6 +1840,23 @@ module trk_engine #(
 
             if (counting && cycles != 10'h3FF)
                 cycles <= cycles + 10'd1;
+
+            // Reference loads: the parts of this job as their slots come
+            // free, then level 3 of the next job once level 1 is used
+            if (!ref_start && !ref_load_busy && !ref_have && !draining && !abort) begin
+                if (ref_part != 3'd4 && (!ref_part[1] || (ref_part[0] ? ref_used[1] : ref_used[2]))) begin
+                    ref_start <= 1'b1;
+                    ref_start_half <= proc_sel;
+                    ref_start_part <= ref_part[1:0];
+                    ref_part <= ref_part + 3'd1;
+                end else if (ref_part == 3'd4 && ref_used[0] && !preloaded && state != P_IDLE
+                             && entry_valid[~proc_sel] && entry_ready[~proc_sel]) begin
+                    preloaded <= 1'b1;
+                    ref_start <= 1'b1;
+                    ref_start_half <= ~proc_sel;
+                    ref_start_part <= 2'd0;
+                end
+            end
 
             if (band_finish && band_level == 2'd0)
                 overwrite <= overwrite_now;
@@ -1813,11 +1923,9 @@ module trk_engine #(
                     cycles <= 10'd0;
                     counting <= 1'b0;
                     // The level-3 reference may already be in from the last job's tail
-                    ref_start <= !preloaded;
+                    ref_part <= preloaded ? 3'd1 : 3'd0;
                     preloaded <= 1'b0;
-                    ref_start_half <= proc_sel;
-                    ref_start_base <= 7'd0;
-                    ref_start_last <= 5'd17;
+                    ref_used <= 3'd0;
                     band_start <= 1'b1;
                     band_hold <= 1'b1;
                     band_start_level <= 2'd3;
@@ -1828,7 +1936,7 @@ module trk_engine #(
 
                 // Reference census of the level from the buffer
                 P_REF:
-                    if (ref_load_done && !ref_start && !stream_busy) begin
+                    if (ref_slot_ok && !stream_busy) begin
                         if (level == 2'd0)
                             start_pass(SRC_REF, MODE_REF, 16'sd2, 5'd9, 16'sd15, 16'sd0, 16'sd0,
                                        3'd0, 3'd0, 5'd8);
@@ -1842,23 +1950,9 @@ module trk_engine #(
                 // well before the next pass reaches the lanes
                 P_REF_WAIT:
                     if (!issue_busy) begin
-                        // Next reference: levels 2 and 1 follow level 3, then the patch
-                        ref_start <= level != 2'd0;
-                        ref_start_half <= proc_sel;
-                        case (level)
-                            2'd3: begin
-                                ref_start_base <= 7'd18;
-                                ref_start_last <= 5'd17;
-                            end
-                            2'd2: begin
-                                ref_start_base <= 7'd36;
-                                ref_start_last <= 5'd17;
-                            end
-                            default: begin
-                                ref_start_base <= 7'd54;
-                                ref_start_last <= 5'd25;
-                            end
-                        endcase
+                        // The slot of this level may now take the next part
+                        if (level != 2'd0)
+                            ref_used[level - 2'd1] <= 1'b1;
                         state <= (level == 2'd3) ? P_DISPATCH : P_CAND;
                     end
 
@@ -1997,13 +2091,6 @@ module trk_engine #(
                     end
 
                 P_BACK2_WAIT: begin
-                    if (!issue_busy && !preloaded && entry_valid[~proc_sel] && entry_ready[~proc_sel] && !draining) begin
-                        preloaded <= 1'b1;
-                        ref_start <= 1'b1;
-                        ref_start_half <= ~proc_sel;
-                        ref_start_base <= 7'd0;
-                        ref_start_last <= 5'd17;
-                    end
                     if (!stream_busy && !forward_wait) begin
                         back_border <= best_dx == 4'd0 || best_dx == 4'd4 || best_dy == 3'd0 || best_dy == 3'd4;
                         back_step_x_d <= $signed({12'd0, best_dx}) - 16'sd2;
@@ -2020,8 +2107,9 @@ module trk_engine #(
                 P_BPARA: begin
                     terms_x <= parabola_terms(near_xm, near_c, near_xp);
                     terms_y <= parabola_terms(near_ym, near_c, near_yp);
-                    trip_base_x <= disp_x + {land_x[15], land_x, 3'b000} - {int_x, 3'b000};
-                    trip_base_y <= disp_y + {land_y[15], land_y, 3'b000} - {int_y, 3'b000};
+                    // Offset by 4, so the gate below is one unsigned range check
+                    trip_base_x <= disp_x + {land_x[15], land_x, 3'b100} - {int_x, 3'b000};
+                    trip_base_y <= disp_y + {land_y[15], land_y, 3'b100} - {int_y, 3'b000};
                     state <= P_BPARA2;
                 end
 
@@ -2036,7 +2124,7 @@ module trk_engine #(
                         status <= forward_status;
                     else if (back_border)
                         status <= ST_BACK_BORDER;
-                    else if (trip_x > 20'sd4 || trip_x < -20'sd4 || trip_y > 20'sd4 || trip_y < -20'sd4)
+                    else if (trip_x[19:4] != 16'd0 || trip_x[3:0] > 4'd8 || trip_y[19:4] != 16'd0 || trip_y[3:0] > 4'd8)
                         status <= ST_BACK_MISMATCH;
                     else
                         status <= ST_TRACKED;
@@ -2062,11 +2150,12 @@ module trk_engine #(
                         res_cost <= best0;
                         res_cycles <= cycles;
                         counting <= 1'b0;
+                        ref_used <= 3'd0;
                         state <= P_IDLE;
                     end
 
                 default:
-                    if (!stream_busy && wstate == W_IDLE && !ref_load_busy && !band_busy)
+                    if (!stream_busy && wstate == W_IDLE && !ref_load_busy && !ref_have && !ref_start && !band_busy)
                         state <= P_IDLE;
             endcase
 
@@ -2098,8 +2187,12 @@ module trk_engine #(
                 scan_busy <= 1'b0;
                 forward_wait <= 1'b0;
                 band_hold <= 1'b0;
-                preloaded <= 1'b0;
                 state <= P_DRAIN;
+            end
+            if (abort) begin
+                preloaded <= 1'b0;
+                ref_part <= 3'd4;
+                ref_used <= 3'd0;
             end
         end
 

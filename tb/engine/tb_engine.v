@@ -466,7 +466,6 @@ module tb_engine;
         if (trace && !dut.stream_busy && dut.state == 5'd3)
             $display("T %0d slot %0d ref level %0d %0h", cycle, dut.slot, dut.level, dut.reference);
 
-    integer trace_row;
     reg [4:0] trace_state = 5'd0;
 
     always @(posedge clk) begin
@@ -479,8 +478,6 @@ module tb_engine;
         if (trace && dut.band_finish) begin
             $display("T %0d slot %0d loaded level %0d ys %0d ws %0d a %0d q0 %0d", cycle, dut.slot, dut.band_level,
                      dut.band_ys, dut.band_ws, dut.band_a, dut.band_q0);
-            for (trace_row = 0; trace_row < 13; trace_row = trace_row + 1)
-                $display("T row %0d %0h", trace_row, dut.array_coarse[trace_row*144 +: 144]);
         end
 
     always @(posedge clk)

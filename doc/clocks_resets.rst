@@ -50,9 +50,12 @@ SDRAM           The memory crossing resets as a unit. Bursts in flight are
                 controller keeps DQ undriven through its full
                 initialisation. Memory contents are lost, so the next frames
                 only seed.
-USB             Not built yet. Its FIFOs will be reset as a unit, and host
-                commands carry a start flag so that a command cut by the reset
-                is dropped whole. Tracking never waits for USB.
+USB             The USB crossing FIFOs are reset as one unit together with
+                the core side and by the IFCLK watchdog (5.1 us without an
+                IFCLK edge). Upstream data in flight is lost, and a host
+                command cut by the reset is dropped whole, because every
+                command word carries a start flag. Tracking never waits for
+                USB.
 =============== ==========================================================
 
 Crossings
@@ -72,7 +75,11 @@ reset handshakes            each pair          two-flop synchronizers
 ``init_done``               SDRAM to core      two-flop synchronizer
 error count                 core               counted on the core side of the
                                                crossing, no crossing
-USB up and down FIFOs       USB and core       not built yet
+USB up and down FIFOs       USB and core       dual-clock RAM, Gray pointers,
+                                               one reset, alive handshake
+IFCLK heartbeat             USB to core        two-flop synchronizer and
+                                               watchdog
+``trig_in``, I2C inputs     pad to core        two-flop synchronizer
 =========================== ================== =================================
 
 nextpnr cannot be told that a crossing is asynchronous, so it times the

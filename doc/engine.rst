@@ -159,7 +159,9 @@ Refinement, gates and patch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The level-0 costs are kept in a 25-entry array, and the winner's neighbours
-are registered before the parabola. The parabola of each axis uses
+are registered before the parabola. The winner's own entry is the best
+cost, its row gives the horizontal neighbours and its column the vertical
+ones. The parabola of each axis uses
 comparisons only: with ``A = 8 |num| + den``, the step is the number of
 the values 2 den, 4 den, 6 den and 8 den that A reaches, which equals the
 truncating division because ``|s| <= 4``. D, c and C follow in two cycles.
@@ -168,11 +170,12 @@ A track that is not rejected by ``SEARCH_BORDER`` or ``IMAGE_EDGE`` gets one
 combined pass of 13 columns around C. It captures the patch column by column,
 the backward reference (lane 2 at C), and the gradient energy E over the
 9 x 9 at W0, whose rows are the pass rows offset by ``W0.y - C.y + 2``.
-Meanwhile the second-best cost is found by a scan over a copy of the level-0
-costs, two entries a cycle. The two backward passes over the stored patch are
-issued right behind the combined pass. As soon as E and the second best are
-known, a track that passes ``LOW_TEXTURE`` and ``NOT_UNIQUE`` starts its
-patch write (one request of 26 beats into track-patch slot ``job_slot`` of
+Meanwhile the second-best cost is found by a scan over the level-0 costs,
+two entries a cycle. The scan reads the cost table in place, because it ends
+about 20 cycles before the first backward cost is written. The two backward
+passes over the stored patch are issued right behind the combined pass. As
+soon as E and the second best are known, a track that passes
+``LOW_TEXTURE`` and ``NOT_UNIQUE`` starts its patch write (one request of 26 beats into track-patch slot ``job_slot`` of
 area ``job_par``), so the write overlaps the backward check. A track that
 then fails the backward check has written a patch that nothing reads,
 because its slot is free and can only be reused by a new track, whose
@@ -243,30 +246,36 @@ The specification's limit of 320 cycles a track applies twice: to the time
 from a job's first band read to its result (``res_cycles``) and to the pace
 at which jobs of one stripe follow each other, which is what the admission
 arithmetic needs. The figures below are for a typical tracked track of the
-testbench (289 cycles to its result):
+testbench (297 cycles to its result):
 
 =============================== ====== ==============================================
 Phase                           Cycles Arithmetic
 =============================== ====== ==============================================
-level 3                         64     54 reads + 2 latency + 8 to the winner
-level 2                         57     5 set-up + 42 reads + 2 + 8
-level 1                         44     5 + 28 + 3 + 8
-level 0, two passes             51     5 + 20 + 2, then 13 columns + 8 + 3
-refinement and edge gate        5      neighbours, two parabola cycles, D, c and C
+level 3                         65     54 reads + 3 latency + 8 to the winner
+level 2                         58     5 set-up + 42 reads + 3 + 8
+level 1                         51     5 + 35 + 3 + 8
+level 0, two passes             50     5 + 20 + 4, then 13 columns + 8
+refinement and edge gate        5      two parabola cycles, D, c and C
 combined and backward passes    51     3 x 13 columns + 8 drain + 4
 backward parabola and trip      3
-waiting for the write response  14     overlapped with the next job's set-up
+waiting for the write response  13     overlapped with the next job's set-up
 =============================== ====== ==============================================
 
 The band reads alone take 144 to 156 cycles, fixed by the port widths
-(level 3 moves four pixels a cycle). Over the 600 tracks of ``main`` and
-``second`` the result comes after at most 312 cycles, and in ``crowd`` the
-first band reads of the 20 jobs of one stripe are 297 to 309 cycles apart. The next job's set-up
-(its level-3 reference pass, about 30 cycles) runs while the write is
-finishing. The patch write is the only memory access on the critical path:
-the testbench memory accepts a write beat with probability 0.7 and answers
-3 to 12 cycles after the last beat. With slower memory (accept 0.3, reads
-after 40 to 120 cycles) the worst result takes 374 cycles.
+(level 3 moves four pixels a cycle). The latency of each level includes the
+cycle that the array RAMs add while the stream waits for the load. Over the
+600 tracks of ``main`` and ``second`` the result comes after at most 317
+cycles. In ``crowd`` the first band reads of the 20 jobs of one stripe are
+292 to 305 cycles apart, and a result comes after at most 318 cycles. Note
+that this leaves only two or three cycles below the limit, and that the
+worst cases are set by the patch write (see below), not by the search.
+
+The next job's set-up (its level-3 reference pass) runs while the write is
+finishing, and its level-3 reference is normally loaded during level 0 of
+the job before. The patch write is the only memory access on the critical
+path: the testbench memory accepts a write beat with probability 0.7 and
+answers 3 to 12 cycles after the last beat. With slower memory (accept 0.3,
+reads after 40 to 120 cycles) the worst result takes 374 cycles.
 
 Memory access
 -------------
@@ -283,34 +292,115 @@ result unambiguous.
 Resources
 ---------
 
-The unit alone was synthesized with ``synth_ecp5 -nowidelut`` (Yosys 0.69)
-and placed and routed out of context with ``nextpnr-ecp5 --85k --package
-CABGA381 --speed 8 --placer static --freq 67 --seed 1``:
+The unit alone is synthesized with ``synth_ecp5 -nowidelut`` (Yosys 0.69),
+with the FPGA versions of the generic cells as in the prototype, and placed
+and routed out of context with ``nextpnr-ecp5 --85k --package CABGA381
+--speed 8 --out-of-context --placer static --freq 67`` on seeds 1 and 2.
+Logic cells are nextpnr's ``TRELLIS_COMB`` count after packing. It contains
+the LUT4s, two cells per CCU2C, six per distributed RAM (``TRELLIS_DPR16X4``
+with its write port) and about 1,600 cells that the packer adds at the ends
+of carry chains.
 
-================================= =========== ===========
-Figure                            Engine      Budget
-================================= =========== ===========
-LUT4 after synthesis              16,428
-CCU2C (two LUT4 each)             2,384
-logic cells after packing         23,286      about 10,000
-flip-flops                        13,165
-EBR (DP16KD)                      2           few
-multipliers (MULT18X18D)          4           10
-Fmax of ``clk``, seed 1           80.0 MHz    67 MHz
-Fmax of ``clk``, seed 2           79.8 MHz    67 MHz
-================================= =========== ===========
+==================================== ========== ========== ===========
+Figure                               Committed  Now        Budget
+==================================== ========== ========== ===========
+LUT4 after synthesis                 16,439     @LUT@
+CCU2C                                2,384      @CCU@
+distributed RAM (TRELLIS_DPR16X4)    0          220
+logic cells after packing            23,295     @COMB@     about 10,000
+flip-flops                           13,165     @FF@
+EBR (DP16KD)                         2          2          few
+multipliers (MULT18X18D)             4          4          10
+Fmax of ``clk``, seed 1              78.6 MHz   @F1@       67 MHz
+Fmax of ``clk``, seed 2              78.1 MHz   @F2@       67 MHz
+worst ``res_cycles``, normal memory  312        318        320
+widest dispatch pace in ``crowd``    309        305        320
+==================================== ========== ========== ===========
 
-The engine meets its clock but is more than twice its logic budget. Most of
-the logic is in two places. The three cost lanes take about 4,650 cells
-(one lane alone synthesizes to 1,448 LUT4 and 100 CCU2C, because every
-candidate cycle compares 600 census bits). The column selects of the three
-pixel arrays take roughly 4,000 cells, since every array row picks one of up
-to 20 pixels each cycle. Three lanes are what the cycle budget needs: with
-two, every level and the backward check need one more pass, which by our
-count adds about 70 cycles a track. The arrays could move into distributed
-RAM (one ``gen_ram_sdp`` per array row), which saves the column selects at
-the cost of one more pipeline stage, but that depends on how the FPGA
-wrapper maps small memories and was not tried.
+The committed version was measured with the generic ``gen_ram_sdp`` before
+(23,286 cells, 80.0 and 79.8 MHz), and the column above repeats the run with
+the FPGA cells so that every step is compared on the same flow.
+
+Where the cells went
+~~~~~~~~~~~~~~~~~~~~
+
+Before changing anything, the committed engine was synthesized to generic
+gates (``synth_ecp5`` up to LUT mapping) and every gate was charged to the
+source block it came from. Gate shares are not LUT counts, but they show
+where to look:
+
+=============================================== ===== ==========================
+Block                                           Gates Flip-flops
+=============================================== ===== ==========================
+pixel arrays: column selects, row select, edges 45 %  6,896 (the three arrays)
+three cost lanes (600-bit popcount each)        27 %  525
+sequencer, fetch, band loader, second best      11 %  about 1,600
+patch write-out (13 rows of 104 bits to 64)     6 %   1,352 (patch)
+neighbour costs for the parabola                6 %
+texture                                         3 %
+census and its windows                          2 %   1,360
+=============================================== ===== ==========================
+
+The census is small in gates but took 628 of the 2,384 CCU2C, since each of
+its 168 comparisons per column is a carry chain. One lane alone synthesizes
+to 1,448 LUT4 and 100 CCU2C.
+
+Steps
+~~~~~
+
+Each step below was made on top of the one before and passed all twelve
+cases of the testbench bit for bit before the next one started.
+
+==== ============================================ ====== ===== ===== ====== ===== =========== ====== =====
+Step Change                                       LUT4   CCU2C DPR   Cells  FF    Fmax (MHz)  Worst  Pace
+==== ============================================ ====== ===== ===== ====== ===== =========== ====== =====
+0    committed version                            16,439 2,384 0     23,295 13,165 78.6, 78.1 312    309
+1    band arrays in row RAMs, read a cycle ahead  13,146 2,383 220   21,320 8,814 79.1, 79.6  317    313
+2    row flags by one subtraction, neighbour      12,784 2,225 220   20,560 8,814 76.2, 72.6  317    313
+     costs row first
+3    references in level-0 row RAMs, two slots    11,445 2,231 220   19,235 7,144 68.4, 76.9  318    305
+4    census pairs compared once, absolute         11,654 2,001 220   18,598 7,119 73.0, 76.3  318    305
+     difference by one subtraction, quotient
+     tables
+5    row shifter instead of one-hot row select    10,792 2,000 220   17,734 7,112 81.1, 77.7  318    305
+6    winner's own cost, column and row selects    10,585 2,002 220   17,533 7,112 72.8, 79.3  318    305
+7    texture reuses the previous column, trip     10,342 1,970 220   17,210 7,176 81.9, 79.9  318    305
+     gate as one range check
+@S8@
+==== ============================================ ====== ===== ===== ====== ===== =========== ====== =====
+
+"Worst" is the largest ``res_cycles`` of all cases with normal memory and
+"Pace" the largest spacing of first band reads in ``crowd``. Step 1 moved
+the level arrays into RAM and cost about four cycles a track, because a word
+can only be issued two cycles after its last write. Step 3 removed the
+reference array. Its loader is slower (two cycles a beat), but the two slots
+let each part load as soon as its slot is free, which made the pace between
+jobs shorter. The rise of the worst result from 317 to 318 in ``crowd`` comes
+from the random memory: that job waited 29 cycles for its patch write.
+Fmax moves by several MHz between steps and seeds. In the worst run (step 3,
+seed 1) the critical path went from the pass registers through the column
+clamp to the read address of the 168 distributed RAMs of the level-0 rows.
+
+The engine is now at 74 % of its committed size but still about 70 % above
+its budget. We do not see a way to 12,000 cells inside the cycle limit with
+this architecture, for these reasons:
+
+- The three lanes take about 4,900 cells and are close to what LUT4s can do
+  for a 600-bit popcount (about 2.7 cells a bit, and a hand-built adder tree
+  of carry chains came out no better on paper). Two lanes would save about
+  1,650 cells, but every level and the backward check then need one more
+  pass, about 70 cycles a track.
+- The patch write-out is a 13-to-1 select of 104-bit rows (about 1,000
+  cells). The patch is captured column by column and written row by row, and
+  a transposer in distributed RAM needs rotators of the same size.
+- Row RAMs take one pixel lane per written pixel, so the level-0 rows still
+  need a 4-to-1 pixel select (about 500 cells). Writing one pixel a cycle
+  would move the same select to the write side.
+- Sequencing and geometry arithmetic (16 to 20 bits) take about 2,000 cells.
+
+A row-streaming census held in EBR would remove the census comparators and
+most of the pixel path, but it needs its own census array and window logic
+and was not attempted here.
 
 Testbench
 ---------
@@ -362,5 +452,9 @@ Four faults planted in copies of the engine were each caught by the cases
 above: the lane tie order (``main``), the parabola's last comparison
 (``main``), the horizontal texture terms (``main``) and the guard threshold
 (``overrun``, where reads of overwritten rows then give wrong results).
+Three more were planted in the RAM-based version, and each failed eleven or
+twelve of the twelve cases: issuing a word one cycle after its last write
+(``words_done`` instead of ``words_ready``), swapping the two reference
+slots, and taking the two-column census bits from the one-shift delay.
 Not covered: frames narrower than 1280, an abort while a patch write is in
 flight, and a memory error together with an abort.

@@ -1121,7 +1121,7 @@ module trk_engine #(
             s3_tag <= s1_tag;
         end
 
-    // Census of the centre column. Each pixel pair is compared once: the
+    // Census of the centre column. Each pixel pair is compared once. The
     // centre against the pixels to its right and below gives both census
     // bits, and the bit of the later centre is kept for one or two shifts.
     wire [167:0] census_column;
@@ -1545,7 +1545,6 @@ module trk_engine #(
     reg  [9:0]  best0;
     reg  [9:0]  second;
     reg  [4:0]  scan;
-    reg  [249:0] scan_costs;
     reg  [2:0]  win_x;
     reg  [2:0]  win_y;
     reg         forward_wait;
@@ -1670,8 +1669,10 @@ module trk_engine #(
 
     wire [4:0] scan_even = {scan[3:0], 1'b0};
     wire [4:0] scan_odd = {scan[3:0], 1'b1};
-    wire [9:0] scan_cost_even = scan_costs[10*scan_even +: 10];
-    wire [9:0] scan_cost_odd = (scan_odd < 5'd25) ? scan_costs[10*scan_odd +: 10] : 10'h3FF;
+    // The scan reads the cost table in place. It ends about 20 cycles before
+    // the first backward cost is written.
+    wire [9:0] scan_cost_even = costs[10*scan_even +: 10];
+    wire [9:0] scan_cost_odd = (scan_odd < 5'd25) ? costs[10*scan_odd +: 10] : 10'h3FF;
     wire       scan_far_even = far_from_winner(scan_even, win_x, win_y, index_rows, index_cols, close_pairs);
     wire       scan_far_odd = far_from_winner(scan_odd, win_x, win_y, index_rows, index_cols, close_pairs);
     wire [9:0] scan_pick_even = scan_far_even ? scan_cost_even : 10'h3FF;
@@ -1772,7 +1773,6 @@ module trk_engine #(
             scan_busy <= 1'b0;
             scan_pair_valid <= 1'b0;
             scan_pair <= 10'h3FF;
-            scan_costs <= 250'd0;
             win_x <= 3'd0;
             win_y <= 3'd0;
             forward_wait <= 1'b0;
@@ -1841,8 +1841,8 @@ module trk_engine #(
             if (counting && cycles != 10'h3FF)
                 cycles <= cycles + 10'd1;
 
-            // Reference loads: the parts of this job as their slots come
-            // free, then level 3 of the next job once level 1 is used
+            // Load this job's parts as their slots come free, then level 3
+            // of the next job once level 1 has been used
             if (!ref_start && !ref_load_busy && !ref_have && !draining && !abort) begin
                 if (ref_part != 3'd4 && (!ref_part[1] || (ref_part[0] ? ref_used[1] : ref_used[2]))) begin
                     ref_start <= 1'b1;
@@ -2021,7 +2021,6 @@ module trk_engine #(
                         second <= 10'h3FF;
                         scan <= 5'd0;
                         scan_busy <= 1'b1;
-                        scan_costs <= costs;
                         win_x <= best_dx[2:0];
                         win_y <= best_dy;
                         state <= P_PARA;

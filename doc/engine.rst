@@ -10,10 +10,11 @@ job, in job order. Everything is in the ``clk`` domain and uses only the
 generic cells.
 
 The engine searches by streaming. A level's pixels are loaded from the bands
-into an array of small RAMs, one RAM per array row, and the array is read one
-column at a time into a five-column pixel window. The window yields seven census vectors a column,
-which shift into a five-column census window, and three cost lanes compare
-three overlapping 5 x 5 blocks of it with the reference at once. A column
+into an array of small RAMs, one RAM per array row, and the array is read
+one column at a time into a five-column pixel window. The window yields
+seven census vectors a column, which shift into a five-column census
+window, and three cost lanes compare three overlapping 5 x 5 blocks of it
+with the reference at once. A column
 cycle therefore scores one candidate in each of three search rows. Level 3
 (three rows of nine candidates) and levels 2 and 1 (three rows of five) need
 one pass each, level 0 and the backward check (five rows of five) two.
@@ -147,9 +148,9 @@ Level sequence
 ~~~~~~~~~~~~~~
 
 Before the first band read the engine runs the level-3 reference pass (the
-reference is normally already loaded during the previous job) and sets up
-the level-3 load. The load is then held until
-level-3 row ``min(k + 5, H/8 - 1)`` of the job's frame is complete
+reference is normally loaded during the previous job) and sets up the
+level-3 load. The load is then held until level-3 row
+``min(k + 5, H/8 - 1)`` of the job's frame is complete
 (``frm_rows`` of level 3 above that row, or ``frm_seq`` different from
 ``job_seq``). The reference pass of each lower level runs while that level
 is being loaded, so it costs no time. The winner of a level gives the next
@@ -161,21 +162,20 @@ Refinement, gates and patch
 The level-0 costs are kept in a 25-entry array, and the winner's neighbours
 are registered before the parabola. The winner's own entry is the best
 cost, its row gives the horizontal neighbours and its column the vertical
-ones. The parabola of each axis uses
-comparisons only: with ``A = 8 |num| + den``, the step is the number of
-the values 2 den, 4 den, 6 den and 8 den that A reaches, which equals the
-truncating division because ``|s| <= 4``. D, c and C follow in two cycles.
+ones. The parabola of each axis uses comparisons only. With
+``A = 8 |num| + den``, the step is the number of the values 2 den, 4 den,
+6 den and 8 den that A reaches, which equals the truncating division because
+``|s| <= 4``. D, c and C follow in two cycles.
 
 A track that is not rejected by ``SEARCH_BORDER`` or ``IMAGE_EDGE`` gets one
 combined pass of 13 columns around C. It captures the patch column by column,
 the backward reference (lane 2 at C), and the gradient energy E over the
 9 x 9 at W0, whose rows are the pass rows offset by ``W0.y - C.y + 2``.
-Meanwhile the second-best cost is found by a scan over the level-0 costs,
-two entries a cycle. The scan reads the cost table in place, because it ends
-about 20 cycles before the first backward cost is written. The two backward
-passes over the stored patch are issued right behind the combined pass. As
-soon as E and the second best are known, a track that passes
-``LOW_TEXTURE`` and ``NOT_UNIQUE`` starts its patch write (one request of 26 beats into track-patch slot ``job_slot`` of
+Meanwhile the second-best cost is found by a scan over a copy of the level-0
+costs, two entries a cycle. The two backward passes over the stored patch
+are issued right behind the combined pass. As soon as E and the second best
+are known, a track that passes ``LOW_TEXTURE`` and ``NOT_UNIQUE`` starts its
+patch write (one request of 26 beats into track-patch slot ``job_slot`` of
 area ``job_par``), so the write overlaps the backward check. A track that
 then fails the backward check has written a patch that nothing reads,
 because its slot is free and can only be reused by a new track, whose
@@ -203,9 +203,10 @@ Abort and errors
 
 ``abort`` closes the job port, drops the queued job, the one in hand and a
 result not yet taken (``res_valid`` falls), lets a write burst that the
-arbiter has accepted finish, and waits for every outstanding read beat.
-``eng_idle`` then rises with an empty queue. ``eng_err`` pulses for every read beat or
-write response with an error.
+arbiter has accepted finish, and waits for every outstanding read beat and
+for the reference part being loaded. The slot tags are then cleared, and
+``eng_idle`` rises with an empty queue. ``eng_err`` pulses for every read
+beat or write response with an error.
 
 Ports beyond the microarchitecture
 ----------------------------------
@@ -298,33 +299,35 @@ and routed out of context with ``nextpnr-ecp5 --85k --package CABGA381
 --speed 8 --out-of-context --placer static --freq 67`` on seeds 1 and 2.
 Logic cells are nextpnr's ``TRELLIS_COMB`` count after packing. It contains
 the LUT4s, two cells per CCU2C, six per distributed RAM (``TRELLIS_DPR16X4``
-with its write port) and about 1,600 cells that the packer adds at the ends
-of carry chains.
+with its write port) and about 1,600 further cells. We take those to be the
+packer's feed cells of carry chains, because their number fell by about 400
+when the census comparisons were shared.
 
 ==================================== ========== ========== ===========
-Figure                               Committed  Now        Budget
+Figure                               Before     Now        Budget
 ==================================== ========== ========== ===========
-LUT4 after synthesis                 16,439     @LUT@
-CCU2C                                2,384      @CCU@
+LUT4 after synthesis                 16,439     10,392
+CCU2C                                2,384      1,969
 distributed RAM (TRELLIS_DPR16X4)    0          220
-logic cells after packing            23,295     @COMB@     about 10,000
-flip-flops                           13,165     @FF@
+logic cells after packing            23,295     17,256     about 10,000
+flip-flops                           13,165     7,176
 EBR (DP16KD)                         2          2          few
 multipliers (MULT18X18D)             4          4          10
-Fmax of ``clk``, seed 1              78.6 MHz   @F1@       67 MHz
-Fmax of ``clk``, seed 2              78.1 MHz   @F2@       67 MHz
+Fmax of ``clk``, seed 1              78.6 MHz   81.7 MHz   67 MHz
+Fmax of ``clk``, seed 2              78.1 MHz   75.4 MHz   67 MHz
 worst ``res_cycles``, normal memory  312        318        320
 widest dispatch pace in ``crowd``    309        305        320
 ==================================== ========== ========== ===========
 
-The committed version was measured with the generic ``gen_ram_sdp`` before
-(23,286 cells, 80.0 and 79.8 MHz), and the column above repeats the run with
-the FPGA cells so that every step is compared on the same flow.
+The first version of the engine had been measured with the generic
+``gen_ram_sdp`` (23,286 cells, 80.0 and 79.8 MHz). The column above repeats
+that run with the FPGA cells, so that every step is compared on the same
+flow.
 
 Where the cells went
 ~~~~~~~~~~~~~~~~~~~~
 
-Before changing anything, the committed engine was synthesized to generic
+Before changing anything, the first version was synthesized to generic
 gates (``synth_ecp5`` up to LUT mapping) and every gate was charged to the
 source block it came from. Gate shares are not LUT counts, but they show
 where to look:
@@ -333,12 +336,12 @@ where to look:
 Block                                           Gates Flip-flops
 =============================================== ===== ==========================
 pixel arrays: column selects, row select, edges 45 %  6,896 (the three arrays)
-three cost lanes (600-bit popcount each)        27 %  525
-sequencer, fetch, band loader, second best      11 %  about 1,600
+three cost lanes (600-bit popcount each)        27 %  1,149 (with the reference)
+sequencer, fetch, band loader, second best      11 %  about 1,800
 patch write-out (13 rows of 104 bits to 64)     6 %   1,352 (patch)
 neighbour costs for the parabola                6 %
-texture                                         3 %
-census and its windows                          2 %   1,360
+texture                                         3 %   216
+census and its windows                          2 %   1,329
 =============================================== ===== ==========================
 
 The census is small in gates but took 628 of the 2,384 CCU2C, since each of
@@ -349,25 +352,38 @@ Steps
 ~~~~~
 
 Each step below was made on top of the one before and passed all twelve
-cases of the testbench bit for bit before the next one started.
+cases of the testbench bit for bit before the next one started. Step 8 also
+passed, but it saved only flip-flops and cost 51 cells, so it was taken
+back. Step 9 is step 7 with a fix for an abort between two jobs (see
+"Abort and errors"), and it is the version in the tree. Its 46 more cells
+come from a few gates more in the drain condition and from the way abc
+happened to map the rest, since the logic is otherwise that of step 7.
 
-==== ============================================ ====== ===== ===== ====== ===== =========== ====== =====
-Step Change                                       LUT4   CCU2C DPR   Cells  FF    Fmax (MHz)  Worst  Pace
-==== ============================================ ====== ===== ===== ====== ===== =========== ====== =====
-0    committed version                            16,439 2,384 0     23,295 13,165 78.6, 78.1 312    309
-1    band arrays in row RAMs, read a cycle ahead  13,146 2,383 220   21,320 8,814 79.1, 79.6  317    313
-2    row flags by one subtraction, neighbour      12,784 2,225 220   20,560 8,814 76.2, 72.6  317    313
-     costs row first
-3    references in level-0 row RAMs, two slots    11,445 2,231 220   19,235 7,144 68.4, 76.9  318    305
-4    census pairs compared once, absolute         11,654 2,001 220   18,598 7,119 73.0, 76.3  318    305
-     difference by one subtraction, quotient
-     tables
-5    row shifter instead of one-hot row select    10,792 2,000 220   17,734 7,112 81.1, 77.7  318    305
-6    winner's own cost, column and row selects    10,585 2,002 220   17,533 7,112 72.8, 79.3  318    305
-7    texture reuses the previous column, trip     10,342 1,970 220   17,210 7,176 81.9, 79.9  318    305
-     gate as one range check
-@S8@
-==== ============================================ ====== ===== ===== ====== ===== =========== ====== =====
+==== ================================== ====== ===== === ====== ====== ========== ===== ====
+Step Change                             LUT4   CCU2C DPR Cells  FF     Fmax (MHz) Worst Pace
+==== ================================== ====== ===== === ====== ====== ========== ===== ====
+0    first version                      16,439 2,384 0   23,295 13,165 78.6, 78.1 312   309
+1    band arrays in row RAMs, read a    13,146 2,383 220 21,320 8,814  79.1, 79.6 317   313
+     cycle ahead
+2    row flags by one subtraction,      12,784 2,225 220 20,560 8,814  76.2, 72.6 317   313
+     neighbour costs row first
+3    references in level-0 row RAMs,    11,445 2,231 220 19,235 7,144  68.4, 76.9 318   305
+     two slots
+4    census pairs compared once,        11,654 2,001 220 18,598 7,119  73.0, 76.3 318   305
+     absolute difference by one
+     subtraction, quotient tables
+5    row shifter instead of one-hot row 10,792 2,000 220 17,734 7,112  81.1, 77.7 318   305
+     select
+6    winner's own cost, its row and     10,585 2,002 220 17,533 7,112  72.8, 79.3 318   305
+     column for the neighbours
+7    texture reuses the previous        10,342 1,970 220 17,210 7,176  81.9, 79.9 318   305
+     column, trip gate as one range
+     check
+8    second best read in place, without 10,397 1,968 220 17,261 6,926  81.0, 84.1 318   305
+     the copy (not kept)
+9    drain waits for the reference      10,392 1,969 220 17,256 7,176  81.7, 75.4 318   305
+     loader (abort fix), final
+==== ================================== ====== ===== === ====== ====== ========== ===== ====
 
 "Worst" is the largest ``res_cycles`` of all cases with normal memory and
 "Pace" the largest spacing of first band reads in ``crowd``. Step 1 moved
@@ -381,15 +397,15 @@ Fmax moves by several MHz between steps and seeds. In the worst run (step 3,
 seed 1) the critical path went from the pass registers through the column
 clamp to the read address of the 168 distributed RAMs of the level-0 rows.
 
-The engine is now at 74 % of its committed size but still about 70 % above
+The engine is now at 74 % of its first size but still about 70 % above
 its budget. We do not see a way to 12,000 cells inside the cycle limit with
 this architecture, for these reasons:
 
-- The three lanes take about 4,900 cells and are close to what LUT4s can do
-  for a 600-bit popcount (about 2.7 cells a bit, and a hand-built adder tree
-  of carry chains came out no better on paper). Two lanes would save about
-  1,650 cells, but every level and the backward check then need one more
-  pass, about 70 cycles a track.
+- The three lanes take about 4,900 cells. Four ways of writing the 24-bit
+  popcount all synthesize to the same 50 LUT4 and 3 CCU2C, and a flat
+  600-bit popcount takes 1,618 LUT4, so there is little to gain in the
+  lane itself. Two lanes would save about 1,650 cells, but every level and
+  the backward check then need one more pass, about 70 cycles a track.
 - The patch write-out is a 13-to-1 select of 104-bit rows (about 1,000
   cells). The patch is captured column by column and written row by row, and
   a transposer in distributed RAM needs rotators of the same size.
@@ -407,9 +423,10 @@ Testbench
 
 ``tb/engine/run`` builds the testbench with Verilator for three engine
 configurations and runs twelve cases, in about three minutes. Test data come
-from the bit-exact model: a textured frame with flat, weak and periodic regions is shifted by a
-subpixel motion, and tracks are drawn near the borders, on the flat region,
-with wild or poor predictions, as new tracks, and crowded into one stripe.
+from the bit-exact model: a textured frame with flat, weak and periodic
+regions is shifted by a subpixel motion, and tracks are drawn near the
+borders, on the flat region, with wild or poor predictions, as new tracks,
+and crowded into one stripe.
 The band model returns, for each ring position, the newest frame row written
 there so far, and the frame advances one level-0 row every 1,111 cycles, so
 a read of a row that is not yet in, or already overwritten, gives wrong
@@ -444,9 +461,11 @@ abort    abort in the sixth job, drain, then the jobs again
 The smoke case also passes under Icarus Verilog, four-state, which takes
 about five minutes and is left out of the script (``iverilog -g2005`` on the
 testbench, the engine and ``gen_ram_sdp``, then ``vvp`` with
-``+data=<case directory> +LINE=200``). The testbench reads a few engine
-signals by hierarchical name, for its ``+trace`` output and to place the
-abort inside a job.
+``+data=<case directory> +LINE=200``). The generic RAM returns unknown data
+for a read beside a write, and the row RAMs are read every cycle, so this
+run is the one that shows that such data never reaches a used value. The
+testbench reads a few engine signals by hierarchical name, for its
+``+trace`` output and to place the abort inside a job.
 
 Four faults planted in copies of the engine were each caught by the cases
 above: the lane tie order (``main``), the parabola's last comparison
@@ -457,4 +476,5 @@ twelve of the twelve cases: issuing a word one cycle after its last write
 (``words_done`` instead of ``words_ready``), swapping the two reference
 slots, and taking the two-column census bits from the one-shift delay.
 Not covered: frames narrower than 1280, an abort while a patch write is in
-flight, and a memory error together with an abort.
+flight, an abort between two jobs while the next job's level-3 reference is
+being loaded, and a memory error together with an abort.

@@ -1545,6 +1545,7 @@ module trk_engine #(
     reg  [9:0]  best0;
     reg  [9:0]  second;
     reg  [4:0]  scan;
+    reg  [249:0] scan_costs;
     reg  [2:0]  win_x;
     reg  [2:0]  win_y;
     reg         forward_wait;
@@ -1669,10 +1670,8 @@ module trk_engine #(
 
     wire [4:0] scan_even = {scan[3:0], 1'b0};
     wire [4:0] scan_odd = {scan[3:0], 1'b1};
-    // The scan reads the cost table in place. It ends about 20 cycles before
-    // the first backward cost is written.
-    wire [9:0] scan_cost_even = costs[10*scan_even +: 10];
-    wire [9:0] scan_cost_odd = (scan_odd < 5'd25) ? costs[10*scan_odd +: 10] : 10'h3FF;
+    wire [9:0] scan_cost_even = scan_costs[10*scan_even +: 10];
+    wire [9:0] scan_cost_odd = (scan_odd < 5'd25) ? scan_costs[10*scan_odd +: 10] : 10'h3FF;
     wire       scan_far_even = far_from_winner(scan_even, win_x, win_y, index_rows, index_cols, close_pairs);
     wire       scan_far_odd = far_from_winner(scan_odd, win_x, win_y, index_rows, index_cols, close_pairs);
     wire [9:0] scan_pick_even = scan_far_even ? scan_cost_even : 10'h3FF;
@@ -1773,6 +1772,7 @@ module trk_engine #(
             scan_busy <= 1'b0;
             scan_pair_valid <= 1'b0;
             scan_pair <= 10'h3FF;
+            scan_costs <= 250'd0;
             win_x <= 3'd0;
             win_y <= 3'd0;
             forward_wait <= 1'b0;
@@ -2021,6 +2021,7 @@ module trk_engine #(
                         second <= 10'h3FF;
                         scan <= 5'd0;
                         scan_busy <= 1'b1;
+                        scan_costs <= costs;
                         win_x <= best_dx[2:0];
                         win_y <= best_dy;
                         state <= P_PARA;
@@ -2200,7 +2201,10 @@ module trk_engine #(
     // Idle and drain
     //------------------------------------------------------------------
 
-    wire quiet = wstate == W_IDLE && !mc_req_valid && read_pending == 9'd0 && !fetch_busy && !fetch_start;
+    // A drain also waits for the reference loader, so no slot tag is set
+    // after the tags are cleared
+    wire quiet = wstate == W_IDLE && !mc_req_valid && read_pending == 9'd0 && !fetch_busy && !fetch_start
+               && !ref_start && !ref_load_busy && !ref_have;
     assign drain_done = draining && state == P_IDLE && quiet && !abort;
     assign eng_idle = !draining && state == P_IDLE && quiet && entry_valid == 2'b00 && !result_held;
 

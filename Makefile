@@ -1,0 +1,52 @@
+# lewes-proto build and check targets
+SEED  := $(shell cat flow/seed)
+OUT   := build/shell
+RTL   := $(wildcard rtl/fpga/*.v rtl/subsys/*.v rtl/shell/*.v)
+SYNTH := $(OUT)/synth/trk_top.json
+
+.PHONY: all ci lint test synth pack pnr seeds bit ooc model full
+
+all: ci
+
+ci: lint test synth pack
+
+lint:
+	python3 flow/pins.py
+	verilator --lint-only -Wall --top-module trk_subsys rtl/cells/*.v rtl/subsys/*.v
+	iverilog -g2005 -Wall -o /dev/null -s trk_subsys rtl/cells/*.v rtl/subsys/*.v
+	verilator --lint-only -Wall --top-module trk_top rtl/fpga/*.v rtl/subsys/*.v rtl/shell/*.v flow/ecp5_lint.v
+
+test:
+	flow/test.sh
+
+synth:
+	python3 flow/stage.py synth --in $(RTL) flow/synth.sh --out $(SYNTH) -- \
+	    flow/synth.sh $(OUT)/synth
+
+pack: synth
+	python3 flow/stage.py pack --in $(SYNTH) constraints/trk_top.lpf flow/pnr.sh flow/seed \
+	    --out $(OUT)/pack/report.json -- \
+	    flow/pnr.sh $(SYNTH) $(OUT)/pack $(SEED) --pack-only
+
+pnr: synth
+	python3 flow/stage.py pnr --in $(SYNTH) constraints/trk_top.lpf flow/pnr.sh flow/seed \
+	    --out $(OUT)/pnr/report.json $(OUT)/pnr/routed.json $(OUT)/pnr/trk_top.config -- \
+	    flow/pnr.sh $(SYNTH) $(OUT)/pnr $(SEED)
+	python3 flow/timing_check.py $(OUT)/pnr/report.json $(OUT)/pnr/nextpnr.log constraints/trk_top.lpf
+	python3 flow/place_png.py $(OUT)/pnr/routed.json $(OUT)/pnr/placement.png
+
+seeds: synth
+	flow/seeds.sh
+
+bit: pnr
+	python3 flow/stage.py bit --in $(OUT)/pnr/trk_top.config --out $(OUT)/pnr/trk_top.bit -- \
+	    ecppack --compress --input $(OUT)/pnr/trk_top.config --bit $(OUT)/pnr/trk_top.bit
+
+ooc:
+	while read -r unit freq; do flow/ooc.sh $$unit $$freq || exit 1; done < flow/ooc.list
+
+model:
+	formal/murphi/run
+
+full:
+	tb/top/run_full

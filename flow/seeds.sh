@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Place and route on the committed seed and three others side by side
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+netlist=build/shell/synth/trk_top.json
+committed=$(cat flow/seed)
+others="101 202 303"
+
+if [ ! -f "$netlist" ]; then
+    echo "seeds: FAIL, $netlist is missing; run make synth" >&2
+    exit 1
+fi
+mkdir -p build/shell/seeds
+for seed in $committed $others; do
+    flow/pnr.sh "$netlist" "build/shell/seeds/$seed" "$seed" > "build/shell/seeds/$seed.out" 2>&1 &
+done
+wait
+
+committed_ok=0
+others_ok=0
+for seed in $committed $others; do
+    echo "seed $seed"
+    if python3 flow/timing_check.py "build/shell/seeds/$seed/report.json" \
+            "build/shell/seeds/$seed/nextpnr.log" constraints/trk_top.lpf \
+            > "build/shell/seeds/$seed.timing" 2>&1; then
+        verdict=PASS
+        if [ "$seed" = "$committed" ]; then committed_ok=1; else others_ok=$((others_ok + 1)); fi
+    else
+        verdict=FAIL
+    fi
+    sed 's/^/    /' "build/shell/seeds/$seed.timing"
+    echo "seed $seed: $verdict"
+done
+
+echo "seeds: committed seed $committed $([ $committed_ok = 1 ] && echo meets || echo misses) timing, $others_ok of 3 others meet it"
+[ $committed_ok = 1 ] && [ $others_ok -ge 1 ]

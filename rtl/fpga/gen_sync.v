@@ -1,0 +1,22 @@
+// Multi-stage synchronizer, FPGA version
+module gen_sync #(
+    parameter WIDTH  = 1,
+    parameter STAGES = 2
+) (
+    input              clk,
+    input              rst_n,
+    input  [WIDTH-1:0] d,
+    output [WIDTH-1:0] q
+);
+
+    (* async_reg = "true" *) reg [WIDTH*STAGES-1:0] chain;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            chain <= {WIDTH*STAGES{1'b0}};
+        else
+            chain <= {chain[WIDTH*(STAGES-1)-1:0], d};
+
+    assign q = chain[WIDTH*STAGES-1 -: WIDTH];
+
+endmodule

@@ -1,0 +1,330 @@
+// Prototype top level for the LFE5U-85F board
+module trk_top #(
+    parameter FRAME_W    = 1280,
+    parameter FRAME_H    = 720,
+    parameter MAX_TRACKS = 1024
+) (
+    input         osc_25m,
+    input         rst_btn_n,
+    output [3:0]  led,
+    input         trig_in,
+    output        trig_out,
+
+    input         cam0_pclk,
+    input  [11:0] cam0_d,
+    input         cam0_hs,
+    input         cam0_vs,
+    input         cam0_lock,
+    output        cam0_pdb,
+    inout         cam0_scl,
+    inout         cam0_sda,
+
+    input         cam1_pclk,
+    input  [11:0] cam1_d,
+    input         cam1_hs,
+    input         cam1_vs,
+    input         cam1_lock,
+    output        cam1_pdb,
+    inout         cam1_scl,
+    inout         cam1_sda,
+
+    output        sdram_clk,
+    output [11:0] sdram_a,
+    output [1:0]  sdram_ba,
+    output        sdram_ras_n,
+    output        sdram_cas_n,
+    output        sdram_we_n,
+    inout  [31:0] sdram_dq,
+
+    input         usb_ifclk,
+    inout  [15:0] usb_fd,
+    output        usb_slrd_n,
+    output        usb_slwr_n,
+    output        usb_sloe_n,
+    output        usb_fifoadr1,
+    output        usb_pktend_n,
+    input         usb_flagb,
+    input         usb_flagc
+);
+
+    // Clocks: VCO 600 MHz, clk_sdram_out lags clk_sdram by 180 degrees
+    wire clk_sdram;
+    wire clk_sdram_out;
+    wire clk_core;
+    wire pll_locked;
+
+    // Unused PLL outputs are left open
+    /* verilator lint_off PINCONNECTEMPTY */
+    (* FREQUENCY_PIN_CLKI = "25" *)
+    (* FREQUENCY_PIN_CLKOP = "100" *)
+    (* FREQUENCY_PIN_CLKOS = "100" *)
+    (* FREQUENCY_PIN_CLKOS2 = "50" *)
+    (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
+    (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+    EHXPLLL #(
+        .PLLRST_ENA("DISABLED"),
+        .INTFB_WAKE("DISABLED"),
+        .STDBY_ENABLE("DISABLED"),
+        .DPHASE_SOURCE("DISABLED"),
+        .CLKI_DIV(1),
+        .CLKFB_DIV(4),
+        .FEEDBK_PATH("CLKOP"),
+        .CLKOP_ENABLE("ENABLED"),
+        .CLKOP_DIV(6),
+        .CLKOP_CPHASE(2),
+        .CLKOP_FPHASE(0),
+        .CLKOS_ENABLE("ENABLED"),
+        .CLKOS_DIV(6),
+        .CLKOS_CPHASE(5),
+        .CLKOS_FPHASE(0),
+        .CLKOS2_ENABLE("ENABLED"),
+        .CLKOS2_DIV(12),
+        .CLKOS2_CPHASE(2),
+        .CLKOS2_FPHASE(0)
+    ) pll (
+        .RST(1'b0),
+        .STDBY(1'b0),
+        .CLKI(osc_25m),
+        .CLKFB(clk_sdram),
+        .CLKOP(clk_sdram),
+        .CLKOS(clk_sdram_out),
+        .CLKOS2(clk_core),
+        .CLKOS3(),
+        .CLKINTFB(),
+        .PHASESEL0(1'b0),
+        .PHASESEL1(1'b0),
+        .PHASEDIR(1'b1),
+        .PHASESTEP(1'b1),
+        .PHASELOADREG(1'b1),
+        .PLLWAKESYNC(1'b0),
+        .ENCLKOP(1'b0),
+        .ENCLKOS(1'b0),
+        .ENCLKOS2(1'b0),
+        .ENCLKOS3(1'b0),
+        .LOCK(pll_locked),
+        .INTLOCK(),
+        .REFCLK()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // Resets, one synchronizer per domain
+    wire board_rst_n = rst_btn_n & pll_locked;
+    wire rst_core_n;
+    wire rst_sdram_n;
+    wire rst_pix0_n;
+    wire rst_pix1_n;
+    wire pclk0;
+    wire pclk1;
+
+    gen_rst_sync core_reset  (.clk(clk_core),  .arst_n(board_rst_n), .rst_n(rst_core_n));
+    gen_rst_sync sdram_reset (.clk(clk_sdram), .arst_n(board_rst_n), .rst_n(rst_sdram_n));
+    gen_rst_sync pix0_reset  (.clk(pclk0),     .arst_n(board_rst_n), .rst_n(rst_pix0_n));
+    gen_rst_sync pix1_reset  (.clk(pclk1),     .arst_n(board_rst_n), .rst_n(rst_pix1_n));
+
+    // Cameras
+    wire [11:0] pix0_data;
+    wire        pix0_hs;
+    wire        pix0_vs;
+    wire        pix0_lock;
+    wire [11:0] pix1_data;
+    wire        pix1_hs;
+    wire        pix1_vs;
+    wire        pix1_lock;
+
+    // The I2C inputs wait for the I2C master
+    /* verilator lint_off PINCONNECTEMPTY */
+    trk_io_cam cam0_io (
+        .pad_pclk(cam0_pclk), .pad_d(cam0_d), .pad_hs(cam0_hs), .pad_vs(cam0_vs),
+        .pad_lock(cam0_lock), .pad_pdb(cam0_pdb), .pad_scl(cam0_scl), .pad_sda(cam0_sda),
+        .pclk(pclk0), .pix_data(pix0_data), .pix_hs(pix0_hs), .pix_vs(pix0_vs),
+        .pix_lock(pix0_lock), .pdb(1'b1), .scl_low(1'b0), .sda_low(1'b0),
+        .scl_in(), .sda_in());
+
+    trk_io_cam cam1_io (
+        .pad_pclk(cam1_pclk), .pad_d(cam1_d), .pad_hs(cam1_hs), .pad_vs(cam1_vs),
+        .pad_lock(cam1_lock), .pad_pdb(cam1_pdb), .pad_scl(cam1_scl), .pad_sda(cam1_sda),
+        .pclk(pclk1), .pix_data(pix1_data), .pix_hs(pix1_hs), .pix_vs(pix1_vs),
+        .pix_lock(pix1_lock), .pdb(1'b1), .scl_low(1'b0), .sda_low(1'b0),
+        .scl_in(), .sda_in());
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    wire        cam0_valid;
+    wire        cam0_ready;
+    wire [15:0] cam0_data;
+    wire        cam0_sof;
+    wire        cam0_eol;
+    wire        cam0_lost;
+    wire        cam1_valid;
+    wire        cam1_ready;
+    wire [15:0] cam1_data;
+    wire        cam1_sof;
+    wire        cam1_eol;
+    wire        cam1_lost;
+
+    trk_camrx #(.FRAME_W(FRAME_W), .FRAME_H(FRAME_H)) cam0_rx (
+        .pclk(pclk0), .pix_rst_n(rst_pix0_n), .pix_data(pix0_data), .pix_hs(pix0_hs),
+        .pix_vs(pix0_vs), .pix_lock(pix0_lock),
+        .clk(clk_core), .rst_n(rst_core_n), .cam_valid(cam0_valid), .cam_ready(cam0_ready),
+        .cam_data(cam0_data), .cam_sof(cam0_sof), .cam_eol(cam0_eol), .cam_lost(cam0_lost));
+
+    trk_camrx #(.FRAME_W(FRAME_W), .FRAME_H(FRAME_H)) cam1_rx (
+        .pclk(pclk1), .pix_rst_n(rst_pix1_n), .pix_data(pix1_data), .pix_hs(pix1_hs),
+        .pix_vs(pix1_vs), .pix_lock(pix1_lock),
+        .clk(clk_core), .rst_n(rst_core_n), .cam_valid(cam1_valid), .cam_ready(cam1_ready),
+        .cam_data(cam1_data), .cam_sof(cam1_sof), .cam_eol(cam1_eol), .cam_lost(cam1_lost));
+
+    // Subsystem
+    wire        mem_awvalid;
+    wire        mem_awready;
+    wire [31:0] mem_awaddr;
+    wire [7:0]  mem_awlen;
+    wire        mem_wvalid;
+    wire        mem_wready;
+    wire [63:0] mem_wdata;
+    wire        mem_wlast;
+    wire        mem_bvalid;
+    wire        mem_bready;
+    wire [1:0]  mem_bresp;
+    wire        mem_arvalid;
+    wire        mem_arready;
+    wire [31:0] mem_araddr;
+    wire [7:0]  mem_arlen;
+    wire        mem_rvalid;
+    wire        mem_rready;
+    wire [63:0] mem_rdata;
+    wire [1:0]  mem_rresp;
+    wire        mem_rlast;
+
+    // Register, event and debug ports wait for the USB bridge and the trace
+    // unit, so the APB port is idle and events are taken as they come.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        pclk_en;
+    wire        irq;
+    wire [31:0] apb_prdata;
+    wire        apb_pready;
+    wire        apb_pslverr;
+    wire        evt_valid;
+    wire        evt_camera;
+    wire [15:0] evt_frame;
+    wire [1:0]  evt_slot;
+    wire [11:0] evt_count;
+    wire [3:0]  evt_flags;
+    wire [71:0] dbg_data;
+    wire        dbg_valid;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    trk_subsys #(.FRAME_W(FRAME_W), .FRAME_H(FRAME_H), .MAX_TRACKS(MAX_TRACKS)) subsys (
+        .clk(clk_core),
+        .rst_n(rst_core_n),
+        .pclk_en(pclk_en),
+        .irq(irq),
+
+        .cam0_valid(cam0_valid), .cam0_ready(cam0_ready), .cam0_data(cam0_data),
+        .cam0_sof(cam0_sof), .cam0_eol(cam0_eol), .cam0_lost(cam0_lost),
+        .cam1_valid(cam1_valid), .cam1_ready(cam1_ready), .cam1_data(cam1_data),
+        .cam1_sof(cam1_sof), .cam1_eol(cam1_eol), .cam1_lost(cam1_lost),
+
+        .mem_awvalid(mem_awvalid), .mem_awready(mem_awready), .mem_awaddr(mem_awaddr),
+        .mem_awlen(mem_awlen), .mem_wvalid(mem_wvalid), .mem_wready(mem_wready),
+        .mem_wdata(mem_wdata), .mem_wlast(mem_wlast), .mem_bvalid(mem_bvalid),
+        .mem_bready(mem_bready), .mem_bresp(mem_bresp), .mem_arvalid(mem_arvalid),
+        .mem_arready(mem_arready), .mem_araddr(mem_araddr), .mem_arlen(mem_arlen),
+        .mem_rvalid(mem_rvalid), .mem_rready(mem_rready), .mem_rdata(mem_rdata),
+        .mem_rresp(mem_rresp), .mem_rlast(mem_rlast),
+
+        .apb_psel(1'b0), .apb_penable(1'b0), .apb_pwrite(1'b0), .apb_paddr(12'd0),
+        .apb_pwdata(32'd0), .apb_prdata(apb_prdata), .apb_pready(apb_pready),
+        .apb_pslverr(apb_pslverr),
+
+        .evt_valid(evt_valid), .evt_ready(1'b1), .evt_camera(evt_camera),
+        .evt_frame(evt_frame), .evt_slot(evt_slot), .evt_count(evt_count),
+        .evt_flags(evt_flags),
+
+        .dbg_data(dbg_data), .dbg_valid(dbg_valid));
+
+    // SDRAM controller and pins
+    wire [11:0] ctrl_a;
+    wire [1:0]  ctrl_ba;
+    wire        ctrl_ras_n;
+    wire        ctrl_cas_n;
+    wire        ctrl_we_n;
+    wire [31:0] ctrl_dq_out;
+    wire        ctrl_dq_oe;
+    wire [31:0] ctrl_dq_in;
+    wire        init_done;
+    // The error count waits for the register bridge
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [7:0]  err_count;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    trk_sdram_top sdram (
+        .clk_core(clk_core), .rst_core_n(rst_core_n),
+        .clk_sdram(clk_sdram), .rst_sdram_n(rst_sdram_n),
+
+        .mem_awvalid(mem_awvalid), .mem_awready(mem_awready), .mem_awaddr(mem_awaddr),
+        .mem_awlen(mem_awlen), .mem_wvalid(mem_wvalid), .mem_wready(mem_wready),
+        .mem_wdata(mem_wdata), .mem_wlast(mem_wlast), .mem_bvalid(mem_bvalid),
+        .mem_bready(mem_bready), .mem_bresp(mem_bresp), .mem_arvalid(mem_arvalid),
+        .mem_arready(mem_arready), .mem_araddr(mem_araddr), .mem_arlen(mem_arlen),
+        .mem_rvalid(mem_rvalid), .mem_rready(mem_rready), .mem_rdata(mem_rdata),
+        .mem_rresp(mem_rresp), .mem_rlast(mem_rlast),
+
+        .sdram_a(ctrl_a), .sdram_ba(ctrl_ba), .sdram_ras_n(ctrl_ras_n),
+        .sdram_cas_n(ctrl_cas_n), .sdram_we_n(ctrl_we_n), .sdram_dq_out(ctrl_dq_out),
+        .sdram_dq_oe(ctrl_dq_oe), .sdram_dq_in(ctrl_dq_in),
+        .init_done(init_done), .err_count(err_count));
+
+    trk_io_sdram sdram_io (
+        .clk_sdram(clk_sdram), .clk_sdram_out(clk_sdram_out), .rst_sdram_n(rst_sdram_n),
+        .pad_clk(sdram_clk), .pad_a(sdram_a), .pad_ba(sdram_ba), .pad_ras_n(sdram_ras_n),
+        .pad_cas_n(sdram_cas_n), .pad_we_n(sdram_we_n), .pad_dq(sdram_dq),
+        .sdram_a(ctrl_a), .sdram_ba(ctrl_ba), .sdram_ras_n(ctrl_ras_n),
+        .sdram_cas_n(ctrl_cas_n), .sdram_we_n(ctrl_we_n), .sdram_dq_out(ctrl_dq_out),
+        .sdram_dq_oe(ctrl_dq_oe), .sdram_dq_in(ctrl_dq_in));
+
+    // USB pins, inactive; their inputs wait for the bridge
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        ifclk;
+    wire [15:0] usb_fd_in;
+    wire        usb_flagb_in;
+    wire        usb_flagc_in;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    trk_io_usb usb_io (
+        .pad_ifclk(usb_ifclk), .pad_fd(usb_fd), .pad_slrd_n(usb_slrd_n),
+        .pad_slwr_n(usb_slwr_n), .pad_sloe_n(usb_sloe_n), .pad_fifoadr1(usb_fifoadr1),
+        .pad_pktend_n(usb_pktend_n), .pad_flagb(usb_flagb), .pad_flagc(usb_flagc),
+        .ifclk(ifclk), .fd_in(usb_fd_in), .flagb(usb_flagb_in), .flagc(usb_flagc_in));
+
+    // IFCLK counter, kept so that the USB clock domain is placed and timed
+    // before the bridge exists
+    wire rst_usb_n;
+
+    gen_rst_sync usb_reset (.clk(ifclk), .arst_n(board_rst_n), .rst_n(rst_usb_n));
+
+    (* keep *) reg [3:0] ifclk_count;
+
+    always @(posedge ifclk or negedge rst_usb_n)
+        if (!rst_usb_n)
+            ifclk_count <= 4'd0;
+        else
+            ifclk_count <= ifclk_count + 1'b1;
+
+    // Trace trigger, not built yet
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire trigger_unused = trig_in;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign trig_out = 1'b0;
+
+    // LEDs: SDRAM ready, camera 0 lost, camera 1 lost, heartbeat
+    reg [24:0] heartbeat;
+
+    always @(posedge clk_core or negedge rst_core_n)
+        if (!rst_core_n)
+            heartbeat <= 25'd0;
+        else
+            heartbeat <= heartbeat + 1'b1;
+
+    assign led = {heartbeat[24], cam1_lost, cam0_lost, init_done};
+
+endmodule

@@ -1,5 +1,7 @@
-// USB bridge pins, held inactive until the bridge is built
+// USB bridge pins: input and output registers on IFCLK
 module trk_io_usb (
+    input         rst_usb_n,
+
     input         pad_ifclk,
     inout  [15:0] pad_fd,
     output        pad_slrd_n,
@@ -13,12 +15,19 @@ module trk_io_usb (
     output        ifclk,
     output [15:0] fd_in,
     output        flagb,
-    output        flagc
+    output        flagc,
+    input  [15:0] fd_out,
+    input         fd_oe,
+    input         slrd_n,
+    input         slwr_n,
+    input         sloe_n,
+    input         fifoadr1,
+    input         pktend_n
 );
 
     assign ifclk = pad_ifclk;
 
-    // Inputs registered on IFCLK
+    // Inputs
     wire [17:0] pad_in;
     wire [17:0] captured;
 
@@ -26,9 +35,6 @@ module trk_io_usb (
 
     genvar i;
     generate
-        for (i = 0; i < 16; i = i + 1) begin : data
-            BB pad (.I(1'b0), .T(1'b1), .O(pad_in[i]), .B(pad_fd[i]));
-        end
         for (i = 0; i < 18; i = i + 1) begin : capture
             (* keep *)
             IFS1P3DX input_reg (.SCLK(ifclk), .SP(1'b1), .CD(1'b0), .D(pad_in[i]), .Q(captured[i]));
@@ -37,11 +43,39 @@ module trk_io_usb (
 
     assign {flagc, flagb, fd_in} = captured;
 
-    // Strobes high, FIFO address 0
-    assign pad_slrd_n   = 1'b1;
-    assign pad_slwr_n   = 1'b1;
-    assign pad_sloe_n   = 1'b1;
-    assign pad_pktend_n = 1'b1;
-    assign pad_fifoadr1 = 1'b0;
+    // Data, with one tristate register per bit as on the SDRAM pins
+    generate
+        for (i = 0; i < 16; i = i + 1) begin : data
+            wire out_q;
+            wire off_q;
+
+            OFS1P3DX out_reg (.SCLK(ifclk), .SP(1'b1), .CD(~rst_usb_n), .D(fd_out[i]), .Q(out_q));
+            (* keep *)
+            OFS1P3BX off_reg (.SCLK(ifclk), .SP(1'b1), .PD(~rst_usb_n), .D(~fd_oe), .Q(off_q));
+            BB pad (.I(out_q), .T(off_q), .O(pad_in[i]), .B(pad_fd[i]));
+        end
+    endgenerate
+
+    // Strobes leave reset inactive
+    wire [2:0] strobe_q;
+
+    OFS1P3BX slrd_reg (.SCLK(ifclk), .SP(1'b1), .PD(~rst_usb_n), .D(slrd_n), .Q(strobe_q[0]));
+    OFS1P3BX slwr_reg (.SCLK(ifclk), .SP(1'b1), .PD(~rst_usb_n), .D(slwr_n), .Q(strobe_q[1]));
+    OFS1P3BX sloe_reg (.SCLK(ifclk), .SP(1'b1), .PD(~rst_usb_n), .D(sloe_n), .Q(strobe_q[2]));
+    OFS1P3DX fifoadr_reg (.SCLK(ifclk), .SP(1'b1), .CD(~rst_usb_n), .D(fifoadr1), .Q(pad_fifoadr1));
+
+    assign {pad_sloe_n, pad_slwr_n, pad_slrd_n} = strobe_q;
+
+    // PKTEND sits on a pin whose I/O tile takes no register in the bitstream
+    // database, so its register stays in the fabric
+    reg pktend_q;
+
+    always @(posedge ifclk or negedge rst_usb_n)
+        if (!rst_usb_n)
+            pktend_q <= 1'b1;
+        else
+            pktend_q <= pktend_n;
+
+    assign pad_pktend_n = pktend_q;
 
 endmodule

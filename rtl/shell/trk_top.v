@@ -131,22 +131,24 @@ module trk_top #(
     wire        pix1_vs;
     wire        pix1_lock;
 
-    // The I2C inputs wait for the I2C master
-    /* verilator lint_off PINCONNECTEMPTY */
+    wire [1:0] i2c_scl_low;
+    wire [1:0] i2c_sda_low;
+    wire [1:0] i2c_scl_in;
+    wire [1:0] i2c_sda_in;
+
     trk_io_cam cam0_io (
         .pad_pclk(cam0_pclk), .pad_d(cam0_d), .pad_hs(cam0_hs), .pad_vs(cam0_vs),
         .pad_lock(cam0_lock), .pad_pdb(cam0_pdb), .pad_scl(cam0_scl), .pad_sda(cam0_sda),
         .pclk(pclk0), .pix_data(pix0_data), .pix_hs(pix0_hs), .pix_vs(pix0_vs),
-        .pix_lock(pix0_lock), .pdb(1'b1), .scl_low(1'b0), .sda_low(1'b0),
-        .scl_in(), .sda_in());
+        .pix_lock(pix0_lock), .pdb(1'b1), .scl_low(i2c_scl_low[0]), .sda_low(i2c_sda_low[0]),
+        .scl_in(i2c_scl_in[0]), .sda_in(i2c_sda_in[0]));
 
     trk_io_cam cam1_io (
         .pad_pclk(cam1_pclk), .pad_d(cam1_d), .pad_hs(cam1_hs), .pad_vs(cam1_vs),
         .pad_lock(cam1_lock), .pad_pdb(cam1_pdb), .pad_scl(cam1_scl), .pad_sda(cam1_sda),
         .pclk(pclk1), .pix_data(pix1_data), .pix_hs(pix1_hs), .pix_vs(pix1_vs),
-        .pix_lock(pix1_lock), .pdb(1'b1), .scl_low(1'b0), .sda_low(1'b0),
-        .scl_in(), .sda_in());
-    /* verilator lint_on PINCONNECTEMPTY */
+        .pix_lock(pix1_lock), .pdb(1'b1), .scl_low(i2c_scl_low[1]), .sda_low(i2c_sda_low[1]),
+        .scl_in(i2c_scl_in[1]), .sda_in(i2c_sda_in[1]));
 
     wire        cam0_valid;
     wire        cam0_ready;
@@ -195,22 +197,27 @@ module trk_top #(
     wire [1:0]  mem_rresp;
     wire        mem_rlast;
 
-    // Register, event and debug ports wait for the USB bridge and the trace
-    // unit, so the APB port is idle and events are taken as they come.
-    /* verilator lint_off UNUSEDSIGNAL */
     wire        pclk_en;
-    wire        irq;
+    wire        apb_psel;
+    wire        apb_penable;
+    wire        apb_pwrite;
+    wire [11:0] apb_paddr;
+    wire [31:0] apb_pwdata;
     wire [31:0] apb_prdata;
     wire        apb_pready;
     wire        apb_pslverr;
     wire        evt_valid;
+    wire        evt_ready;
     wire        evt_camera;
     wire [15:0] evt_frame;
     wire [1:0]  evt_slot;
-    wire [11:0] evt_count;
     wire [3:0]  evt_flags;
     wire [71:0] dbg_data;
     wire        dbg_valid;
+    // The interrupt has no pin, and the list header carries the count
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        irq;
+    wire [11:0] evt_count;
     /* verilator lint_on UNUSEDSIGNAL */
 
     trk_subsys #(.FRAME_W(FRAME_W), .FRAME_H(FRAME_H), .MAX_TRACKS(MAX_TRACKS)) subsys (
@@ -232,15 +239,70 @@ module trk_top #(
         .mem_rvalid(mem_rvalid), .mem_rready(mem_rready), .mem_rdata(mem_rdata),
         .mem_rresp(mem_rresp), .mem_rlast(mem_rlast),
 
-        .apb_psel(1'b0), .apb_penable(1'b0), .apb_pwrite(1'b0), .apb_paddr(12'd0),
-        .apb_pwdata(32'd0), .apb_prdata(apb_prdata), .apb_pready(apb_pready),
-        .apb_pslverr(apb_pslverr),
+        .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite),
+        .apb_paddr(apb_paddr), .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata),
+        .apb_pready(apb_pready), .apb_pslverr(apb_pslverr),
 
-        .evt_valid(evt_valid), .evt_ready(1'b1), .evt_camera(evt_camera),
+        .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_camera(evt_camera),
         .evt_frame(evt_frame), .evt_slot(evt_slot), .evt_count(evt_count),
         .evt_flags(evt_flags),
 
         .dbg_data(dbg_data), .dbg_valid(dbg_valid));
+
+    // Memory mux: the subsystem first, the USB readers second
+    wire        rd_arvalid;
+    wire        rd_arready;
+    wire [31:0] rd_araddr;
+    wire [7:0]  rd_arlen;
+    wire        rd_rvalid;
+    wire [63:0] rd_rdata;
+    wire [1:0]  rd_rresp;
+    wire        rd_rlast;
+    wire        sd_awvalid;
+    wire        sd_awready;
+    wire [31:0] sd_awaddr;
+    wire [7:0]  sd_awlen;
+    wire        sd_wvalid;
+    wire        sd_wready;
+    wire [63:0] sd_wdata;
+    wire        sd_wlast;
+    wire        sd_bvalid;
+    wire        sd_bready;
+    wire [1:0]  sd_bresp;
+    wire        sd_arvalid;
+    wire        sd_arready;
+    wire [31:0] sd_araddr;
+    wire [7:0]  sd_arlen;
+    wire        sd_rvalid;
+    wire        sd_rready;
+    wire [63:0] sd_rdata;
+    wire [1:0]  sd_rresp;
+    wire        sd_rlast;
+
+    // The readers never write
+    /* verilator lint_off PINCONNECTEMPTY */
+    trk_axi_mux memory_mux (
+        .clk(clk_core), .rst_n(rst_core_n),
+        .m0_awvalid(mem_awvalid), .m0_awready(mem_awready), .m0_awaddr(mem_awaddr),
+        .m0_awlen(mem_awlen), .m0_wvalid(mem_wvalid), .m0_wready(mem_wready),
+        .m0_wdata(mem_wdata), .m0_wlast(mem_wlast), .m0_bvalid(mem_bvalid),
+        .m0_bready(mem_bready), .m0_bresp(mem_bresp), .m0_arvalid(mem_arvalid),
+        .m0_arready(mem_arready), .m0_araddr(mem_araddr), .m0_arlen(mem_arlen),
+        .m0_rvalid(mem_rvalid), .m0_rready(mem_rready), .m0_rdata(mem_rdata),
+        .m0_rresp(mem_rresp), .m0_rlast(mem_rlast),
+        .m1_awvalid(1'b0), .m1_awready(), .m1_awaddr(32'd0), .m1_awlen(8'd0),
+        .m1_wvalid(1'b0), .m1_wready(), .m1_wdata(64'd0), .m1_wlast(1'b0),
+        .m1_bvalid(), .m1_bready(1'b1), .m1_bresp(),
+        .m1_arvalid(rd_arvalid), .m1_arready(rd_arready), .m1_araddr(rd_araddr),
+        .m1_arlen(rd_arlen), .m1_rvalid(rd_rvalid), .m1_rready(1'b1), .m1_rdata(rd_rdata),
+        .m1_rresp(rd_rresp), .m1_rlast(rd_rlast),
+        .s_awvalid(sd_awvalid), .s_awready(sd_awready), .s_awaddr(sd_awaddr),
+        .s_awlen(sd_awlen), .s_wvalid(sd_wvalid), .s_wready(sd_wready), .s_wdata(sd_wdata),
+        .s_wlast(sd_wlast), .s_bvalid(sd_bvalid), .s_bready(sd_bready), .s_bresp(sd_bresp),
+        .s_arvalid(sd_arvalid), .s_arready(sd_arready), .s_araddr(sd_araddr),
+        .s_arlen(sd_arlen), .s_rvalid(sd_rvalid), .s_rready(sd_rready), .s_rdata(sd_rdata),
+        .s_rresp(sd_rresp), .s_rlast(sd_rlast));
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // SDRAM controller and pins
     wire [11:0] ctrl_a;
@@ -252,7 +314,7 @@ module trk_top #(
     wire        ctrl_dq_oe;
     wire [31:0] ctrl_dq_in;
     wire        init_done;
-    // The error count waits for the register bridge
+    // The error count has no register yet
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0]  err_count;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -261,13 +323,13 @@ module trk_top #(
         .clk_core(clk_core), .rst_core_n(rst_core_n),
         .clk_sdram(clk_sdram), .rst_sdram_n(rst_sdram_n),
 
-        .mem_awvalid(mem_awvalid), .mem_awready(mem_awready), .mem_awaddr(mem_awaddr),
-        .mem_awlen(mem_awlen), .mem_wvalid(mem_wvalid), .mem_wready(mem_wready),
-        .mem_wdata(mem_wdata), .mem_wlast(mem_wlast), .mem_bvalid(mem_bvalid),
-        .mem_bready(mem_bready), .mem_bresp(mem_bresp), .mem_arvalid(mem_arvalid),
-        .mem_arready(mem_arready), .mem_araddr(mem_araddr), .mem_arlen(mem_arlen),
-        .mem_rvalid(mem_rvalid), .mem_rready(mem_rready), .mem_rdata(mem_rdata),
-        .mem_rresp(mem_rresp), .mem_rlast(mem_rlast),
+        .mem_awvalid(sd_awvalid), .mem_awready(sd_awready), .mem_awaddr(sd_awaddr),
+        .mem_awlen(sd_awlen), .mem_wvalid(sd_wvalid), .mem_wready(sd_wready),
+        .mem_wdata(sd_wdata), .mem_wlast(sd_wlast), .mem_bvalid(sd_bvalid),
+        .mem_bready(sd_bready), .mem_bresp(sd_bresp), .mem_arvalid(sd_arvalid),
+        .mem_arready(sd_arready), .mem_araddr(sd_araddr), .mem_arlen(sd_arlen),
+        .mem_rvalid(sd_rvalid), .mem_rready(sd_rready), .mem_rdata(sd_rdata),
+        .mem_rresp(sd_rresp), .mem_rlast(sd_rlast),
 
         .sdram_a(ctrl_a), .sdram_ba(ctrl_ba), .sdram_ras_n(ctrl_ras_n),
         .sdram_cas_n(ctrl_cas_n), .sdram_we_n(ctrl_we_n), .sdram_dq_out(ctrl_dq_out),
@@ -282,49 +344,68 @@ module trk_top #(
         .sdram_cas_n(ctrl_cas_n), .sdram_we_n(ctrl_we_n), .sdram_dq_out(ctrl_dq_out),
         .sdram_dq_oe(ctrl_dq_oe), .sdram_dq_in(ctrl_dq_in));
 
-    // USB pins, inactive; their inputs wait for the bridge
-    /* verilator lint_off UNUSEDSIGNAL */
+    // USB bridge, register master, I2C and readers
     wire        ifclk;
+    wire        rst_usb_n;
     wire [15:0] usb_fd_in;
+    wire [15:0] usb_fd_out;
+    wire        usb_fd_oe;
     wire        usb_flagb_in;
     wire        usb_flagc_in;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    trk_io_usb usb_io (
-        .pad_ifclk(usb_ifclk), .pad_fd(usb_fd), .pad_slrd_n(usb_slrd_n),
-        .pad_slwr_n(usb_slwr_n), .pad_sloe_n(usb_sloe_n), .pad_fifoadr1(usb_fifoadr1),
-        .pad_pktend_n(usb_pktend_n), .pad_flagb(usb_flagb), .pad_flagc(usb_flagc),
-        .ifclk(ifclk), .fd_in(usb_fd_in), .flagb(usb_flagb_in), .flagc(usb_flagc_in));
-
-    // IFCLK counter, kept so that the USB clock domain is placed and timed
-    // before the bridge exists
-    wire rst_usb_n;
+    wire        usb_slrd;
+    wire        usb_slwr;
+    wire        usb_sloe;
+    wire        usb_fifoadr;
+    wire        usb_pktend;
+    wire        usb_link_up;
 
     gen_rst_sync usb_reset (.clk(ifclk), .arst_n(board_rst_n), .rst_n(rst_usb_n));
 
-    (* keep *) reg [3:0] ifclk_count;
+    trk_io_usb usb_io (
+        .rst_usb_n(rst_usb_n),
+        .pad_ifclk(usb_ifclk), .pad_fd(usb_fd), .pad_slrd_n(usb_slrd_n),
+        .pad_slwr_n(usb_slwr_n), .pad_sloe_n(usb_sloe_n), .pad_fifoadr1(usb_fifoadr1),
+        .pad_pktend_n(usb_pktend_n), .pad_flagb(usb_flagb), .pad_flagc(usb_flagc),
+        .ifclk(ifclk), .fd_in(usb_fd_in), .flagb(usb_flagb_in), .flagc(usb_flagc_in),
+        .fd_out(usb_fd_out), .fd_oe(usb_fd_oe), .slrd_n(usb_slrd), .slwr_n(usb_slwr),
+        .sloe_n(usb_sloe), .fifoadr1(usb_fifoadr), .pktend_n(usb_pktend));
 
-    always @(posedge ifclk or negedge rst_usb_n)
-        if (!rst_usb_n)
-            ifclk_count <= 4'd0;
-        else
-            ifclk_count <= ifclk_count + 1'b1;
+    wire        trace_write;
+    wire [3:0]  trace_index;
+    wire [31:0] trace_wdata;
+    wire [31:0] trace_rdata;
+    wire        trace_read_en;
+    wire [10:0] trace_read_index;
+    wire [71:0] trace_read_data;
 
-    // Trace trigger, not built yet
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire trigger_unused = trig_in;
-    /* verilator lint_on UNUSEDSIGNAL */
-    assign trig_out = 1'b0;
+    trk_usb #(.FRAME_W(FRAME_W), .FRAME_H(FRAME_H), .IN_STAGES(1), .OUT_STAGES(1)) usb (
+        .ifclk(ifclk), .rst_usb_n(rst_usb_n),
+        .fd_in(usb_fd_in), .fd_out(usb_fd_out), .fd_oe(usb_fd_oe),
+        .slrd_n(usb_slrd), .slwr_n(usb_slwr), .sloe_n(usb_sloe),
+        .fifoadr1(usb_fifoadr), .pktend_n(usb_pktend), .flagb(usb_flagb_in), .flagc(usb_flagc_in),
+        .clk(clk_core), .rst_n(rst_core_n), .link_up(usb_link_up),
+        .pclk_en(pclk_en), .apb_psel(apb_psel), .apb_penable(apb_penable),
+        .apb_pwrite(apb_pwrite), .apb_paddr(apb_paddr), .apb_pwdata(apb_pwdata),
+        .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr),
+        .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_camera(evt_camera),
+        .evt_frame(evt_frame), .evt_slot(evt_slot), .evt_flags(evt_flags),
+        .mem_arvalid(rd_arvalid), .mem_arready(rd_arready), .mem_araddr(rd_araddr),
+        .mem_arlen(rd_arlen), .mem_rvalid(rd_rvalid), .mem_rdata(rd_rdata),
+        .mem_rresp(rd_rresp), .mem_rlast(rd_rlast),
+        .scl_low(i2c_scl_low), .sda_low(i2c_sda_low), .scl_in(i2c_scl_in), .sda_in(i2c_sda_in),
+        .trace_write(trace_write), .trace_index(trace_index), .trace_wdata(trace_wdata),
+        .trace_rdata(trace_rdata), .trace_read_en(trace_read_en),
+        .trace_read_index(trace_read_index), .trace_read_data(trace_read_data));
 
-    // LEDs: SDRAM ready, camera 0 lost, camera 1 lost, heartbeat
-    reg [24:0] heartbeat;
+    // Trace capture
+    trk_trace trace (
+        .clk(clk_core), .rst_n(rst_core_n), .dbg_data(dbg_data), .dbg_valid(dbg_valid),
+        .trig_in(trig_in), .trig_out(trig_out),
+        .reg_write(trace_write), .reg_index(trace_index), .reg_wdata(trace_wdata),
+        .reg_rdata(trace_rdata), .read_en(trace_read_en), .read_index(trace_read_index),
+        .read_data(trace_read_data));
 
-    always @(posedge clk_core or negedge rst_core_n)
-        if (!rst_core_n)
-            heartbeat <= 25'd0;
-        else
-            heartbeat <= heartbeat + 1'b1;
-
-    assign led = {heartbeat[24], cam1_lost, cam0_lost, init_done};
+    // LEDs: SDRAM ready, camera 0 lost, camera 1 lost, USB link up
+    assign led = {usb_link_up, cam1_lost, cam0_lost, init_done};
 
 endmodule

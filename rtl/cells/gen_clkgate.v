@@ -8,9 +8,12 @@ module gen_clkgate (
 
     reg enable_latched;
 
+    // The latch is the gate's own, transparent while clk is low
+    /* verilator lint_off LATCH */
     always @(*)
         if (!clk)
             enable_latched = en | test_en;
+    /* verilator lint_on LATCH */
 
     assign gclk = clk & enable_latched;
 

@@ -11,11 +11,22 @@ module gen_sync #(
 
     (* async_reg = "true" *) reg [WIDTH*STAGES-1:0] chain;
 
+    // A one-stage chain has no older stages to shift
+    wire [WIDTH*STAGES-1:0] next;
+
+    generate
+        if (STAGES == 1) begin : single
+            assign next = d;
+        end else begin : shift
+            assign next = {chain[WIDTH*(STAGES-1)-1:0], d};
+        end
+    endgenerate
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             chain <= {WIDTH*STAGES{1'b0}};
         else
-            chain <= {chain[WIDTH*(STAGES-1)-1:0], d};
+            chain <= next;
 
     assign q = chain[WIDTH*STAGES-1 -: WIDTH];
 

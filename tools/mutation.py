@@ -1,0 +1,199 @@
+#!/usr/bin/env python3
+"""Fault planting: draw mutants into tests/mutations.csv, run them, and fail
+unless the project's checks catch every one that is not shown equivalent."""
+import argparse
+import csv
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+TABLE = os.path.join(ROOT, "tests", "mutations.csv")
+WORK = os.path.join(ROOT, "build", "mutation")
+FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "state", "note"]
+
+# Fixed operator list, applied to the first match on the drawn line
+VERILOG_OPERATORS = [
+    ("eq-to-ne", r"==", "!="),
+    ("ne-to-eq", r"!=", "=="),
+    ("lt-to-le", r"(?<=[\w)\]]) < (?=[\w(])", " <= "),
+    ("gt-to-ge", r"(?<=[\w)\]]) > (?=[\w(])", " >= "),
+    ("and-to-or", r"&&", "||"),
+    ("or-to-and", r"\|\|", "&&"),
+    ("inc-to-dec", r"\+ 1'b1", "- 1'b1"),
+    ("one-to-zero", r"1'b1", "1'b0"),
+    ("zero-to-one", r"1'b0", "1'b1"),
+]
+PIN_OPERATORS = [
+    ("halve-frequency", r",([0-9.]+),([^,]*)$",
+     lambda m: ",%g,%s" % (float(m.group(1)) / 2, m.group(2))),
+    ("swap-iostandard", r",LVCMOS33,", ",LVCMOS18,"),
+    ("swap-iostandard", r",LVCMOS18,", ",LVCMOS33,"),
+]
+
+# The check that must catch a fault in each file
+CHECKS = [
+    (r"rtl/subsys/trk_engine", "tb/engine/run"),
+    (r"rtl/subsys/trk_(pyramid|bands|harris)", "tb/pyramid/run"),
+    (r"rtl/subsys/trk_table", "tb/table/run"),
+    (r"rtl/subsys/trk_(mem_arb|regs)", "tb/subsys/run"),
+    (r"rtl/shell/trk_camrx", "tb/camrx/run"),
+    (r"rtl/shell/trk_(sdram|membridge)", "tb/mem/run"),
+    (r"flow/pins\.csv", "python3 flow/pins.py --write && python3 flow/pins.py "
+                         "&& python3 flow/constraints_check.py"),
+]
+
+DRAW_FILES = {
+    "rtl": ["rtl/subsys", "rtl/shell"],
+    "constraints": ["flow/pins.csv"],
+}
+
+
+def check_for(path):
+    for pattern, command in CHECKS:
+        if re.match(pattern, path):
+            return command
+    return None
+
+
+def load():
+    if not os.path.exists(TABLE):
+        return []
+    with open(TABLE, newline="") as handle:
+        return [row for row in csv.DictReader(handle) if row["id"].strip()]
+
+
+def save(rows):
+    with open(TABLE, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, FIELDS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def candidates(kind):
+    found = []
+    for entry in DRAW_FILES[kind]:
+        if os.path.isdir(os.path.join(ROOT, entry)):
+            paths = [os.path.join(entry, name)
+                     for name in sorted(os.listdir(os.path.join(ROOT, entry)))]
+        else:
+            paths = [entry]
+        for path in paths:
+            if check_for(path) is None:
+                continue
+            operators = PIN_OPERATORS if path.endswith(".csv") else VERILOG_OPERATORS
+            with open(os.path.join(ROOT, path)) as handle:
+                lines = handle.read().split("\n")
+            for number, text in enumerate(lines, 1):
+                stripped = text.strip()
+                if number == 1 and path.endswith(".csv"):
+                    continue
+                if not stripped or stripped.startswith(("//", "#", "`")):
+                    continue
+                if re.match(r"(input|output|inout|wire|reg|localparam|parameter)\b", stripped) \
+                        and "=" not in stripped:
+                    continue
+                for name_op, pattern, replacement in operators:
+                    if re.search(pattern, text):
+                        found.append((path, number, name_op, pattern, replacement, text))
+    return found
+
+
+def mutate_line(text, pattern, replacement):
+    if callable(replacement):
+        return re.sub(pattern, replacement, text, count=1)
+    return re.sub(pattern, replacement.replace("\\", "\\\\"), text, count=1)
+
+
+def draw(kind, count, seed):
+    rows = load()
+    taken = {(row["file"], row["line"]) for row in rows}
+    pool = [c for c in candidates(kind) if (c[0], str(c[1])) not in taken]
+    generator = random.Random(seed)
+    generator.shuffle(pool)
+    next_id = 1 + max([int(row["id"]) for row in rows] or [0])
+    for path, number, name_op, pattern, replacement, text in pool[:count]:
+        rows.append({
+            "id": str(next_id), "file": path, "line": str(number), "operator": name_op,
+            "original": text.strip(), "mutated": mutate_line(text, pattern, replacement).strip(),
+            "check": check_for(path), "state": "active", "note": "drawn with seed %d" % seed,
+        })
+        next_id += 1
+    save(rows)
+
+
+def run(selected):
+    rows = load()
+    if not rows:
+        print("FAIL: no mutants in %s" % TABLE)
+        return 1
+    missed = []
+    ran = 0
+    for row in rows:
+        if selected and row["id"] not in selected:
+            continue
+        if row["state"] != "active":
+            print("mutant %s: %s (%s), not run" % (row["id"], row["state"], row["note"]))
+            continue
+        source = os.path.join(ROOT, row["file"])
+        with open(source) as handle:
+            lines = handle.read().split("\n")
+        number = int(row["line"])
+        if number > len(lines) or lines[number - 1].strip() != row["original"]:
+            print("FAIL: mutant %s: line %s of %s has changed; update the table"
+                  % (row["id"], row["line"], row["file"]))
+            missed.append(row["id"])
+            continue
+        copy = os.path.join(WORK, row["id"])
+        if os.path.exists(copy):
+            shutil.rmtree(copy)
+        shutil.copytree(ROOT, copy, symlinks=True,
+                        ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
+        os.makedirs(os.path.join(copy, "build"))
+        indent = lines[number - 1][:len(lines[number - 1]) - len(lines[number - 1].lstrip())]
+        lines[number - 1] = indent + row["mutated"]
+        with open(os.path.join(copy, row["file"]), "w") as handle:
+            handle.write("\n".join(lines))
+        log = os.path.join(WORK, "mutant_%s.log" % row["id"])
+        with open(log, "w") as handle:
+            result = subprocess.run(["bash", "-c", row["check"]], cwd=copy,
+                                    stdout=handle, stderr=subprocess.STDOUT)
+        ran += 1
+        caught = result.returncode != 0
+        print("mutant %s %s:%s %s: %s" % (row["id"], row["file"], row["line"], row["operator"],
+                                         "caught" if caught else "MISSED"))
+        if not caught:
+            missed.append(row["id"])
+        else:
+            shutil.rmtree(copy)
+    if ran < 3 and not selected:
+        print("FAIL: fewer than three mutants ran")
+        return 1
+    if missed:
+        print("FAIL: mutants not caught: %s" % ", ".join(missed))
+        return 1
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    d = sub.add_parser("draw")
+    d.add_argument("kind", choices=sorted(DRAW_FILES))
+    d.add_argument("count", type=int)
+    d.add_argument("--seed", type=int, required=True)
+    r = sub.add_parser("run")
+    r.add_argument("ids", nargs="*")
+    args = parser.parse_args()
+    os.makedirs(WORK, exist_ok=True)
+    if args.command == "draw":
+        draw(args.kind, args.count, args.seed)
+        return 0
+    return run(args.ids)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -4,11 +4,11 @@ OUT   := build/shell
 RTL   := $(wildcard rtl/fpga/*.v rtl/subsys/*.v rtl/shell/*.v)
 SYNTH := $(OUT)/synth/trk_top.json
 
-.PHONY: all ci lint test synth pack pnr seeds bit ooc model full
+.PHONY: all ci lint test mutation synth pack pnr seeds bit ooc model full accuracy
 
 all: ci
 
-ci: lint test synth pack
+ci: lint test mutation synth pack
 
 lint:
 	python3 flow/pins.py
@@ -18,6 +18,13 @@ lint:
 
 test:
 	flow/test.sh
+
+mutation:
+	python3 flow/constraints_check.py
+	python3 tools/mutation.py run
+
+accuracy:
+	python3 tools/accuracy.py --json build/accuracy.json
 
 synth:
 	python3 flow/stage.py synth --in $(RTL) flow/synth.sh --out $(SYNTH) -- \

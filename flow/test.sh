@@ -1,45 +1,67 @@
 #!/usr/bin/env bash
-# Every testbench runner and the model tests; a listed runner that is missing fails
+# Every testbench runner and the model tests, side by side; a listed runner that is missing fails
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-mkdir -p build/shell/test
+logs=build/shell/test
+mkdir -p "$logs"
 
 runners=$( (grep -v '^#' flow/tests.list; ls tb/*/run 2>/dev/null) | sort -u)
 failed=()
 passed=()
+names=()
+
+run_one() {
+    local name=$1
+    shift
+    local start
+    start=$(date +%s)
+    if "$@" > "$logs/$name.log" 2>&1; then
+        echo "PASS $(( $(date +%s) - start ))" > "$logs/$name.result"
+    else
+        echo "FAIL $(( $(date +%s) - start ))" > "$logs/$name.result"
+    fi
+}
 
 for runner in $runners; do
     name=$(echo "$runner" | tr '/' '_')
+    rm -f "$logs/$name.result"
     if [ ! -x "$runner" ]; then
-        echo "test $runner: FAIL, missing or not executable"
-        failed+=("$runner")
-        continue
-    fi
-    echo "test $runner: running"
-    start=$(date +%s)
-    if "$runner" > "build/shell/test/$name.log" 2>&1; then
-        echo "test $runner: PASS in $(( $(date +%s) - start )) s"
-        passed+=("$runner")
+        echo "MISSING 0" > "$logs/$name.result"
     else
-        echo "test $runner: FAIL in $(( $(date +%s) - start )) s, last lines of build/shell/test/$name.log:"
-        tail -n 15 "build/shell/test/$name.log" | sed 's/^/    /'
-        failed+=("$runner")
+        run_one "$name" "$runner" &
     fi
+    names+=("$runner")
 done
 
 if [ -d tests/model ]; then
-    echo "test tests/model: running"
-    if python3 -m pytest -q tests/model > build/shell/test/tests_model.log 2>&1; then
-        echo "test tests/model: PASS"
-        passed+=("tests/model")
-    else
-        echo "test tests/model: FAIL, last lines of build/shell/test/tests_model.log:"
-        tail -n 15 build/shell/test/tests_model.log | sed 's/^/    /'
-        failed+=("tests/model")
-    fi
+    rm -f "$logs/tests_model.result"
+    run_one tests_model python3 -m pytest -q tests/model &
+    names+=("tests/model")
 fi
+
+wait
+
+for runner in "${names[@]}"; do
+    name=$(echo "$runner" | tr '/' '_')
+    read -r verdict seconds < "$logs/$name.result" 2> /dev/null || verdict=CRASHED
+    case "$verdict" in
+        PASS)
+            echo "test $runner: PASS in $seconds s"
+            passed+=("$runner")
+            ;;
+        MISSING)
+            echo "test $runner: FAIL, missing or not executable"
+            failed+=("$runner")
+            ;;
+        *)
+            echo "test $runner: FAIL, last lines of $logs/$name.log:"
+            tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+            failed+=("$runner")
+            ;;
+    esac
+done
 
 echo "tests passed: ${#passed[@]}, failed: ${#failed[@]} ${failed[*]:-}"
 [ ${#failed[@]} -eq 0 ]

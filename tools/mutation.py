@@ -125,56 +125,65 @@ def draw(kind, count, seed):
     save(rows)
 
 
+def prepare(row):
+    source = os.path.join(ROOT, row["file"])
+    with open(source) as handle:
+        lines = handle.read().split("\n")
+    number = int(row["line"])
+    if number > len(lines) or lines[number - 1].strip() != row["original"]:
+        return None
+    copy = os.path.join(WORK, row["id"])
+    if os.path.exists(copy):
+        shutil.rmtree(copy)
+    shutil.copytree(ROOT, copy, symlinks=True,
+                    ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
+    os.makedirs(os.path.join(copy, "build"))
+    indent = lines[number - 1][:len(lines[number - 1]) - len(lines[number - 1].lstrip())]
+    lines[number - 1] = indent + row["mutated"]
+    with open(os.path.join(copy, row["file"]), "w") as handle:
+        handle.write("\n".join(lines))
+    return copy
+
+
 def run(selected):
     rows = load()
     if not rows:
         print("FAIL: no mutants in %s" % TABLE)
         return 1
     missed = []
-    ran = 0
+    started = []
     for row in rows:
         if selected and row["id"] not in selected:
             continue
         if row["state"] != "active":
             print("mutant %s: %s (%s), not run" % (row["id"], row["state"], row["note"]))
             continue
-        source = os.path.join(ROOT, row["file"])
-        with open(source) as handle:
-            lines = handle.read().split("\n")
-        number = int(row["line"])
-        if number > len(lines) or lines[number - 1].strip() != row["original"]:
+        copy = prepare(row)
+        if copy is None:
             print("FAIL: mutant %s: line %s of %s has changed; update the table"
                   % (row["id"], row["line"], row["file"]))
             missed.append(row["id"])
             continue
-        copy = os.path.join(WORK, row["id"])
-        if os.path.exists(copy):
-            shutil.rmtree(copy)
-        shutil.copytree(ROOT, copy, symlinks=True,
-                        ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
-        os.makedirs(os.path.join(copy, "build"))
-        indent = lines[number - 1][:len(lines[number - 1]) - len(lines[number - 1].lstrip())]
-        lines[number - 1] = indent + row["mutated"]
-        with open(os.path.join(copy, row["file"]), "w") as handle:
-            handle.write("\n".join(lines))
-        log = os.path.join(WORK, "mutant_%s.log" % row["id"])
-        with open(log, "w") as handle:
-            result = subprocess.run(["bash", "-c", row["check"]], cwd=copy,
-                                    stdout=handle, stderr=subprocess.STDOUT)
-        ran += 1
-        caught = result.returncode != 0
+        log = open(os.path.join(WORK, "mutant_%s.log" % row["id"]), "w")
+        process = subprocess.Popen(["bash", "-c", row["check"]], cwd=copy,
+                                   stdout=log, stderr=subprocess.STDOUT)
+        started.append((row, copy, process, log))
+    for row, copy, process, log in started:
+        caught = process.wait() != 0
+        log.close()
         print("mutant %s %s:%s %s: %s" % (row["id"], row["file"], row["line"], row["operator"],
                                          "caught" if caught else "MISSED"))
-        if not caught:
-            missed.append(row["id"])
-        else:
+        if caught:
             shutil.rmtree(copy)
-    if ran < 3 and not selected:
+        else:
+            missed.append(row["id"])
+    if len(started) < 3 and not selected:
         print("FAIL: fewer than three mutants ran")
         return 1
     if missed:
         print("FAIL: mutants not caught: %s" % ", ".join(missed))
         return 1
+    print("mutation: every one of %d mutants caught" % len(started))
     return 0
 
 

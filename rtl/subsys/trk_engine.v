@@ -963,6 +963,7 @@ module trk_engine #(
         bottom_next = 13'd0;
         top_row_next = 21'd0;
         bottom_row_next = 21'd0;
+        hr = 0;
         if (pass_src != SRC_REF) begin
             for (hr = 0; hr < 13; hr = hr + 1) begin
                 top_next[hr] = pass_y0[15] && (above_many || above_top[3:0] > hr[3:0]);

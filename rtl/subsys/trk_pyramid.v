@@ -954,9 +954,16 @@ module trk_pyramid #(
 
     wire report_tag = !complete[0];
 
+    // The table gives the frame's parity with frm_start, which follows the
+    // frame's first beat by a cycle, so the parity is taken a cycle late
+    reg start_seen;
+    reg start_tag;
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             tag_parity   <= 2'b00;
+            start_seen   <= 1'b0;
+            start_tag    <= 1'b0;
             in_flight[0] <= 5'd0;
             in_flight[1] <= 5'd0;
             tile_last_seen <= 2'b00;
@@ -973,8 +980,10 @@ module trk_pyramid #(
             frm_mem_done <= 1'b0;
             overrun      <= tile_drop || late;
 
-            if (frame_starts)
-                tag_parity[cur_tag] <= frm_par;
+            start_seen <= frame_starts;
+            start_tag  <= cur_tag;
+            if (start_seen)
+                tag_parity[start_tag] <= frm_par;
 
             for (tag = 0; tag < 2; tag = tag + 1)
                 in_flight[tag] <= in_flight[tag] + {4'd0, issue && issue_tag == tag[0]}

@@ -113,7 +113,7 @@ module trk_regs #(
             ctrl <= 2'b11;
             irq_enable <= 5'd0;
             texture_min_q <= 16'd400;
-            unique_ratio_q <= 5'd13;
+            unique_ratio_q <= 5'd9;
             harris_min_q <= 31'd20000;
             probe_sel_q <= 4'd0;
         end else if (global_write)

@@ -204,7 +204,7 @@ module tb_regs;
             check_register("IRQ_STATUS", 12'h008, 32'd0);
             check_register("IRQ_ENABLE", 12'h00C, 32'd0);
             check_register("TEXTURE_MIN", 12'h010, 32'd400);
-            check_register("UNIQUE_RATIO", 12'h014, 32'd13);
+            check_register("UNIQUE_RATIO", 12'h014, 32'd9);
             check_register("HARRIS_MIN", 12'h018, 32'd20000);
             check_register("CAPACITY", 12'h01C, (32'd20 << 16) | 32'd1024);
             check_register("PROBE_SEL", 12'h020, 32'd0);
@@ -214,7 +214,7 @@ module tb_regs;
             check_register("LIST_ACK 1", 12'h19C, 32'd0);
             expect32("cam_enable", {30'd0, cam_enable}, 32'd3);
             expect32("texture_min", {16'd0, texture_min}, 32'd400);
-            expect32("unique_ratio", {27'd0, unique_ratio}, 32'd13);
+            expect32("unique_ratio", {27'd0, unique_ratio}, 32'd9);
             expect32("harris_min", {1'b0, harris_min}, 32'd20000);
             expect32("probe_sel", {28'd0, probe_sel}, 32'd0);
             expect32("irq", {31'd0, irq}, 32'd0);
@@ -350,17 +350,17 @@ module tb_regs;
         expect32("harris_min out", {1'b0, harris_min}, 32'h7fff_ffff);
         write_register(12'h004, 32'h2);
         write_register(12'h010, 32'h1234);
-        write_register(12'h014, 32'h9);
+        write_register(12'h014, 32'hd);
         write_register(12'h018, 32'h0765_4321);
         write_register(12'h020, 32'h5);
         write_register(12'h00C, 32'h0);
         check_register("CTRL", 12'h004, 32'h2);
         check_register("TEXTURE_MIN", 12'h010, 32'h1234);
-        check_register("UNIQUE_RATIO", 12'h014, 32'h9);
+        check_register("UNIQUE_RATIO", 12'h014, 32'hd);
         check_register("HARRIS_MIN", 12'h018, 32'h0765_4321);
         check_register("PROBE_SEL", 12'h020, 32'h5);
         expect32("outputs", {cam_enable, texture_min, unique_ratio, probe_sel},
-                 {2'd2, 16'h1234, 5'd9, 4'd5});
+                 {2'd2, 16'h1234, 5'd13, 4'd5});
         expect32("harris_min out", {1'b0, harris_min}, 32'h0765_4321);
 
         // Read-only registers ignore writes

@@ -110,8 +110,9 @@ module tb_subsys_frame;
         if (!dut.camera1.gate_enable)
             camera1_closed = camera1_closed + 1;
 
-    // Texture: smooth blobs plus a fixed pattern, shifted by one pixel a frame
+    // Texture: interpolated random values, shifted by one pixel a frame
     reg [7:0] image [0:FRAME_W*FRAME_H-1];
+    integer   grid [0:(FRAME_W/4+2)*(FRAME_H/4+2)-1];
     integer   x, y, i;
 
     function [7:0] pixel;
@@ -254,10 +255,18 @@ module tb_subsys_frame;
     integer wait_cycles;
 
     initial begin
+        // Random values on a 4-pixel grid, interpolated, so that the texture
+        // has no period that a one-pixel shift could alias onto
+        for (i = 0; i < (FRAME_W / 4 + 2) * (FRAME_H / 4 + 2); i = i + 1)
+            grid[i] = $random & 255;
         for (y = 0; y < FRAME_H; y = y + 1)
             for (x = 0; x < FRAME_W; x = x + 1)
-                image[y * FRAME_W + x] = (((x / 5) ^ (y / 3)) & 1) * 120 +
-                                         ((x * 7 + y * 13) % 37) * 3 + (($random & 15));
+                image[y * FRAME_W + x] =
+                    ((grid[(y / 4) * (FRAME_W / 4 + 2) + x / 4] * (4 - x % 4) * (4 - y % 4) +
+                      grid[(y / 4) * (FRAME_W / 4 + 2) + x / 4 + 1] * (x % 4) * (4 - y % 4) +
+                      grid[(y / 4 + 1) * (FRAME_W / 4 + 2) + x / 4] * (4 - x % 4) * (y % 4) +
+                      grid[(y / 4 + 1) * (FRAME_W / 4 + 2) + x / 4 + 1] * (x % 4) * (y % 4))
+                     / 16) & 255;
         #1 rst_n = 1'b0;
         repeat (4) @(posedge clk);
         @(negedge clk);

@@ -1,0 +1,259 @@
+// Camera stream driver for the subsystem bench
+// Beats are produced at the line rate into an unbounded queue, the way the
+// receiver FIFO fills, and sent whenever the subsystem is ready.
+module cam_driver #(
+    parameter CAMERA  = 0,
+    parameter FRAME_W = 1280,
+    parameter FRAME_H = 96
+) (
+    input             clk,
+    input             rst_n,
+    output reg        valid,
+    input             ready,
+    output reg [15:0] data,
+    output reg        sof,
+    output reg        eol,
+    output reg        lost,
+
+    output integer    event_index,
+    output integer    line,
+    output reg        done,
+    output reg [31:0] started,
+    output reg        frame_end,
+    output integer    end_index,
+    output reg        lost_rise,
+    output integer    backlog_max,
+    output integer    sof_wait_max,
+    output integer    errors
+);
+
+    localparam BEATS = FRAME_W / 2;
+    localparam FRAME_BEATS = BEATS * FRAME_H;
+
+    // Event kind of a link loss, as the scenario script writes it
+    localparam LOST = 1;
+
+    reg [15:0] image [0:FRAME_BEATS-1];
+    reg [3:0]  kinds [0:255];
+
+    string  dir;
+    integer events;
+    integer line_cycles, active_cycles, vblank_lines, valid_gap, start_offset;
+    integer loss_camera, loss_line, loss_cycles;
+    integer rng;
+
+    // Production
+    integer slot_cycle, accumulator, produced, sent, lost_left, waiting_sof;
+    reg     producing, wait_start, gap;
+    integer delay;
+
+    initial begin
+        if (!$value$plusargs("dir=%s", dir)) begin
+            $display("ERROR cam%0d: no +dir", CAMERA);
+            $finish;
+        end
+        if (CAMERA == 0 ? !$value$plusargs("events0=%d", events) : !$value$plusargs("events1=%d", events)) begin
+            $display("ERROR cam%0d: no event count", CAMERA);
+            $finish;
+        end
+        if (CAMERA == 0 ? !$value$plusargs("start_offset0=%d", start_offset) : !$value$plusargs("start_offset1=%d", start_offset))
+            start_offset = 0;
+        if (!$value$plusargs("line_cycles=%d", line_cycles)) line_cycles = 1111;
+        if (!$value$plusargs("active_cycles=%d", active_cycles)) active_cycles = 862;
+        if (!$value$plusargs("vblank_lines=%d", vblank_lines)) vblank_lines = 30;
+        if (!$value$plusargs("valid_gap=%d", valid_gap)) valid_gap = 0;
+        if (!$value$plusargs("loss_camera=%d", loss_camera)) loss_camera = -1;
+        if (!$value$plusargs("loss_line=%d", loss_line)) loss_line = 0;
+        if (!$value$plusargs("loss_cycles=%d", loss_cycles)) loss_cycles = 0;
+        if (active_cycles < BEATS || line_cycles < active_cycles) begin
+            $display("ERROR cam%0d: line timing %0d/%0d cannot carry %0d beats", CAMERA,
+                     active_cycles, line_cycles, BEATS);
+            $finish;
+        end
+        $readmemh({dir, $sformatf("/cam%0d/events.hex", CAMERA)}, kinds, 0, events - 1);
+        rng = 17 + CAMERA;
+        event_index = 0;
+        line = 0;
+        slot_cycle = 0;
+        accumulator = 0;
+        produced = 0;
+        sent = 0;
+        lost_left = 0;
+        waiting_sof = 0;
+        producing = 1'b0;
+        wait_start = 1'b1;
+        delay = start_offset;
+        done = 1'b0;
+        started = 0;
+        frame_end = 1'b0;
+        lost_rise = 1'b0;
+        backlog_max = 0;
+        sof_wait_max = 0;
+        errors = 0;
+        valid = 1'b0;
+        data = 16'd0;
+        sof = 1'b0;
+        eol = 1'b0;
+        lost = 1'b0;
+        gap = 1'b0;
+    end
+
+    task load;
+        begin
+            $readmemh({dir, $sformatf("/cam%0d/frame_%04d.hex", CAMERA, event_index)}, image);
+        end
+    endtask
+
+    // Start the next event at the current cycle
+    task begin_event;
+        begin
+            if (event_index >= events) begin
+                done = 1'b1;
+                producing = 1'b0;
+            end else begin
+                load;
+                producing = 1'b1;
+                produced = 0;
+                sent = 0;
+                line = 0;
+                slot_cycle = 0;
+                accumulator = 0;
+            end
+        end
+    endtask
+
+    reg     taken;
+    reg     rst_seen;
+    // A beat of the dropped frame that was on offer at the reset is withdrawn
+    reg     restart;
+
+    initial begin
+        rst_seen = 1'b0;
+        restart = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        frame_end <= 1'b0;
+        lost_rise <= 1'b0;
+        taken = valid && ready;
+
+        // A core reset drops the frame in flight, and the next event starts
+        // at once so that its first beat waits through the reset.
+        if (!rst_n) begin
+            started <= 0;
+            if (taken) begin
+                $display("ERROR cam%0d: beat taken while the subsystem is in reset", CAMERA);
+                errors = errors + 1;
+            end
+            if (!rst_seen && producing) begin
+                event_index = event_index + 1;
+                begin_event;
+                wait_start = 1'b0;
+                restart = 1'b1;
+            end
+            rst_seen = 1'b1;
+            taken = 1'b0;
+        end else begin
+            rst_seen = 1'b0;
+        end
+
+        if (taken) begin
+            if (sent == 0)
+                started <= started + 1;
+            sent = sent + 1;
+        end
+
+        // Frame timer
+        if (wait_start) begin
+            if (delay > 0)
+                delay = delay - 1;
+            else if (!lost) begin
+                wait_start = 1'b0;
+                begin_event;
+            end
+        end else if (producing || !done) begin
+            if (producing && line < FRAME_H && slot_cycle < active_cycles) begin
+                accumulator = accumulator + BEATS;
+                if (accumulator >= active_cycles) begin
+                    accumulator = accumulator - active_cycles;
+                    produced = produced + 1;
+                    if (produced == FRAME_BEATS) begin
+                        frame_end <= 1'b1;
+                        end_index <= event_index;
+                    end
+                end
+            end
+            slot_cycle = slot_cycle + 1;
+            if (slot_cycle == line_cycles) begin
+                slot_cycle = 0;
+                accumulator = 0;
+                line = line + 1;
+                if (producing && line < FRAME_H && produced != line * BEATS) begin
+                    $display("ERROR cam%0d: line %0d produced %0d beats", CAMERA, line, produced);
+                    errors = errors + 1;
+                end
+
+                // Link loss on this camera's chosen event
+                if (producing && kinds[event_index] == LOST && CAMERA == loss_camera && line == loss_line) begin
+                    lost <= 1'b1;
+                    lost_rise <= 1'b1;
+                    lost_left = loss_cycles;
+                    producing = 1'b0;
+                end
+
+                if (line == FRAME_H + vblank_lines) begin
+                    if (producing && sent != FRAME_BEATS) begin
+                        $display("ERROR cam%0d: event %0d has %0d beats unsent at the next frame start",
+                                 CAMERA, event_index, FRAME_BEATS - sent);
+                        errors = errors + 1;
+                    end
+                    event_index = event_index + 1;
+                    if (lost || lost_left > 0) begin
+                        wait_start = 1'b1;
+                        delay = 0;
+                    end else begin
+                        begin_event;
+                    end
+                end
+            end
+        end
+
+        if (lost_left > 0) begin
+            lost_left = lost_left - 1;
+            if (lost_left == 0)
+                lost <= 1'b0;
+        end
+
+        // Offer the next beat, holding one that was not taken
+        gap = valid_gap > 0 && ($unsigned($random(rng)) % 100) < valid_gap;
+        if (producing && sent < produced) begin
+            if (produced - sent > backlog_max)
+                backlog_max = produced - sent;
+            if (sent == 0) begin
+                waiting_sof = waiting_sof + 1;
+                if (waiting_sof > sof_wait_max)
+                    sof_wait_max = waiting_sof;
+            end
+        end
+        if (sent != 0)
+            waiting_sof = 0;
+        if (!producing) begin
+            valid <= 1'b0;
+            sof <= 1'b0;
+            eol <= 1'b0;
+        end else if (valid && !taken && !restart) begin
+            valid <= 1'b1;
+        end else if (sent < produced && !gap) begin
+            valid <= 1'b1;
+            data <= image[sent];
+            sof <= sent == 0;
+            eol <= (sent % BEATS) == BEATS - 1;
+            restart = 1'b0;
+        end else begin
+            valid <= 1'b0;
+            sof <= 1'b0;
+            eol <= 1'b0;
+        end
+    end
+
+endmodule

@@ -34,10 +34,13 @@ module trk_io_usb (
     assign pad_in[17:16] = {pad_flagc, pad_flagb};
 
     genvar i;
+    // The data pins' input registers share the reset of their output and
+    // tristate registers, because the three sit in one I/O cell
     generate
         for (i = 0; i < 18; i = i + 1) begin : capture
             (* keep *)
-            IFS1P3DX input_reg (.SCLK(ifclk), .SP(1'b1), .CD(1'b0), .D(pad_in[i]), .Q(captured[i]));
+            IFS1P3DX input_reg (.SCLK(ifclk), .SP(1'b1), .CD(i < 16 ? ~rst_usb_n : 1'b0),
+                                .D(pad_in[i]), .Q(captured[i]));
         end
     endgenerate
 

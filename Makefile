@@ -4,7 +4,7 @@ OUT   := build/shell
 RTL   := $(wildcard rtl/fpga/*.v rtl/subsys/*.v rtl/shell/*.v)
 SYNTH := $(OUT)/synth/trk_top.json
 
-.PHONY: all ci lint test mutation synth pack pnr seeds bit ooc model full accuracy
+.PHONY: all ci lint test mutation synth pack pnr seeds bit ooc model full accuracy results
 
 all: ci
 
@@ -57,3 +57,7 @@ model:
 
 full:
 	tb/top/run_full
+
+# Every result of the project from committed files: CI, the seed sweep, the
+# bitstream, unit timing, the Murphi models, full-length runs and accuracy
+results: ci seeds bit ooc model full accuracy

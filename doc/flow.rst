@@ -35,11 +35,18 @@ Target       What it does
              ``flow/ooc.list`` at its frequency
 ``model``    the Murphi models (``formal/murphi/run``)
 ``full``     full-length Verilator runs (``tb/top/run_full``)
-``ci``       ``lint``, ``test``, ``synth`` and ``pack``
+``mutation`` the clock targets of the LPF, then the planted faults of
+             ``tests/mutations.csv`` (``tools/mutation.py``), each of which
+             its check must catch
+``accuracy`` the model's accuracy measurement on the full-size sequences
+``ci``       ``lint``, ``test``, ``mutation``, ``synth`` and ``pack``
+``results``  every result from committed files: ``ci``, ``seeds``, ``bit``,
+             ``ooc``, ``model``, ``full`` and ``accuracy``
 ============ ==================================================================
 
 ``.ci/run`` is what CI calls. It checks that the tools are installed, installs
-pytest if it is missing, and runs ``make ci``. The CI run aims at twenty
+pytest if it is missing, and runs ``make ci``. The testbenches run side by
+side. The CI run aims at twenty
 minutes, most of it spent in the testbenches and in synthesis. Place and
 route, the seed sweep, the bitstream and the full-length runs are kept out of
 CI.

@@ -3,11 +3,10 @@ Design review
 
 The plan was reviewed before any design work by reading it against the
 requirements and working concrete cases through it. A second review of the
-plan followed, and our own derivations while writing the specification found
-three more faults. Each row gives the failing case, its severity, what the
-design does about it and the test or run that shows it. A test named here as
-not built yet is part of the test plan and is listed in the README's known
-issues until it runs.
+plan followed, and our own derivations and the model runs found four more
+faults. Each row gives the failing case, its severity, what the
+design does about it and the test or run that shows it. A test that fails is
+listed in the README's known issues.
 
 Plan review
 -----------
@@ -66,22 +65,25 @@ Plan review
      - high
      - At most 20 tracks per camera per stripe, derived from both the SDRAM
        share and the engine's cycles per track. The rest get ``OVERLOAD``.
-     - top-level test: both cameras with a dense band of texture, no
-       overwrite error, overloads counted (not built yet)
+     - subsystem bench scenario ``dense_band``: both cameras, overloads
+       counted, no overwrite, lists equal to the model
    * - 6
      - 200 engine cycles per track cannot be met at one candidate a cycle,
        because the window loads alone take about 145 cycles.
      - high
      - The engine's limit is 320 cycles a track.
-     - engine bench: cycles per track logged and checked against 320
+     - engine bench and subsystem bench check every result against 320
+       cycles; the six-frame 720p run stays at 293 at most, but short
+       scenarios with slower memory exceed it (known issue)
    * - 7
      - A stalled or absent USB host blocked the list stream and stalled both
        tracking pipelines past the band slack.
      - high
      - Lists go to a four-slot ring in SDRAM per camera, nothing in tracking
        waits for USB, and the oldest unsent list is dropped whole and counted.
-     - table bench: ring rule and drops; host stall and IFCLK stop at the top
-       level (USB bridge not built yet)
+     - table bench: ring rule and drops; USB bench: host stall that overruns
+       the ring and IFCLK stopped for 200 us, with the tracking side never
+       waiting
    * - 8
      - Crossing FIFOs were reset one half at a time. A USB reset replayed old
        commands, and a LOCK glitch made the core read stale pixels and rejoin
@@ -91,7 +93,9 @@ Plan review
        transfers until the other has left reset, link health written with the
        pixels, host commands framed with a start flag.
      - camera receiver bench: each domain reset alone mid-line, a 5 us LOCK
-       glitch, an access in the first cycle after reset
+       glitch, an access in the first cycle after reset; USB bench: a USB
+       reset mid-command drops it whole; top-level bench: LOCK glitch and
+       pixel reset with lists equal to the model
    * - 9
      - An SDRAM-domain reset with bursts in flight left the core waiting for
        beats that never came, a core reset let stale beats reach the next
@@ -103,7 +107,7 @@ Plan review
        initialisation.
      - memory bench: SDRAM and core resets mid-burst with bus contention
        flagged by the SDRAM model; Murphi model of the crossing's reset
-       protocol
+       protocol; top-level bench: SDRAM and core resets mid-traffic
    * - 10
      - Coarse bands addressed by frame row modulo depth put frame N+1's first
        rows over frame N's newest coarse rows while frame N's last stripes
@@ -112,7 +116,8 @@ Plan review
      - Every band's write position runs on across frames.
      - pyramid bench: back-to-back frames;
        ``test_review10_dense_bottom_stripes_next_frame`` (model, lists only);
-       top-level test with dense bottom stripes and minimum blanking
+       subsystem bench scenario ``dense_bottom`` with no vertical blanking,
+       and the memory model's check of the frame that wrote every word read
 
 Second review
 -------------
@@ -152,7 +157,8 @@ Second review
        (``LIST_ACK``). A locked slot is never written, and a lock in the same
        cycle as a list start wins.
      - table bench: lock, lock-and-start collision, locked slot under a full
-       ring (USB reader not built yet)
+       ring; subsystem bench scenario ``list_lock``; USB bench: the reader
+       locks, sends and acknowledges
 
 Found while writing the specification
 -------------------------------------
@@ -172,7 +178,8 @@ Found while writing the specification
      - medium
      - The admission limit is derived from 6 line times (6,667 cycles, 20
        tracks of 320 cycles), and the SDRAM share gives the same 20.
-     - engine bench cycle check; top-level overwrite guard (not built yet)
+     - engine bench cycle check; the engine's overwrite guard, which the
+       subsystem bench requires to stay silent
    * - D2
      - A list can hold 2 x 1,024 records (every track rejected and every slot
        reseeded), which overflows an 11-bit count, and 2,252 at 1,126 tracks.
@@ -194,5 +201,5 @@ Found while writing the specification
      - The tail reads the bottom of the frame while N+1 writes its top; the
        rule and its arithmetic are in the specification (section "Frame slots
        in memory").
-     - top-level memory model checks the writer of every word read (not built
-       yet)
+     - the subsystem bench's memory model checks the frame that wrote every
+       word read

@@ -1,27 +1,158 @@
 # lewes-proto: census-transform feature tracker
 
 The tracker follows up to 1,024 features on each of two 720p60 cameras. Its
-subsystem `trk_subsys` is plain Verilog with generic cells, written to go to
-silicon unchanged. The FPGA prototype on an LFE5U-85F (grade 8, CABGA381) runs
-the subsystem at 50 MHz behind bridges to two camera deserializers, a 32-bit
-SDR SDRAM at 100 MHz and a 16-bit USB 2.0 FIFO bridge at 48 MHz.
+subsystem `trk_subsys` is plain Verilog with generic cells (RAMs, a clock
+gate, a clock divider and synchronizers), written to go to silicon unchanged.
+The FPGA prototype on an LFE5U-85F (grade 8, CABGA381) runs the subsystem at
+50 MHz behind bridges to two camera deserializers, a 32-bit SDR SDRAM at
+100 MHz and a 16-bit USB 2.0 FIFO bridge at 48 MHz.
+
+Each frame is filtered into a four-level pyramid as it arrives, and every
+track is matched coarse to fine against the previous frame with a census
+transform and a winner-take-all Hamming search, refined to 1/8 pixel and
+checked by texture, uniqueness and a forward-backward round trip. Only the
+newest rows of each level stay on chip, in row bands. The previous frame
+lives in SDRAM as coarse tiles and one patch per track, and the track lists
+go to a ring in SDRAM that the USB bridge reads.
+
+## Layout
+
+| Path | Content |
+|---|---|
+| `rtl/cells` | generic cells, the library the SoC maps |
+| `rtl/subsys` | `trk_subsys`: pyramid, bands, match engine, track table, arbiter, registers |
+| `rtl/fpga` | FPGA versions of the generic cells |
+| `rtl/shell` | prototype shell: camera receivers, SDRAM controller and crossing, USB bridge, I2C, trace, top level and I/O rings |
+| `model` | bit-exact Python model of the subsystem |
+| `tests/cases` | synthetic sequence generator and scenario definitions |
+| `tests/model` | model tests |
+| `tb` | testbenches and behavioural models (deserializer, SDRAM, FX2 bridge, AXI memory) |
+| `formal/murphi` | Murphi model of the memory crossing's reset protocol |
+| `flow`, `constraints` | synthesis, place and route, pin list, timing and stage scripts |
+| `tools` | accuracy measurement and fault planting |
+| `runs` | records of the runs that decided something |
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| doc/spec.rst | design specification: matching, bands, ordering, seeding, traffic, latency, resources |
+| doc/spec.rst | design specification: matching, bands, ordering, seeding, traffic, latency, USB budget, resources |
 | doc/interface.rst | ports, registers and memory formats of `trk_subsys` |
 | doc/microarchitecture.rst | units inside the subsystem and their interfaces |
 | doc/clocks_resets.rst | clock and reset plan, crossings |
+| doc/pins.rst | pin and bank plan |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
+| doc/pyramid.rst, engine.rst, table.rst, subsys.rst | design notes of the subsystem units |
+| doc/camera_rx.rst, memory.rst, usb.rst | design notes of the shell units |
+| doc/model.rst, verification_model.rst | the model, the sequences and the accuracy metrics |
+| doc/flow.rst | build flow and make targets |
+
+## How to run
+
+CI calls `.ci/run`, which checks the tools, installs numpy and pytest where
+they are missing, and runs `make ci` (lint, every testbench and the model
+tests side by side, the planted faults, synthesis of the whole prototype and
+nextpnr packing). The test command is `make test`. Other targets:
+
+| Command | What it does |
+|---|---|
+| `make test` | every `tb/*/run` and `python3 -m pytest -q tests/model` |
+| `make mutation` | clock targets of the LPF and the planted faults of `tests/mutations.csv` |
+| `make pnr` | full place and route on the committed seed, timing check, placement picture |
+| `make seeds` | the committed seed and three others side by side |
+| `make bit` | bitstream |
+| `make ooc` | each unit alone, out of context |
+| `make model` | Murphi model (needs Debian's `rumur`) |
+| `make full` | six 720p frames on both cameras against the model in Verilator |
+| `make accuracy` | the model's accuracy on the full-size sequences |
+| `make results` | all of the above from committed files |
+| `python3 tests/model/run.py` | the model tests without pytest |
+
+Tools: yosys 0.69, nextpnr-ecp5 0.11.1 with ecppack and the Trellis
+database, Icarus Verilog 13, Verilator 5.046, Python 3 with numpy. `build/`
+holds every output and is never committed.
 
 ## Status
 
-The specification, interface and review table are written. The model, RTL,
-testbenches and flow are being built; this section lists what is met and what
-is open as each part lands.
+Figures below name the commit and the run record they come from.
+
+### Met
+
+- **Accuracy on the model** (commit 8b3f768, `runs/model_accuracy`): 99.82 %
+  of accepted tracks lie within half a pixel of the true motion (target
+  95 %), and 94.44 % of tracks on flat or occluded areas are dropped (target
+  90 %), on 621 full-size frames of nine sequence types. The uniqueness
+  ratio that meets the second target was chosen on separate tuning seeds.
+- **RTL equal to the model.** Every list of every subsystem scenario (short
+  frames at full width with memory stalls, dense texture bands, dense bottom
+  stripes without blanking, link loss, SLVERR, core reset, a held list lock)
+  equals the model's word for word, and so do the lists of the top-level
+  bench with the SDRAM and deserializer models through a LOCK glitch and
+  pixel, SDRAM and core resets (commit e988ab6 and later).
+- **Full-length run** (commit e988ab6, `runs/full720`): six 720p frames on
+  both cameras, 12 lists equal to the model, 60.0 frames a second, the last
+  list within 0.52 ms of the frame's last active line, at most 293 engine
+  cycles a track.
+- **Full place and route** (commit 46264a2, `runs/pnr_46264a2`): every clock
+  met on the committed seed, `clk_core` 53.78 MHz against 50 and `clk_sdram`
+  116.99 MHz against 100, every crossing within the faster clock's period;
+  59,144 of 83,640 logic cells, 174 of 208 EBR, 60 multipliers, one PLL.
+- **Unit benches**: camera receiver, memory crossing and SDRAM controller,
+  pyramid, engine, table, arbiter and registers, USB bridge. Each is
+  self-checking, and planted faults in each were caught.
+- **Murphi model** of the memory crossing's reset protocol: 407,110 states,
+  no error (it found a stale-write case that the design then removed).
+- **Out of context**, every unit above 67 MHz: engine 75.4 to 81.7 MHz,
+  pyramid 84.5, table 69.6, arbiter 137, registers 187, SDRAM side 135 and
+  core side 110, camera receiver 179, USB 111 (IFCLK 169), trace 147.
+
+### Open
+
+- The seed sweep on the design with the USB unit, and the bitstream of a
+  committed run (an earlier sweep on an uncommitted netlist met timing on
+  seeds 1, 101 and 202 and packed a bitstream).
+- The 1,126-track budget change, which comes after the first release.
+- The release checks that need more than CI: 90 % line coverage (84.6 %
+  measured), the smoke test on a gate-level netlist, and the pin timing
+  with the part's real output delays.
 
 ## Known issues
 
-- Nothing is built yet beyond the documents and the generic cell library.
+1. **Engine cycles above 320 with slow memory.** In the short subsystem
+   scenarios, whose memory model answers after 14 to 48 cycles with random
+   stalls, 2,037 of 9,373 tracks took more than the specification's 320
+   cycles (up to 473), so `tb/top/run` and with it CI fail on the cycle
+   check, although every list equals the model. The six-frame 720p run with
+   a faster memory stays at 293. The engine waits for reference data and for
+   the patch write's response inside a track's time.
+2. **Engine area.** The match engine packs to 17,256 logic cells against an
+   estimate of about 10,000 (from 23,295 before the area work, design note
+   of the engine). The whole prototype uses about 60,000 LUTs against the
+   customer's estimate of 48,200. The pyramid is 1.4 % over its estimate and
+   the table needs 9 EBR against 8 at 1,126 tracks.
+3. **Motion beyond the searched range** (46 columns, 16 rows around the
+   level-3 centre) is kept at a wrong position in 15 to 34 % of cases at the
+   old uniqueness ratio and about 7 % at the new one. The model test
+   `test_review4_outside_reach_rejected` fails and is kept as an expected
+   failure.
+4. **Backward check at half-pixel offsets**: 89 of 11,796 good tracks in the
+   subpixel sweep were rejected by the round trip.
+5. **SDRAM pin timing** is budgeted on assumed figures: the read-data window
+   has 0.05 ns of margin each side at CL 3, and the top level shifts the
+   SDRAM clock by 180 degrees where the memory document derives 232.
+6. **USB pin timing** on assumed figures: outputs need the I/O-cell registers
+   (used), and input hold needs about 2 ns of input delay on FD and the
+   flags, which is not set.
+7. **Coverage** of the RTL from the CI benches is 84.6 % of lines, short of
+   the 90 % release target (USB commands, I2C and trace are barely exercised
+   at the top level).
+8. **Netlist smoke test** runs on a word-level yosys netlist of the
+   subsystem; a gate-level generic synthesis ran out of memory.
+9. **Beats without a frame start after a core reset** are dropped without a
+   list, where the geometry rule would give a `LINK_LOST` list.
+10. **Hold timing** is taken from nextpnr's log, which reported no hold
+    violation; no separate hold analysis was run.
+11. **Latency check** covers the subsystem's share (1.2 ms of the 3 ms); the
+    USB transfer of 1.8 ms is an assumed host figure.
+12. **Preview reader**: a preview line read after frame N+2 starts can be
+    stale in a frame that an event cuts short (USB design note).

@@ -106,7 +106,9 @@ Port             Dir Description
 The subsystem never offers write data before its address has been accepted
 and never has more than 8 reads or 8 writes outstanding. ``mem_rready`` and
 ``mem_bready`` are always high, so the memory side must be able to deliver a
-beat every cycle. A response with SLVERR aborts the frames of both cameras
+beat every cycle. Reads and writes are independent, and their relative order
+is free, but a read must return the data of every write whose response the
+memory has already given. A response with SLVERR aborts the frames of both cameras
 (section "Memory error" below).
 
 Register slave (``apb_*``)
@@ -191,7 +193,10 @@ Track list
 ~~~~~~~~~~
 
 A list occupies one 32 KB ring slot: the header at offset 0 and records from
-offset 8, eight bytes each. The header is written after the last record.
+offset 8, eight bytes each. The header is written after the last record has
+its write response, so it also serves as the list's trailer: a reader that
+finds the marker and the frame number it expects knows that the records
+before it are complete.
 
 Header, 64 bits:
 

@@ -47,7 +47,9 @@ module trk_top #(
     input         usb_flagc
 );
 
-    // Clocks: VCO 600 MHz, clk_sdram_out lags clk_sdram by 180 degrees
+    // Clocks: VCO 600 MHz. clk_sdram_out lags clk_sdram by 3 7/8 VCO periods
+    // (6.46 ns, 232 degrees), the middle of the read-capture window that the
+    // memory controller's pin budget derives.
     wire clk_sdram;
     wire clk_sdram_out;
     wire clk_core;
@@ -76,7 +78,7 @@ module trk_top #(
         .CLKOS_ENABLE("ENABLED"),
         .CLKOS_DIV(6),
         .CLKOS_CPHASE(5),
-        .CLKOS_FPHASE(0),
+        .CLKOS_FPHASE(7),
         .CLKOS2_ENABLE("ENABLED"),
         .CLKOS2_DIV(12),
         .CLKOS2_CPHASE(2),

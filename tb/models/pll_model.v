@@ -93,7 +93,7 @@ module EHXPLLL #(
 
     initial begin
         wait (running);
-        #(vco_period * CLKOP_CPHASE);
+        #(vco_period * (CLKOP_CPHASE + CLKOP_FPHASE / 8.0));
         forever begin
             CLKOP = 1'b1;
             #(vco_period * CLKOP_DIV / 2.0);
@@ -104,7 +104,7 @@ module EHXPLLL #(
 
     initial begin
         wait (running);
-        #(vco_period * CLKOS_CPHASE);
+        #(vco_period * (CLKOS_CPHASE + CLKOS_FPHASE / 8.0));
         forever begin
             CLKOS = CLKOS_ENABLE == "ENABLED";
             #(vco_period * CLKOS_DIV / 2.0);
@@ -115,7 +115,7 @@ module EHXPLLL #(
 
     initial begin
         wait (running);
-        #(vco_period * CLKOS2_CPHASE);
+        #(vco_period * (CLKOS2_CPHASE + CLKOS2_FPHASE / 8.0));
         forever begin
             CLKOS2 = CLKOS2_ENABLE == "ENABLED";
             #(vco_period * CLKOS2_DIV / 2.0);
@@ -126,7 +126,7 @@ module EHXPLLL #(
 
     initial begin
         wait (running);
-        #(vco_period * CLKOS3_CPHASE);
+        #(vco_period * (CLKOS3_CPHASE + CLKOS3_FPHASE / 8.0));
         forever begin
             CLKOS3 = CLKOS3_ENABLE == "ENABLED";
             #(vco_period * CLKOS3_DIV / 2.0);

@@ -138,8 +138,10 @@ Figures below name the commit and the run record they come from.
 4. **Backward check at half-pixel offsets**: 89 of 11,796 good tracks in the
    subpixel sweep were rejected by the round trip.
 5. **SDRAM pin timing** is budgeted on assumed figures: the read-data window
-   has 0.05 ns of margin each side at CL 3, and the top level shifts the
-   SDRAM clock by 180 degrees where the memory document derives 232.
+   has 0.05 ns of margin each side at CL 3 with the SDRAM clock at 232
+   degrees. The place-and-route record at 46264a2 still had 180 degrees,
+   which the budget shows to break read hold for short clock paths; nextpnr
+   does not time these pins.
 6. **USB pin timing** on assumed figures: outputs need the I/O-cell registers
    (used), and input hold needs about 2 ns of input delay on FD and the
    flags, which is not set.

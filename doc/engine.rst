@@ -25,10 +25,10 @@ Pipeline
 Job queue and reference fetch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine holds two jobs. While one is matched, the references of the next
-are fetched into one half of a 256 x 64 reference buffer (``gen_ram_sdp``).
-Each job reads 80 beats, always in this order, so the beat count alone tells
-where a beat goes:
+The engine has a queue of two jobs and the job in hand. The references of
+each job are fetched into one half of a 256 x 64 reference buffer
+(``gen_ram_sdp``). Each job reads 80 beats, always in this order, so the beat
+count alone tells where a beat goes:
 
 ===== ============================================ ====== ===========
 Part  Source                                       Beats  Buffer words
@@ -38,6 +38,16 @@ L2    9 rows x 16 bytes around r2                  18     18 to 35
 L1    9 rows x 16 bytes around r1                  18     36 to 53
 patch 13 x 16 bytes, track slot or candidate cell  26     54 to 79
 ===== ============================================ ====== ===========
+
+A queue entry is freed when its job starts, because the job's fields are
+copied into the sequencer then. A third job can therefore be taken while the
+second one waits. Its beats go to the buffer half of the job in hand, so its
+fetch waits until that job's patch part has been loaded into its slot, which
+happens once the level-2 pass has been issued. The fetch of a job thus
+starts about 150 cycles into the job two places ahead of it, instead of when
+the job just ahead of it starts, and it has about 440 cycles to complete
+rather than 295. In ``full720`` a fetch takes 143 cycles at the median and up
+to 388.
 
 A coarse row starts at the aligned word that holds x - 4, clamped to
 ``[0, W_l - 16]``, and rows are clamped to the level, so the clamped reads of
@@ -181,31 +191,35 @@ then fails the backward check has written a patch that nothing reads,
 because its slot is free and can only be reused by a new track, whose
 reference is a candidate patch.
 
-The result is raised only after the write response, but the engine does not
-wait for it. When a job's status is known, its result fields move to the
-result registers and the next job starts, so the next job's set-up overlaps
-the write. A job's own patch write waits until the result before it has been
-taken.
+When a job's status is known, its result is raised and the next job
+starts. The result does not wait for the patch write, whose beats may still
+be going out and whose response comes later. We do this because at the top
+level a burst of 26 beats can wait behind other clients' bursts for more than
+100 cycles (see "Cycle budget"). The patch register is only overwritten by
+the next job's combined pass, about 230 cycles later, and that pass waits
+until the last beat has been sent. An error response to a patch write pulses
+``eng_err``, and the subsystem's memory error path aborts both cameras, so
+the track's own result does not have to carry it. A new patch write waits
+for the previous one's beats and while three responses are outstanding.
 
 Results
 ~~~~~~~
 
 ``res_cx``, ``res_cy``, ``res_dx``, ``res_dy``, ``res_ix`` and ``res_iy``
 carry c, D and C whenever they were computed. ``res_cost`` is the best
-level-0 cost. A read error on any reference beat of the job, or an error
-response to its patch write, makes the status ``MEMORY_ERROR``. Otherwise a
-level-0 load that finished after the guard fired makes it
-``BAND_OVERWRITE``. The guard compares, at the end of the level-0 load,
-``frm_abs0 - job_abs0`` with ``80 + max(8k - 26, 0)``.
+level-0 cost. A read error on any reference beat of the job makes the
+status ``MEMORY_ERROR``. Otherwise a level-0 load that finished after the
+guard fired makes it ``BAND_OVERWRITE``. The guard compares, at the end of
+the level-0 load, ``frm_abs0 - job_abs0`` with ``80 + max(8k - 26, 0)``.
 
 Abort and errors
 ~~~~~~~~~~~~~~~~
 
-``abort`` closes the job port, drops the queued job, the one in hand and a
+``abort`` closes the job port, drops the queued jobs, the one in hand and a
 result not yet taken (``res_valid`` falls), lets a write burst that the
 arbiter has accepted finish, and waits for every outstanding read beat and
-for the reference part being loaded. The slot tags are then cleared, and
-``eng_idle`` rises with an empty queue. ``eng_err`` pulses for every read
+write response and for the reference part being loaded. The slot tags are
+then cleared, and ``eng_idle`` rises with an empty queue. ``eng_err`` pulses for every read
 beat or write response with an error.
 
 Ports beyond the microarchitecture
@@ -246,37 +260,99 @@ Cycle budget
 The specification's limit of 320 cycles a track applies twice: to the time
 from a job's first band read to its result (``res_cycles``) and to the pace
 at which jobs of one stripe follow each other, which is what the admission
-arithmetic needs. The figures below are for a typical tracked track of the
-testbench (297 cycles to its result):
+arithmetic needs. The figures below are the means over the 10,236 tracks of
+the subsystem testbench's ``full720`` scenario (six 1280 x 720 frames on both
+cameras), where a typical tracked track takes 278 cycles to its result:
 
 =============================== ====== ==============================================
 Phase                           Cycles Arithmetic
 =============================== ====== ==============================================
-level 3                         65     54 reads + 3 latency + 8 to the winner
+level 3                         63     54 reads + 3 latency + 8 to the winner
 level 2                         58     5 set-up + 42 reads + 3 + 8
-level 1                         51     5 + 35 + 3 + 8
-level 0, two passes             50     5 + 20 + 4, then 13 columns + 8
+level 1                         47     5 + 28 or 35 + 3 + 8
+level 0, two passes             52     5 + 20 + 4, then 13 columns + 8
 refinement and edge gate        5      two parabola cycles, D, c and C
 combined and backward passes    51     3 x 13 columns + 8 drain + 4
 backward parabola and trip      3
-waiting for the write response  13     overlapped with the next job's set-up
+result                          1
 =============================== ====== ==============================================
 
 The band reads alone take 144 to 156 cycles, fixed by the port widths
 (level 3 moves four pixels a cycle). The latency of each level includes the
-cycle that the array RAMs add while the stream waits for the load. Over the
-600 tracks of ``main`` and ``second`` the result comes after at most 317
-cycles. In ``crowd`` the first band reads of the 20 jobs of one stripe are
-292 to 305 cycles apart, and a result comes after at most 318 cycles. Note
-that this leaves only two or three cycles below the limit, and that the
-worst cases are set by the patch write (see below), not by the search.
+cycle that the array RAMs add while the stream waits for the load. In these
+runs no phase waited for memory. The references are normally in before the job starts, and
+its level-3 reference is loaded during level 0 of the job before. The next
+job's set-up (its level-3 reference pass, 13 cycles) follows the result, so
+back-to-back jobs of one stripe start about 295 cycles apart.
 
-The next job's set-up (its level-3 reference pass) runs while the write is
-finishing, and its level-3 reference is normally loaded during level 0 of
-the job before. The patch write is the only memory access on the critical
-path: the testbench memory accepts a write beat with probability 0.7 and
-answers 3 to 12 cycles after the last beat. With slower memory (accept 0.3,
-reads after 40 to 120 cycles) the worst result takes 374 cycles.
+Cycles at the top level
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the unit testbench the engine stayed below the limit, but in the
+subsystem testbench 618 of 5,116 and 919 of 5,120 tracks of ``full720`` took
+more than 320 cycles, at most 427. To see where the cycles went, we built the
+subsystem testbench with a copy of the engine that logs the cycle of every
+state change, pass start, write request, last write beat, write response and
+result, and split each track into the phases above. The copy is not kept in
+the tree. The memory there is the AXI model of ``full720`` behind the
+arbiter, shared with both pyramids, list writers and the other engine.
+
+==================================== ============ ============= ==============
+Phase (cycles)                       Mean, before Mean of those Max, before
+                                                  over 320
+==================================== ============ ============= ==============
+levels 3 to 0 and refinement         225          226           239
+combined and backward passes, trip   54           54            54
+waiting for a reference part         0            0             3
+write request to last beat accepted  46           88            174
+last beat to write response          11           11            20
+result waiting for the response      22           65            156
+==================================== ============ ============= ==============
+
+The search phases match those of the unit testbench within a few cycles,
+because they use only the bands and the reference buffer. Every extra cycle
+was spent waiting for the track's own patch write. The 26 beats of a write
+are accepted at the arbiter's pace, and they wait behind the coarse-level
+bursts of the pyramids and the other camera's patches, which took 46 cycles
+on average and up to 174. The write starts 18 cycles into the combined pass,
+so the result waited whenever the beats and the response needed more than the
+36 cycles left of the backward check. The reference fetch was hidden behind
+the previous job (a reference part was waited for at most 3 cycles), and the
+next job started in the cycle after the result in 99.5 % of cases.
+
+We therefore raise the result as soon as the status is known and let the
+patch write finish on its own (see "Refinement, gates and patch"). Its only
+hazard is the next combined pass, which overwrites the patch register about
+230 cycles later and waits for the last beat. Separately, a queue entry is
+now freed when its job starts, so the fetch of the job after next starts
+about 150 cycles earlier. This does not change ``res_cycles``, but it keeps
+the pace when reads are slow.
+
+==================================================== ============ ===========
+Run                                                  Before       After
+==================================================== ============ ===========
+``full720``, camera 0: tracks over 320, max          618, 385     0, 293
+``full720``, camera 1: tracks over 320, max          919, 427     0, 293
+``full720``, mean ``res_cycles``                     298, 302     278, 277
+``full720``, back-to-back job spacing, max           345          309
+``full720``, back-to-back job spacing over 320       19           0
+``short96``, tracks over 320, max                    184, 434     0, 291
+``full720`` with a fixed 8-cycle memory latency,     260, 390     0, 293
+2 frames: tracks over 320, max
+``full720`` with reads after 14 to 46 cycles and     1,396, 416   0, 293
+writes after 10 to 40, 3 frames: over 320, max
+the same, back-to-back job spacing over 320          93           8
+(camera 0)
+unit testbench, worst ``res_cycles``                 318          292
+unit testbench ``slowmem``, worst ``res_cycles``     374          291
+unit testbench ``crowd``, job spacing                292 to 305   292 to 305
+==================================================== ============ ===========
+
+Reads are now the limit. With reads after 14 to 130 cycles the arbiter's
+eight outstanding reads carry about 0.11 two-beat requests a cycle, while two
+engines need about 0.19. The next job's references then arrive after the
+engine has finished the job before, and ``BAND_OVERWRITE`` appears in both
+versions. This is a bandwidth limit of the read path, not of the engine.
 
 Memory access
 -------------
@@ -284,11 +360,11 @@ Memory access
 Each job reads 80 beats and writes 26. The coarse rows go out as 27 requests
 of two beats, or as two single-beat requests where a row crosses a tile, then
 the patch as one request of 26 beats. The fetcher issues at most one request
-every two cycles and works one job ahead, so the reads of the next job are
-normally complete before it starts. The patch write has priority over reads
-at the request port. Writes never overlap: a job's write waits until the
-previous result has been taken, which also keeps the write response of each
-result unambiguous.
+every two cycles and works up to two jobs ahead, so the reads of the next job
+are normally complete before it starts. The patch write has priority over
+reads at the request port. Writes never overlap: a job's write waits until
+the beats of the previous one have been sent, and while three write responses
+are outstanding.
 
 Resources
 ---------
@@ -306,16 +382,16 @@ when the census comparisons were shared.
 ==================================== ========== ========== ===========
 Figure                               Before     Now        Budget
 ==================================== ========== ========== ===========
-LUT4 after synthesis                 16,439     10,392
-CCU2C                                2,384      1,969
+LUT4 after synthesis                 16,439     10,398
+CCU2C                                2,384      1,961
 distributed RAM (TRELLIS_DPR16X4)    0          220
-logic cells after packing            23,295     17,256     about 10,000
-flip-flops                           13,165     7,176
+logic cells after packing            23,295     17,242     about 10,000
+flip-flops                           13,165     7,171
 EBR (DP16KD)                         2          2          few
 multipliers (MULT18X18D)             4          4          10
-Fmax of ``clk``, seed 1              78.6 MHz   81.7 MHz   67 MHz
-Fmax of ``clk``, seed 2              78.1 MHz   75.4 MHz   67 MHz
-worst ``res_cycles``, normal memory  312        318        320
+Fmax of ``clk``, seed 1              78.6 MHz   71.6 MHz   67 MHz
+Fmax of ``clk``, seed 2              78.1 MHz   80.5 MHz   67 MHz
+worst ``res_cycles``, normal memory  312        292        320
 widest dispatch pace in ``crowd``    309        305        320
 ==================================== ========== ========== ===========
 
@@ -354,10 +430,14 @@ Steps
 Each step below was made on top of the one before and passed all twelve
 cases of the testbench bit for bit before the next one started. Step 8 also
 passed, but it saved only flip-flops and cost 51 cells, so it was taken
-back. Step 9 is step 7 with a fix for an abort between two jobs (see
-"Abort and errors"), and it is the version in the tree. Its 46 more cells
-come from a few gates more in the drain condition and from the way abc
-happened to map the rest, since the logic is otherwise that of step 7.
+back. Step 9 is step 7 with a fix for an abort between two jobs (see "Abort
+and errors"). Its 46 more cells come from a few gates more in the drain
+condition and from the way abc happened to map the rest, since the logic is
+otherwise that of step 7. Step 9a is step 9 with its loop index set before
+the conditional loops, synthesized again for comparison. Step 10 raises the
+result without waiting for the patch write and frees a queue entry when its
+job starts (see "Cycles at the top level"). It passed the same cases and the
+``slowwrite`` case below, and it is the version in the tree.
 
 ==== ================================== ====== ===== === ====== ====== ========== ===== ====
 Step Change                             LUT4   CCU2C DPR Cells  FF     Fmax (MHz) Worst Pace
@@ -382,7 +462,10 @@ Step Change                             LUT4   CCU2C DPR Cells  FF     Fmax (MHz
 8    second best read in place, without 10,397 1,968 220 17,261 6,926  81.0, 84.1 318   305
      the copy (not kept)
 9    drain waits for the reference      10,392 1,969 220 17,256 7,176  81.7, 75.4 318   305
-     loader (abort fix), final
+     loader (abort fix)
+9a   step 9, loop index set first       10,405 1,968 220 17,267 7,176  70.5, 80.1 318   305
+10   result before the patch write      10,398 1,961 220 17,242 7,171  71.6, 80.5 292   305
+     ends, entry freed at job start
 ==== ================================== ====== ===== === ====== ====== ========== ===== ====
 
 "Worst" is the largest ``res_cycles`` of all cases with normal memory and
@@ -422,7 +505,7 @@ Testbench
 ---------
 
 ``tb/engine/run`` builds the testbench with Verilator for three engine
-configurations and runs twelve cases, in about three minutes. Test data come
+configurations and runs thirteen cases, in about three minutes. Test data come
 from the bit-exact model: a textured frame with flat, weak and periodic
 regions is shifted by a subpixel motion, and tracks are drawn near the
 borders, on the flat region, with wild or poor predictions, as new tracks,
@@ -439,24 +522,27 @@ of one stripe against 320. It fails on any missing or extra result or
 write, an unparsed line, a protocol error seen by the memory model, or a
 timeout.
 
-======== ==============================================================
-Case     Content
-======== ==============================================================
-smoke    12 tracks, one row every 200 cycles
-main     300 tracks, motion (2.375, -1.625)
-second   300 tracks, motion (-3.625, 4.25)
-crowd    20 tracks admitted in stripe 40, run back to back
-camera1  60 tracks, ``CAM_BASE`` 0x400000
-short    60 tracks, 1280 x 120
-tail     20 tracks in stripe 87, the next frame starts 50 cycles after
-         the last row, so dispatch depends on ``frm_seq``
-overrun  60 tracks with one row every 30 cycles, so the guard fires;
-         every result is the model's or ``BAND_OVERWRITE``
-slowmem  60 tracks, slow memory, cycle limit not checked
-readerr  error on read burst 100, exactly one ``MEMORY_ERROR``
-writeerr error on the third write, exactly one ``MEMORY_ERROR``
-abort    abort in the sixth job, drain, then the jobs again
-======== ==============================================================
+========= ==============================================================
+Case      Content
+========= ==============================================================
+smoke     12 tracks, one row every 200 cycles
+main      300 tracks, motion (2.375, -1.625)
+second    300 tracks, motion (-3.625, 4.25)
+crowd     20 tracks admitted in stripe 40, run back to back
+camera1   60 tracks, ``CAM_BASE`` 0x400000
+short     60 tracks, 1280 x 120
+tail      20 tracks in stripe 87, the next frame starts 50 cycles after
+          the last row, so dispatch depends on ``frm_seq``
+overrun   60 tracks with one row every 30 cycles, so the guard fires;
+          every result is the model's or ``BAND_OVERWRITE``
+slowmem   60 tracks, slow memory, cycle limit not checked
+slowwrite 60 tracks, 6 % of requests and write beats accepted, so a patch
+          write is still going out when the next combined pass is due
+readerr   error on read burst 100, exactly one ``MEMORY_ERROR``
+writeerr  error on the third write, an error pulse and every result as
+          the model's
+abort     abort in the sixth job, drain, then the jobs again
+========= ==============================================================
 
 The smoke case also passes under Icarus Verilog, four-state, which takes
 about five minutes and is left out of the script (``iverilog -g2005`` on the

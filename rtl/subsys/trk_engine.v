@@ -248,6 +248,13 @@ module trk_engine #(
     reg [6:0]       rx_count;
     reg             draining;
 
+    // The entry of a job is freed when the job starts, so a third job can be
+    // taken and fetched. Its beats go to the half of the job in hand, so the
+    // fetch waits until that job's last part has left the buffer.
+    reg             job_half;
+    reg             job_err;
+    reg             half_held;
+
     wire job_take = job_valid && job_ready;
     assign job_ready = !entry_valid[accept_sel] && !draining && !abort;
 
@@ -349,7 +356,6 @@ module trk_engine #(
     localparam W_IDLE = 2'd0;
     localparam W_REQ  = 2'd1;
     localparam W_DATA = 2'd2;
-    localparam W_RESP = 2'd3;
 
     // Fetch geometry of the job being fetched, one register stage after R0.
     // R0.y / 24 is taken as (R0.y / 8) * 171 / 512, exact below 4,096 rows.
@@ -426,7 +432,8 @@ module trk_engine #(
 
             // Job geometry
             fetch_start <= 1'b0;
-            if (!fetch_busy && !fetch_start && entry_valid[fetch_sel] && !entry_issued[fetch_sel] && !draining) begin
+            if (!fetch_busy && !fetch_start && entry_valid[fetch_sel] && !entry_issued[fetch_sel] && !draining
+                && !(half_held && job_half == fetch_sel)) begin
                 fetch_start <= 1'b1;
                 fetch_r0x <= r0_of(fetch_job[F_SX +: 14]);
                 fetch_r0y <= r0_of({1'b0, fetch_job[F_SY +: 13]});
@@ -1432,7 +1439,7 @@ module trk_engine #(
     reg  [1:0]  wstate;
     reg  [23:0] waddr;
     reg  [4:0]  write_beat;
-    reg         write_failed;
+    reg  [1:0]  write_open;
 
     assign write_state = wstate;
     assign write_addr = waddr;
@@ -1442,14 +1449,15 @@ module trk_engine #(
             wstate <= W_IDLE;
             waddr <= 24'd0;
             write_beat <= 5'd0;
-            write_failed <= 1'b0;
+            write_open <= 2'd0;
         end else begin
+            write_open <= write_open + {1'b0, write_take} - {1'b0, mc_wdone};
+
             case (wstate)
                 W_IDLE:
                     if (write_start) begin
                         wstate <= W_REQ;
                         waddr <= write_start_addr;
-                        write_failed <= 1'b0;
                     end
                 W_REQ:
                     if (draining && !write_take)
@@ -1458,17 +1466,12 @@ module trk_engine #(
                         wstate <= W_DATA;
                         write_beat <= 5'd0;
                     end
-                W_DATA:
+                default:
                     if (mc_wready && (!mc_req_valid || !mc_req_write)) begin
                         if (write_beat == 5'd25)
-                            wstate <= W_RESP;
+                            wstate <= W_IDLE;
                         else
                             write_beat <= write_beat + 5'd1;
-                    end
-                default:
-                    if (mc_wdone) begin
-                        wstate <= W_IDLE;
-                        write_failed <= mc_werr;
                     end
             endcase
         end
@@ -1560,21 +1563,15 @@ module trk_engine #(
     reg signed [3:0]  back_sub_x, back_sub_y;
     reg  [9:0]  cycles;
     reg         counting;
-    reg         write_issued;
-    reg         result_held;
-    reg         result_write;
-    reg         result_err;
-    reg         result_overwrite;
-    reg  [3:0]  result_status;
 
-    assign proc_release = state == P_WRITE_WAIT && !result_held && !write_start;
+    assign proc_release = state == P_GEOM;
 
     // Reference part still to load for this job, and the levels whose
     // reference pass is done (bit l - 1 for level l)
     reg  [2:0]  ref_part;
     reg  [2:0]  ref_used;
     wire [3:0]  ref_slot_tag = level[0] ? slot_tag0 : slot_tag1;
-    wire        ref_slot_ok = ref_slot_tag == {1'b1, proc_sel, 2'd3 - level};
+    wire        ref_slot_ok = ref_slot_tag == {1'b1, job_half, 2'd3 - level};
 
     // Levels 1 to 3 of r_l, 16 bits each, level in the index
     wire signed [15:0] ref_x_level = $signed(ref_xs[16*level +: 16]);
@@ -1780,6 +1777,9 @@ module trk_engine #(
             comb_seen <= 1'b0;
             forward_status <= ST_TRACKED;
             band_hold <= 1'b0;
+            job_half <= 1'b0;
+            job_err <= 1'b0;
+            half_held <= 1'b0;
             back_border <= 1'b0;
             back_step_x_d <= 16'sd0;
             back_step_y_d <= 16'sd0;
@@ -1787,12 +1787,6 @@ module trk_engine #(
             back_sub_y <= 4'sd0;
             cycles <= 10'd0;
             counting <= 1'b0;
-            write_issued <= 1'b0;
-            result_held <= 1'b0;
-            result_write <= 1'b0;
-            result_err <= 1'b0;
-            result_overwrite <= 1'b0;
-            result_status <= ST_TRACKED;
             band_start <= 1'b0;
             band_start_level <= 2'd0;
             band_centre_x <= 16'sd0;
@@ -1847,14 +1841,14 @@ module trk_engine #(
             if (!ref_start && !ref_load_busy && !ref_have && !draining && !abort) begin
                 if (ref_part != 3'd4 && (!ref_part[1] || (ref_part[0] ? ref_used[1] : ref_used[2]))) begin
                     ref_start <= 1'b1;
-                    ref_start_half <= proc_sel;
+                    ref_start_half <= job_half;
                     ref_start_part <= ref_part[1:0];
                     ref_part <= ref_part + 3'd1;
                 end else if (ref_part == 3'd4 && ref_used[0] && !preloaded && state != P_IDLE
-                             && entry_valid[~proc_sel] && entry_ready[~proc_sel]) begin
+                             && entry_valid[proc_sel] && entry_ready[proc_sel]) begin
                     preloaded <= 1'b1;
                     ref_start <= 1'b1;
-                    ref_start_half <= ~proc_sel;
+                    ref_start_half <= proc_sel;
                     ref_start_part <= 2'd0;
                 end
             end
@@ -1862,12 +1856,16 @@ module trk_engine #(
             if (band_finish && band_level == 2'd0)
                 overwrite <= overwrite_now;
 
+            // Buffer half free once the patch part is in its slot
+            if ((ref_done && ref_load_part == 2'd3 && ref_load_half == job_half) || drain_done)
+                half_held <= 1'b0;
+
             // Forward gates once texture and second best are in; the patch
             // goes out now, while the backward check runs
             if (comb_done)
                 comb_seen <= 1'b1;
             if (forward_wait && (comb_seen || comb_done) && !scan_busy && !scan_pair_valid && wstate == W_IDLE
-                && !result_held) begin
+                && write_open != 2'd3) begin
                 forward_wait <= 1'b0;
                 if (tex_energy < texture_min)
                     forward_status <= ST_LOW_TEXTURE;
@@ -1875,9 +1873,8 @@ module trk_engine #(
                     forward_status <= ST_NOT_UNIQUE;
                 else begin
                     forward_status <= ST_TRACKED;
-                    if (!overwrite && !entry_err[proc_sel]) begin
+                    if (!overwrite && !job_err) begin
                         write_start <= 1'b1;
-                        write_issued <= 1'b1;
                         write_start_addr <= CAM_BASE + (parity ? 24'h080000 : 24'h000000)
                                           + 24'h100000 + {5'd0, slot, 8'd0};
                     end
@@ -1902,6 +1899,9 @@ module trk_engine #(
                         state <= P_GEOM;
 
                 P_GEOM: begin
+                    job_half <= proc_sel;
+                    job_err <= entry_err[proc_sel];
+                    half_held <= 1'b1;
                     slot <= proc_job[F_SLOT +: 11];
                     start_x <= proc_job[F_SX +: 14];
                     start_y <= proc_job[F_SY +: 13];
@@ -1920,7 +1920,6 @@ module trk_engine #(
                     centre_y <= proc_p3y;
                     level <= 2'd3;
                     overwrite <= 1'b0;
-                    write_issued <= 1'b0;
                     cycles <= 10'd0;
                     counting <= 1'b0;
                     // The level-3 reference may already be in from the last job's tail
@@ -2061,8 +2060,10 @@ module trk_engine #(
                     end else if (int_x < 17'sd8 || int_x > X_HIGH || int_y < 17'sd8 || int_y > Y_HIGH) begin
                         status <= ST_IMAGE_EDGE;
                         state <= P_WRITE_WAIT;
-                    end else begin
-                        // Patch, backward reference and texture in one pass around C
+                    end else if (wstate == W_IDLE) begin
+                        // Patch, backward reference and texture in one pass
+                        // around C. It waits for the last job's patch beats,
+                        // because the pass overwrites the patch register.
                         tex_clear <= 1'b1;
                         pass_tex_row <= tex_row_next[1:0];
                         pass_tex_col <= tex_col_next[4:0];
@@ -2132,15 +2133,18 @@ module trk_engine #(
                     state <= P_WRITE_WAIT;
                 end
 
-                // Hand the result over and start the next job; the result
-                // itself waits for the patch write.
+                // Result out and the next job started. The patch beats may
+                // still be on their way, because only the next combined pass
+                // overwrites the patch, and a write error aborts the frame.
                 P_WRITE_WAIT:
-                    if (!result_held && !write_start) begin
-                        result_held <= 1'b1;
-                        result_write <= write_issued;
-                        result_err <= entry_err[proc_sel];
-                        result_overwrite <= overwrite;
-                        result_status <= status;
+                    if (!res_valid && !write_start) begin
+                        res_valid <= 1'b1;
+                        if (job_err)
+                            res_status <= ST_MEMORY_ERROR;
+                        else if (overwrite)
+                            res_status <= ST_BAND_OVERWRITE;
+                        else
+                            res_status <= status;
                         res_slot <= slot;
                         res_cx <= pos_x[13:0];
                         res_cy <= pos_y[12:0];
@@ -2160,29 +2164,13 @@ module trk_engine #(
                         state <= P_IDLE;
             endcase
 
-            // Result out once its write has its response
-            if (result_held && !res_valid && wstate == W_IDLE) begin
-                res_valid <= 1'b1;
-                if (result_err || (result_write && write_failed))
-                    res_status <= ST_MEMORY_ERROR;
-                else if (result_overwrite)
-                    res_status <= ST_BAND_OVERWRITE;
-                else
-                    res_status <= result_status;
-            end
-            if (result_held && !res_valid && res_cycles != 10'h3FF)
-                res_cycles <= res_cycles + 10'd1;
-            if (res_valid && res_ready) begin
+            if (res_valid && res_ready)
                 res_valid <= 1'b0;
-                result_held <= 1'b0;
-            end
 
             // Abort drops the jobs in hand and the held result; a write
             // finishes on its own
-            if (abort) begin
+            if (abort)
                 res_valid <= 1'b0;
-                result_held <= 1'b0;
-            end
             if (abort && state != P_IDLE) begin
                 counting <= 1'b0;
                 scan_busy <= 1'b0;
@@ -2204,10 +2192,10 @@ module trk_engine #(
 
     // A drain also waits for the reference loader, so no slot tag is set
     // after the tags are cleared
-    wire quiet = wstate == W_IDLE && !mc_req_valid && read_pending == 9'd0 && !fetch_busy && !fetch_start
-               && !ref_start && !ref_load_busy && !ref_have;
+    wire quiet = wstate == W_IDLE && write_open == 2'd0 && !mc_req_valid && read_pending == 9'd0 && !fetch_busy
+               && !fetch_start && !ref_start && !ref_load_busy && !ref_have;
     assign drain_done = draining && state == P_IDLE && quiet && !abort;
-    assign eng_idle = !draining && state == P_IDLE && quiet && entry_valid == 2'b00 && !result_held;
+    assign eng_idle = !draining && state == P_IDLE && quiet && entry_valid == 2'b00 && !res_valid;
 
     /* verilator lint_on UNUSEDSIGNAL */
 

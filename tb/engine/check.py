@@ -17,6 +17,8 @@ def main():
     parser.add_argument("--no-limit", action="store_true", help="do not check cycles a track")
     parser.add_argument("--memory-errors", type=int, default=0,
                         help="results expected to be MEMORY_ERROR instead of the model's")
+    parser.add_argument("--error-pulses", type=int, default=0,
+                        help="error pulses expected from the engine, at least")
     parser.add_argument("--aborts", type=int, default=0)
     parser.add_argument("--interval", action="store_true",
                         help="jobs run back to back: check the time between first band reads")
@@ -66,6 +68,8 @@ def main():
         errors.append("%d aborts, expected %d" % (aborts, args.aborts))
     if end is not None and args.memory_errors and end[1] < 1:
         errors.append("no error pulse from the engine")
+    if end is not None and end[1] < args.error_pulses:
+        errors.append("%d error pulses from the engine, expected %d" % (end[1], args.error_pulses))
     memory_errors = 0
     overwrites = 0
 

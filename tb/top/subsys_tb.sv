@@ -520,6 +520,7 @@ module subsys_tb;
     integer list_interval_max [0:1];
     integer last_event_cycle [0:1];
     integer irq_seen = 0;
+    integer memerr_lists = 0;
 
     initial
         for (c = 0; c < 2; c = c + 1) begin
@@ -686,8 +687,12 @@ module subsys_tb;
                 apb.read(12'h008, value);
                 if (!value[camera])
                     fail($sformatf("IRQ_STATUS 0x%02x after a camera %0d list lacks bit %0d", value, camera, camera));
-                if (header[30] && !value[4])
+                // Bit 4 is one bit for both cameras' error lists, so only the
+                // first list of each memory error finds it set
+                if (header[30] && memerr_lists % 2 == 0 && !value[4])
                     fail($sformatf("IRQ_STATUS 0x%02x after a memory error list lacks bit 4", value));
+                if (header[30])
+                    memerr_lists = memerr_lists + 1;
                 if (!irq && (value[camera] || value[4]))
                     fail($sformatf("irq low with IRQ_STATUS 0x%02x enabled", value));
                 apb.write(12'h008, header[30] ? 32'h10 | (32'h1 << camera) : 32'h1 << camera);

@@ -117,8 +117,13 @@ Signal               Width Meaning
                            saturating, for the testbench
 ==================== ===== ================================================
 
-For a ``TRACKED`` result the engine has written the patch before it raises
-``res_valid``. ``abort`` (table to engine, pulse) drops every job not yet
+For a ``TRACKED`` result the engine has started the patch write when it
+raises ``res_valid``. The patch's beats are all sent before the next job's
+combined pass, and ``eng_idle`` stays low until every write response is back.
+An error response to a patch write does not change the result, because
+``eng_err`` pulses and the memory-error path aborts both cameras.
+
+``abort`` (table to engine, pulse) drops every job not yet
 started. The engine finishes or drops the current one, collects its memory
 responses, raises no more results, and shows ``eng_idle`` high.
 

@@ -83,16 +83,17 @@ Figures below name the commit and the run record they come from.
   95 %), and 94.44 % of tracks on flat or occluded areas are dropped (target
   90 %), on 621 full-size frames of nine sequence types. The uniqueness
   ratio that meets the second target was chosen on separate tuning seeds.
-- **RTL equal to the model.** Every list of every subsystem scenario (short
-  frames at full width with memory stalls, dense texture bands, dense bottom
-  stripes without blanking, link loss, SLVERR, core reset, a held list lock)
-  equals the model's word for word, and so do the lists of the top-level
-  bench with the SDRAM and deserializer models through a LOCK glitch and
-  pixel, SDRAM and core resets (commit e988ab6 and later).
-- **Full-length run** (commit e988ab6, `runs/full720`): six 720p frames on
-  both cameras, 12 lists equal to the model, 60.0 frames a second, the last
-  list within 0.52 ms of the frame's last active line, at most 293 engine
-  cycles a track.
+- **RTL equal to the model** (commit a1904d3, `tb/top/run`). Every list of
+  every subsystem scenario (short frames at full width with memory stalls,
+  dense texture bands, dense bottom stripes without blanking, link loss,
+  SLVERR, core reset, a held list lock) equals the model's word for word,
+  with no track over the engine's 320 cycles, and so do the lists of the
+  top-level bench with the SDRAM and deserializer models through a LOCK
+  glitch and pixel, SDRAM and core resets.
+- **Full-length run** (commits e988ab6 and a1904d3, `runs/full720`): six
+  720p frames on both cameras, 12 lists equal to the model, 60.0 frames a
+  second, the last list within 0.52 ms of the frame's last active line, at
+  most 293 engine cycles a track.
 - **Full place and route** (commit 46264a2, `runs/pnr_46264a2`): every clock
   met on the committed seed, `clk_core` 53.78 MHz against 50 and `clk_sdram`
   116.99 MHz against 100, every crossing within the faster clock's period;
@@ -118,13 +119,14 @@ Figures below name the commit and the run record they come from.
 
 ## Known issues
 
-1. **Engine cycles above 320 with slow memory.** In the short subsystem
-   scenarios, whose memory model answers after 14 to 48 cycles with random
-   stalls, 2,037 of 9,373 tracks took more than the specification's 320
-   cycles (up to 473), so `tb/top/run` and with it CI fail on the cycle
-   check, although every list equals the model. The six-frame 720p run with
-   a faster memory stays at 293. The engine waits for reference data and for
-   the patch write's response inside a track's time.
+1. **Read throughput with slow memory.** With read latencies spread from
+   14 to 130 cycles, eight outstanding reads carry about 0.11 requests a
+   cycle where the two engines need about 0.19, and `BAND_OVERWRITE`
+   appears. The SDRAM path measured at the top level (23 to 30 cycles on
+   average) is well inside this, and every bench scenario passes, but the
+   arbiter's limit of eight outstanding reads leaves no room for a slower
+   memory. The engine's pace between jobs in `short96` still reaches 338
+   cycles a few times for the same reason.
 2. **Engine area.** The match engine packs to 17,256 logic cells against an
    estimate of about 10,000 (from 23,295 before the area work, design note
    of the engine). The whole prototype uses about 60,000 LUTs against the

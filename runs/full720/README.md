@@ -31,7 +31,12 @@ STAT compared_lists 12 mismatched_lists 0 cycles 5024541
 toptb full: PASS
 ```
 
+The run was repeated at commit a1904d3, after the engine stopped waiting for
+its patch write before the result, with the same outcome: 12 lists equal to
+the model, 293 cycles at most, 0 tracks over 320, 60.0 Hz, last list within
+0.515 ms.
+
 Not covered by this run: the SDRAM controller (the top-level bench covers it on
-short frames), USB read-out, and memory latencies above the AXI model's. The
-short top-level scenarios with the SDRAM and crossing in the path still show
-tracks above 320 cycles (README known issues).
+short frames), USB read-out, and memory latencies above the AXI model's. At e988ab6 the
+short subsystem scenarios, whose memory answers after 14 to 48 cycles,
+still had tracks above 320 cycles; at a1904d3 they have none.

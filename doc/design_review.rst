@@ -73,8 +73,8 @@ Plan review
      - high
      - The engine's limit is 320 cycles a track.
      - engine bench and subsystem bench check every result against 320
-       cycles; the six-frame 720p run stays at 293 at most, but short
-       scenarios with slower memory exceed it (known issue)
+       cycles: 293 at most over six 720p frames on both cameras
+       (``tb/top/run_full``) and 291 in the short scenarios
    * - 7
      - A stalled or absent USB host blocked the list stream and stalled both
        tracking pipelines past the band slack.

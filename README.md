@@ -103,7 +103,7 @@ Figures below name the commit and the run record they come from.
   self-checking, and planted faults in each were caught.
 - **Murphi model** of the memory crossing's reset protocol: 407,110 states,
   no error (it found a stale-write case that the design then removed).
-- **Out of context**, every unit above 67 MHz: engine 75.4 to 81.7 MHz,
+- **Out of context**, every unit above 67 MHz: engine 71.6 and 80.5 MHz on two seeds,
   pyramid 84.5, table 69.6, arbiter 137, registers 187, SDRAM side 135 and
   core side 110, camera receiver 179, USB 111 (IFCLK 169), trace 147.
 
@@ -127,7 +127,7 @@ Figures below name the commit and the run record they come from.
    arbiter's limit of eight outstanding reads leaves no room for a slower
    memory. The engine's pace between jobs in `short96` still reaches 338
    cycles a few times for the same reason.
-2. **Engine area.** The match engine packs to 17,256 logic cells against an
+2. **Engine area.** The match engine packs to 17,242 logic cells against an
    estimate of about 10,000 (from 23,295 before the area work, design note
    of the engine). The whole prototype uses about 60,000 LUTs against the
    customer's estimate of 48,200. The pyramid is 1.4 % over its estimate and

@@ -158,5 +158,10 @@ Figures below name the commit and the run record they come from.
     violation; no separate hold analysis was run.
 11. **Latency check** covers the subsystem's share (1.2 ms of the 3 ms); the
     USB transfer of 1.8 ms is an assumed host figure.
-12. **Preview reader**: a preview line read after frame N+2 starts can be
+12. **First access after a reset at the top level** is offered only after
+    the SDRAM reset; after core and pixel resets the cameras resume at the
+    next frame. The subsystem bench offers an APB access and a camera beat
+    in the first cycle after its reset, and the unit benches do the same for
+    their own resets.
+13. **Preview reader**: a preview line read after frame N+2 starts can be
     stale in a frame that an event cuts short (USB design note).

@@ -104,7 +104,8 @@ Figures below name the commit and the run record they come from.
 - **Murphi model** of the memory crossing's reset protocol: 407,110 states,
   no error (it found a stale-write case that the design then removed).
 - **Out of context** (each unit timed alone by its designer with the flow
-  of `flow/ooc.sh`, figures in the design notes), every unit above 67 MHz: engine 71.6 and 80.5 MHz on two seeds,
+  settings of `flow/ooc.sh`, figures in the design notes; `make ooc` itself
+  was not run), every unit above 67 MHz: engine 71.6 and 80.5 MHz on two seeds,
   pyramid 84.5, table 69.6, arbiter 137, registers 187, SDRAM side 135 and
   core side 110, camera receiver 179, USB 111 (IFCLK 169), trace 147.
 

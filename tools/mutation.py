@@ -131,7 +131,14 @@ def prepare(row):
         lines = handle.read().split("\n")
     number = int(row["line"])
     if number > len(lines) or lines[number - 1].strip() != row["original"]:
-        return None
+        # The line may have moved with edits above it; follow its text
+        found = [index + 1 for index, text in enumerate(lines)
+                 if text.strip() == row["original"]]
+        if not found:
+            return None
+        number = min(found, key=lambda candidate: abs(candidate - number))
+        print("mutant %s: line %s of %s is now line %d"
+              % (row["id"], row["line"], row["file"], number))
     copy = os.path.join(WORK, row["id"])
     if os.path.exists(copy):
         shutil.rmtree(copy)
@@ -160,8 +167,8 @@ def run(selected):
             continue
         copy = prepare(row)
         if copy is None:
-            print("FAIL: mutant %s: line %s of %s has changed; update the table"
-                  % (row["id"], row["line"], row["file"]))
+            print("FAIL: mutant %s: the line of %s is gone; mark the row gone and draw another"
+                  % (row["id"], row["file"]))
             missed.append(row["id"])
             continue
         log = open(os.path.join(WORK, "mutant_%s.log" % row["id"]), "w")

@@ -1,0 +1,641 @@
+// Top-level bench of the USB path: trk_top with the FX2 bridge and host model
+`timescale 1ns / 1ps
+
+module usb_top_tb;
+
+    parameter FRAME_W    = 1280;
+    parameter FRAME_H    = 96;
+    parameter MAX_TRACKS = 1024;
+    parameter V_TOTAL    = FRAME_H + 30;
+    parameter IMAGES     = 8;
+
+    localparam PIXELS = FRAME_W * FRAME_H;
+    localparam H_FIRST = 260;
+    localparam V_FIRST = 25;
+
+    // Board clock and reset
+    reg osc = 1'b0;
+    reg rst_btn_n = 1'b0;
+
+    always #20 osc = ~osc;
+
+    // Pins
+    wire [3:0]  led;
+    wire        trig_out;
+    wire [11:0] cam0_d, cam1_d;
+    wire        cam0_pdb, cam1_pdb;
+    tri1        cam0_scl, cam0_sda, cam1_scl, cam1_sda;
+    wire        sdram_clk, sdram_ras_n, sdram_cas_n, sdram_we_n;
+    wire [11:0] sdram_a;
+    wire [1:0]  sdram_ba;
+    wire [31:0] sdram_dq;
+    wire        usb_ifclk;
+    tri1 [15:0] usb_fd;
+    wire        usb_slrd_n, usb_slwr_n, usb_sloe_n, usb_fifoadr1, usb_pktend_n;
+    wire        usb_flagb, usb_flagc;
+
+    // Deserializers, each with its own drifting PCLK
+    wire        pclk0, pclk1, hs0, hs1, vs0, vs1, lock0, lock1;
+    wire [11:0] pattern0, pattern1;
+
+    deser_model #(.FRAME_W(FRAME_W), .FRAME_H(FRAME_H), .V_TOTAL(V_TOTAL), .SEED(3)) deser0 (
+        .pclk (pclk0), .data (pattern0), .hs (hs0), .vs (vs0), .lock (lock0));
+
+    deser_model #(.FRAME_W(FRAME_W), .FRAME_H(FRAME_H), .V_TOTAL(V_TOTAL), .SEED(4)) deser1 (
+        .pclk (pclk1), .data (pattern1), .hs (hs1), .vs (vs1), .lock (lock1));
+
+    // Scenario images on the video, low four bits left as noise
+    reg [7:0]  image0 [0:IMAGES*PIXELS-1];
+    reg [7:0]  image1 [0:IMAGES*PIXELS-1];
+    reg [11:0] video0 = 12'd0;
+    reg [11:0] video1 = 12'd0;
+
+    function [11:0] video;
+        input integer camera;
+        input integer h;
+        input integer v;
+        input integer frame;
+        input reg     locked;
+        input [11:0]  pattern;
+        integer x, y, index;
+        begin
+            x = h - H_FIRST;
+            y = v - V_FIRST;
+            video = pattern;
+            if (locked && frame >= 0 && x >= 0 && x < FRAME_W && y >= 0 && y < FRAME_H) begin
+                index = (frame % IMAGES) * PIXELS + y * FRAME_W + x;
+                video = {camera ? image1[index] : image0[index], pattern[3:0]};
+            end
+        end
+    endfunction
+
+    always @(negedge pclk0) begin
+        #0.1;
+        video0 = video(0, deser0.h, deser0.v, deser0.frame, deser0.locked, pattern0);
+    end
+
+    always @(negedge pclk1) begin
+        #0.1;
+        video1 = video(1, deser1.h, deser1.v, deser1.frame, deser1.locked, pattern1);
+    end
+
+    assign cam0_d = video0;
+    assign cam1_d = video1;
+
+    // USB bridge and host
+    reg        ifclk_run = 1'b1;
+    reg        host_stall = 1'b0;
+    reg [31:0] host_gap_ns = 32'd12800;
+
+    // The simulator starts every register at zero and sees no reset edge at
+    // time zero, so the fabric PKTEND register reads low until the first IFCLK
+    // edge. On the board the register powers up at its reset value, so the
+    // strobes are held inactive at the bridge for that first half cycle.
+    reg configured = 1'b0;
+
+    always @(negedge usb_ifclk)
+        configured = 1'b1;
+
+    wire bridge_slrd_n = usb_slrd_n || !configured;
+    wire bridge_slwr_n = usb_slwr_n || !configured;
+    wire bridge_sloe_n = usb_sloe_n || !configured;
+    wire bridge_pktend_n = usb_pktend_n || !configured;
+
+    fx2_model fx2 (
+        .ifclk (usb_ifclk), .fd (usb_fd), .slrd_n (bridge_slrd_n), .slwr_n (bridge_slwr_n),
+        .sloe_n (bridge_sloe_n), .fifoadr1 (usb_fifoadr1), .pktend_n (bridge_pktend_n),
+        .flagb (usb_flagb), .flagc (usb_flagc),
+        .ifclk_run (ifclk_run), .host_stall (host_stall), .host_gap_ns (host_gap_ns));
+
+    // Device under test
+    trk_top #(.FRAME_W(FRAME_W), .FRAME_H(FRAME_H), .MAX_TRACKS(MAX_TRACKS)) dut (
+        .osc_25m (osc), .rst_btn_n (rst_btn_n), .led (led), .trig_in (1'b0), .trig_out (trig_out),
+        .cam0_pclk (pclk0), .cam0_d (cam0_d), .cam0_hs (hs0), .cam0_vs (vs0), .cam0_lock (lock0),
+        .cam0_pdb (cam0_pdb), .cam0_scl (cam0_scl), .cam0_sda (cam0_sda),
+        .cam1_pclk (pclk1), .cam1_d (cam1_d), .cam1_hs (hs1), .cam1_vs (vs1), .cam1_lock (lock1),
+        .cam1_pdb (cam1_pdb), .cam1_scl (cam1_scl), .cam1_sda (cam1_sda),
+        .sdram_clk (sdram_clk), .sdram_a (sdram_a), .sdram_ba (sdram_ba),
+        .sdram_ras_n (sdram_ras_n), .sdram_cas_n (sdram_cas_n), .sdram_we_n (sdram_we_n),
+        .sdram_dq (sdram_dq),
+        .usb_ifclk (usb_ifclk), .usb_fd (usb_fd), .usb_slrd_n (usb_slrd_n), .usb_slwr_n (usb_slwr_n),
+        .usb_sloe_n (usb_sloe_n), .usb_fifoadr1 (usb_fifoadr1), .usb_pktend_n (usb_pktend_n),
+        .usb_flagb (usb_flagb), .usb_flagc (usb_flagc)
+    );
+
+    // SDRAM on the board bus, with the middle of the assumed pin and board
+    // delays, which the controller's read latency counts on
+    localparam real OUT_NS = 3.9;
+    localparam real IN_NS = 6.15;
+
+    wire        sdram_clk_board, ras_board, cas_board, we_board, fpga_driving_board;
+    wire [11:0] a_board;
+    wire [1:0]  ba_board;
+    wire [31:0] dq_board;
+    wire [31:0] sdram_out;
+    wire        sdram_driving;
+    wire        fpga_driving = !dut.sdram_io.data[0].off_q;
+    wire [31:0] sdram_out_pin;
+    wire        sdram_driving_pin;
+
+    assign #(OUT_NS) sdram_clk_board = sdram_clk;
+    assign #(OUT_NS) a_board = sdram_a;
+    assign #(OUT_NS) ba_board = sdram_ba;
+    assign #(OUT_NS) ras_board = sdram_ras_n;
+    assign #(OUT_NS) cas_board = sdram_cas_n;
+    assign #(OUT_NS) we_board = sdram_we_n;
+    assign #(OUT_NS) dq_board = sdram_dq;
+    assign #(OUT_NS) fpga_driving_board = fpga_driving;
+    assign #(IN_NS) sdram_out_pin = sdram_out;
+    assign #(IN_NS) sdram_driving_pin = sdram_driving;
+    assign sdram_dq = sdram_driving_pin ? sdram_out_pin : 32'hzzzzzzzz;
+
+    sdram_model sdram (
+        .clk (sdram_clk_board), .a (a_board), .ba (ba_board),
+        .ras_n (ras_board), .cas_n (cas_board), .we_n (we_board),
+        .dq_in (dq_board), .dq_in_driven (fpga_driving_board),
+        .controller_reset (!dut.rst_sdram_n),
+        .dq_out (sdram_out), .dq_driving (sdram_driving)
+    );
+
+    // Scenario
+    string  dir;
+    string  scenario;
+    integer frames, stall_frame, stall_frames, stop_frame, stop_us;
+    integer errors = 0;
+    integer epoch = 0;
+
+    task fail;
+        input string text;
+        begin
+            errors = errors + 1;
+            $display("ERROR %0t: %0s", $time, text);
+        end
+    endtask
+
+    initial begin
+        if (!$value$plusargs("dir=%s", dir)) begin
+            $display("ERROR: no +dir");
+            $finish;
+        end
+        if (!$value$plusargs("scenario=%s", scenario)) scenario = "lists";
+        if (!$value$plusargs("frames=%d", frames)) frames = 6;
+        if (!$value$plusargs("stall_frame=%d", stall_frame)) stall_frame = 2;
+        if (!$value$plusargs("stall_frames=%d", stall_frames)) stall_frames = 6;
+        if (!$value$plusargs("stop_frame=%d", stop_frame)) stop_frame = 2;
+        if (!$value$plusargs("stop_us=%d", stop_us)) stop_us = 3000;
+        $readmemh({dir, "/images0.hex"}, image0);
+        $readmemh({dir, "/images1.hex"}, image1);
+
+        // Drifting pixel clocks, one fast and one slow
+        deser0.offset_ppm = 150.0;
+        deser0.wander_ppm = 200.0;
+        deser0.wander_us = 700.0;
+        deser1.offset_ppm = -180.0;
+        deser1.wander_ppm = 250.0;
+        deser1.wander_us = 450.0;
+
+        $display("SCENARIO %0s frames %0d", scenario, frames);
+        #200;
+        rst_btn_n = 1'b1;
+    end
+
+    // Words the FPGA has written into EP6, which is also their index in the
+    // host's stream because the host takes every packet in order
+    integer written = 0;
+
+    always @(posedge usb_ifclk)
+        if (!bridge_slwr_n && usb_fifoadr1)
+            written = written + 1;
+
+    // Lists written so far, counted where the table finishes them
+    integer list_total [0:1];
+
+    initial begin
+        list_total[0] = 0;
+        list_total[1] = 0;
+    end
+
+    // Host commands. Every read is logged with its tag and, for FRAME_COUNT,
+    // the lists that the table had finished when it was sent.
+    integer tag = 1;
+
+    task host_read;
+        input        shell;
+        input [11:0] address;
+        begin
+            $display("CMD %0d %0d %0d %0d %0d %0d", tag, shell, address, list_total[0], list_total[1], written);
+            fx2.host_send({1'b1, 4'd1, tag[10:0]});
+            fx2.host_send({1'b0, shell, 2'b00, address});
+            tag = tag + 1;
+        end
+    endtask
+
+    // Register reads, host stall and IFCLK stop
+    initial begin
+        wait (rst_btn_n);
+        #100000;
+        host_read(1'b0, 12'h000);
+        host_read(1'b1, 12'h000);
+        host_read(1'b1, 12'h004);
+    end
+
+    initial begin : frame_counts
+        integer frame;
+        if (scenario == "lists")
+            for (frame = 2; frame < frames; frame = frame + 2) begin
+                wait (deser0.frame == frame && deser0.v == V_FIRST + FRAME_H / 2);
+                host_read(1'b0, 12'h100);
+                host_read(1'b0, 12'h180);
+                host_read(1'b0, 12'h000);
+            end
+    end
+
+    reg stop_taken = 1'b0;
+
+    always @(posedge dut.clk_core)
+        if (dut.subsys.evt_valid && dut.subsys.evt_ready && !dut.subsys.evt_camera &&
+            dut.subsys.evt_frame == stop_frame[15:0])
+            stop_taken <= 1'b1;
+
+    initial begin
+        if (scenario == "stall") begin
+            wait (deser0.frame == stall_frame && deser0.v == V_FIRST + FRAME_H);
+            host_stall = 1'b1;
+            $display("MARK stall %0d", written);
+            wait (deser0.frame == stall_frame + stall_frames && deser0.v == V_FIRST + FRAME_H);
+            host_stall = 1'b0;
+            $display("MARK resume %0d", written);
+        end
+        if (scenario == "ifclk") begin
+            // Stop while camera 0's list is on its way up
+            wait (stop_taken);
+            #5000;
+            ifclk_run = 1'b0;
+            #50;
+            $display("MARK stop %0d at %0t", written, $time);
+            #(stop_us * 1000.0);
+            ifclk_run = 1'b1;
+            @(posedge usb_ifclk);
+            $display("MARK start %0d at %0t", written, $time);
+        end
+    end
+
+    // Memory path: every read beat of the subsystem must return what it last
+    // wrote there, and a frame slot must hold the frame before its reader
+    localparam WORDS = 1 << 21;
+    reg [63:0] shadow [0:WORDS-1];
+    reg [7:0]  shadow_epoch [0:WORDS-1];
+    reg [15:0] shadow_frame [0:WORDS-1];
+    integer    started [0:1];
+    integer    slot_errors = 0;
+    integer    writer, wanted;
+    integer    word_index;
+
+    function integer writer_frame;
+        input [23:0] address;
+        integer latest;
+        begin
+            latest = started[address[22]] - 1;
+            if (latest < 0)
+                writer_frame = -1;
+            else if ((latest & 1) == address[19])
+                writer_frame = latest;
+            else
+                writer_frame = latest - 1;
+        end
+    endfunction
+
+    function integer expected_frame;
+        input [23:0] address;
+        integer latest;
+        begin
+            latest = started[address[22]] - 1;
+            if ((latest & 1) != address[19])
+                expected_frame = latest - 1;
+            else
+                expected_frame = latest - 2;
+        end
+    endfunction
+
+    reg [7:0]  memory_epoch = 8'd1;
+    reg [20:0] aw_queue [0:63];
+    reg [7:0]  aw_length [0:63];
+    reg [20:0] ar_queue [0:63];
+    reg [7:0]  ar_length [0:63];
+    integer    aw_head = 0, aw_tail = 0, w_beat = 0;
+    integer    ar_head = 0, ar_tail = 0, r_beat = 0;
+    integer    read_beats = 0, read_checked = 0, read_errors = 0;
+    reg [20:0] word;
+
+    initial
+        for (word_index = 0; word_index < WORDS; word_index = word_index + 1)
+            shadow_epoch[word_index] = 8'd0;
+
+    initial begin
+        started[0] = 0;
+        started[1] = 0;
+    end
+
+    always @(posedge dut.clk_core) begin
+        if (dut.subsys.cam0_valid && dut.subsys.cam0_ready && dut.subsys.cam0_sof)
+            started[0] = started[0] + 1;
+        if (dut.subsys.cam1_valid && dut.subsys.cam1_ready && dut.subsys.cam1_sof)
+            started[1] = started[1] + 1;
+    end
+
+    always @(posedge dut.clk_core) begin
+        if (dut.subsys.mem_awvalid && dut.subsys.mem_awready) begin
+            aw_queue[aw_tail % 64] = dut.subsys.mem_awaddr[23:3];
+            aw_length[aw_tail % 64] = dut.subsys.mem_awlen;
+            aw_tail = aw_tail + 1;
+        end
+        if (dut.subsys.mem_wvalid && dut.subsys.mem_wready && aw_head != aw_tail) begin
+            word = aw_queue[aw_head % 64] + w_beat;
+            shadow[word] = dut.subsys.mem_wdata;
+            shadow_epoch[word] = memory_epoch;
+            writer = writer_frame({word, 3'b000});
+            shadow_frame[word] = writer[15:0];
+            if (w_beat == aw_length[aw_head % 64]) begin
+                aw_head = aw_head + 1;
+                w_beat = 0;
+            end else begin
+                w_beat = w_beat + 1;
+            end
+        end
+        if (dut.subsys.mem_arvalid && dut.subsys.mem_arready) begin
+            ar_queue[ar_tail % 64] = dut.subsys.mem_araddr[23:3];
+            ar_length[ar_tail % 64] = dut.subsys.mem_arlen;
+            ar_tail = ar_tail + 1;
+        end
+        if (dut.subsys.mem_rvalid && dut.subsys.mem_rready && ar_head != ar_tail) begin
+            word = ar_queue[ar_head % 64] + r_beat;
+            read_beats = read_beats + 1;
+            if (dut.subsys.mem_rresp == 2'b00 && shadow_epoch[word] == memory_epoch) begin
+                read_checked = read_checked + 1;
+                wanted = expected_frame({word, 3'b000});
+                if (word[18:16] < 3'd6 && shadow_frame[word] != wanted[15:0]) begin
+                    slot_errors = slot_errors + 1;
+                    if (slot_errors <= 10)
+                        fail($sformatf("read of 0x%06x finds data of frame %0d, the reader expects frame %0d",
+                                       {word, 3'b000}, shadow_frame[word], wanted));
+                end
+                if (dut.subsys.mem_rdata != shadow[word]) begin
+                    read_errors = read_errors + 1;
+                    if (read_errors <= 10)
+                        fail($sformatf("read of 0x%06x returned %016x, last written %016x",
+                                       {word, 3'b000}, dut.subsys.mem_rdata, shadow[word]));
+                end
+            end
+            if (r_beat == ar_length[ar_head % 64]) begin
+                ar_head = ar_head + 1;
+                r_beat = 0;
+            end else begin
+                r_beat = r_beat + 1;
+            end
+        end
+    end
+
+    // USB reader bursts: every beat must be what the subsystem wrote there
+    reg [20:0] usb_queue [0:7];
+    reg [7:0]  usb_length [0:7];
+    integer    usb_head = 0, usb_tail = 0, usb_beat = 0;
+    integer    usb_beats = 0, usb_errors = 0;
+    reg [20:0] usb_word;
+
+    always @(posedge dut.clk_core) begin
+        if (dut.rd_arvalid && dut.rd_arready) begin
+            usb_queue[usb_tail % 8] = dut.rd_araddr[23:3];
+            usb_length[usb_tail % 8] = dut.rd_arlen;
+            usb_tail = usb_tail + 1;
+        end
+        if (dut.rd_rvalid && usb_head != usb_tail) begin
+            usb_word = usb_queue[usb_head % 8] + usb_beat;
+            usb_beats = usb_beats + 1;
+            if (dut.rd_rresp != 2'b00 || shadow_epoch[usb_word] != memory_epoch ||
+                dut.rd_rdata != shadow[usb_word]) begin
+                usb_errors = usb_errors + 1;
+                if (usb_errors <= 10)
+                    fail($sformatf("USB reader read of 0x%06x returned %016x resp %0d, last written %016x",
+                                   {usb_word, 3'b000}, dut.rd_rdata, dut.rd_rresp, shadow[usb_word]));
+            end
+            if (usb_beat == usb_length[usb_head % 8]) begin
+                usb_head = usb_head + 1;
+                usb_beat = 0;
+            end else begin
+                usb_beat = usb_beat + 1;
+            end
+        end
+    end
+
+    // Camera beats against the images, and frame starts with their image
+    integer sof_count [0:1];
+    integer beat_index [0:1];
+    integer frame_image [0:1];
+    integer pixel_errors = 0;
+    integer pixel_index;
+    integer image_index;
+    wire    cam0_take = dut.subsys.cam0_valid && dut.subsys.cam0_ready;
+    wire    cam1_take = dut.subsys.cam1_valid && dut.subsys.cam1_ready;
+
+    initial begin
+        sof_count[0] = 0;
+        sof_count[1] = 0;
+        beat_index[0] = -1;
+        beat_index[1] = -1;
+    end
+
+    task check_beat;
+        input integer camera;
+        input [15:0] data;
+        input sof;
+        reg [15:0] want;
+        begin
+            if (sof)
+                beat_index[camera] = 0;
+            if (beat_index[camera] >= 0 && beat_index[camera] < PIXELS / 2) begin
+                pixel_index = frame_image[camera] * PIXELS + 2 * beat_index[camera];
+                want = camera ? {image1[pixel_index + 1], image1[pixel_index]}
+                              : {image0[pixel_index + 1], image0[pixel_index]};
+                if (data != want) begin
+                    pixel_errors = pixel_errors + 1;
+                    if (pixel_errors <= 10)
+                        fail($sformatf("camera %0d beat %0d of image %0d is 0x%04x, expected 0x%04x", camera,
+                                       beat_index[camera], frame_image[camera], data, want));
+                end
+                beat_index[camera] = beat_index[camera] + 1;
+            end
+        end
+    endtask
+
+    always @(posedge dut.clk_core) begin
+        if (cam0_take && dut.subsys.cam0_sof) begin
+            image_index = deser0.frame % IMAGES;
+            frame_image[0] = image_index;
+            $display("SOF %0d 0 %0d %0d", epoch, image_index, sof_count[0]);
+            sof_count[0] = sof_count[0] + 1;
+        end
+        if (cam1_take && dut.subsys.cam1_sof) begin
+            image_index = deser1.frame % IMAGES;
+            frame_image[1] = image_index;
+            $display("SOF %0d 1 %0d %0d", epoch, image_index, sof_count[1]);
+            sof_count[1] = sof_count[1] + 1;
+        end
+        if (cam0_take)
+            check_beat(0, dut.subsys.cam0_data, dut.subsys.cam0_sof);
+        if (cam1_take)
+            check_beat(1, dut.subsys.cam1_data, dut.subsys.cam1_sof);
+    end
+
+    // Lists, dumped from the SDRAM model 5 us after the table finishes them.
+    // The event is taken at the table rather than at evt_*, because a
+    // stalled reader leaves events queued or replaced while the ring moves on.
+    function [63:0] sdram_word;
+        input [23:0] address;
+        reg [20:0] index;
+        begin
+            index = address[23:3];
+            sdram_word = {sdram.memory[{index[8:7], index[20:9], index[6:0], 1'b1}],
+                          sdram.memory[{index[8:7], index[20:9], index[6:0], 1'b0}]};
+        end
+    endfunction
+
+    task automatic dump_list;
+        input        camera;
+        input [15:0] frame;
+        input [1:0]  slot;
+        input [11:0] count;
+        input [3:0]  flags;
+        input integer epoch;
+        integer i;
+        reg [23:0] base;
+        begin
+            #5000;
+            base = (camera ? 24'h400000 : 24'h0) + 24'h300000 + slot * 24'h8000;
+            $display("LIST %0d %0d %0d %0d %0d %0d", epoch, camera, frame, slot, count, flags);
+            for (i = 0; i <= count; i = i + 1)
+                $display("W %016x", sdram_word(base + i * 8));
+        end
+    endtask
+
+    always @(posedge dut.clk_core)
+        if (dut.subsys.list_event[0]) begin
+            $display("EVT %0d 0 %0d %0d", epoch, dut.subsys.list_event_frame[15:0], dut.subsys.list_event_slot[1:0]);
+            list_total[0] = list_total[0] + 1;
+            fork
+                dump_list(1'b0, dut.subsys.list_event_frame[15:0], dut.subsys.list_event_slot[1:0],
+                          dut.subsys.list_event_count[11:0], dut.subsys.list_event_flags[3:0], epoch);
+            join_none
+        end
+
+    always @(posedge dut.clk_core)
+        if (dut.subsys.list_event[1]) begin
+            $display("EVT %0d 1 %0d %0d", epoch, dut.subsys.list_event_frame[31:16], dut.subsys.list_event_slot[3:2]);
+            list_total[1] = list_total[1] + 1;
+            fork
+                dump_list(1'b1, dut.subsys.list_event_frame[31:16], dut.subsys.list_event_slot[3:2],
+                          dut.subsys.list_event_count[23:12], dut.subsys.list_event_flags[7:4], epoch);
+            join_none
+        end
+
+    // Ring commands, list starts and list ends, in the order the ring applies
+    // them within a cycle: a lock before the pick, an acknowledge after the
+    // pick but before the end of the list it would free. The check replays
+    // them into the model around each list, because after a host stall the
+    // reader locks and acknowledges while the next list is being written.
+    task ring_log;
+        input integer camera;
+        input         lock;
+        input         ack;
+        input [2:0]   command;
+        input         pick;
+        input [1:0]   pick_slot;
+        input         pick_drop;
+        input         done;
+        begin
+            if (lock)
+                $display("RING %0d %0s %0d", camera, command[2] ? "lock" : "unlock", command[1:0]);
+            if (pick)
+                $display("START %0d %0d %0d", camera, pick_slot, pick_drop);
+            if (ack)
+                $display("RING %0d ack %0d", camera, command[1:0]);
+            if (done)
+                $display("DONE %0d", camera);
+        end
+    endtask
+
+    always @(posedge dut.clk_core) begin
+        ring_log(0, dut.subsys.camera0.table_unit.u_ring.lock, dut.subsys.camera0.table_unit.u_ring.ack,
+                 dut.subsys.camera0.table_unit.u_ring.command, dut.subsys.camera0.table_unit.u_ring.pick,
+                 dut.subsys.camera0.table_unit.u_ring.pick_slot, dut.subsys.camera0.table_unit.u_ring.pick_drop,
+                 dut.subsys.camera0.table_unit.u_ring.done);
+        ring_log(1, dut.subsys.camera1.table_unit.u_ring.lock, dut.subsys.camera1.table_unit.u_ring.ack,
+                 dut.subsys.camera1.table_unit.u_ring.command, dut.subsys.camera1.table_unit.u_ring.pick,
+                 dut.subsys.camera1.table_unit.u_ring.pick_slot, dut.subsys.camera1.table_unit.u_ring.pick_drop,
+                 dut.subsys.camera1.table_unit.u_ring.done);
+    end
+
+    // Events the reader takes
+    always @(posedge dut.clk_core)
+        if (dut.subsys.evt_valid && dut.subsys.evt_ready)
+            $display("TAKE %0d %0d %0d %0d", dut.subsys.evt_camera, dut.subsys.evt_frame, dut.subsys.evt_slot,
+                     written);
+
+    // Reader actions on the ring, replayed into the model by the check
+    always @(posedge dut.clk_core)
+        if (dut.subsys.apb_psel && dut.subsys.apb_penable && dut.subsys.apb_pready &&
+            dut.subsys.pclk_en && dut.subsys.apb_pwrite &&
+            (dut.subsys.apb_paddr[6:0] == 7'h18 || dut.subsys.apb_paddr[6:0] == 7'h1C) &&
+            dut.subsys.apb_paddr[11:8] == 4'h1)
+            $display("APB %0d %0d %s %0d", epoch, dut.subsys.apb_paddr[7],
+                     dut.subsys.apb_paddr[2] ? "ack" : dut.subsys.apb_pwdata[4] ? "lock" : "unlock",
+                     dut.subsys.apb_pwdata[1:0]);
+
+    // Link state changes on the core side
+    reg link_seen = 1'b0;
+
+    always @(posedge dut.clk_core)
+        if (dut.usb_link_up != link_seen) begin
+            link_seen = dut.usb_link_up;
+            $display("LINK %0d %0d", link_seen, written);
+        end
+
+    // End: final register reads, then the host's stream
+    integer k;
+    integer line;
+    reg [15:0] chunk [0:15];
+
+    initial begin
+        wait (deser0.frame == frames);
+        #1500000;
+        host_read(1'b0, 12'h100);
+        host_read(1'b0, 12'h180);
+        host_read(1'b0, 12'h114);
+        host_read(1'b0, 12'h194);
+        host_read(1'b1, 12'h008);
+        host_read(1'b1, 12'h00C);
+        #500000;
+        $display("STAT lists %0d %0d sof %0d %0d", list_total[0], list_total[1], sof_count[0], sof_count[1]);
+        $display("STAT host words %0d written %0d bridge packets %0d zero-length %0d bridge errors %0d",
+                 fx2.rx_count, written, fx2.packets, fx2.zero_packets, fx2.errors);
+        $display("STAT memory path read beats %0d checked %0d wrong %0d wrong_frame %0d", read_beats, read_checked,
+                 read_errors, slot_errors);
+        $display("STAT USB reader beats %0d wrong %0d", usb_beats, usb_errors);
+        $display("STAT camera beats wrong %0d", pixel_errors);
+        if (fx2.rx_count >= 262144)
+            fail("the host's receive buffer is full");
+        $display("RX %0d", fx2.rx_count);
+        for (line = 0; line < fx2.rx_count; line = line + 16) begin
+            for (k = 0; k < 16; k = k + 1)
+                chunk[k] = line + k < fx2.rx_count ? fx2.rx[line + k] : 16'h0000;
+            $display("R %04x %04x %04x %04x %04x %04x %04x %04x %04x %04x %04x %04x %04x %04x %04x %04x",
+                     chunk[0], chunk[1], chunk[2], chunk[3], chunk[4], chunk[5], chunk[6], chunk[7],
+                     chunk[8], chunk[9], chunk[10], chunk[11], chunk[12], chunk[13], chunk[14], chunk[15]);
+        end
+        if (errors == 0 && fx2.errors == 0)
+            $display("END");
+        else
+            $display("FAIL (%0d bench errors, %0d bridge errors)", errors, fx2.errors);
+        $finish;
+    end
+
+endmodule

@@ -57,6 +57,7 @@ model:
 
 full:
 	tb/top/run_full
+	tb/top/run_usb
 
 # Every result of the project from committed files: CI, the seed sweep, the
 # bitstream, unit timing, the Murphi models, full-length runs and accuracy

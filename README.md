@@ -63,7 +63,7 @@ nextpnr packing). The test command is `make test`. Other targets:
 | `make bit` | bitstream |
 | `make ooc` | each unit alone, out of context |
 | `make model` | Murphi model (needs Debian's `rumur`) |
-| `make full` | six 720p frames on both cameras against the model in Verilator |
+| `make full` | six 720p frames on both cameras against the model in Verilator, and the top-level USB bench |
 | `make accuracy` | the model's accuracy on the full-size sequences |
 | `make results` | all of the above from committed files |
 | `python3 tests/model/run.py` | the model tests without pytest |
@@ -94,10 +94,15 @@ Figures below name the commit and the run record they come from.
   720p frames on both cameras, 12 lists equal to the model, 60.0 frames a
   second, the last list within 0.52 ms of the frame's last active line, at
   most 293 engine cycles a track.
-- **Full place and route** (commit 46264a2, `runs/pnr_46264a2`): every clock
-  met on the committed seed, `clk_core` 53.78 MHz against 50 and `clk_sdram`
-  116.99 MHz against 100, every crossing within the faster clock's period;
-  59,144 of 83,640 logic cells, 174 of 208 EBR, 60 multipliers, one PLL.
+- **Full place and route of the complete prototype** (commit 8f00d07,
+  `runs/pnr_8f00d07`): with the USB bridge, trace and memory mux in, the
+  committed seed 1 meets every clock (`clk_core` 56.36 MHz against 50,
+  `clk_sdram` 110.94 against 100, the camera clocks above 150 against 75,
+  IFCLK 76.46 against 48) and so does seed 101 (`clk_core` 52.08); every
+  crossing routes within the faster clock's period; 64,480 of 83,640 logic
+  cells, 185 of 208 EBR, 61 multipliers, one PLL; the bitstream packs. The
+  run before the USB unit (commit 46264a2, `runs/pnr_46264a2`) met every
+  clock on seed 1 at 59,144 logic cells.
 - **Unit benches**: camera receiver, memory crossing and SDRAM controller,
   pyramid, engine, table, arbiter and registers, USB bridge. Each is
   self-checking, and planted faults in each were caught.
@@ -111,9 +116,11 @@ Figures below name the commit and the run record they come from.
 
 ### Open
 
-- The seed sweep on the design with the USB unit, and the bitstream of a
-  committed run (an earlier sweep on an uncommitted netlist met timing on
-  seeds 1, 101 and 202 and packed a bitstream).
+- Seed 202 misses `clk_core` by 0.84 ns and seed 303 had not finished when
+  the record was written (`runs/pnr_8f00d07`).
+- Runs of more than six short frames at the top level (`tb/top/run_usb`,
+  scenarios `lists11` and `stall`) report `BAND_OVERWRITE` from the seventh
+  frame, where the model has none (known issues).
 - The 1,126-track budget change, which comes after the first release.
 - The release checks that need more than CI: 90 % line coverage (84.6 %
   measured), the smoke test on a gate-level netlist, and the pin timing
@@ -165,5 +172,14 @@ Figures below name the commit and the run record they come from.
     next frame. The subsystem bench offers an APB access and a camera beat
     in the first cycle after its reset, and the unit benches do the same for
     their own resets.
-13. **Preview reader**: a preview line read after frame N+2 starts can be
+13. **Band overwrite in long short-frame runs.** At the top level with
+    1280 x 96 frames, lists from the seventh frame on carry `BAND_OVERWRITE`
+    records (y about 29 to 30) that the model does not have, so the 11-frame
+    scenarios of `tb/top/run_usb` fail. The six-frame CI scenarios and the
+    six 720p frames do not show it. The cause is not yet found.
+14. **Core clock path** from the pyramid's candidate RAM through the table's
+    seed selection to the slot RAM's write enable is 19 to 21 ns on some
+    seeds and fails seed 202 by 0.84 ns; a register after the candidate read
+    would remove it.
+15. **Preview reader**: a preview line read after frame N+2 starts can be
     stale in a frame that an event cuts short (USB design note).

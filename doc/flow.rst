@@ -34,7 +34,8 @@ Target       What it does
 ``ooc``      out-of-context synthesis and routing of each unit in
              ``flow/ooc.list`` at its frequency
 ``model``    the Murphi models (``formal/murphi/run``)
-``full``     full-length Verilator runs (``tb/top/run_full``)
+``full``     full-length Verilator runs (``tb/top/run_full``) and the
+             top-level USB bench (``tb/top/run_usb``)
 ``mutation`` the clock targets of the LPF, then the planted faults of
              ``tests/mutations.csv`` (``tools/mutation.py``), each of which
              its check must catch

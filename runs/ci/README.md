@@ -1,0 +1,31 @@
+# CI from a clean clone, commit 40b12f1
+
+`.ci/run` ran in a fresh clone of commit 40b12f1 with `HOME` pointing at a
+folder that does not exist and a bare `PATH`. It installed pytest from
+Debian's packages for the system Python (numpy was present), then ran
+`make -j4 --output-sync=target ci`. It passed in 8 minutes 31 seconds of
+wall time (37 minutes of CPU time) on a machine that was routing four
+nextpnr seeds at the same time.
+
+```
+mutation: every one of 3 mutants caught
+test tb/camrx/run: PASS in 179 s
+test tb/engine/run: PASS in 194 s
+test tb/mem/run: PASS in 78 s
+test tb/pyramid/run: PASS in 194 s
+test tb/subsys/run: PASS in 123 s
+test tb/table/run: PASS in 98 s
+test tb/top/run: PASS in 198 s
+test tb/usb/run: PASS in 119 s
+test tests/model: PASS in 123 s
+tests passed: 9, failed: 0
+stage synth: done (b9af07e1daa2)
+stage pack: done (f3b4a7b85f7b)
+real	8m31.091s
+```
+
+Two earlier CI runs failed and led to fixes. The first (commit 264b297)
+stopped at the engine's 320-cycle check in `tb/top/run`, fixed by the
+engine's result timing (commit a1904d3). The second (commit a1904d3) stopped
+at the planted faults, because edits had moved the line of mutant 1; the
+fault planting now follows a moved line (commit 40b12f1).

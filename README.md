@@ -78,6 +78,9 @@ Figures below name the commit and the run record they come from.
 
 ### Met
 
+- **CI** (commit 40b12f1, `runs/ci`): `.ci/run` from a clean clone with an
+  empty HOME passes in 8.5 minutes: lint, nine test runners, three planted
+  faults caught, synthesis of the whole prototype and packing.
 - **Accuracy on the model** (commit 8b3f768, `runs/model_accuracy`): 99.82 %
   of accepted tracks lie within half a pixel of the true motion (target
   95 %), and 94.44 % of tracks on flat or occluded areas are dropped (target

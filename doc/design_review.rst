@@ -3,10 +3,10 @@ Design review
 
 The plan was reviewed before any design work by reading it against the
 requirements and working concrete cases through it. A second review of the
-plan followed, and our own derivations and the model runs found four more
-faults. Each row gives the failing case, its severity, what the
-design does about it and the test or run that shows it. A test that fails is
-listed in the README's known issues.
+plan followed, and our own derivations, the model runs and the top-level
+testbench found five more faults. Each row gives the failing case, its
+severity, what the design does about it and the test or run that shows it. A
+test that fails is listed in the README's known issues.
 
 Plan review
 -----------
@@ -63,8 +63,9 @@ Plan review
        SDRAM against 280 usable, and three dense stripes overrun the band
        slack.
      - high
-     - At most 20 tracks per camera per stripe, derived from both the SDRAM
-       share and the engine's cycles per track. The rest get ``OVERLOAD``.
+     - At most 15 tracks per camera per stripe (first 20, see D5), derived
+       from both the SDRAM share and the engine's cycles per track. The rest
+       get ``OVERLOAD``.
      - subsystem bench scenario ``dense_band``: both cameras, overloads
        counted, no overwrite, lists equal to the model
    * - 6
@@ -176,8 +177,9 @@ Found while writing the specification
      - The level-0 band slack was measured from the predicted row. R0 can sit
        4 rows above the stripe, so the slack is 6 line times, not 10.
      - medium
-     - The admission limit is derived from 6 line times (6,667 cycles, 20
-       tracks of 320 cycles), and the SDRAM share gives the same 20.
+     - The engine's share of the admission limit is derived from 6 line
+       times (6,667 cycles, 20 tracks of 320 cycles); D5 applies the same 6
+       line times to the SDRAM share.
      - engine bench cycle check; the engine's overwrite guard, which the
        subsystem bench requires to stay silent
    * - D2
@@ -203,3 +205,14 @@ Found while writing the specification
        in memory").
      - the subsystem bench's memory model checks the frame that wrote every
        word read
+   * - D5
+     - With 20 tracks a stripe on both cameras, the top-level testbench saw
+       the overwrite guard fire from the seventh short frame: a stripe's
+       tracks must move their traffic within the 6 line times of band slack,
+       not the 8 of a stripe, and 2 x 20 x 848 B in 133.3 us plus the other
+       traffic is 338 MB/s against 280. A cell row's candidate patches, sent
+       back to back, fell into the same slack.
+     - high
+     - Admission limit 15 (15.4 tracks a camera fit the slack).
+     - ``tb/top/run_usb`` scenarios of eleven frames; the guard stays silent
+       in every subsystem scenario

@@ -268,7 +268,7 @@ Address Name             Acc Description
 0x014   ``UNIQUE_RATIO`` RW  5 bits, in sixteenths, reset 9
 0x018   ``HARRIS_MIN``   RW  31 bits, reset 20000
 0x01C   ``CAPACITY``     RO  bits 11:0 ``MAX_TRACKS``, bits 20:16 admission
-                             limit (20)
+                             limit (15)
 0x020   ``PROBE_SEL``    RW  4 bits, debug bus select
 0x100+  ``FRAME_COUNT``  RO  lists written
 0x104+  ``ACTIVE``       RO  active tracks

@@ -208,7 +208,7 @@ level-3 search centre::
    k = clamp(r3.y + p3.y, 0, H/8 - 1)
 
 Tracks are put in order of (k, slot) by a counting sort over the slots in
-ascending order. Within each key the first 20 tracks are admitted and the
+ascending order. Within each key the first 15 tracks are admitted and the
 rest are rejected with ``OVERLOAD`` without being matched. The list holds one
 record per track active at the frame start, in (k, slot) order, followed by
 the records of the new tracks.
@@ -216,20 +216,35 @@ the records of the new tracks.
 Admission limit
 ~~~~~~~~~~~~~~~
 
-Two budgets set the limit of 20, and they agree.
+Two budgets set the limit, and the smaller one, 15, holds.
 
-The engine must finish a stripe's tracks before the oldest row they need
-leaves the level-0 band. From the row-band section that slack is 6 line
-times, or 6 x 1,111 = 6,667 cycles at 50 MHz, and the engine's limit is 320
-cycles a track, so at most 20 tracks fit. Because a stripe arrives every 8
-line times (8,889 cycles), the backlog never carries into the next stripe.
+A stripe's tracks are dispatched together once its level-3 rows are in, and
+they must finish before the oldest row they need leaves the level-0 band.
+From the row-band section that slack is 6 line times, or 6 x 1,111 = 6,667
+cycles (133.3 us) at 50 MHz. The engine's limit is 320 cycles a track, so the
+engine alone would allow 6,667 / 320 = 20.8 tracks.
 
-Each track moves 848 bytes of SDRAM traffic (the row "Traffic per track"
-below). The traffic that does not depend on admission comes to 84.0 MB/s,
-which leaves 280 - 84.0 = 196 MB/s of the usable bandwidth for tracks, or
-98 MB/s per camera. In one stripe time of 177.8 us a camera can therefore
-move 98 MB/s x 177.8 us / 848 B = 20.5 tracks. The arbiter reserves half of
-the track traffic for each camera.
+The same 6 line times also bound the stripe's memory traffic, and both
+cameras can have a full stripe at once. Each track moves 848 bytes (the row
+"Traffic per track" below). The traffic that does not depend on admission
+comes to 84.0 MB/s, which leaves 280 - 84.0 = 196 MB/s of the usable
+bandwidth for tracks, or 98 MB/s per camera, because the arbiter shares the
+track traffic evenly between the cameras. In 133.3 us a camera can move
+98 MB/s x 133.3 us / 848 B = 15.4 tracks, so the limit is 15.
+
+An earlier version of this specification spread a stripe's traffic over the
+whole stripe time of 177.8 us and found 20.5 tracks. With 20 tracks a stripe
+on both cameras the top-level testbench then saw the reference reads fall
+behind and the overwrite guard fire (design review, row D5). At 15 a stripe's
+tracks need 2 x 15 x 848 B / 133.3 us = 190.8 MB/s, and 274.8 MB/s with the
+rest of the traffic. That figure spreads the candidate patches evenly, but
+the pyramid writes a cell row's 40 patches back to back. When they fall into
+the slack of a full stripe on both cameras, 2 x 40 x 208 B in 133.3 us adds
+about 95 MB/s above their average, some 370 MB/s in all, which exceeds even
+the controller's measured 331 MB/s on this mix (memory controller document).
+This case is open: spacing the patch bursts 512 cycles apart removed it at
+the top level but cannot keep up with a camera that sends a beat every cycle
+without line blanking.
 
 At 1,024 tracks the average is 1,024 / 90 = 11.4 tracks a stripe.
 
@@ -315,14 +330,14 @@ guard never fires in normal operation and is not in the model.
 Frame schedule
 ~~~~~~~~~~~~~~
 
-Keys 84 to 89 all dispatch at the last row, so up to 120 tracks run after the
-last active line (6 x 20 x 320 = 38,400 cycles, or 34.6 line times). Key j's
+Keys 84 to 89 all dispatch at the last row, so up to 90 tracks run after the
+last active line (6 x 15 x 320 = 28,800 cycles, or 25.9 line times). Key j's
 oldest row is overwritten when row 8j - 26 - 640 of the next frame is
 written, which leaves 7 line times plus the vertical blanking for key 84 and
 more for the others. The next frame's first dispatch is at its row 47, after
-the tail, seeding and the next sort (about 45,000 cycles, 40.5 line times).
+the tail, seeding and the next sort (about 42,400 cycles, 38.2 line times).
 So the schedule holds with no vertical blanking at all, and the standard 30
-lines leave 36 line times spare.
+lines leave 38 line times spare.
 
 Seeding
 -------
@@ -444,22 +459,23 @@ Traffic                                     Average   Peak
 =========================================== ========= ========
 coarse levels 1 to 3 written (302,400 B a    36.3      36.3
 frame)
-coarse references read                       53.1      97.2
-level-0 reference patches read               25.6      46.8
-level-0 patches written                      25.6      46.8
+coarse references read                       53.1      72.9
+level-0 reference patches read               25.6      35.1
+level-0 patches written                      25.6      35.1
 candidate patches written (1,200 x 208 B)    30.0      30.0
 level-1 preview read, one camera             13.8      13.8
 track lists written and read (2,048          3.9       3.9
 records a frame at most)
-total                                        188.3     274.8
+total                                        188.3     227.1
 =========================================== ========= ========
 
 The usable figure is 280 MB/s, 70 % of the 400 MB/s bus. The earlier plan
 counted 12 bytes a coarse reference row and 920 cells, which gave 166 MB/s.
-The peak is within 2 % of the usable figure, so the controller's measured
-efficiency on this mix decides whether the admission limit holds (memory
-controller document). At 1,126 tracks the average rises to 199.1 MB/s and
-the peak is unchanged.
+Within the 6 line times in which a full stripe on both cameras is matched,
+the rate reaches 274.8 MB/s (section "Admission limit"), within 2 % of the
+usable figure, so the controller's measured efficiency on this mix matters
+(memory controller document). At 1,126 tracks the average rises to
+199.1 MB/s and the peak is unchanged.
 
 Frame slots in memory
 ~~~~~~~~~~~~~~~~~~~~~
@@ -470,11 +486,11 @@ N+1 writes is therefore frame N-1's, which the tail of frame N may still be
 reading. The two never meet on an address, because they work at opposite
 ends of the frame:
 
-- The tail of frame N runs for at most 34.6 line times after the last row
+- The tail of frame N runs for at most 25.9 line times after the last row
   (section "Frame schedule"), and its tracks have keys 84 to 89. They read
   level-1 rows 323 and below, level-2 rows 160 and below, level-3 rows 79
   and below, and candidate patches of cell rows 27 to 29.
-- In the same 34.6 line times frame N+1 writes level-1 rows up to 17,
+- In the same 25.9 line times frame N+1 writes level-1 rows up to 17,
   level-2 rows up to 8 and level-3 rows up to 4 (all in tile row 0), and
   candidate patches of cell row 0 at most.
 - Track patches are written by the engine only, one track at a time, so frame
@@ -495,12 +511,12 @@ budget runs from that line:
 ================================================ ==========
 Step                                             Time
 ================================================ ==========
-tail of at most 120 tracks, 320 cycles each      0.77 ms
+tail of at most 90 tracks, 320 cycles each       0.58 ms
 seed selection (two passes over 1,200 cells)     0.05 ms
 list completion, header and event                0.01 ms
 USB transfer of both lists, 2 x 18 KB at 20 MB/s 1.80 ms
 (assumed host rate)
-total                                            2.63 ms
+total                                            2.44 ms
 ================================================ ==========
 
 The host rate of 20 MB/s is an assumed figure for a USB 2.0 bulk endpoint

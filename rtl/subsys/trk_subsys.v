@@ -71,7 +71,7 @@ module trk_subsys #(
     output        dbg_valid
 );
 
-    localparam ADMIT_LIMIT = 20;
+    localparam ADMIT_LIMIT = 15;
 
     // Reset
     wire reset_n;

@@ -48,7 +48,7 @@ module tb_regs;
     wire [31:0] list_state = {16'h5a9c, 16'h12e4};
     wire [35:0] last_list = {16'hbeef, 2'd2, 16'h1234, 2'd1};
 
-    trk_regs #(.MAX_TRACKS(1024), .ADMIT_LIMIT(20)) dut (
+    trk_regs #(.MAX_TRACKS(1024), .ADMIT_LIMIT(15)) dut (
         .clk(clk), .rst_n(rst_n), .pclk_en(pclk_en),
         .apb_psel(psel), .apb_penable(penable), .apb_pwrite(pwrite),
         .apb_paddr(paddr), .apb_pwdata(pwdata), .apb_prdata(prdata),
@@ -206,7 +206,7 @@ module tb_regs;
             check_register("TEXTURE_MIN", 12'h010, 32'd400);
             check_register("UNIQUE_RATIO", 12'h014, 32'd9);
             check_register("HARRIS_MIN", 12'h018, 32'd20000);
-            check_register("CAPACITY", 12'h01C, (32'd20 << 16) | 32'd1024);
+            check_register("CAPACITY", 12'h01C, (32'd15 << 16) | 32'd1024);
             check_register("PROBE_SEL", 12'h020, 32'd0);
             check_register("LIST_LOCK 0", 12'h118, 32'd0);
             check_register("LIST_ACK 0", 12'h11C, 32'd0);
@@ -369,7 +369,7 @@ module tb_regs;
         write_register(12'h100, 32'h0);
         write_register(12'h1A0, 32'h0);
         check_register("ID after write", 12'h000, 32'h54524B01);
-        check_register("CAPACITY after write", 12'h01C, (32'd20 << 16) | 32'd1024);
+        check_register("CAPACITY after write", 12'h01C, (32'd15 << 16) | 32'd1024);
 
         // LIST_LOCK and LIST_ACK give one pulse per access
         write_register(12'h118, 32'h12);

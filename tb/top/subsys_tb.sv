@@ -719,7 +719,7 @@ module subsys_tb;
             apb_read_check(12'h018, harris_min, 32'h7FFFFFFF, "HARRIS_MIN after reset");
             apb.write(12'h00C, 32'h1F);
             apb_read_check(12'h00C, 32'h1F, 32'h1F, "IRQ_ENABLE");
-            apb_read_check(12'h01C, {11'd0, 5'd20, 4'd0, MAX_TRACKS[11:0]}, 32'hFFFFFFFF, "CAPACITY");
+            apb_read_check(12'h01C, {11'd0, 5'd15, 4'd0, MAX_TRACKS[11:0]}, 32'hFFFFFFFF, "CAPACITY");
             apb.read(12'hFFC, read_value);
             if (!apb.last_error)
                 fail("unmapped register answered without pslverr");

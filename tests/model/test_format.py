@@ -121,7 +121,7 @@ def test_selection_with_few_free_slots():
     assert header["active"] <= 37
 
 
-def test_overload_beyond_twenty_a_key():
+def test_overload_beyond_the_admission_limit():
     width, height = 2048, 96
     flat = [{"rect": [-300.0, -300.0, width + 300.0, 35.5], "level": 110.0},
             {"rect": [-300.0, 44.5, width + 300.0, height + 300.0], "level": 110.0}]
@@ -133,12 +133,12 @@ def test_overload_beyond_twenty_a_key():
     for r in rows:
         if r["status"] != NEW:
             by_key.setdefault(spec_ref.stripe_key(r["S"], r["V"], height), []).append(r)
-    assert max(len(group) for group in by_key.values()) > 20, {k: len(g) for k, g in by_key.items()}
+    assert max(len(group) for group in by_key.values()) > 15, {k: len(g) for k, g in by_key.items()}
     for group in by_key.values():
         slots = [r["slot"] for r in group]
         assert slots == sorted(slots)
         for number, r in enumerate(group):
-            assert (r["status"] == OVERLOAD) == (number >= 20), (number, r["status"])
+            assert (r["status"] == OVERLOAD) == (number >= 15), (number, r["status"])
     assert header["overload"] == 1
     check_list(history, 1, 0)
 

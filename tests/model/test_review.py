@@ -210,10 +210,11 @@ def test_review10_dense_bottom_stripes_next_frame():
                 keys[key] = keys.get(key, 0) + 1
         assert min(keys) >= height // 8 - 5, keys
         densest = max(densest, max(keys.values()))
-    assert densest > 20, densest
+    assert densest > 15, densest
 
+    # Three of the dense keys at the admission limit of 15
     total, accepted, accurate = tally(first, truth)
-    assert total >= 60 * (len(first.lists) - 1), total
+    assert total >= 45 * (len(first.lists) - 1), total
     assert accepted >= 0.9 * total and accurate >= 0.95 * accepted, (total, accepted, accurate)
 
 

@@ -121,9 +121,9 @@ Figures below name the commit and the run record they come from.
 
 - Seed 202 misses `clk_core` by 0.84 ns and seed 303 had not finished when
   the record was written (`runs/pnr_8f00d07`).
-- Runs of more than six short frames at the top level (`tb/top/run_usb`,
-  scenarios `lists11` and `stall`) report `BAND_OVERWRITE` from the seventh
-  frame, where the model has none (known issues).
+- The admission limit fell from 20 to 15 tracks a stripe after the place and
+  route records were made (design review, row D5); the RTL change is one
+  parameter, and the runs of `runs/pnr_*` predate it.
 - The 1,126-track budget change, which comes after the first release.
 - The release checks that need more than CI: 90 % line coverage (84.6 %
   measured), the smoke test on a gate-level netlist, and the pin timing
@@ -175,11 +175,13 @@ Figures below name the commit and the run record they come from.
     next frame. The subsystem bench offers an APB access and a camera beat
     in the first cycle after its reset, and the unit benches do the same for
     their own resets.
-13. **Band overwrite in long short-frame runs.** At the top level with
-    1280 x 96 frames, lists from the seventh frame on carry `BAND_OVERWRITE`
-    records (y about 29 to 30) that the model does not have, so the 11-frame
-    scenarios of `tb/top/run_usb` fail. The six-frame CI scenarios and the
-    six 720p frames do not show it. The cause is not yet found.
+13. **Candidate patches in a full stripe.** The pyramid writes a cell row's
+    40 candidate patches back to back. When they fall into the slack of a
+    stripe that is full on both cameras, the worst case asks about 370 MB/s
+    of memory, over the usable 280 and the measured 331 (specification,
+    "Admission limit"). Spacing the bursts 512 cycles apart removed it at the
+    top level but cannot keep up with a camera that sends a beat every cycle
+    without line blanking, so it was not kept.
 14. **Core clock path** from the pyramid's candidate RAM through the table's
     seed selection to the slot RAM's write enable is 19 to 21 ns on some
     seeds and fails seed 202 by 0.84 ns; a register after the candidate read

@@ -81,19 +81,22 @@ Figures below name the commit and the run record they come from.
 - **CI** (commit 40b12f1, `runs/ci`): `.ci/run` from a clean clone with an
   empty HOME passes in 8.5 minutes: lint, nine test runners, three planted
   faults caught, synthesis of the whole prototype and packing.
-- **Accuracy on the model** (commit 8b3f768, `runs/model_accuracy`): 99.82 %
+- **Accuracy on the model** (commit 3d97683, `runs/model_accuracy`): 99.81 %
   of accepted tracks lie within half a pixel of the true motion (target
-  95 %), and 94.44 % of tracks on flat or occluded areas are dropped (target
+  95 %), and 94.30 % of tracks on flat or occluded areas are dropped (target
   90 %), on 621 full-size frames of nine sequence types. The uniqueness
   ratio that meets the second target was chosen on separate tuning seeds.
-- **RTL equal to the model** (commit a1904d3, `tb/top/run`). Every list of
+- **RTL equal to the model** (commit 3d97683, `tb/top/run` and
+  `tb/top/run_usb`). Every list of
   every subsystem scenario (short frames at full width with memory stalls,
   dense texture bands, dense bottom stripes without blanking, link loss,
   SLVERR, core reset, a held list lock) equals the model's word for word,
   with no track over the engine's 320 cycles, and so do the lists of the
   top-level bench with the SDRAM and deserializer models through a LOCK
-  glitch and pixel, SDRAM and core resets.
-- **Full-length run** (commits e988ab6 and a1904d3, `runs/full720`): six
+  glitch and pixel, SDRAM and core resets, and so do the lists that the host
+  reads through the USB bridge over eleven frames, through a host stall that
+  overruns the ring and a stopped IFCLK.
+- **Full-length run** (commits e988ab6, a1904d3 and 3d97683, `runs/full720`): six
   720p frames on both cameras, 12 lists equal to the model, 60.0 frames a
   second, the last list within 0.52 ms of the frame's last active line, at
   most 293 engine cycles a track.

@@ -36,6 +36,11 @@ its patch write before the result, with the same outcome: 12 lists equal to
 the model, 293 cycles at most, 0 tracks over 320, 60.0 Hz, last list within
 0.515 ms.
 
+At commit 3d97683, with the admission limit at 15, the run passed again: 12
+lists equal to the model, 5,020 and 5,056 engine results, 293 cycles at most,
+0 over 320, 60.0 Hz, the last list within 0.476 ms, 150.3 MB/s of memory
+traffic.
+
 Not covered by this run: the SDRAM controller (the top-level bench covers it on
 short frames), USB read-out, and memory latencies above the AXI model's. At e988ab6 the
 short subsystem scenarios, whose memory answers after 14 to 48 cycles,

@@ -1,5 +1,31 @@
 # Model accuracy on the synthetic sequences
 
+The admission limit is now 15 tracks a stripe (specification, "Admission
+limit"). The measurement was run again with the defaults on the model of
+commit 3d97683 (`python3 tools/accuracy.py --json
+runs/model_accuracy/summary_defaults_3d97683.json`, run on the working tree
+whose `model/` was then committed unchanged as 3d97683): 97.07 % of matched
+tracks kept, 99.81 % of kept tracks within half a pixel (target 95 %), and
+94.30 % of the must-drop tracks dropped (target 90 %). Both targets are met.
+`OVERLOAD` records, which neither figure counts, rose from 832 to 10,479 over
+the 621 frames, in every case.
+
+```
+case        frames  matched  accept%  within%     bad   drop%   flat%   occl% overload
+drift           60    57403    97.74    99.87       0     n/a     n/a     n/a      965
+fast            60    57415    96.41    99.88       0     n/a     n/a     n/a      953
+mixed           60    57186    94.31    99.47    1185   93.00   94.68   91.03     1182
+occlusion       60    57036    96.19    99.65    1225   94.86   96.39   93.19     1332
+static          30    27270    99.98   100.00       0     n/a     n/a     n/a      378
+subpixel       195   193957    98.19    99.95       0     n/a     n/a     n/a     2651
+untextured      60    57195    96.03    99.56     256   97.66   97.66     n/a     1173
+zoom_in         48    45199    95.23    99.78       0     n/a     n/a     n/a      881
+zoom_out        48    45116    98.32    99.87       0     n/a     n/a     n/a      964
+overall        621   597777    97.07    99.81    2666   94.30   95.89   92.14    10479
+```
+
+The sections below are the earlier runs at the limit of 20.
+
 `UNIQUE_RATIO` now resets to 9. The measurement was run again with the
 defaults at commit 8b3f768, where that value first became the default:
 `python3 tools/accuracy.py --json runs/model_accuracy/summary_defaults_8b3f768.json`.

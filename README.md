@@ -87,15 +87,14 @@ Figures below name the commit and the run record they come from.
   90 %), on 621 full-size frames of nine sequence types. The uniqueness
   ratio that meets the second target was chosen on separate tuning seeds.
 - **RTL equal to the model** (commit 3d97683, `tb/top/run` and
-  `tb/top/run_usb`). Every list of
-  every subsystem scenario (short frames at full width with memory stalls,
-  dense texture bands, dense bottom stripes without blanking, link loss,
-  SLVERR, core reset, a held list lock) equals the model's word for word,
-  with no track over the engine's 320 cycles, and so do the lists of the
-  top-level bench with the SDRAM and deserializer models through a LOCK
-  glitch and pixel, SDRAM and core resets, and so do the lists that the host
-  reads through the USB bridge over eleven frames, through a host stall that
-  overruns the ring and a stopped IFCLK.
+  `tb/top/run_usb`). Every list of every subsystem scenario (short frames at
+  full width with memory stalls, dense texture bands, dense bottom stripes
+  without blanking, link loss, SLVERR, core reset, a held list lock) equals
+  the model's word for word, with no track over the engine's 320 cycles. So
+  do the lists of the top-level bench with the SDRAM and deserializer models
+  through a LOCK glitch and pixel, SDRAM and core resets, and the lists that
+  the host reads through the USB bridge over eleven frames, through a host
+  stall that overruns the ring and a stopped IFCLK.
 - **Full-length run** (commits e988ab6, a1904d3 and 3d97683, `runs/full720`): six
   720p frames on both cameras, 12 lists equal to the model, 60.0 frames a
   second, the last list within 0.52 ms of the frame's last active line, at
@@ -144,16 +143,17 @@ Figures below name the commit and the run record they come from.
    cycles a few times for the same reason.
 2. **Engine area.** The match engine packs to 17,242 logic cells against an
    estimate of about 10,000 (from 23,295 before the area work, design note
-   of the engine). The whole prototype uses about 60,000 LUTs against the
-   customer's estimate of 48,200. The pyramid is 1.4 % over its estimate and
+   of the engine). The whole prototype packs to 64,480 logic cells
+   (`runs/pnr_8f00d07`) against the customer's estimate of 48,200 LUTs. The pyramid is 1.4 % over its estimate and
    the table needs 9 EBR against 8 at 1,126 tracks.
 3. **Motion beyond the searched range** (46 columns, 16 rows around the
    level-3 centre) is kept at a wrong position in 15 to 34 % of cases at the
    old uniqueness ratio and about 7 % at the new one. The model test
    `test_review4_outside_reach_rejected` fails and is kept as an expected
    failure.
-4. **Backward check at half-pixel offsets**: 89 of 11,796 good tracks in the
-   subpixel sweep were rejected by the round trip.
+4. **Backward check at half-pixel offsets**: in the model's subpixel sweep
+   the round trip rejected 53 of 9,581 tracks, 49 of them with a forward
+   result within half a pixel (model test of review finding 2).
 5. **SDRAM pin timing** is budgeted on assumed figures: the read-data window
    has 0.05 ns of margin each side at CL 3 with the SDRAM clock at 232
    degrees. The place-and-route record at 46264a2 still had 180 degrees,

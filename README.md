@@ -78,8 +78,8 @@ Figures below name the commit and the run record they come from.
 
 ### Met
 
-- **CI** (commit 40b12f1, `runs/ci`): `.ci/run` from a clean clone with an
-  empty HOME passes in 8.5 minutes: lint, nine test runners, three planted
+- **CI** (commits 40b12f1 and bde1cd7, `runs/ci`): `.ci/run` from a clean
+  clone with an empty HOME passes in 8.5 minutes: lint, nine test runners, three planted
   faults caught, synthesis of the whole prototype and packing.
 - **Accuracy on the model** (commit 3d97683, `runs/model_accuracy`): 99.81 %
   of accepted tracks lie within half a pixel of the true motion (target
@@ -103,7 +103,8 @@ Figures below name the commit and the run record they come from.
   `runs/pnr_8f00d07`): with the USB bridge, trace and memory mux in, the
   committed seed 1 meets every clock (`clk_core` 56.36 MHz against 50,
   `clk_sdram` 110.94 against 100, the camera clocks above 150 against 75,
-  IFCLK 76.46 against 48) and so does seed 101 (`clk_core` 52.08); every
+  IFCLK 76.46 against 48) and so do seeds 101 and 303 (`clk_core` 52.08 and
+  53.25); every
   crossing routes within the faster clock's period; 64,480 of 83,640 logic
   cells, 185 of 208 EBR, 61 multipliers, one PLL; the bitstream packs. The
   run before the USB unit (commit 46264a2, `runs/pnr_46264a2`) met every
@@ -121,8 +122,7 @@ Figures below name the commit and the run record they come from.
 
 ### Open
 
-- Seed 202 misses `clk_core` by 0.84 ns and seed 303 had not finished when
-  the record was written (`runs/pnr_8f00d07`).
+- Seed 202 misses `clk_core` by 0.84 ns (`runs/pnr_8f00d07`).
 - The admission limit fell from 20 to 15 tracks a stripe after the place and
   route records were made (design review, row D5); the RTL change is one
   parameter, and the runs of `runs/pnr_*` predate it.

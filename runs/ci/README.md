@@ -24,6 +24,9 @@ stage pack: done (f3b4a7b85f7b)
 real	8m31.091s
 ```
 
+The same run at commit bde1cd7, after the admission limit became 15, passed
+in 8 minutes 36 seconds with the same nine runners and three mutants.
+
 Two earlier CI runs failed and led to fixes. The first (commit 264b297)
 stopped at the engine's 320-cycle check in `tb/top/run`, fixed by the
 engine's result timing (commit a1904d3). The second (commit a1904d3) stopped

@@ -13,10 +13,15 @@ start of synthesis.
 | 1 (committed) | 56.36 | 110.94 | 166.69 | 151.95 | 76.46 | PASS |
 | 101 | 52.08 | 117.21 | 171.44 | 158.35 | 88.96 | PASS |
 | 202 | 47.99 | 112.87 | 167.93 | 183.76 | 81.18 | FAIL, clk_core short by 0.84 ns |
-| 303 | | | | | | still routing when this record was written |
+| 303 | 53.25 | 112.63 | 163.27 | 164.02 | 77.66 | PASS |
 
-All figures are MHz, target in brackets. The committed seed and one other meet
-every clock. Every crossing routed within the faster clock's period on seed 1:
+All figures are MHz, target in brackets. The committed seed and two of the
+three others meet every clock; the whole sweep took 83 minutes, seed 303
+routing longest. `flow/seeds.sh` summed it up as:
+
+```
+seeds: committed seed 1 meets timing, 2 of 3 others meet it
+``` Every crossing routed within the faster clock's period on seed 1:
 
 ```
 Crossing                           Routed ns  Bound ns  Result

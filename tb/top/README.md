@@ -114,3 +114,28 @@ prepared, built or run fails.
 
 The self-test of the comparison is conclusive only when `short96` passes
 uncorrupted, and it reports so otherwise.
+
+## USB bench
+
+`usb_top_tb.sv` runs `trk_top` with both deserializer models, the SDRAM model
+and the FX2 bridge model as the host on the USB pins (IFCLK 48 MHz, one
+256-word packet every 12.8 us, about 20 MB/s). It keeps the memory-path,
+frame-slot and camera-beat checks of the top-level bench and adds a check
+that every beat the USB list reader takes from SDRAM equals what the core
+wrote there. `usb_check.py` parses the host's stream, checks packet numbers,
+the resynchronisation on the link packet, every list packet against the list
+in SDRAM and against the model (replaying the reader's own lock and
+acknowledge commands in the ring's order), the register responses, and that
+the lists add up: written = received + dropped by the ring + left in the ring
++ lost at a link event. `tb/top/run_usb` builds into `build/toptb/usb` and
+runs the scenarios side by side.
+
+| Scenario | Frames | What it exercises |
+|---|---|---|
+| `lists` | 6 | every list of both cameras read through USB, register reads of `ID` and `FRAME_COUNT` |
+| `lists11` | 11 | the same over eleven frames |
+| `stall` | 11 | the host stops taking data for six list periods, so the ring overruns; drops show in later headers and no half list reaches the host |
+| `ifclk` | 7 | IFCLK stopped for 3 ms and restarted; the list in flight is lost whole and the host resynchronises on the link packet |
+
+Each run also shows the checker failing on a corrupted expected list and on a
+list packet cut short.

@@ -162,9 +162,10 @@ Figures below name the commit and the run record they come from.
 6. **USB pin timing** on assumed figures: outputs need the I/O-cell registers
    (used), and input hold needs about 2 ns of input delay on FD and the
    flags, which is not set.
-7. **Coverage** of the RTL from the CI benches is 84.6 % of lines, short of
-   the 90 % release target (USB commands, I2C and trace are barely exercised
-   at the top level).
+7. **Coverage** of the RTL lines by the subsystem and top-level CI scenarios
+   was 84.6 % (`tb/top/coverage`, measured before the USB bench existed),
+   short of the 90 % release target: USB commands, I2C and trace were barely
+   exercised. It has not been measured again.
 8. **Netlist smoke test** runs on a word-level yosys netlist of the
    subsystem; a gate-level generic synthesis ran out of memory.
 9. **Beats without a frame start after a core reset** are dropped without a

@@ -134,6 +134,12 @@ defaults       97.91 %      99.61 %    81.00 %     86.41 %    73.21 %
 UNIQUE_RATIO 9 97.14 %      99.82 %    94.44 %     95.91 %    92.40 %
 ============== ============ ========== =========== ========== ==========
 
+These two runs were made with an admission limit of 20 and the old
+uniqueness default of 13. With the present defaults (ratio 9, limit 15) the
+same set gives 97.07 % kept, 99.81 % within half a pixel and 94.30 %
+dropped, with 10,479 ``OVERLOAD`` records left out of both figures against
+832 before (model accuracy record).
+
 Out of 607,508 matched records at the defaults, 2,994 are in the must-drop
 set. The accuracy target (95 %) is met at both settings. The drop target
 (90 %) is missed at the defaults and met with ``UNIQUE_RATIO`` = 9, where
@@ -215,9 +221,9 @@ the mark has to be removed once the fault is fixed.
   cost with the second best only, and a false match among similar costs can
   still pass it. At ``UNIQUE_RATIO`` = 9 the figure drops to about 7 %.
 * Finding 10. The model has no band timing. Dense bottom stripes (more than
-  20 tracks a key) track normally from frame to frame, no overwrite is ever
-  reported, and two runs give identical lists. Overwrites and frame overlap
-  can only be shown in the RTL run.
+  15 tracks a key, the admission limit) track normally from frame to frame,
+  no overwrite is ever reported, and two runs give identical lists.
+  Overwrites and frame overlap can only be shown in the RTL run.
 * Second review. A feature at row 200 moving 7 rows a frame with a
   prediction of 7 rows is kept with D within 2/8 pixel of (0, 56), and six
   steady motions up to 35 columns and 14.5 rows keep at least 90 %. A static

@@ -275,7 +275,7 @@ random ready and response delays. ``check.py`` then requires every list,
 word for word, every job of every completed frame and the counter registers
 to equal the model.
 
-The steps cover overload at 21 and more tracks a key, seeding with
+The steps cover overload beyond the admission limit of a key, seeding with
 thresholds and ties, the ring without a reader, a locked slot under a full
 ring, a lock in the same cycle as the list start, link loss during the sort
 and during dispatch, a loss after the last row, memory errors during the

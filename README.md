@@ -99,7 +99,10 @@ Figures below name the commit and the run record they come from.
   720p frames on both cameras, 12 lists equal to the model, 60.0 frames a
   second, the last list within 0.52 ms of the frame's last active line, at
   most 293 engine cycles a track.
-- **Full place and route of the complete prototype** (commit 8f00d07,
+- **Full place and route at the present design** (commit bde1cd7,
+  `runs/pnr_bde1cd7`): committed seed, every clock met, `clk_core` 55.06 MHz
+  against 50, `clk_sdram` 117.67 against 100, 64,400 of 83,640 logic cells.
+- **Seed sweep of the complete prototype** (commit 8f00d07,
   `runs/pnr_8f00d07`): with the USB bridge, trace and memory mux in, the
   committed seed 1 meets every clock (`clk_core` 56.36 MHz against 50,
   `clk_sdram` 110.94 against 100, the camera clocks above 150 against 75,
@@ -123,9 +126,8 @@ Figures below name the commit and the run record they come from.
 ### Open
 
 - Seed 202 misses `clk_core` by 0.84 ns (`runs/pnr_8f00d07`).
-- The admission limit fell from 20 to 15 tracks a stripe after the place and
-  route records were made (design review, row D5); the RTL change is one
-  parameter, and the runs of `runs/pnr_*` predate it.
+- The seed sweep has not been repeated since the admission limit became 15
+  (design review, row D5); the committed seed was (`runs/pnr_bde1cd7`).
 - The 1,126-track budget change, which comes after the first release.
 - The release checks that need more than CI: 90 % line coverage (84.6 %
   measured), the smoke test on a gate-level netlist, and the pin timing

@@ -1,7 +1,7 @@
 Tracker design specification
 ============================
 
-The tracker follows up to ``MAX_TRACKS`` features (1,024 in the prototype)
+The tracker follows up to ``MAX_TRACKS`` features (1,126 in the prototype)
 on each of two 1280 x 720 cameras at 60 frames a second. Each frame is
 filtered into a four-level pyramid as it arrives, and every track is matched
 coarse to fine against the previous frame with a census transform and a
@@ -208,7 +208,7 @@ level-3 search centre::
    k = clamp(r3.y + p3.y, 0, H/8 - 1)
 
 Tracks are put in order of (k, slot) by a counting sort over the slots in
-ascending order. Within each key the first 14 tracks are admitted and the
+ascending order. Within each key the first 19 tracks are admitted and the
 rest are rejected with ``OVERLOAD`` without being matched. The list holds one
 record per track active at the frame start, in (k, slot) order, followed by
 the records of the new tracks.
@@ -216,52 +216,156 @@ the records of the new tracks.
 Admission limit
 ~~~~~~~~~~~~~~~
 
-Two budgets set the limit, and the smaller one, 14, holds.
+The limit is 19 tracks a key. It comes from the memory traffic of a run of
+full stripes, and the level-0 band is deep enough that no single stripe's
+window sets a lower figure.
 
 A stripe's tracks are dispatched together once its level-3 rows are in, and
 they must finish before the oldest row they need leaves the level-0 band.
-From the row-band section that slack is 6 line times, or 6 x 1,111 = 6,667
-cycles (133.3 us) at 50 MHz. The engine's limit is 320 cycles a track, so the
-engine alone would allow 6,667 / 320 = 20.8 tracks.
+From the row-band section that slack is 11 line times (12,222 cycles at
+50 MHz). Stripes are dispatched 8 line times apart, so the stripes of a dense
+region share the memory, and the tracks of n consecutive full stripes must
+be done within the X = 8(n - 1) + 11 line times from the first dispatch to
+the last stripe's deadline. Both cameras can have such a run at once, in
+phase. During active lines every other stream runs at its line rate, and in
+X consecutive line times it moves at most:
 
-The same 6 line times also bound the stripe's memory traffic, and both
-cameras can have a full stripe at once. During active lines every other
-stream runs at its line rate, which is 750 / 720 of its frame average, and
-the worst window adds what can fall into it on top:
+=============================================== ======================== ======= =========
+Traffic in X line times, both cameras           Bytes                    X = 11  X = 475
+=============================================== ======================== ======= =========
+coarse levels written, whole rows of each        2 (640 ceil(X/2) +       10,240  400,000
+level at the worst phase                         320 ceil(X/4) +
+                                                 160 ceil(X/8))
+candidate patches, paced plus one late a         416 (ceil(5X/3) + 1)     8,320   329,888
+camera (section "Candidate patches")
+USB readers at their rate limit (USB budget)     8 (floor(1,111 X / 20)   5,144   211,360
+                                                 + 32)
+tracks, 848 B each and their 8-byte records      1,712 a track a stripe
+=============================================== ======================== ======= =========
 
-=================================================== =========== ========
-Traffic in the 6 line times of a full stripe        Bytes, both MB/s
-                                                    cameras
-=================================================== =========== ========
-coarse levels written, the tile rows of 6           5,440       40.8
-level-0 rows at the worst phase, 2,720 B a camera
-candidate patches, 10 paced plus 1 late a camera    4,576       34.3
-(section "Candidate patches")
-USB readers, at their rate limit (USB budget)       2,920       21.9
-tracks, 848 B each, and their 8-byte records        1,712 a     12.8 a
-                                                    track       track
-=================================================== =========== ========
+The usable 280 MB/s moves 6,222 B a line time. What is left after the first
+three rows, shared evenly between the cameras by the arbiter, gives the
+tracks a stripe can hold:
 
-The first three rows take 97.0 MB/s of the usable 280, which leaves 183.0
-MB/s, or 91.5 MB/s a camera, because the arbiter shares the track traffic
-evenly between the cameras. In 133.3 us a camera can move 91.5 MB/s x
-133.3 us / 856 B = 14.25 tracks, so the limit is 14. A full stripe on both
-cameras then asks 97.0 + 2 x 14 x 6.42 = 276.8 MB/s, 1.1 % under the usable
-figure and 16 % under the controller's measured 331 MB/s on this mix (memory
-controller document). The coarse figure is the worst phase of the window,
-where it opens on a row that completes tile rows of all three coarse levels;
-the average is 420 B a line and camera.
+=========== ======== ============ ================== ====================
+Full        X, line  Left for     Tracks a stripe    Rate of the run at
+stripes n   times    tracks, B    and camera         19 a stripe, MB/s
+=========== ======== ============ ================== ====================
+1           11       44,740       26.1               230.0
+2           19       78,838       23.0               247.4
+10          83       350,340      20.5               263.8
+59          475      2,014,308    19.9               271.0
+=========== ======== ============ ================== ====================
 
-Earlier versions of this specification took the frame averages of the other
-streams (84.0 MB/s) and found 15.4 tracks. That left out the line-rate
-factor, the USB readers' peak and the candidate patches, which the pyramid
-then wrote as back-to-back bursts of a whole cell row: 2 x 40 x 208 B in the
-slack of a full stripe, some 370 MB/s in all. The top-level testbench saw the
-overwrite guard fire with 20 tracks a stripe (design review, row D5), and the
-candidate bursts were shown to break 15 (design review, rows D6 and D7).
+The figure falls towards the rate of one stripe every 8 line times, where
+49,778 B are usable, the other streams take 15,822 B and 33,956 B are left,
+19.8 tracks a camera. The longest possible run is 59 stripes, because 1,126
+tracks fill at most 59 keys at 19, so the limit is 19. Such a run on both
+cameras asks 271.0 MB/s, 3.2 % under the usable figure and 18 % under the
+controller's measured 331 MB/s on this mix (memory controller document).
+The engine needs at most 19 x 320 = 6,080 of the 8,889 cycles between two
+dispatches.
 
-At 1,024 tracks the average is 1,024 / 90 = 11.4 tracks a stripe, and 12.5 at
-1,126. Every stripe at the limit holds 90 x 14 = 1,260 tracks.
+At 1,126 tracks the average is 1,126 / 90 = 12.5 tracks a stripe, and every
+stripe at the limit would hold 90 x 19 = 1,710 tracks.
+
+Choice of the band depth
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first release had 80 rows at level 0 (five banks of 16) and 6 line times
+of slack, less than the 8 between dispatches, so a single stripe set the
+limit. Its 6 line times gave the first three rows of the table above
+12,936 B, which left 91.5 MB/s a camera, and 91.5 MB/s x 133.3 us / 856 B =
+14.25 tracks, hence 14. On a scene with a corner at a random row of every
+cell the key counts spread around their mean of 13.3 (a key takes the
+corners of a third of a cell row, 40 cells wide), and at 14 a key the
+stripes admit about 1,104 tracks, short of 1,126 (design review, row D8).
+
+These changes were compared for the budget of 1,126. EBR are a camera's, for
+level 0 or the added buffer. In true dual-port mode an EBR is at most 18 bits
+wide, so a 32-bit bank costs two EBR for every 1,024 words it starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - EBR
+     - Slack, line times
+     - Limit
+     - Tracks after the last line
+     - Tail, ms
+     - List latency, ms
+   * - none (five banks of 16 rows)
+     - 50
+     - 6
+     - 14
+     - 84
+     - 0.64
+     - 2.56
+   * - five banks of 17 rows
+     - 60
+     - 11
+     - 19
+     - 114
+     - 0.84
+     - 2.76
+   * - six banks of 14 rows
+     - 60
+     - 10
+     - 19
+     - 114
+     - 0.84
+     - 2.76
+   * - seven banks of 12 rows
+     - 56
+     - 10
+     - 19
+     - 114
+     - 0.84
+     - 2.76
+   * - level-0 patches packed into 176 B
+     - 50
+     - 6
+     - 15
+     - 90
+     - 0.62
+     - 2.54
+   * - references fetched a stripe ahead
+     - 50 + 12
+     - 6
+     - 19
+     - 114
+     - 0.84
+     - 2.76
+   * - key of the first and last cell rows moved inwards
+     - 50
+     - 6
+     - 14
+     - 84
+     - 0.64
+     - 2.56
+
+Packing the 13 x 13 patches into 22 words saves 64 B a track and 32 B a
+candidate, which raises one window's figure to 15.8, still 15. A coarse
+reference row cannot shrink below its two 8-byte words, because the memory
+port moves whole words. Fetching the references (640 of the 848 B) a stripe
+ahead takes them out of the slack window, but the buffer must hold the
+stripe being matched and the next one, 2 x 19 x 640 B, which is 12 EBR a
+camera and a fetch sequencer beside the engine. A key rule for the first and
+last cell rows spreads only keys 2 and 88 and leaves the limit at 14.
+
+Every depth change gives 19, because beyond 8 line times of slack the run of
+stripes sets the limit. We keep five banks and give each 17 rows. The bank
+of a ring position stays ``q mod 5``, so the pyramid's filter reads and the
+engine's five-row groups are unchanged. The 17 rows take six 1,024-word
+parts a bank, the same 60 EBR as six banks of 14. Seven banks of 12 rows would save 4 EBR a
+camera but change the bank arithmetic of both units. The device then holds
+207 of its 208 EBR (section "Resources").
+
+The model measured the track count at each limit on the full-size
+sequences, 12 frames at 1126 tracks (run record of the capacity study):
+at 14 the static scene stays at 1,114 to 1,125 tracks, and at 19 it holds
+1,126 from the first frame.
 
 Row bands
 ---------
@@ -292,15 +396,17 @@ hold:
 ===== ====== ======================== =============== ===================
 Level Depth  Rows held at dispatch    Oldest needed   Slack (line times)
 ===== ====== ======================== =============== ===================
-0     80     8k - 32 .. 8k + 47       8k - 26         6
+0     85     8k - 37 .. 8k + 47       8k - 26         11
 1     48     4k - 24 .. 4k + 23       4k - 13         22
 2     24     2k - 12 .. 2k + 11       2k - 8          16
 3     16     k - 10 .. k + 5          k - 5           40
 ===== ====== ======================== =============== ===================
 
-Level 0 sets the slack, and with it the admission limit above. The earlier
-plan measured from the predicted row rather than from R0 and found 10 line
-times; R0 can sit 4 rows above the stripe, which costs 4.
+Level 0 sets the slack. Its 11 line times are more than the 8 between two
+dispatches, so a run of full stripes sets the admission limit above, not the
+slack of one. The first release had 80 rows and 6 line times. An earlier plan
+measured from the predicted row rather than from R0 and found 4 line times
+more than there are, because R0 can sit 4 rows above the stripe.
 
 Organisation
 ~~~~~~~~~~~~
@@ -309,13 +415,15 @@ Organisation
 Level Banks Rows a  Word          Words a row EBR
             bank
 ===== ===== ======= ============= =========== ======
-0     5     16      32 bits, 4 px 320         50
+0     5     17      32 bits, 4 px 320         60
 1     3     16      16 bits, 2 px 320         15
 2     2     12      16 bits, 2 px 160         4
 3     2     8       16 bits, 2 px 80          2
 ===== ===== ======= ============= =========== ======
 
-That is 71 EBR a camera. Every band is a ring whose write position runs on
+That is 81 EBR a camera. A level-0 bank holds 5,440 words in six 1,024-word
+parts, the last of them a third full (see "Choice of the band depth" for why
+17 rows). Every band is a ring whose write position runs on
 across frame boundaries. Frame row r of level l goes to ring position::
 
    q = (P_l + r) mod D_l,   bank = q mod B_l,   bank row = q div B_l
@@ -323,8 +431,9 @@ across frame boundaries. Frame row r of level l goes to ring position::
 where ``P_l`` is the number of level-l rows written since reset, modulo
 D_l, at the frame's start. With the position running on, the first rows of
 frame N+1 replace the oldest rows of frame N rather than its newest ones,
-which the tail of frame N may still be matching. At 720 lines ``P_0`` is
-always 0, but at level 2 it alternates between 0 and 12.
+which the tail of frame N may still be matching. At 720 lines ``P_0``
+advances by 40 a frame (720 mod 85), and at level 2 ``P_2`` alternates
+between 0 and 12.
 
 Each bank is a true dual-port RAM. Port A belongs to the pyramid, which
 writes the new row into its bank and reads the rows it filters from the
@@ -338,29 +447,38 @@ Overwrite guard
 Rows are also counted absolutely, since reset. A track's oldest level-0 row
 is 8k - 26 (clamped to 0) of its frame. When the engine has finished the
 track's last band read, it compares that row with the number of level-0 rows
-written so far. If the ring has reached it (``written - 80 >= oldest``, so
+written so far. If the ring has reached it (``written - 85 >= oldest``, so
 the row that replaces it may already be coming in), the track's result is
 replaced by ``BAND_OVERWRITE`` and the error counted. The guard never fires
 in normal operation and is not in the model. An earlier version tested
-``written - 80 > oldest``, which stays silent for the whole line in which the
-oldest row is being replaced.
+``written - 80 > oldest`` (at the first release's depth), which stays silent
+for the whole line in which the oldest row is being replaced.
 
 Frame schedule
 ~~~~~~~~~~~~~~
 
-Keys 84 to 89 all dispatch at the last row, so up to 84 tracks run after the
-last active line (6 x 14 x 320 = 26,880 cycles, or 24.2 line times, at the
-engine's limit). Key j's oldest row is replaced by row 8j - 26 - 640 of the
-next frame, which leaves 6 line times plus the vertical blanking for key 84
-and 8 line times more for each later key. Key 84 runs first and needs
-14 x 320 cycles, 4.0 line times, and each later key 4.0 more. With both
-cameras' tails in phase the memory sets the pace instead: 2 x 84 x 856 B of
-tracks, 2 x 1,120 B of coarse tile rows and the paced patches at the 258
-MB/s left beside the USB readers take 0.64 ms, or 28.9 line times. The next frame's first dispatch is at its row 47, after
-the tail, seeding and the next sort (about 42,400 cycles, 38.2 line times).
-So the engine's schedule holds with no vertical blanking at all, and the
-standard 30 lines leave 38 line times spare. The memory traffic of the tail
-is in section "Candidate patches".
+Keys 84 to 89 all dispatch at the last row, so up to 114 tracks run after
+the last active line (6 x 19 x 320 = 36,480 cycles, or 32.8 line times, at
+the engine's limit). Key j's oldest row is replaced by row 8j - 661 of
+the next frame, which leaves 11 line times plus the vertical blanking for key
+84 and 8 line times more for each later key. Key 84 runs first and needs
+19 x 320 cycles, 5.5 line times, and each later key 5.5 more. With both
+cameras' tails in phase the memory sets the pace instead: 2 x 114 x 856 B of
+tracks, 2 x 1,120 B of coarse tile rows and the paced patches (2 x 49 x
+208 B) at the 258 MB/s left beside the USB readers take 0.84 ms, or 38.0 line
+times, and each key takes 5.7 of them. The next frame's first dispatch is at
+its row 47. It waits for the tail, seeding and the next sort, some 61,700
+cycles (55.5 line times) after the last row in that worst case, with the
+second seeding round. With the standard 30 lines of vertical blanking that is
+row 26 of the next frame, 21 line times early. Without vertical blanking it
+is row 56, 9 line times late. Keys 0 to 3 then take up the delay, because
+their oldest row is row 0, which stays in the band until row 85 is written.
+Full stripes at the memory's pace take 7.7 line times each (33,956 B of
+every 8 line times are left for tracks), so four of them end at row 86, one
+line time late, and the overwrite guard reports it. The schedule therefore
+needs at least 2 lines of vertical blanking when both the tail and the first
+four keys are full, and none otherwise. The memory traffic of the tail is in
+section "Candidate patches".
 
 Seeding
 -------
@@ -390,7 +508,7 @@ keeps its strongest candidate, the first in raster order on a tie.
 An earlier plan used 32 x 32 cells, 920 of them. With one seed a cell and
 seeds only in cells that hold no track, a static well-textured scene then
 stops at 920 tracks, short of 1,024 (and of 1,126 after the budget change).
-1,200 cells leave 176 spare at 1,024 tracks and 74 at 1,126.
+1,200 cells leave 74 spare at 1,126 tracks.
 
 Candidate patches
 ~~~~~~~~~~~~~~~~~
@@ -399,8 +517,8 @@ The best candidate of each cell is stored as a 13 x 13 patch in the
 candidate area. A candidate of cell row j lies on rows up to 24j + 23, so
 its patch needs rows 24j - 6 to 24j + 29. The patches of cell row j become
 ready when row min(24j + 29, H - 1) is in, and the margin keeps every patch
-inside the frame. Row 24j - 6 stays in the level-0 band until row 24j + 74
-is written, so every patch of cell row j must be read out of the band before
+inside the frame. Row 24j - 6 stays in the level-0 band until row 24j + 79 is
+written, so every patch of cell row j must be read out of the band before
 then.
 
 The patches are paced by the camera's rows, so that they take no more memory
@@ -416,21 +534,22 @@ At 1280 pixels that is 5 patches every 3 rows: patch 0 goes at n_j, patch 39
 at n_j + 23, and cell row j + 1 becomes ready one row later, at n_j + 24.
 Since 40 x 3 = 24 x 5, the number of patches allowed after any row is
 floor(5 (n - 29) / 3) for the whole frame and its tail, so any 6 consecutive
-rows allow exactly 10 patches, at any phase between the two cameras. A patch
-that waits for the memory can start one row late, which gives the 11 of the
-admission budget. A cell row finishes at row 24j + 53 when the memory keeps
-up, 21 rows before its deadline.
+rows allow exactly 10 patches, and any X rows at most ceil(5X/3), at any phase
+between the two cameras. A patch that waits for the memory can start one row
+late, which gives the one late patch of the admission budget. A cell row
+finishes at row 24j + 53 when the memory keeps up, 26 rows before its
+deadline.
 
 The last cell row (j = H/24 - 1 when H is a multiple of 24) is ready at
 n = H + 6 and finishes at H + 29, counted rows included. Its oldest row,
-H - 30, is replaced by row 50 of the next frame, so the deadline holds even
+H - 30, is replaced by row 55 of the next frame, so the deadline holds even
 without vertical blanking, and the cell row before it finishes at H + 5,
-before next-frame row 26 replaces its oldest row. In the tail the patches
-therefore take the same share as in any other window, and a full stripe in
-the tail asks the 276.8 MB/s of the admission budget whatever the blanking.
-Key 84's 14 tracks have the least time after the last row, 6 line times plus
-the vertical blanking of 30 lines (800 us), and later keys have 8 line times
-more each.
+before next-frame row 31 replaces its oldest row. In the tail the patches
+therefore take the same share as in any other window, and the stripes of
+the tail ask no more than the admission budget whatever the blanking.
+Key 84's 19 tracks have the least time after the last row, 11 line times
+plus the vertical blanking of 30 lines (911 us), and later keys have 8 line
+times more each.
 
 An earlier version sent the remaining 50 patches of a camera (10,400 B) at
 once when the last row was in. With the pixel clocks a few hundred ppm apart,
@@ -466,8 +585,20 @@ a strength key and the first F are selected::
 The ranking is key descending, then cell index ascending. The selected
 candidates are then visited in cell-index order, and each is taken only if
 c_k is still below the limit, after which c_k counts it. So fewer than F can
-be taken. The taken candidates are assigned the free slots in ascending
-order, in cell-index order, and listed as ``NEW`` records in that order.
+be taken in this first round. When it takes G < F, a second round ranks the
+eligible candidates that were not taken and whose c_k is still below the
+limit in the same way, selects the first F - G and visits them in cell-index
+order under the same test. There is no third round. The candidates taken in
+both rounds are assigned the free slots in ascending order, in cell-index
+order, and listed as ``NEW`` records in that order.
+
+The second round matters in busy scenes. A key that is nearly full lets only
+some of the selected candidates in, and at 19 a key the panning and zoom
+sequences then fell short of 1,126 tracks by up to 3 in about half of their
+frames, although enough eligible candidates in other keys were left. With
+the second round the model holds 1,126 on every frame of those sequences
+(run record of the capacity study). The round costs two more passes over the
+cells, 0.08 ms, and only when the first round falls short.
 
 The stripe test keeps a new track from being refused in its first frame.
 Without it, the first and last cell rows, which have only 16 rows inside the
@@ -541,9 +672,9 @@ single-beat bursts.
 Budget
 ~~~~~~
 
-All figures are at 60 frames a second for both cameras and at 1,024 tracks a
-camera, with every track kept. Peak is with every stripe at the admission
-limit of 14, each taking its stripe's 8 line times.
+All figures are at 60 frames a second for both cameras and at 1,126 tracks a
+camera, with every track kept. Peak is the rate while both cameras match
+stripes at the admission limit of 19, one every 8 line times.
 
 =========================================== ========= ========
 Traffic                                     Average   Peak
@@ -551,23 +682,24 @@ Traffic                                     Average   Peak
 =========================================== ========= ========
 coarse levels 1 to 3 written (302,400 B a    36.3      36.3
 frame)
-coarse references read                       53.1      68.0
-level-0 reference patches read               25.6      32.8
-level-0 patches written                      25.6      32.8
+coarse references read                       58.4      92.3
+level-0 reference patches read               28.1      44.5
+level-0 patches written                      28.1      44.5
 candidate patches written (1,200 x 208 B)    30.0      30.0
 level-1 preview read, one camera             13.8      13.8
-track lists written and read (2,048          3.9       3.9
+track lists written and read (2,252          4.3       4.3
 records a frame at most)
-total                                        188.3     217.6
+total                                        199.0     265.7
 =========================================== ========= ========
 
 The usable figure is 280 MB/s, 70 % of the 400 MB/s bus. The earlier plan
 counted 12 bytes a coarse reference row and 920 cells, which gave 166 MB/s.
-Within the 6 line times in which a full stripe on both cameras is matched,
-the rate reaches 271.9 MB/s (section "Admission limit"), within 3 % of the
-usable figure, so the controller's measured efficiency on this mix matters
-(memory controller document). At 1,126 tracks the average rises to
-199.1 MB/s and the peak is unchanged.
+Over a run of full stripes on both cameras, with the USB readers at their
+limit and the other streams at their worst phase, the rate reaches
+271.0 MB/s (section "Admission limit"), within 4 % of the usable figure, so
+the controller's measured efficiency on this mix matters (memory controller
+document). At 1,024 tracks and the first release's limit of 14 the average
+was 188.3 MB/s and the peak 217.6.
 
 Frame slots in memory
 ~~~~~~~~~~~~~~~~~~~~~
@@ -578,12 +710,12 @@ N+1 writes is therefore frame N-1's, which the tail of frame N may still be
 reading. The two never meet on an address, because they work at opposite
 ends of the frame:
 
-- The tail of frame N runs for at most 28.9 line times after the last row
+- The tail of frame N runs for at most 38.0 line times after the last row
   (section "Frame schedule"), and its tracks have keys 84 to 89. They read
   level-1 rows 323 and below, level-2 rows 160 and below, level-3 rows 79
   and below, and candidate patches of cell rows 27 to 29.
-- In the same 28.9 line times frame N+1 writes level-1 rows up to 17,
-  level-2 rows up to 8 and level-3 rows up to 4 (all in tile row 0), and
+- In the same 38.0 line times frame N+1 writes level-1 rows up to 22,
+  level-2 rows up to 11 and level-3 rows up to 6 (all in tile row 0), and
   candidate patches of cell row 0 at most.
 - Track patches are written by the engine only, one track at a time, so frame
   N+1's first patch write follows frame N's last read.
@@ -603,20 +735,21 @@ budget runs from that line:
 ================================================ ==========
 Step                                             Time
 ================================================ ==========
-tail of at most 84 tracks, at the memory's pace  0.64 ms
+tail of at most 114 tracks, at the memory's pace 0.84 ms
 (the last candidate patches, paced to row
 H + 29, 0.64 ms, run beside it)
-seed selection (two passes over 1,200 cells)     0.08 ms
+seed selection (up to four passes over 1,200     0.16 ms
+cells)
 list completion, header and event                0.01 ms
 wait for the preview line being read, 80 beats   0.03 ms
 USB transfer of both lists, 2 x 18 KB at 20 MB/s 1.80 ms
 (assumed host rate)
-total                                            2.56 ms
+total                                            2.84 ms
 ================================================ ==========
 
 The host rate of 20 MB/s is an assumed figure for a USB 2.0 bulk endpoint
-through the bridge. With lists of typical size (about 1,100 records, 9 KB),
-the transfer takes 0.9 ms.
+through the bridge. With lists of typical size (about 1,200 records, 9.6 KB),
+the transfer takes 1.0 ms.
 
 USB budget
 ----------
@@ -653,7 +786,7 @@ Resources
 
 The customer's estimate is 48,200 LUTs, 114 EBR and 80 multipliers. The
 estimate does not carry the level-3 latency into the band depth, and the
-bands alone take 142 EBR. The project budget below keeps the customer's LUT
+bands alone take 162 EBR. The project budget below keeps the customer's LUT
 and multiplier figures and sets the EBR per unit from the memories each unit
 holds.
 
@@ -662,21 +795,27 @@ Unit                                        Count LUT4    EBR  Mult EBR
                                                   each    each each total
 =========================================== ===== ======= ==== ==== =======
 camera receiver and bridge FIFO             2     700     1    0    2
-pyramid, census and seeding                 2     6,500   4    24   8
-row bands and match engine                  2     10,000  72   10   144
-track table, prediction and ordering        2     2,600   8    6    16
+pyramid, census and seeding                 2     6,500   3    24   6
+row bands and match engine                  2     10,000  83   10   166
+track table, prediction and ordering        2     2,600   9    6    18
 SDRAM controller and memory bridge          1     3,600   4    0    4
-USB bridge, stream mux, registers, I2C      1     2,400   6    0    6
+USB bridge, stream mux, registers, I2C      1     2,400   3    0    3
 trace capture (2,048 x 72 buffer)           1     2,600   8    0    8
-total                                             48,200       80   188
+total                                             48,200       80   207
 =========================================== ===== ======= ==== ==== =======
 
 The device has 83,640 LUT4, 208 EBR, 156 multipliers and 4 PLLs, and the
-prototype uses two PLLs (the system PLL and the SDRAM read-capture PLL). The
-pyramid needs no line buffers of its own, because it reads the rows it
-filters from the bands, and its 4 EBR hold the candidate table (two frames of
-1,200 cells, 18 bits each). Pacing the candidate patches reads them from the
-bands as before and adds no EBR. The prototype places 185 EBR, and the
-1,126-track table that follows the first release needs 9 EBR a camera
-instead of 8, which makes 187 of 208. Measured figures are in the README
+prototype uses three PLLs: the system PLL, the SDRAM read-capture PLL and
+the USB PLL fed from ``IFCLK``. The pyramid needs no line buffers of its own,
+because it reads the rows it filters from the bands, and its 3 EBR hold the
+candidate table (two frames of 1,200 cells, 18 bits each, 2,400 words). The
+engine's 2 EBR are its reference buffer (256 x 64), and the table's 9 are
+three slot banks of 512 words (6), the order memory (2) and the list writer's
+buffer (1). Pacing the candidate patches reads them from the bands as before
+and adds no EBR.
+
+The first release placed 185 EBR with 80 band rows, 1,024 slots and a
+candidate table of 4 EBR. The deeper level-0 band adds 10 EBR a camera and
+the 1,126 slots 2 more, and the candidate table packed into 3 EBR gives one
+back, so the design needs 207 of the 208. Measured figures are in the README
 with the run that made them.

@@ -4,7 +4,7 @@ OUT   := build/shell
 RTL   := $(wildcard rtl/fpga/*.v rtl/subsys/*.v rtl/shell/*.v)
 SYNTH := $(OUT)/synth/trk_top.json
 
-.PHONY: all ci lint test mutation synth pack pnr seeds bit ooc model full accuracy results \
+.PHONY: all ci lint test mutation synth pack pnr seeds bit ooc sta model full accuracy results \
         results_place results_checks
 
 all: ci
@@ -55,6 +55,9 @@ bit: pnr
 ooc:
 	xargs -P 4 -L 1 flow/ooc.sh < flow/ooc.list
 
+sta:
+	flow/sta/run
+
 model:
 	formal/murphi/run
 
@@ -64,6 +67,7 @@ full:
 	tb/top/run_full
 	TOPTB_OUT=build/toptb_full tb/top/run_usb
 	tb/top/run_full_top
+	tb/top/run_full_loss
 
 # Every result of the project from committed files: CI, the seed sweep, the
 # bitstream, unit timing, the Murphi models, full-length runs, accuracy, and

@@ -11,6 +11,7 @@ from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from lpf_clocks import CheckError, read_lpf  # noqa: E402
+from sdf import records  # noqa: E402
 
 # Unrelated clock pairs that the clock and reset plan lists as crossings. Paths
 # between them are reported on their own and are never hold misses.
@@ -22,40 +23,8 @@ ASYNC_CROSSINGS = {
     frozenset(("clk_capture", "clk_sdram")): "SDRAM read ring and its start",
 }
 
-# Clock pins of sequential cells, besides those that a SETUPHOLD check names
-CLOCK_PINS = {
-    "TRELLIS_FF": {"CLK"},
-    "TRELLIS_COMB": {"WCK"},
-    "DP16KD": {"CLKA", "CLKB"},
-    "PDPW16KD": {"CLKW", "CLKR"},
-    "MULT18X18D": {"CLK0", "CLK1", "CLK2", "CLK3"},
-    "ALU54B": {"CLK0", "CLK1", "CLK2", "CLK3"},
-    "IOLOGIC": {"CLK"},
-    "SIOLOGIC": {"CLK"},
-}
 PLL_TYPES = {"EHXPLLL"}
 PLL_OUTPUTS = ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3")
-
-
-NUMBER = r"-?[0-9.]+(?:[eE][-+]?[0-9]+)?"
-TRIPLE = rf"\(({NUMBER}):({NUMBER}):({NUMBER})\)"
-NAME = r"((?:\\.|[^\s()\\])+)"
-SDF_INTERCONNECT = re.compile(rf"^\(INTERCONNECT {NAME} {NAME} {TRIPLE} {TRIPLE}\)$")
-SDF_IOPATH = re.compile(rf"^\(IOPATH {NAME} {NAME} {TRIPLE} {TRIPLE}\)$")
-SDF_SETUPHOLD = re.compile(rf"^\(SETUPHOLD \((posedge|negedge) {NAME}\) \((posedge|negedge) {NAME}\) "
-                           rf"{TRIPLE} {TRIPLE}\)$")
-SDF_OTHER_CHECK = re.compile(rf"^\((PERIOD|WIDTH) \((posedge|negedge) {NAME}\) {TRIPLE}\)$")
-SDF_CELLTYPE = re.compile(r'^\(CELLTYPE "([^"]*)"\)$')
-SDF_INSTANCE = re.compile(rf"^\(INSTANCE(?: {NAME})?\s*\)$")
-SDF_HEADER = re.compile(r'^\((SDFVERSION|DESIGN|VENDOR|PROGRAM|DATE|VERSION) "[^"]*"\)$')
-SDF_DIVIDER = re.compile(r"^\(DIVIDER /\)$")
-SDF_TIMESCALE = re.compile(r"^\(TIMESCALE (1|10|100) ?(ps|ns)\)$")
-SDF_GROUPS = {"(DELAYFILE": 0, "(CELL": 1, "(DELAY": 2, "(ABSOLUTE": 3, "(TIMINGCHECK": 2}
-
-
-
-def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name)
 
 
 def ns(value):
@@ -85,113 +54,31 @@ class Design:
 
 def read_sdf(path, max_routes):
     design = Design()
-    scale = None
-    depth = 0
-    opened = False
-    cell = None
+    for record in records(path):
+        if record[0] == "route":
+            _, source, sink, low, high = record
+            if max_routes:
+                low = high
+            design.fanout[design.node(source)].append((design.node(sink), low, high))
+            continue
 
-    def close_cell():
-        kind, instance, paths, clocks, checks = cell
-        if instance is None:
-            raise CheckError(f"{path}: cell of type {kind} without INSTANCE")
-        design.cell_type[instance] = kind
-        clock_pins = clocks | CLOCK_PINS.get(kind, set())
-        for source, sink, low, high in paths:
-            arc_from = design.node(f"{instance}/{source}")
-            arc_to = design.node(f"{instance}/{sink}")
+        cell = record[1]
+        design.cell_type[cell.instance] = cell.kind
+        clock_pins = cell.clock_pins()
+        for source, sink, low, high in cell.paths:
+            arc_from = design.node(f"{cell.instance}/{source}")
+            arc_to = design.node(f"{cell.instance}/{sink}")
             if source in clock_pins:
                 design.clock_to_out.append((arc_from, arc_to, low))
             else:
                 design.fanout[arc_from].append((arc_to, low, high))
-        for data, clock, edge, hold in checks:
-            key = (design.node(f"{instance}/{data}"), design.node(f"{instance}/{clock}"), edge)
+        for data, clock, edge, hold in cell.checks:
+            key = (design.node(f"{cell.instance}/{data}"), design.node(f"{cell.instance}/{clock}"), edge)
             design.checks[key] = max(design.checks.get(key, -math.inf), hold)
 
-    def delays(match, first):
-        rise = [float(match.group(first + i)) * scale for i in range(3)]
-        fall = [float(match.group(first + 3 + i)) * scale for i in range(3)]
-        return min(rise[0], fall[0]), max(rise[2], fall[2])
-
-    with open(path, errors="replace") as handle:
-        for number, raw in enumerate(handle, start=1):
-            line = raw.strip()
-            if not line:
-                continue
-            where = f"{path}:{number}"
-
-            # Groups
-            if line in SDF_GROUPS:
-                if SDF_GROUPS[line] != depth or (line == "(DELAYFILE" and opened):
-                    raise CheckError(f"{where}: {line[1:]} at depth {depth}")
-                if line == "(DELAYFILE":
-                    opened = True
-                elif line == "(CELL":
-                    cell = [None, None, [], set(), []]
-                depth += 1
-                continue
-            if line == ")":
-                depth -= 1
-                if depth < 0:
-                    raise CheckError(f"{where}: unbalanced parenthesis")
-                if depth == 1 and cell is not None:
-                    close_cell()
-                    cell = None
-                continue
-
-            # Header
-            if depth == 1 and (SDF_HEADER.match(line) or SDF_DIVIDER.match(line)):
-                continue
-            match = SDF_TIMESCALE.match(line)
-            if match and depth == 1:
-                scale = int(match.group(1)) * (1000 if match.group(2) == "ns" else 1)
-                continue
-            if scale is None:
-                raise CheckError(f"{where}: no TIMESCALE before: {line}")
-
-            # Cell contents
-            match = SDF_CELLTYPE.match(line)
-            if match and depth == 2:
-                cell[0] = match.group(1)
-                continue
-            match = SDF_INSTANCE.match(line)
-            if match and depth == 2:
-                cell[1] = unescape(match.group(1) or "")
-                continue
-            match = SDF_INTERCONNECT.match(line)
-            if match and depth == 4:
-                source = unescape(match.group(1))
-                sink = unescape(match.group(2))
-                if "/" not in source or "/" not in sink:
-                    raise CheckError(f"{where}: pin without cell: {line}")
-                low, high = delays(match, 3)
-                if max_routes:
-                    low = high
-                design.fanout[design.node(source)].append((design.node(sink), low, high))
-                continue
-            match = SDF_IOPATH.match(line)
-            if match and depth == 4:
-                low, high = delays(match, 3)
-                cell[2].append((unescape(match.group(1)), unescape(match.group(2)), low, high))
-                continue
-            match = SDF_SETUPHOLD.match(line)
-            if match and depth == 3:
-                clock = unescape(match.group(4))
-                cell[3].add(clock)
-                hold = float(match.group(10)) * scale
-                cell[4].append((unescape(match.group(2)), clock, match.group(3), hold))
-                continue
-            if SDF_OTHER_CHECK.match(line) and depth == 3:
-                continue
-            raise CheckError(f"{where}: unparsed line: {line}")
-
-    if not opened:
-        raise CheckError(f"{path}: no DELAYFILE")
-    if depth != 0:
-        raise CheckError(f"{path}: ends inside an open group (depth {depth}), truncated")
     if not design.checks:
         raise CheckError(f"{path}: no SETUPHOLD checks")
     return design
-
 
 
 def parameter(value):

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Routed delay from the fabric registers that drive the SDRAM data pins to their I/O cells."""
+"""Routed delay from the fabric registers that drive output pads to their I/O cells."""
 
 import argparse
 import json
@@ -8,23 +8,29 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from hold_check import (CLOCK_PINS, SDF_CELLTYPE, SDF_DIVIDER, SDF_GROUPS, SDF_HEADER,  # noqa: E402
-                        SDF_INSTANCE, SDF_INTERCONNECT, SDF_IOPATH, SDF_OTHER_CHECK, SDF_SETUPHOLD,
-                        SDF_TIMESCALE, unescape)
 from lpf_clocks import CheckError  # noqa: E402
+from sdf import records  # noqa: E402
 
-# Memory controller document, section "SDRAM pin timing budget": fabric write
-# register to pin, beyond an I/O cell register. The SDF has no clock-to-output
-# arc for an I/O cell register, so the whole clock-to-Q and route of the fabric
-# register is counted against it, which can only overstate the figure.
-BUDGET_NS = 3.0
+# Pads driven from fabric registers, whose clock-to-Q and route the pin
+# budgets count beyond an I/O cell register: name, ports, clock, budget in ns.
+# The SDF has no clock-to-output arc for an I/O cell register, so the whole
+# clock-to-Q and route of the fabric register is counted, which can only
+# overstate the figure.
+PAD_GROUPS = [
+    # Memory controller document, section "SDRAM pin timing budget"
+    ("SDRAM write", r"sdram_dq\[\d+\]", "clk_sdram", 3.0),
+    # USB bridge document, section "Pin timing", the assumed fabric route
+    ("FIFOADR1", r"usb_fifoadr1", "clk_usb", 2.5),
+]
 
 PAD_PINS = {"I": "output", "T": "enable"}
 CONSTANT_DRIVERS = {"$PACKER_GND", "$PACKER_VCC"}
 BEL = re.compile(r"^X(\d+)/Y(\d+)/")
 
 
-def read_netlist(path, port_pattern):
+def read_netlist(path):
+    """Cells, net names and drivers of the routed netlist, and every pad on a
+    top-level port with that port's direction."""
     with open(path) as handle:
         modules = json.load(handle)["modules"]
     if len(modules) != 1:
@@ -34,7 +40,8 @@ def read_netlist(path, port_pattern):
     port_of = {}
     for port, entry in top["ports"].items():
         for index, bit in enumerate(entry["bits"]):
-            port_of[bit] = f"{port}[{index}]" if len(entry["bits"]) > 1 else port
+            name = f"{port}[{index}]" if len(entry["bits"]) > 1 else port
+            port_of[bit] = (name, entry["direction"])
     net_names = {}
     for name, entry in top["netnames"].items():
         for bit in entry["bits"]:
@@ -51,13 +58,9 @@ def read_netlist(path, port_pattern):
         if cell["type"] != "TRELLIS_IO":
             continue
         pad_bits = cell["connections"].get("B", [])
-        port = port_of.get(pad_bits[0]) if len(pad_bits) == 1 else None
-        if port is None or not port_pattern.fullmatch(port):
-            continue
-        site = cell.get("attributes", {}).get("NEXTPNR_BEL")
-        if site is None:
-            raise CheckError(f"{path}: pad {cell_name} of {port} is not placed")
-        pads.append((port, cell_name, site))
+        if len(pad_bits) == 1 and pad_bits[0] in port_of:
+            port, direction = port_of[pad_bits[0]]
+            pads.append((port, direction, cell_name, cell.get("attributes", {}).get("NEXTPNR_BEL")))
     return top["cells"], net_names, drivers, pads
 
 
@@ -77,93 +80,17 @@ def read_sdf(path):
     """Fan-in of every pin with its max delay, and the register clock-to-output arcs."""
     fanin = {}
     cell_types = {}
-    scale = None
-    depth = 0
-    opened = False
-    cell = None
-
-    def close_cell():
-        kind, instance, paths, clocks = cell
-        if instance is None:
-            raise CheckError(f"{path}: cell of type {kind} without INSTANCE")
-        cell_types[instance] = kind
-        clock_pins = clocks | CLOCK_PINS.get(kind, set())
-        for source, sink, high in paths:
-            fanin.setdefault(f"{instance}/{sink}", []).append(
-                (f"{instance}/{source}", high, source in clock_pins))
-
-    def max_delay(match, first):
-        return max(float(match.group(first + 2)), float(match.group(first + 5))) * scale
-
-    with open(path, errors="replace") as handle:
-        for number, raw in enumerate(handle, start=1):
-            line = raw.strip()
-            if not line:
-                continue
-            where = f"{path}:{number}"
-
-            # Groups
-            if line in SDF_GROUPS:
-                if SDF_GROUPS[line] != depth or (line == "(DELAYFILE" and opened):
-                    raise CheckError(f"{where}: {line[1:]} at depth {depth}")
-                if line == "(DELAYFILE":
-                    opened = True
-                elif line == "(CELL":
-                    cell = [None, None, [], set()]
-                depth += 1
-                continue
-            if line == ")":
-                depth -= 1
-                if depth < 0:
-                    raise CheckError(f"{where}: unbalanced parenthesis")
-                if depth == 1 and cell is not None:
-                    close_cell()
-                    cell = None
-                continue
-
-            # Header
-            if depth == 1 and (SDF_HEADER.match(line) or SDF_DIVIDER.match(line)):
-                continue
-            match = SDF_TIMESCALE.match(line)
-            if match and depth == 1:
-                scale = int(match.group(1)) * (1000 if match.group(2) == "ns" else 1)
-                continue
-            if scale is None:
-                raise CheckError(f"{where}: no TIMESCALE before: {line}")
-
-            # Cell contents
-            match = SDF_CELLTYPE.match(line)
-            if match and depth == 2:
-                cell[0] = match.group(1)
-                continue
-            match = SDF_INSTANCE.match(line)
-            if match and depth == 2:
-                cell[1] = unescape(match.group(1) or "")
-                continue
-            match = SDF_INTERCONNECT.match(line)
-            if match and depth == 4:
-                source = unescape(match.group(1))
-                sink = unescape(match.group(2))
-                if "/" not in source or "/" not in sink:
-                    raise CheckError(f"{where}: pin without cell: {line}")
-                fanin.setdefault(sink, []).append((source, max_delay(match, 3), False))
-                continue
-            match = SDF_IOPATH.match(line)
-            if match and depth == 4:
-                cell[2].append((unescape(match.group(1)), unescape(match.group(2)), max_delay(match, 3)))
-                continue
-            match = SDF_SETUPHOLD.match(line)
-            if match and depth == 3:
-                cell[3].add(unescape(match.group(4)))
-                continue
-            if SDF_OTHER_CHECK.match(line) and depth == 3:
-                continue
-            raise CheckError(f"{where}: unparsed line: {line}")
-
-    if not opened:
-        raise CheckError(f"{path}: no DELAYFILE")
-    if depth != 0:
-        raise CheckError(f"{path}: ends inside an open group (depth {depth}), truncated")
+    for record in records(path):
+        if record[0] == "route":
+            _, source, sink, _, high = record
+            fanin.setdefault(sink, []).append((source, high, False))
+            continue
+        cell = record[1]
+        cell_types[cell.instance] = cell.kind
+        clock_pins = cell.clock_pins()
+        for source, sink, _, high in cell.paths:
+            fanin.setdefault(f"{cell.instance}/{sink}", []).append(
+                (f"{cell.instance}/{source}", high, source in clock_pins))
     return fanin, cell_types
 
 
@@ -214,64 +141,82 @@ def location(text):
     return (int(match.group(1)), int(match.group(2))) if match else None
 
 
+def port_order(item):
+    return item[0].split("[")[0], int(re.sub(r"\D", "", item[0]) or 0)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sdf", help="nextpnr --sdf of the routed design")
     parser.add_argument("netlist", help="nextpnr --write JSON of the same run")
-    parser.add_argument("--limit", type=float, default=BUDGET_NS,
-                        help=f"budget in ns (default {BUDGET_NS}, the memory controller document's)")
-    parser.add_argument("--ports", default=r"sdram_dq\[\d+\]", help="pad ports, a regular expression")
-    parser.add_argument("--clock", default="clk_sdram", help="clock of the registers")
+    parser.add_argument("--check", nargs=3, action="append", metavar=("PORTS", "CLOCK", "NS"),
+                        help="pad ports (a regular expression), the clock of their registers and the budget, "
+                             "in place of the budgets' own list")
     args = parser.parse_args()
 
+    groups = PAD_GROUPS
     rows = []
+    summaries = []
     failures = []
     try:
-        cells, net_names, drivers, pads = read_netlist(args.netlist, re.compile(args.ports))
-        if not pads:
-            raise CheckError(f"{args.netlist}: no pad matches {args.ports}")
+        if args.check:
+            groups = [(ports, ports, clock, float(limit)) for ports, clock, limit in args.check]
+        cells, net_names, drivers, pads = read_netlist(args.netlist)
         fanin, cell_types = read_sdf(args.sdf)
         if set(cell_types) - {""} != set(cells):
             raise CheckError(f"{args.sdf} and {args.netlist} have different cells, not one run")
 
-        for port, pad, site in sorted(pads, key=lambda item: (item[0].split("[")[0],
-                                                                int(re.sub(r"\D", "", item[0]) or 0))):
-            for pin, role in PAD_PINS.items():
-                registers, others = launches(fanin, cell_types, f"{pad}/{pin}")
-                for other in others:
-                    failures.append(f"{port} {role} is reached from {other}, not from a register")
-                if not registers:
-                    failures.append(f"{port} {role}: no register found")
-                for register, (clock_to_out, path) in sorted(registers.items()):
-                    if cells.get(register, {}).get("type") != "TRELLIS_FF":
-                        failures.append(f"{port} {role}: {register} is a {cell_types.get(register)}, "
-                                        f"not a fabric register")
-                    clock = clock_of(cells, net_names, drivers, register)
-                    if clock != args.clock:
-                        failures.append(f"{port} {role}: {register} is clocked by {clock or 'no global clock'}, "
-                                        f"not {args.clock}")
-                    total = (clock_to_out + path) / 1000.0
-                    register_site = cells.get(register, {}).get("attributes", {}).get("NEXTPNR_BEL")
-                    here, there = location(register_site), location(site)
-                    distance = abs(here[0] - there[0]) + abs(here[1] - there[1]) if here and there else -1
-                    rows.append((port, role, site, register, register_site, distance,
-                                 clock_to_out / 1000.0, path / 1000.0, total))
-                    if total > args.limit:
-                        failures.append(f"{port} {role}: {register} {total:.3f} ns over {args.limit:.3f} ns")
-    except (OSError, json.JSONDecodeError, KeyError, ValueError, CheckError) as error:
+        for name, ports, clock, limit in groups:
+            pattern = re.compile(ports)
+            matched = sorted((pad for pad in pads if pattern.fullmatch(pad[0])), key=port_order)
+            if not matched:
+                raise CheckError(f"{args.netlist}: no pad matches {ports}")
+            group_rows = []
+            for port, direction, pad, site in matched:
+                if site is None:
+                    raise CheckError(f"{args.netlist}: pad {pad} of {port} is not placed")
+                pins = PAD_PINS if direction == "inout" else {"I": "output"}
+                for pin, role in pins.items():
+                    registers, others = launches(fanin, cell_types, f"{pad}/{pin}")
+                    for other in others:
+                        failures.append(f"{port} {role} is reached from {other}, not from a register")
+                    if not registers:
+                        failures.append(f"{port} {role}: no register found")
+                    for register, (clock_to_out, path) in sorted(registers.items()):
+                        if cells.get(register, {}).get("type") != "TRELLIS_FF":
+                            failures.append(f"{port} {role}: {register} is a {cell_types.get(register)}, "
+                                            f"not a fabric register")
+                        found = clock_of(cells, net_names, drivers, register)
+                        if found != clock:
+                            failures.append(f"{port} {role}: {register} is clocked by "
+                                            f"{found or 'no global clock'}, not {clock}")
+                        total = (clock_to_out + path) / 1000.0
+                        register_site = cells.get(register, {}).get("attributes", {}).get("NEXTPNR_BEL")
+                        here, there = location(register_site), location(site)
+                        distance = abs(here[0] - there[0]) + abs(here[1] - there[1]) if here and there else -1
+                        group_rows.append((port, role, site, register, register_site, distance,
+                                           clock_to_out / 1000.0, path / 1000.0, total, limit))
+                        if total > limit:
+                            failures.append(f"{port} {role}: {register} {total:.3f} ns over {limit:.3f} ns")
+            rows.extend(group_rows)
+            if group_rows:
+                worst = max(group_rows, key=lambda row: row[8])
+                count = len({row[3] for row in group_rows})
+                drive = "1 register drives" if count == 1 else f"{count} registers drive"
+                inputs = "1 pad input" if len(group_rows) == 1 else f"{len(group_rows)} pad inputs"
+                summaries.append(f"{name}: {drive} {inputs}; worst {worst[8]:.3f} ns "
+                                 f"({worst[0]} {worst[1]}) against {limit:.3f} ns")
+    except (OSError, json.JSONDecodeError, KeyError, ValueError, re.error, CheckError) as error:
         print(f"io route: FAIL, {error}")
         return 1
 
     print(f"{'Pin':<15} {'Role':<7} {'Pad':<14} {'Register site':<20} {'Tiles':>5} "
-          f"{'CQ ns':>6} {'Route ns':>8} {'Total ns':>8}  Register")
-    for port, role, site, register, register_site, distance, clock_to_out, path, total in rows:
+          f"{'CQ ns':>6} {'Route ns':>8} {'Total ns':>8} {'Budget':>6}  Register")
+    for port, role, site, register, register_site, distance, clock_to_out, path, total, limit in rows:
         print(f"{port:<15} {role:<7} {site:<14} {str(register_site):<20} {distance:>5} "
-              f"{clock_to_out:>6.3f} {path:>8.3f} {total:>8.3f}  {register}")
-    registers = {row[3] for row in rows}
-    if rows:
-        worst = max(rows, key=lambda row: row[8])
-        print(f"{len(registers)} registers drive {len(rows)} pad inputs; worst {worst[8]:.3f} ns "
-              f"({worst[0]} {worst[1]}) against {args.limit:.3f} ns")
+              f"{clock_to_out:>6.3f} {path:>8.3f} {total:>8.3f} {limit:>6.3f}  {register}")
+    for line in summaries:
+        print(line)
 
     if failures:
         for failure in failures:

@@ -41,8 +41,8 @@ for seed in $committed $others; do
     # Hold clock table and verdict
     awk 'table == 0 && /^$/ { table = 1; next } table == 0 || /^FAIL |^hold: /' "$dir.hold" | sed 's/^/    /'
 
-    # SDRAM write registers, worst route and verdict
-    grep -E ' pad inputs; |^FAIL |^io route: ' "$dir.io_route" | sed 's/^/    /'
+    # Fabric output registers, worst route and verdict
+    grep -E ' pad inputs?; |^FAIL |^io route: ' "$dir.io_route" | sed 's/^/    /'
     echo "seed $seed: $verdict (setup $timing, hold $hold, io route $io)"
 done
 

@@ -2,7 +2,7 @@
 module trk_top #(
     parameter FRAME_W    = 1280,
     parameter FRAME_H    = 720,
-    parameter MAX_TRACKS = 1024
+    parameter MAX_TRACKS = 1126
 ) (
     input         osc_25m,
     input         rst_btn_n,
@@ -56,59 +56,24 @@ module trk_top #(
     wire clk_core;
     wire pll_locked;
 
-    // Unused PLL outputs are left open
-    /* verilator lint_off PINCONNECTEMPTY */
-    (* FREQUENCY_PIN_CLKI = "25" *)
-    (* FREQUENCY_PIN_CLKOP = "100" *)
-    (* FREQUENCY_PIN_CLKOS = "100" *)
-    (* FREQUENCY_PIN_CLKOS2 = "50" *)
-    (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
-    (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
-    EHXPLLL #(
-        .PLLRST_ENA("DISABLED"),
-        .INTFB_WAKE("DISABLED"),
-        .STDBY_ENABLE("DISABLED"),
-        .DPHASE_SOURCE("DISABLED"),
-        .CLKI_DIV(1),
+    trk_pll #(
         .CLKFB_DIV(4),
-        .FEEDBK_PATH("CLKOP"),
-        .CLKOP_ENABLE("ENABLED"),
         .CLKOP_DIV(6),
         .CLKOP_CPHASE(2),
         .CLKOP_FPHASE(0),
-        .CLKOS_ENABLE("ENABLED"),
         .CLKOS_DIV(6),
         .CLKOS_CPHASE(6),
         .CLKOS_FPHASE(0),
-        .CLKOS2_ENABLE("ENABLED"),
         .CLKOS2_DIV(12),
         .CLKOS2_CPHASE(2),
         .CLKOS2_FPHASE(0)
     ) pll (
-        .RST(1'b0),
-        .STDBY(1'b0),
-        .CLKI(osc_25m),
-        .CLKFB(clk_sdram),
-        .CLKOP(clk_sdram),
-        .CLKOS(clk_sdram_out),
-        .CLKOS2(clk_core),
-        .CLKOS3(),
-        .CLKINTFB(),
-        .PHASESEL0(1'b0),
-        .PHASESEL1(1'b0),
-        .PHASEDIR(1'b1),
-        .PHASESTEP(1'b1),
-        .PHASELOADREG(1'b1),
-        .PLLWAKESYNC(1'b0),
-        .ENCLKOP(1'b0),
-        .ENCLKOS(1'b0),
-        .ENCLKOS2(1'b0),
-        .ENCLKOS3(1'b0),
-        .LOCK(pll_locked),
-        .INTLOCK(),
-        .REFCLK()
+        .clki(osc_25m),
+        .clkop(clk_sdram),
+        .clkos(clk_sdram_out),
+        .clkos2(clk_core),
+        .lock(pll_locked)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     // Capture clock from the SDRAM clock pad's own input buffer. CLKOP closes
     // the loop over a short fabric route, so the PLL cancels that route but not
@@ -118,55 +83,24 @@ module trk_top #(
     // insertion delay counted (memory controller document, section "SDRAM pin
     // timing budget").
     wire clk_feedback;
-    wire clk_capture_loop;
     wire clk_capture;
     wire capture_locked;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    (* FREQUENCY_PIN_CLKI = "100" *)
-    (* FREQUENCY_PIN_CLKOP = "100" *)
-    (* FREQUENCY_PIN_CLKOS = "100" *)
-    (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
-    (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
-    EHXPLLL #(
-        .PLLRST_ENA("DISABLED"),
-        .INTFB_WAKE("DISABLED"),
-        .STDBY_ENABLE("DISABLED"),
-        .DPHASE_SOURCE("DISABLED"),
-        .CLKI_DIV(1),
+    trk_pll #(
         .CLKFB_DIV(1),
-        .FEEDBK_PATH("CLKOP"),
-        .CLKOP_ENABLE("ENABLED"),
         .CLKOP_DIV(6),
         .CLKOP_CPHASE(2),
         .CLKOP_FPHASE(0),
-        .CLKOS_ENABLE("ENABLED"),
         .CLKOS_DIV(6),
         .CLKOS_CPHASE(6),
         .CLKOS_FPHASE(7)
     ) capture_pll (
-        .RST(1'b0),
-        .STDBY(1'b0),
-        .CLKI(clk_feedback),
-        .CLKFB(clk_capture_loop),
-        .CLKOP(clk_capture_loop),
-        .CLKOS(clk_capture),
-        .CLKOS2(),
-        .CLKOS3(),
-        .CLKINTFB(),
-        .PHASESEL0(1'b0),
-        .PHASESEL1(1'b0),
-        .PHASEDIR(1'b1),
-        .PHASESTEP(1'b1),
-        .PHASELOADREG(1'b1),
-        .PLLWAKESYNC(1'b0),
-        .ENCLKOP(1'b0),
-        .ENCLKOS(1'b0),
-        .ENCLKOS2(1'b0),
-        .ENCLKOS3(1'b0),
-        .LOCK(capture_locked),
-        .INTLOCK(),
-        .REFCLK()
+        .clki(clk_feedback),
+        .clkop(),
+        .clkos(clk_capture),
+        .clkos2(),
+        .lock(capture_locked)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -433,55 +367,24 @@ module trk_top #(
     // (17.80 ns) behind CLKOP, i.e. 3.04 ns ahead of it, which centres the
     // I/O registers' clock between the input hold and output hold limits
     // (USB bridge document, section "Pin timing").
-    wire clk_usb_loop;
     wire clk_usb;
     wire usb_locked;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    (* FREQUENCY_PIN_CLKI = "48" *)
-    (* FREQUENCY_PIN_CLKOP = "48" *)
-    (* FREQUENCY_PIN_CLKOS = "48" *)
-    (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
-    (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
-    EHXPLLL #(
-        .PLLRST_ENA("DISABLED"),
-        .INTFB_WAKE("DISABLED"),
-        .STDBY_ENABLE("DISABLED"),
-        .DPHASE_SOURCE("DISABLED"),
-        .CLKI_DIV(1),
+    trk_pll #(
         .CLKFB_DIV(1),
-        .FEEDBK_PATH("CLKOP"),
-        .CLKOP_ENABLE("ENABLED"),
         .CLKOP_DIV(12),
         .CLKOP_CPHASE(11),
         .CLKOP_FPHASE(0),
-        .CLKOS_ENABLE("ENABLED"),
         .CLKOS_DIV(12),
         .CLKOS_CPHASE(21),
         .CLKOS_FPHASE(2)
     ) usb_pll (
-        .RST(1'b0),
-        .STDBY(1'b0),
-        .CLKI(usb_ifclk),
-        .CLKFB(clk_usb_loop),
-        .CLKOP(clk_usb_loop),
-        .CLKOS(clk_usb),
-        .CLKOS2(),
-        .CLKOS3(),
-        .CLKINTFB(),
-        .PHASESEL0(1'b0),
-        .PHASESEL1(1'b0),
-        .PHASEDIR(1'b1),
-        .PHASESTEP(1'b1),
-        .PHASELOADREG(1'b1),
-        .PLLWAKESYNC(1'b0),
-        .ENCLKOP(1'b0),
-        .ENCLKOS(1'b0),
-        .ENCLKOS2(1'b0),
-        .ENCLKOS3(1'b0),
-        .LOCK(usb_locked),
-        .INTLOCK(),
-        .REFCLK()
+        .clki(usb_ifclk),
+        .clkop(),
+        .clkos(clk_usb),
+        .clkos2(),
+        .lock(usb_locked)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

@@ -79,6 +79,18 @@ module sdram_model #(
     reg [7:0] column;
     reg       write_edge;
 
+    // A data line shorted to ground on the board, from +sdram_stuck_dq=<bit>.
+    // Every word read back has that bit low, so the controller's latency
+    // measurement never finds its pattern.
+    integer    stuck_bit;
+    reg [31:0] stuck_low = 32'd0;
+
+    initial
+        if ($value$plusargs("sdram_stuck_dq=%d", stuck_bit)) begin
+            stuck_low[stuck_bit] = 1'b1;
+            $display("sdram_model: DQ%0d reads low", stuck_bit);
+        end
+
     initial begin
         state          = ST_POWER_UP;
         init_refreshes = 0;
@@ -336,7 +348,7 @@ module sdram_model #(
 
         // Drive the read word sampled at the next edge
         if (slot_valid[cycle % 16]) begin
-            dq_out     <= memory[{slot_bank[cycle % 16], slot_addr[cycle % 16]}];
+            dq_out     <= memory[{slot_bank[cycle % 16], slot_addr[cycle % 16]}] & ~stuck_low;
             dq_driving <= 1'b1;
             words_read  = words_read + 1;
         end else begin

@@ -15,7 +15,7 @@ import sys
 REFERENCE = re.compile(r"\bdut((?:\.[A-Za-z_]\w*(?:\[\d+\](?=\.))?)+)")
 INSTANCE = re.compile(r"\btrk_top\s*#\s*\((?:[^()]|\([^()]*\))*\)\s*dut\s*\(")
 DECLARED = re.compile(r"^\s*(?:wire|input|output|inout|reg)\b[^;]*?(\\\S+|\b[A-Za-z_]\w*)\s*;", re.M)
-CELL = re.compile(r"^\s*[A-Za-z_]\w*\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?([A-Za-z_]\w*)\s*\(", re.M)
+CELL = re.compile(r"^\s*[A-Za-z_]\w*\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
 
 
 def references(text):
@@ -44,10 +44,20 @@ def bench(bench_path, netlist_path, out_path):
         name = match.group(1)
         declared.add(name[1:] if name.startswith("\\") else name)
 
-    # A reference into a kept cell instance (dut.usb_pll.global_delay) stays
-    # as it is, because the cell model carries the name
-    cells = set(CELL.findall(open(netlist_path).read()))
-    inside = [name for name in references(text) if name.split(".")[0] in cells]
+    # A reference into a kept cell instance (dut.usb_pll.pll.global_delay)
+    # names the cell by its flattened path, because the cell model carries the
+    # rest of the name
+    cells = {name.lstrip("\\") for name in CELL.findall(open(netlist_path).read())}
+    owner = {}
+    for name in references(text):
+        if name in declared:
+            continue
+        parts = name.split(".")
+        for end in range(len(parts) - 1, 0, -1):
+            if ".".join(parts[:end]) in cells:
+                owner[name] = ".".join(parts[:end])
+                break
+    inside = list(owner)
     missing = [name for name in references(text) if name not in declared and name not in inside]
     if missing:
         for name in missing:
@@ -61,8 +71,14 @@ def bench(bench_path, netlist_path, out_path):
         return 1
 
     names = references(text)
-    text = REFERENCE.sub(lambda match: match.group(0) if match.group(1)[1:] in inside
-                         else "dut." + escaped(match.group(1)[1:]), text)
+
+    def rewrite(match):
+        name = match.group(1)[1:]
+        if name in owner:
+            return "dut." + escaped(owner[name]) + name[len(owner[name]):]
+        return "dut." + escaped(name)
+
+    text = REFERENCE.sub(rewrite, text)
     open(out_path, "w").write(text)
     print(f"netlist bench: {len(names)} names referenced, bench written to {out_path}")
     return 0

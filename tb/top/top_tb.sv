@@ -9,7 +9,7 @@ module top_tb;
 
     parameter FRAME_W    = 1280;
     parameter FRAME_H    = 96;
-    parameter MAX_TRACKS = 1024;
+    parameter MAX_TRACKS = 1126;
     parameter V_TOTAL    = FRAME_H + 30;
     parameter IMAGES     = 8;
 
@@ -120,8 +120,8 @@ module top_tb;
     initial begin
         if (!$value$plusargs("usb_global_ns=%f", usb_global_ns)) usb_global_ns = 3.5;
         if (!$value$plusargs("usb_feedback_ns=%f", usb_feedback_ns)) usb_feedback_ns = 0.645;
-        dut.usb_pll.global_delay = usb_global_ns;
-        dut.usb_pll.feedback_delay = usb_feedback_ns;
+        dut.usb_pll.pll.global_delay = usb_global_ns;
+        dut.usb_pll.pll.feedback_delay = usb_feedback_ns;
     end
 
     // Device under test
@@ -139,52 +139,13 @@ module top_tb;
         .usb_flagb (usb_flagb), .usb_flagc (usb_flagc)
     );
 
-    // SDRAM on the board bus, with the pin and board delays that the memory
-    // controller's read latency counts on. The defaults are the middle of the
-    // assumed ranges in the memory controller document: 3.9 ns from an output
-    // register to the SDRAM (clock, commands and write data alike) and 6.15 ns
-    // from the SDRAM's clock edge to read data at our pins (tAC of 5.5 ns at
-    // CL 3 plus the trace). Without them the words come back one period early.
-    // The delays are transport delays, so a figure above half a clock period
-    // still passes the clock and data through unfiltered.
-    real out_ns = 3.9;
-    real in_ns = 6.15;
+    // SDRAM on the board bus
+    wire fpga_driving = !dut.sdram_io.data[0].off_q;
 
-    initial begin
-        if (!$value$plusargs("sdram_out_ns=%f", out_ns)) out_ns = 3.9;
-        if (!$value$plusargs("sdram_in_ns=%f", in_ns)) in_ns = 6.15;
-        $display("SDRAM board delays out %.3f ns in %.3f ns", out_ns, in_ns);
-    end
-
-    reg         sdram_clk_board = 1'b0;
-    reg         ras_board = 1'b1, cas_board = 1'b1, we_board = 1'b1, fpga_driving_board = 1'b0;
-    reg  [11:0] a_board = 12'd0;
-    reg  [1:0]  ba_board = 2'd0;
-    reg  [31:0] dq_board = 32'd0;
-    reg  [31:0] sdram_out_pin = 32'd0;
-    reg         sdram_driving_pin = 1'b0;
-    wire [31:0] sdram_out;
-    wire        sdram_driving;
-    wire        fpga_driving = !dut.sdram_io.data[0].off_q;
-
-    always @(sdram_clk) sdram_clk_board <= #(out_ns) sdram_clk;
-    always @(sdram_a) a_board <= #(out_ns) sdram_a;
-    always @(sdram_ba) ba_board <= #(out_ns) sdram_ba;
-    always @(sdram_ras_n) ras_board <= #(out_ns) sdram_ras_n;
-    always @(sdram_cas_n) cas_board <= #(out_ns) sdram_cas_n;
-    always @(sdram_we_n) we_board <= #(out_ns) sdram_we_n;
-    always @(sdram_dq) dq_board <= #(out_ns) sdram_dq;
-    always @(fpga_driving) fpga_driving_board <= #(out_ns) fpga_driving;
-    always @(sdram_out) sdram_out_pin <= #(in_ns) sdram_out;
-    always @(sdram_driving) sdram_driving_pin <= #(in_ns) sdram_driving;
-    assign sdram_dq = sdram_driving_pin ? sdram_out_pin : 32'hzzzzzzzz;
-
-    sdram_model sdram (
-        .clk (sdram_clk_board), .a (a_board), .ba (ba_board),
-        .ras_n (ras_board), .cas_n (cas_board), .we_n (we_board),
-        .dq_in (dq_board), .dq_in_driven (fpga_driving_board),
-        .controller_reset (!dut.sdram.sdram_link_rst_n),
-        .dq_out (sdram_out), .dq_driving (sdram_driving)
+    sdram_board sdram_board (
+        .clk_pin (sdram_clk), .a_pin (sdram_a), .ba_pin (sdram_ba), .ras_n_pin (sdram_ras_n),
+        .cas_n_pin (sdram_cas_n), .we_n_pin (sdram_we_n), .dq_pin (sdram_dq), .fpga_driving (fpga_driving),
+        .controller_reset (!dut.sdram.sdram_link_rst_n)
     );
 
     // Scenario
@@ -815,8 +776,8 @@ module top_tb;
         reg [20:0] index;
         begin
             index = address[23:3];
-            sdram_word = {sdram.memory[{index[8:7], index[20:9], index[6:0], 1'b1}],
-                          sdram.memory[{index[8:7], index[20:9], index[6:0], 1'b0}]};
+            sdram_word = {sdram_board.sdram.memory[{index[8:7], index[20:9], index[6:0], 1'b1}],
+                          sdram_board.sdram.memory[{index[8:7], index[20:9], index[6:0], 1'b0}]};
         end
     endfunction
 
@@ -951,7 +912,7 @@ module top_tb;
                  FRAME_NS / 1000.0);
         $display("STAT beats taken before the first frame start after reset: cam0 %0d cam1 %0d",
                  orphan_beats[0], orphan_beats[1]);
-        $display("STAT sdram words written %0d", sdram.words_written);
+        $display("STAT sdram words written %0d", sdram_board.sdram.words_written);
         $display("STAT memory path read beats %0d checked %0d wrong %0d wrong_frame %0d", read_beats, read_checked,
                  read_errors, slot_errors);
         $display("STAT camera beats wrong %0d", pixel_errors);

@@ -17,7 +17,7 @@ ID = 0x54524B01
 USB_ID = 0x55534201
 I2C_ADDRESS = {0: 0x2C, 1: 0x3A}
 TRACE_ENTRIES = 2048
-SCENARIOS = ("lists", "stall", "ifclk", "preview", "preview_loss", "commands", "full")
+SCENARIOS = ("lists", "stall", "ifclk", "preview", "preview_loss", "commands", "full", "latency_not_found")
 
 
 # Log
@@ -247,7 +247,7 @@ def subsys_mapped(address):
     if address & 3:
         return False
     if address >> 8 == 0 and not address & 0x80:
-        return word <= 8
+        return word <= 9
     if address >> 8 == 1:
         return word <= 9
     return False
@@ -260,8 +260,8 @@ def shell_mapped(address):
 class Registers:
     def __init__(self, max_tracks):
         self.subsys = {0x000: ID, 0x004: 3, 0x00C: 0, 0x010: 400, 0x014: 9, 0x018: 20000,
-                       0x01C: max_tracks | ADMISSION_LIMIT << 16, 0x020: 0}
-        self.subsys_width = {0x00C: 0x1F, 0x020: 0xF}
+                       0x01C: max_tracks | ADMISSION_LIMIT << 16, 0x020: 0, 0x024: 560}
+        self.subsys_width = {0x00C: 0x1F, 0x020: 0xF, 0x024: 0xFFF}
         self.shell = {0x000: USB_ID, 0x004: 3, 0x010: 1024 << 16, 0x018: 0, 0x01C: 0, 0x020: 0,
                       0x024: 0, 0x028: 0, 0x02C: 0, 0x030: 1}
         self.shell_width = {0x004: 0xF, 0x010: 0x07FF0010, 0x018: 0xFFFFFFFF, 0x01C: 0xFFFFFFFF, 0x020: 0xFF,
@@ -310,6 +310,8 @@ def check_commands(args, log, responses, values, failures):
     """Every command against the register map, the I2C slaves and the trace
     windows. Returns the number of commands compared and the trace windows."""
     registers = Registers(args.max_tracks)
+    if args.scenario == "latency_not_found":
+        del registers.shell[0x030]
     slaves = {camera: I2cSlave(address) for camera, address in I2C_ADDRESS.items()}
     sessions = trace_windows(args, log, failures)
     session = -1
@@ -345,7 +347,7 @@ def check_commands(args, log, responses, values, failures):
             elif shell and address == 0x014:
                 if 0 <= session < len(sessions) and sessions[session]:
                     want_value = 0b110 | sessions[session]["start"] << 16
-            elif not shell and address in (0x100, 0x180):
+            elif not shell and address in (0x100, 0x180) and args.scenario != "latency_not_found":
                 want_value = command["lists"][address >> 7 & 1]
             else:
                 want_value = registers.read(shell, address)
@@ -617,6 +619,140 @@ def latencies(log, lists):
     return rows
 
 
+def check_memory_failure(args, log, lists, failures):
+    """A run whose SDRAM latency measurement fails (memory controller document,
+    section "Ports and parameters"): MEM_STATUS through USB, SLVERR with the
+    full beat count on every request, an idle SDRAM bus, the memory error at
+    the subsystem and no list at the host."""
+    fields = log["stat"].get("responses", [])
+    stat = {}
+    for name, value in zip(fields[::2], fields[1::2]):
+        stat[name] = float(value)
+    wanted = ("write_bursts", "write_answered", "write_okay", "write_slverr", "read_bursts", "read_answered",
+              "read_okay_beats", "read_slverr_bursts", "rlast_errors", "reader_bursts", "reader_answered",
+              "reader_okay_beats", "reader_slverr_beats", "reader_slverr_bursts", "oldest_waiting_ns", "init_failed_ns", "first_slverr_ns", "commands_after_failure",
+              "dq_driven_after_failure")
+    missing = [name for name in wanted if name not in stat]
+    if missing:
+        failures.append("no memory response figures %s in the log" % ", ".join(missing))
+        stat = dict.fromkeys(wanted, 0.0) | stat
+
+    # Requests and responses
+    print("INFO init_failed at %.1f us, first SLVERR at %.1f us"
+          % (stat["init_failed_ns"] / 1000, stat["first_slverr_ns"] / 1000))
+    print("INFO subsystem: %d write bursts (%d answered, %d SLVERR), %d read bursts (%d answered, %d SLVERR); "
+          "USB reader: %d read bursts (%d SLVERR); oldest request still waiting %.1f us"
+          % (stat["write_bursts"], stat["write_answered"], stat["write_slverr"], stat["read_bursts"],
+             stat["read_answered"], stat["read_slverr_bursts"], stat["reader_bursts"], stat["reader_slverr_bursts"],
+             stat["oldest_waiting_ns"] / 1000))
+    if not 200e3 <= stat["init_failed_ns"] <= 220e3:
+        failures.append("init_failed rose at %.1f us, expected 200 to 220 us after the reset, once the wait "
+                        "and the three measurements are over" % (stat["init_failed_ns"] / 1000))
+    if stat["first_slverr_ns"] < stat["init_failed_ns"]:
+        failures.append("SLVERR at %.1f us, before init_failed" % (stat["first_slverr_ns"] / 1000))
+    if stat["write_bursts"] == 0:
+        failures.append("no write burst to answer")
+    if stat["write_okay"] or stat["read_okay_beats"] or stat["reader_okay_beats"]:
+        failures.append("%d write responses, %d subsystem read beats and %d reader read beats without SLVERR"
+                        % (stat["write_okay"], stat["read_okay_beats"], stat["reader_okay_beats"]))
+    if (stat["write_slverr"] != stat["write_answered"] or stat["read_slverr_bursts"] != stat["read_answered"]
+            or stat["reader_slverr_bursts"] != stat["reader_answered"]):
+        failures.append("bursts answered without SLVERR")
+    if stat["rlast_errors"]:
+        failures.append("%d read beats with a misplaced rlast" % stat["rlast_errors"])
+    if stat["oldest_waiting_ns"] > 50e3:
+        failures.append("a request has waited %.1f us at the end" % (stat["oldest_waiting_ns"] / 1000))
+    if stat["commands_after_failure"] or stat["dq_driven_after_failure"]:
+        failures.append("after the failure the SDRAM saw %d commands and DQ driven on %d edges"
+                        % (stat["commands_after_failure"], stat["dq_driven_after_failure"]))
+
+    # Host stream and registers
+    packets = packets_of(log["words"], [], failures)
+    responses = {}
+    for packet in packets:
+        body = packet["body"]
+        if packet["type"] == 1 and len(body) == 4:
+            responses.setdefault(body[0] & 0x7FF, []).append(
+                {"type": 1, "status": body[1] & 1, "value": body[2] | body[3] << 16})
+        elif packet["type"] == 2:
+            failures.append("a list packet reached the host at word %d" % packet["at"])
+        elif packet["type"] != 6:
+            failures.append("packet of type %d at word %d" % (packet["type"], packet["at"]))
+    values = {}
+    compared, _ = check_commands(args, log, responses, values, failures)
+    reads = [command for command in log["commands"] if command["kind"] == "read" and command["shell"]
+             and command["address"] == 0x030]
+    status = [responses.get(command["tag"] & 0x7FF, [{}])[0].get("value") for command in reads]
+    if len(status) != 2 or None in status:
+        failures.append("MEM_STATUS read %d times with %s answered, one before and one after the failure"
+                        % (len(status), status))
+    else:
+        before, after = status
+        errors = [min(255, log["marks"].get(name, 0)) for name in ("error_bursts", "error_bursts_end")]
+        print("INFO MEM_STATUS 0x%08x at start-up, 0x%08x at the end (%d bursts ended with SLVERR, "
+              "%d to %d counted by the bench)" % (before, after, after >> 8 & 0xFF, errors[0], errors[1]))
+        if before != 0:
+            failures.append("MEM_STATUS 0x%08x before the measurement ended, expected 0" % before)
+        if after & 1 or not after >> 1 & 1 or after & ~0xFF03:
+            failures.append("MEM_STATUS 0x%08x at the end, expected bit 1 (latency not found) alone "
+                            "beside the error count" % after)
+        if not errors[0] <= after >> 8 & 0xFF <= errors[1] or after >> 8 & 0xFF == 0:
+            failures.append("MEM_STATUS counts %d bursts with SLVERR, the bench %d to %d"
+                            % (after >> 8 & 0xFF, errors[0], errors[1]))
+
+    # The subsystem takes the memory error, and no list reaches the host
+    irq = values.get((0, 0x008))
+    sent = values.get((1, 0x00C))
+    usb_errors = values.get((1, 0x008))
+    if irq is None or sent is None or usb_errors is None:
+        failures.append("no final read of IRQ_STATUS, LISTS_SENT or USB_ERRORS")
+    else:
+        print("INFO IRQ_STATUS 0x%08x, LISTS_SENT 0x%08x, USB_ERRORS 0x%08x" % (irq, sent, usb_errors))
+        if not irq >> 4 & 1:
+            failures.append("IRQ_STATUS 0x%08x does not show the memory error" % irq)
+        if sent:
+            failures.append("LISTS_SENT is 0x%08x, expected no list sent" % sent)
+        if usb_errors >> 24 > min(255, stat["reader_slverr_beats"]):
+            failures.append("USB_ERRORS counts %d memory read errors, the reader took %d SLVERR beats"
+                            % (usb_errors >> 24, stat["reader_slverr_beats"]))
+
+    # Every list header write fails, which gives no list event, and
+    # FRAME_COUNT advances by the lists started (interface document, section
+    # "Concurrent requests")
+    starts = {0: 0, 1: 0}
+    counted = {}
+    for line in open(args.log).read().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "START":
+            starts[int(fields[1])] += 1
+        elif len(fields) > 4 and fields[0] == "CMD" and fields[2:4] == ["read", "0"] and fields[4] in ("256", "384"):
+            camera = int(fields[4]) >> 7 & 1
+            counted[camera] = (int(fields[1]), starts[camera])
+    for camera in range(2):
+        events = len(lists.get((0, camera), []))
+        frame_count = values.get((0, 0x100 + 0x80 * camera))
+        tag, before = counted.get(camera, (None, None))
+        print("INFO camera %d: %d lists started, %d list events, FRAME_COUNT %s" % (camera, starts[camera], events,
+                                                                                   frame_count))
+        if events:
+            failures.append("camera %d: %d list events, expected none while every header write fails"
+                            % (camera, events))
+        if starts[camera] == 0:
+            failures.append("camera %d started no list" % camera)
+        if frame_count is None or before is None:
+            failures.append("camera %d: no final read of FRAME_COUNT" % camera)
+        elif not max(1, before - 1) <= frame_count <= starts[camera]:
+            failures.append("camera %d: FRAME_COUNT %d, with %d lists started before its read (tag %d) and %d "
+                            "by the end" % (camera, frame_count, before, tag, starts[camera]))
+
+    for line in failures:
+        print(line if line.startswith("    ") else "FAIL " + line)
+    print("usb check: %s, %d packets, %d commands answered, SLVERR on %d bursts"
+          % ("PASS" if not failures else "FAIL", len(packets), compared,
+             stat["write_slverr"] + stat["read_slverr_bursts"] + stat["reader_slverr_bursts"]))
+    return 0 if not failures else 1
+
+
 def check(args):
     sofs, lists, _, problems, finished = top_check.parse(args.log)
     log = read_log(args.log)
@@ -635,6 +771,8 @@ def check(args):
     if epochs - {0}:
         failures.append("core reset epochs %s are not expected here" % sorted(epochs))
     lists = {key: value for key, value in lists.items() if key[0] == 0}
+    if args.scenario == "latency_not_found":
+        return check_memory_failure(args, log, lists, failures)
     images = load_images(args)
     expected, replay_failures = model_lists(args, images, sofs, lists, ring_log(args.log))
     failures.extend(replay_failures)
@@ -925,7 +1063,7 @@ def main():
     parser.add_argument("--width", type=int, default=1280)
     parser.add_argument("--height", type=int, default=96)
     parser.add_argument("--images", type=int, default=8)
-    parser.add_argument("--max-tracks", type=int, default=1024)
+    parser.add_argument("--max-tracks", type=int, default=1126)
     parser.add_argument("--cut-frame", type=int, default=2, help="the preview frame the host stall cuts short")
     parser.add_argument("--min-previews", type=int, default=1, help="complete preview frames needed (full)")
     parser.add_argument("--latency-ms", type=float, help="limit from the last active line to the list at the pins")

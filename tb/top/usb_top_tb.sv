@@ -5,7 +5,7 @@ module usb_top_tb;
 
     parameter FRAME_W    = 1280;
     parameter FRAME_H    = 96;
-    parameter MAX_TRACKS = 1024;
+    parameter MAX_TRACKS = 1126;
     parameter V_TOTAL    = FRAME_H + 30;
     parameter IMAGES     = 8;
     parameter RX_WORDS   = 262144;
@@ -126,10 +126,10 @@ module usb_top_tb;
         string name;
         if (!$value$plusargs("usb_global_ns=%f", usb_global_ns)) usb_global_ns = 3.5;
         if (!$value$plusargs("usb_feedback_ns=%f", usb_feedback_ns)) usb_feedback_ns = 0.645;
-        dut.usb_pll.global_delay = usb_global_ns;
-        dut.usb_pll.feedback_delay = usb_feedback_ns;
+        dut.usb_pll.pll.global_delay = usb_global_ns;
+        dut.usb_pll.pll.feedback_delay = usb_feedback_ns;
         if ($value$plusargs("scenario=%s", name) && name == "ifclk_hold")
-            dut.usb_pll.hold_lock = 1'b1;
+            dut.usb_pll.pll.hold_lock = 1'b1;
     end
 
     // Device under test
@@ -147,39 +147,11 @@ module usb_top_tb;
         .usb_flagb (usb_flagb), .usb_flagc (usb_flagc)
     );
 
-    // SDRAM on the board bus, with the middle of the assumed pin and board
-    // delays, which the controller's read latency counts on
-    localparam real OUT_NS = 3.9;
-    localparam real IN_NS = 6.15;
-
-    wire        sdram_clk_board, ras_board, cas_board, we_board, fpga_driving_board;
-    wire [11:0] a_board;
-    wire [1:0]  ba_board;
-    wire [31:0] dq_board;
-    wire [31:0] sdram_out;
-    wire        sdram_driving;
-    wire        fpga_driving = !dut.sdram_io.data[0].off_q;
-    wire [31:0] sdram_out_pin;
-    wire        sdram_driving_pin;
-
-    assign #(OUT_NS) sdram_clk_board = sdram_clk;
-    assign #(OUT_NS) a_board = sdram_a;
-    assign #(OUT_NS) ba_board = sdram_ba;
-    assign #(OUT_NS) ras_board = sdram_ras_n;
-    assign #(OUT_NS) cas_board = sdram_cas_n;
-    assign #(OUT_NS) we_board = sdram_we_n;
-    assign #(OUT_NS) dq_board = sdram_dq;
-    assign #(OUT_NS) fpga_driving_board = fpga_driving;
-    assign #(IN_NS) sdram_out_pin = sdram_out;
-    assign #(IN_NS) sdram_driving_pin = sdram_driving;
-    assign sdram_dq = sdram_driving_pin ? sdram_out_pin : 32'hzzzzzzzz;
-
-    sdram_model sdram (
-        .clk (sdram_clk_board), .a (a_board), .ba (ba_board),
-        .ras_n (ras_board), .cas_n (cas_board), .we_n (we_board),
-        .dq_in (dq_board), .dq_in_driven (fpga_driving_board),
-        .controller_reset (!dut.rst_sdram_n),
-        .dq_out (sdram_out), .dq_driving (sdram_driving)
+    // SDRAM on the board bus
+    sdram_board sdram_board (
+        .clk_pin (sdram_clk), .a_pin (sdram_a), .ba_pin (sdram_ba), .ras_n_pin (sdram_ras_n),
+        .cas_n_pin (sdram_cas_n), .we_n_pin (sdram_we_n), .dq_pin (sdram_dq),
+        .fpga_driving (!dut.sdram_io.data[0].off_q), .controller_reset (!dut.rst_sdram_n)
     );
 
     // Scenario
@@ -438,6 +410,8 @@ module usb_top_tb;
         host_read(1'b0, 12'h000);
         host_read(1'b1, 12'h000);
         host_read(1'b1, 12'h004);
+        if (scenario == "latency_not_found")
+            host_read(1'b1, 12'h030);
     end
 
     initial begin : frame_counts
@@ -1048,6 +1022,121 @@ module usb_top_tb;
         end
     end
 
+    // Memory responses of the subsystem's and the USB reader's bursts, with
+    // SLVERR counted, for the run whose latency measurement fails. A read
+    // burst must end with rlast on its last beat, and a burst still waiting
+    // at the end reports its age.
+    reg [7:0]  read_burst_length [0:63];
+    real       read_taken_at [0:63];
+    real       write_taken_at [0:63];
+    integer    reads_in = 0, reads_out = 0, read_beat_count = 0, rlast_errors = 0;
+    integer    read_okay = 0, read_error = 0, read_error_bursts = 0;
+    integer    writes_in = 0, writes_out = 0, write_okay = 0, write_error = 0;
+    integer    reader_in = 0, reader_out = 0, reader_okay = 0, reader_error = 0, reader_error_bursts = 0;
+    reg        read_burst_error = 1'b0, reader_burst_error = 1'b0;
+    real       reader_taken_at = 0.0;
+    real       init_failed_at = -1.0, first_error_at = -1.0;
+    integer    failed_commands = 0, failed_dq_edges = 0;
+
+    function automatic integer error_bursts();
+        return write_error + read_error_bursts + reader_error_bursts;
+    endfunction
+
+    wire error_response = (dut.subsys.mem_bvalid && dut.subsys.mem_bready && dut.subsys.mem_bresp != 2'b00) ||
+                          (dut.subsys.mem_rvalid && dut.subsys.mem_rready && dut.subsys.mem_rresp != 2'b00) ||
+                          (dut.rd_rvalid && dut.rd_rresp != 2'b00);
+
+    always @(posedge dut.clk_core) begin
+        if (dut.init_failed && init_failed_at < 0.0)
+            init_failed_at = $realtime;
+        if (error_response && first_error_at < 0.0)
+            first_error_at = $realtime;
+        if (dut.subsys.mem_awvalid && dut.subsys.mem_awready) begin
+            write_taken_at[writes_in % 64] = $realtime;
+            writes_in = writes_in + 1;
+        end
+        if (dut.subsys.mem_bvalid && dut.subsys.mem_bready) begin
+            writes_out = writes_out + 1;
+            if (dut.subsys.mem_bresp == 2'b00)
+                write_okay = write_okay + 1;
+            else
+                write_error = write_error + 1;
+        end
+        if (dut.subsys.mem_arvalid && dut.subsys.mem_arready) begin
+            read_burst_length[reads_in % 64] = dut.subsys.mem_arlen;
+            read_taken_at[reads_in % 64] = $realtime;
+            reads_in = reads_in + 1;
+        end
+        if (dut.subsys.mem_rvalid && dut.subsys.mem_rready) begin
+            if (dut.subsys.mem_rresp == 2'b00)
+                read_okay = read_okay + 1;
+            else begin
+                read_error = read_error + 1;
+                read_burst_error = 1'b1;
+            end
+            if (reads_in == reads_out ||
+                dut.subsys.mem_rlast != (read_beat_count == read_burst_length[reads_out % 64])) begin
+                rlast_errors = rlast_errors + 1;
+                if (rlast_errors <= 10)
+                    fail($sformatf("read beat %0d of a burst of %0d carries rlast %b", read_beat_count + 1,
+                                   read_burst_length[reads_out % 64] + 1, dut.subsys.mem_rlast));
+            end
+            read_beat_count = read_beat_count + 1;
+            if (dut.subsys.mem_rlast) begin
+                if (read_burst_error)
+                    read_error_bursts = read_error_bursts + 1;
+                read_burst_error = 1'b0;
+                read_beat_count = 0;
+                reads_out = reads_out + 1;
+            end
+        end
+        if (dut.rd_arvalid && dut.rd_arready) begin
+            reader_taken_at = $realtime;
+            reader_in = reader_in + 1;
+        end
+        if (dut.rd_rvalid) begin
+            if (dut.rd_rresp == 2'b00)
+                reader_okay = reader_okay + 1;
+            else begin
+                reader_error = reader_error + 1;
+                reader_burst_error = 1'b1;
+            end
+            if (dut.rd_rlast) begin
+                if (reader_burst_error)
+                    reader_error_bursts = reader_error_bursts + 1;
+                reader_burst_error = 1'b0;
+                reader_out = reader_out + 1;
+            end
+        end
+    end
+
+    // Once the measurement has failed the controller must stay idle, with
+    // NOP on the command pins and DQ undriven
+    always @(posedge sdram_clk)
+        if (init_failed_at >= 0.0) begin
+            if ({sdram_ras_n, sdram_cas_n, sdram_we_n} != 3'b111)
+                failed_commands = failed_commands + 1;
+            if (!dut.sdram_io.data[0].off_q)
+                failed_dq_edges = failed_dq_edges + 1;
+        end
+
+    task response_report;
+        real oldest;
+        begin
+            oldest = 0.0;
+            if (reads_in != reads_out)
+                oldest = $realtime - read_taken_at[reads_out % 64];
+            if (writes_in != writes_out && $realtime - write_taken_at[writes_out % 64] > oldest)
+                oldest = $realtime - write_taken_at[writes_out % 64];
+            if (reader_in != reader_out && $realtime - reader_taken_at > oldest)
+                oldest = $realtime - reader_taken_at;
+            $display("STAT responses write_bursts %0d write_answered %0d write_okay %0d write_slverr %0d read_bursts %0d read_answered %0d read_okay_beats %0d read_slverr_beats %0d read_slverr_bursts %0d rlast_errors %0d reader_bursts %0d reader_answered %0d reader_okay_beats %0d reader_slverr_beats %0d reader_slverr_bursts %0d oldest_waiting_ns %.1f init_failed_ns %.1f first_slverr_ns %.1f commands_after_failure %0d dq_driven_after_failure %0d",
+                     writes_in, writes_out, write_okay, write_error, reads_in, reads_out, read_okay, read_error,
+                     read_error_bursts, rlast_errors, reader_in, reader_out, reader_okay, reader_error,
+                     reader_error_bursts, oldest, init_failed_at, first_error_at, failed_commands, failed_dq_edges);
+        end
+    endtask
+
     // USB reader bursts: every beat must be what the subsystem wrote there,
     // or what it held before a write that the memory may not have finished,
     // because a read that meets a write in flight may return either. A
@@ -1164,10 +1253,10 @@ module usb_top_tb;
     integer sdram_reads = 0;
     integer sdram_writes = 0;
 
-    always @(posedge sdram_clk_board)
-        if ({ras_board, cas_board, we_board} == 3'b101)
+    always @(posedge sdram_board.clk)
+        if ({sdram_board.ras_n, sdram_board.cas_n, sdram_board.we_n} == 3'b101)
             sdram_reads = sdram_reads + 1;
-        else if ({ras_board, cas_board, we_board} == 3'b100)
+        else if ({sdram_board.ras_n, sdram_board.cas_n, sdram_board.we_n} == 3'b100)
             sdram_writes = sdram_writes + 1;
 
     // Frame ends with the counters behind the rate figures
@@ -1178,7 +1267,7 @@ module usb_top_tb;
             $display("ACTIVE_END %0d %0d %0.3f", camera, frame, $realtime);
             if (camera == 0)
                 $display("TICK %0d %0.3f %0d %0d %0d %0d %0d %0d %0d", frame, $realtime, written, usb_board.fx2.rx_count,
-                         sdram_reads, sdram_writes, sdram.words_read, sdram.words_written, sdram.burst_length);
+                         sdram_reads, sdram_writes, sdram_board.sdram.words_read, sdram_board.sdram.words_written, sdram_board.sdram.burst_length);
         end
     endtask
 
@@ -1190,8 +1279,8 @@ module usb_top_tb;
         reg [20:0] index;
         begin
             index = address[23:3];
-            sdram_word = {sdram.memory[{index[8:7], index[20:9], index[6:0], 1'b1}],
-                          sdram.memory[{index[8:7], index[20:9], index[6:0], 1'b0}]};
+            sdram_word = {sdram_board.sdram.memory[{index[8:7], index[20:9], index[6:0], 1'b1}],
+                          sdram_board.sdram.memory[{index[8:7], index[20:9], index[6:0], 1'b0}]};
         end
     endfunction
 
@@ -1323,8 +1412,12 @@ module usb_top_tb;
         host_read(1'b0, 12'h194);
         host_read(1'b1, 12'h008);
         host_read(1'b1, 12'h00C);
+        if (scenario == "latency_not_found")
+            host_read(1'b0, 12'h008);
+        $display("MARK error_bursts %0d", error_bursts());
         host_read(1'b1, 12'h030);
         #500000;
+        $display("MARK error_bursts_end %0d", error_bursts());
         $display("STAT lists %0d %0d sof %0d %0d", list_total[0], list_total[1], sof_count[0], sof_count[1]);
         $display("STAT host words %0d written %0d bridge packets %0d zero-length %0d bridge errors %0d",
                  usb_board.fx2.rx_count, written, usb_board.fx2.packets, usb_board.fx2.zero_packets, usb_board.fx2.errors);
@@ -1333,13 +1426,14 @@ module usb_top_tb;
         $display("STAT USB reader beats %0d wrong %0d before a write in flight %0d preview beats %0d of another frame %0d",
                  usb_beats, usb_errors, usb_in_flight, preview_reads, preview_stale);
         $display("STAT camera beats wrong %0d", pixel_errors);
+        response_report;
         $display("STAT apb transfers %0d faults %0d opposite-phase faults %0d kinds %0d %0d %0d %0d %0d %0d",
                  apb_transfers, apb_faults[0], apb_faults[1], apb_kinds[1], apb_kinds[2], apb_kinds[3],
                  apb_kinds[4], apb_kinds[5], apb_kinds[6]);
         $display("STAT i2c stretches %0d %0d writes %0d %0d", i2c0.stretches, i2c1.stretches, i2c0.writes,
                  i2c1.writes);
         $display("STAT sdram burst_length %0d reads %0d writes %0d words_read %0d words_written %0d",
-                 sdram.burst_length, sdram_reads, sdram_writes, sdram.words_read, sdram.words_written);
+                 sdram_board.sdram.burst_length, sdram_reads, sdram_writes, sdram_board.sdram.words_read, sdram_board.sdram.words_written);
         if (usb_board.fx2.rx_count > RX_WORDS)
             fail($sformatf("the host's receive buffer holds %0d words, %0d arrived", RX_WORDS, usb_board.fx2.rx_count));
         $display("RX %0d", usb_board.fx2.rx_count < RX_WORDS ? usb_board.fx2.rx_count : RX_WORDS);

@@ -1,4 +1,5 @@
 FREQUENCY NET "clk_sdram" 100 MHz;
+FREQUENCY NET "clk_usb" 50 MHz;
 FREQUENCY PORT "osc" 25 MHz;
 LOCATE COMP "osc" SITE "A19";
 LOCATE COMP "sdram_dq[0]" SITE "C18";
@@ -19,3 +20,5 @@ LOCATE COMP "read_back[0]" SITE "M19";
 LOCATE COMP "read_back[1]" SITE "L16";
 LOCATE COMP "read_back[2]" SITE "L17";
 LOCATE COMP "read_back[3]" SITE "L18";
+LOCATE COMP "usb_fifoadr1" SITE "T3";
+LOCATE COMP "usb_select" SITE "T2";

@@ -1,14 +1,17 @@
-// Four SDRAM-style data pads with fabric write registers, for the io route check
+// Four SDRAM-style data pads and a FIFOADR1-style output with fabric registers, for the io route check
 module io_route_pads (
     input         osc,
     input  [7:0]  data,
     input         enable,
     input         force_off,
+    input         usb_select,
     inout  [3:0]  sdram_dq,
-    output [3:0]  read_back
+    output [3:0]  read_back,
+    output        usb_fifoadr1
 );
 
     wire clk_sdram;
+    wire clk_usb;
     wire locked;
 
     (* FREQUENCY_PIN_CLKI = "25" *)
@@ -20,9 +23,13 @@ module io_route_pads (
         .CLKOP_ENABLE("ENABLED"),
         .CLKOP_DIV(6),
         .CLKOP_CPHASE(2),
-        .CLKOP_FPHASE(0)
+        .CLKOP_FPHASE(0),
+        .CLKOS_ENABLE("ENABLED"),
+        .CLKOS_DIV(12),
+        .CLKOS_CPHASE(2),
+        .CLKOS_FPHASE(0)
     ) pll (
-        .RST(1'b0), .STDBY(1'b0), .CLKI(osc), .CLKFB(clk_sdram), .CLKOP(clk_sdram),
+        .RST(1'b0), .STDBY(1'b0), .CLKI(osc), .CLKFB(clk_sdram), .CLKOP(clk_sdram), .CLKOS(clk_usb),
         .LOCK(locked), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
         .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0),
         .ENCLKOS3(1'b0)
@@ -59,5 +66,21 @@ module io_route_pads (
             IFS1P3DX in_reg (.SCLK(clk_sdram), .SP(1'b1), .CD(1'b0), .D(pad_in), .Q(read_back[i]));
         end
     endgenerate
+
+    // Endpoint select from a fabric register, fed from a pin beside its pad.
+    // Two registers are too few for nextpnr to promote their clock, so it
+    // takes the global network through its own buffer.
+    wire clk_usb_global;
+    reg  select_q;
+    reg  fifoadr_q;
+
+    DCCA usb_buffer (.CLKI(clk_usb), .CE(1'b1), .CLKO(clk_usb_global));
+
+    always @(posedge clk_usb_global) begin
+        select_q <= usb_select;
+        fifoadr_q <= select_q;
+    end
+
+    assign usb_fifoadr1 = fifoadr_q;
 
 endmodule

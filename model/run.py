@@ -50,17 +50,19 @@ def main(argv=None):
     parser.add_argument("--height", type=int, required=True)
     parser.add_argument("--frames", required=True, help="directory of frame_NNNN.raw files")
     parser.add_argument("--out", required=True, help="list file to write")
-    parser.add_argument("--max-tracks", type=int, default=1024)
+    parser.add_argument("--max-tracks", type=int, default=1126)
     parser.add_argument("--camera", type=int, default=0, choices=(0, 1))
     parser.add_argument("--reader", default="ack", choices=("ack", "none"))
     parser.add_argument("--texture-min", type=int, default=400)
     parser.add_argument("--unique-ratio", type=int, default=9)
     parser.add_argument("--harris-min", type=int, default=20000)
+    parser.add_argument("--path-cost-max", type=int, default=560)
     args = parser.parse_args(argv)
 
     try:
         camera = Camera(args.width, args.height, args.max_tracks, args.camera, args.reader,
-                        args.texture_min, args.unique_ratio, args.harris_min)
+                        args.texture_min, args.unique_ratio, args.harris_min,
+                        path_cost_max=args.path_cost_max)
     except ValueError as error:
         raise SystemExit("error: %s" % error)
     events = read_events(args.frames)

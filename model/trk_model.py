@@ -29,7 +29,8 @@ FLAG_BAND_OVERWRITE = 1 << 31
 FLAG_OVERLOAD = 1 << 32
 
 LIST_MARKER = 0xA5
-ADMISSION_LIMIT = 14
+ADMISSION_LIMIT = 19
+PATH_COST_MAX = 560
 MARGIN = 8
 CELL_WIDTH = 32
 CELL_HEIGHT = 24
@@ -40,6 +41,7 @@ SEARCH_RADIUS = {3: (4, 1), 2: (2, 1), 1: (2, 1), 0: (2, 2)}
 # register widths
 TEXTURE_MIN_MASK = 0xFFFF
 UNIQUE_RATIO_MASK = 0x1F
+PATH_COST_MAX_MASK = 0xFFF
 HARRIS_MIN_MASK = 0x7FFFFFFF
 
 _WINDOW = np.arange(-2, 3)
@@ -288,7 +290,8 @@ def _search(level, ref, centres, base, radius):
     return costs, wy, wx, offset
 
 
-def match_tracks(prev_pyr, cur_pyr, patches, S, V, texture_min, unique_ratio):
+def match_tracks(prev_pyr, cur_pyr, patches, S, V, texture_min, unique_ratio,
+                 path_cost_max=PATH_COST_MAX):
     """Match a batch of tracks. Returns a dict of arrays, one row per track.
 
     Every quantity is computed for every track, whatever the gates decide.
@@ -299,6 +302,7 @@ def match_tracks(prev_pyr, cur_pyr, patches, S, V, texture_min, unique_ratio):
     cur = _as_pyramid(cur_pyr)
     texture_min = int(texture_min) & TEXTURE_MIN_MASK
     unique_ratio = int(unique_ratio) & UNIQUE_RATIO_MASK
+    path_cost_max = int(path_cost_max) & PATH_COST_MAX_MASK
     patches = np.asarray(patches, dtype=np.uint8).reshape(-1, PATCH_SIZE, PATCH_SIZE)
     S = np.asarray(S, dtype=np.int64).reshape(-1, 2)
     V = np.asarray(V, dtype=np.int64).reshape(-1, 2)
@@ -329,6 +333,7 @@ def match_tracks(prev_pyr, cur_pyr, patches, S, V, texture_min, unique_ratio):
         offsets[level], winners[level] = offset, (wy, wx)
         centre = 2 * (centre + offset)
     d = {level: centres[level] + offsets[level] for level in (3, 2, 1, 0)}
+    path = sum(costs[level][track, winners[level][0], winners[level][1]] for level in (3, 2, 1, 0))
 
     # subpixel
     wy, wx = winners[0]
@@ -354,7 +359,9 @@ def match_tracks(prev_pyr, cur_pyr, patches, S, V, texture_min, unique_ratio):
     distance = np.maximum(np.abs(grid[None, None, :] - wx[:, None, None]),
                           np.abs(grid[None, :, None] - wy[:, None, None]))
     second = np.where(distance >= 2, costs[0], np.iinfo(np.int64).max).reshape(count, -1).min(axis=1)
-    ambiguous = 16 * best > unique_ratio * second
+    # Motion beyond the searched range leaves no aligned candidate at any
+    # level, so every winner is poor although the level-0 one can look unique.
+    ambiguous = (16 * best > unique_ratio * second) | (path > path_cost_max)
 
     # backward check
     back_ref = cur[0].census_at(C[:, 0, None, None] + _WINDOW[None, None, :],
@@ -390,7 +397,7 @@ def match_tracks(prev_pyr, cur_pyr, patches, S, V, texture_min, unique_ratio):
     return {
         "count": count, "S": S, "V": V, "R0": R0, "r": r, "p3": p3, "key": key,
         "centres": centres, "costs": costs, "offsets": offsets, "d": d,
-        "best": best, "s": s, "D": D, "c": c, "C": C, "W0": W0, "E": E,
+        "best": best, "path": path, "s": s, "D": D, "c": c, "C": C, "W0": W0, "E": E,
         "second": second, "back_costs": back_costs, "b": b, "sb": sb,
         "landing": landing, "trip": trip, "status": status, "stage": stage,
         "cost": best, "patches": new_patches,
@@ -424,6 +431,7 @@ def track_result(batch, index):
         "d1": _pair(batch["d"][1][i]),
         "d0": _pair(batch["d"][0][i]),
         "best": int(batch["best"][i]),
+        "path": int(batch["path"][i]),
         "cost": int(batch["cost"][i]),
         "s": None, "D": None, "c": None, "C": None, "W0": None, "E": None,
         "second": None, "back_costs": None, "b": None, "sb": None,
@@ -448,11 +456,12 @@ def track_result(batch, index):
     return result
 
 
-def match_track(prev_pyr, cur_pyr, prev_patch13, S, V, texture_min=400, unique_ratio=9):
+def match_track(prev_pyr, cur_pyr, prev_patch13, S, V, texture_min=400, unique_ratio=9,
+                path_cost_max=PATH_COST_MAX):
     """Match one track and return every intermediate result (see track_result)."""
     batch = match_tracks(prev_pyr, cur_pyr, np.asarray(prev_patch13)[None],
                          np.asarray(S)[None], np.asarray(V)[None],
-                         texture_min, unique_ratio)
+                         texture_min, unique_ratio, path_cost_max)
     return track_result(batch, 0)
 
 
@@ -668,9 +677,9 @@ class ListRing:
 class Camera:
     """Track table, matching, seeding and list ring of one camera."""
 
-    def __init__(self, width=1280, height=720, max_tracks=1024, camera=0, reader="ack",
+    def __init__(self, width=1280, height=720, max_tracks=1126, camera=0, reader="ack",
                  texture_min=400, unique_ratio=9, harris_min=20000,
-                 admission_limit=ADMISSION_LIMIT):
+                 admission_limit=ADMISSION_LIMIT, path_cost_max=PATH_COST_MAX):
         if width % 64 or width <= 0 or width * 8 > 0x3FFF + 1:
             raise ValueError("width must be a multiple of 64 and fit the 14-bit x field")
         if height % 24 or height < 96 or height * 8 > 0x1FFF + 1:
@@ -690,6 +699,7 @@ class Camera:
         self.texture_min = texture_min
         self.unique_ratio = unique_ratio
         self.harris_min = harris_min
+        self.path_cost_max = path_cost_max
 
         # table
         self.S = np.zeros((max_tracks, 2), dtype=np.int64)
@@ -745,7 +755,8 @@ class Camera:
         self.lists.append(result)
         return result
 
-    def frame(self, img8, texture_min=None, unique_ratio=None, harris_min=None):
+    def frame(self, img8, texture_min=None, unique_ratio=None, harris_min=None,
+              path_cost_max=None):
         """Process one complete frame and return its track list."""
         img8 = np.asarray(img8)
         if img8.shape != (self.height, self.width):
@@ -758,9 +769,12 @@ class Camera:
             self.unique_ratio = unique_ratio
         if harris_min is not None:
             self.harris_min = harris_min
+        if path_cost_max is not None:
+            self.path_cost_max = path_cost_max
         sampled_texture = int(self.texture_min) & TEXTURE_MIN_MASK
         sampled_unique = int(self.unique_ratio) & UNIQUE_RATIO_MASK
         sampled_harris = int(self.harris_min) & HARRIS_MIN_MASK
+        sampled_path = int(self.path_cost_max) & PATH_COST_MAX_MASK
 
         slot = self._start_list()
         current = Pyramid(img8)
@@ -780,7 +794,7 @@ class Camera:
         if len(chosen):
             batch = match_tracks(self.previous, current, self.patches[chosen],
                                  self.S[chosen], self.V[chosen],
-                                 sampled_texture, sampled_unique)
+                                 sampled_texture, sampled_unique, sampled_path)
         else:
             batch = None
         self.batch = batch
@@ -844,17 +858,19 @@ class Camera:
         next_key = stripe_key(corners, np.zeros_like(corners), self.height)
         eligible &= room[next_key] > 0
 
+        # two rounds, the second over what the first left
         free = np.flatnonzero(~self.active)
-        cells = np.flatnonzero(eligible)
-        ranking = np.lexsort((cells, -candidates["key"][cells]))
-        selected = np.sort(cells[ranking[:len(free)]])
-        taken = []
-        for cell in selected:
-            if room[next_key[cell]] > 0:
-                room[next_key[cell]] -= 1
-                taken.append(int(cell))
+        taken = {}
+        for round_index in range(2):
+            cells = np.flatnonzero(eligible & (room[next_key] > 0))
+            ranking = np.lexsort((cells, -candidates["key"][cells]))
+            for cell in np.sort(cells[ranking[:len(free) - len(taken)]]):
+                if room[next_key[cell]] > 0:
+                    room[next_key[cell]] -= 1
+                    eligible[cell] = False
+                    taken[int(cell)] = round_index
         seeds = []
-        for track, cell in zip(free[:len(taken)], taken):
+        for track, cell in zip(free[:len(taken)], sorted(taken)):
             track, cell = int(track), int(cell)
             x, y = int(candidates["x"][cell]), int(candidates["y"][cell])
             self.S[track] = (8 * x, 8 * y)
@@ -864,7 +880,8 @@ class Camera:
             self.patches[track] = img8[y - 6:y + 7, x - 6:x + 7]
             records.append(make_record(8 * x, 8 * y, NEW, track, 0, 0))
             seeds.append({"slot": track, "cell": cell, "x": x, "y": y,
-                          "R": int(candidates["R"][cell]), "key": int(candidates["key"][cell])})
+                          "R": int(candidates["R"][cell]), "key": int(candidates["key"][cell]),
+                          "round": taken[cell]})
         self.seeds = seeds
 
         self.previous = current

@@ -203,6 +203,7 @@ def main():
     parser.add_argument("--texture-min", type=int, default=400)
     parser.add_argument("--unique-ratio", type=int, default=9)
     parser.add_argument("--harris-min", type=int, default=20000)
+    parser.add_argument("--path-cost-max", type=int, default=560)
     parser.add_argument("--jobs", type=int, default=min(os.cpu_count() or 1, 12))
     parser.add_argument("--json", help="write the summary here")
     parser.add_argument("--save", help="also write the rendered frames and truth under this folder")
@@ -216,7 +217,7 @@ def main():
         if name not in cases.CASES:
             parser.error("unknown case %s" % name)
     thresholds = {"texture_min": args.texture_min, "unique_ratio": args.unique_ratio,
-                  "harris_min": args.harris_min}
+                  "harris_min": args.harris_min, "path_cost_max": args.path_cost_max}
     model_root = os.path.abspath(args.model_root)
     jobs = [(name, seed, args.width, args.height, args.frames, thresholds, args.save, model_root)
             for name in args.cases for seed in seeds]

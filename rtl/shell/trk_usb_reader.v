@@ -116,7 +116,11 @@ module trk_usb_reader #(
     // the camera's next frame may soon overwrite the level it is sending
     wire preview_cut = preview_active && (preview_wanted || evt_camera == preview_camera);
 
-    assign evt_ready = state == R_IDLE;
+    // A due end packet goes out before the next event is taken, because that
+    // event may cut the next preview and would need the same end packet.
+    wire end_first = preview_end_due && link_up;
+
+    assign evt_ready = state == R_IDLE && !end_first;
 
     // Beat buffer
     reg  [9:0]  buffer_write;
@@ -291,7 +295,7 @@ module trk_usb_reader #(
 
             case (state)
                 R_IDLE:
-                    if (evt_valid) begin
+                    if (evt_valid && !end_first) begin
                         camera <= evt_camera;
                         frame <= evt_frame;
                         slot <= evt_slot;

@@ -41,10 +41,10 @@ module trk_bands (
 
     genvar b;
 
-    // Level 0, five banks of 5,120 x 32 in five 1,024-word cells each
+    // Level 0, five banks of 5,440 x 32 in six 1,024-word cells each
     generate
         for (b = 0; b < 5; b = b + 1) begin : l0
-            trk_pyramid_bank #(.DATA_W(32), .ADDR_W(13), .PARTS(5)) bank (
+            trk_pyramid_bank #(.DATA_W(32), .ADDR_W(13), .PARTS(6)) bank (
                 .clk     (clk),
                 .a_en    (ba_en_l0[b]),
                 .a_we    (ba_we_l0[b]),

@@ -7,8 +7,8 @@
 module trk_camera #(
     parameter        FRAME_W     = 1280,
     parameter        FRAME_H     = 720,
-    parameter        MAX_TRACKS  = 1024,
-    parameter        ADMIT_LIMIT = 14,
+    parameter        MAX_TRACKS  = 1126,
+    parameter        ADMIT_LIMIT = 19,
     parameter        CAMERA      = 0,
     parameter [23:0] CAMERA_BASE = 24'h000000
 ) (
@@ -28,6 +28,7 @@ module trk_camera #(
     input      [15:0]  cfg_texture_min,
     input      [4:0]   cfg_unique,
     input      [30:0]  cfg_harris_min,
+    input      [11:0]  cfg_path_cost_max,
 
     // memory clients: pyramid, engine, list writer
     output     [2:0]   mc_req_valid,
@@ -113,9 +114,24 @@ module trk_camera #(
     assign memory_open = open_count != 15'd0;
 
     // Stream, dropped while the gate is closed
+    // Once the gate has closed, beats are dropped up to the next frame start,
+    // also after a restart, because the pyramid would take a beat from the
+    // middle of a frame as a stray beat and abort the next frame.
     wire pyramid_ready;
+    reg  resync;
 
-    assign cam_ready = gate_enable ? pyramid_ready : 1'b1;
+    wire frame_start = cam_sof && !cam_lost;
+    wire stream_on   = gate_enable && (!resync || frame_start);
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            resync <= 1'b0;
+        else if (!gate_enable)
+            resync <= 1'b1;
+        else if (cam_valid && frame_start && pyramid_ready)
+            resync <= 1'b0;
+
+    assign cam_ready = stream_on ? pyramid_ready : 1'b1;
 
     // Frame status
     wire        frm_start, frm_end, frm_mem_done, frm_overrun, frm_abort, frm_par;
@@ -170,6 +186,7 @@ module trk_camera #(
     wire [19:0] job_abs0;
     wire [15:0] job_texture_min;
     wire [4:0]  job_unique;
+    wire [11:0] job_path_cost_max;
 
     wire        res_valid, res_ready;
     wire [10:0] res_slot, res_ix;
@@ -187,7 +204,7 @@ module trk_camera #(
     ) pyramid (
         .clk          (gclk),
         .rst_n        (rst_n),
-        .cam_valid    (cam_valid && gate_enable),
+        .cam_valid    (cam_valid && stream_on),
         .cam_ready    (pyramid_ready),
         .cam_data     (cam_data),
         .cam_sof      (cam_sof),
@@ -305,6 +322,7 @@ module trk_camera #(
         .job_abs0        (job_abs0),
         .job_texture_min (job_texture_min),
         .job_unique      (job_unique),
+        .job_path_cost_max (job_path_cost_max),
         .res_valid       (res_valid),
         .res_ready       (res_ready),
         .res_slot        (res_slot),
@@ -373,6 +391,7 @@ module trk_camera #(
         .cfg_texture_min  (cfg_texture_min),
         .cfg_unique       (cfg_unique),
         .cfg_harris_min   (cfg_harris_min),
+        .cfg_path_cost_max (cfg_path_cost_max),
         .cand_rd_en       (cand_rd_en),
         .cand_rd_cell     (cand_rd_cell),
         .cand_rd_data     (cand_rd_data),
@@ -392,6 +411,7 @@ module trk_camera #(
         .job_abs0         (job_abs0),
         .job_texture_min  (job_texture_min),
         .job_unique       (job_unique),
+        .job_path_cost_max (job_path_cost_max),
         .res_valid        (res_valid),
         .res_ready        (res_ready),
         .res_slot         (res_slot),

@@ -37,6 +37,7 @@ module trk_engine #(
     input      [19:0]  job_abs0,
     input      [15:0]  job_texture_min,
     input      [4:0]   job_unique,
+    input      [11:0]  job_path_cost_max,
 
     // Results
     output reg         res_valid,
@@ -229,10 +230,11 @@ module trk_engine #(
     localparam F_ABS0 = 115;
     localparam F_TEX  = 135;
     localparam F_UNQ  = 151;
-    localparam JOB_W  = 156;
+    localparam F_PATH = 156;
+    localparam JOB_W  = 168;
 
-    wire [JOB_W-1:0] job_word = {job_unique, job_texture_min, job_abs0, job_base, job_par,
-                                 job_seq, job_key, job_new, job_vy, job_vx, job_sy,
+    wire [JOB_W-1:0] job_word = {job_path_cost_max, job_unique, job_texture_min, job_abs0, job_base,
+                                 job_par, job_seq, job_key, job_new, job_vy, job_vx, job_sy,
                                  job_sx, job_slot};
 
     reg [JOB_W-1:0] entry0;
@@ -544,7 +546,7 @@ module trk_engine #(
     reg  [8:0]  band_we;
     reg  [6:0]  band_q0;
     reg  [2:0]  band_a;
-    reg  [3:0]  band_br0;
+    reg  [4:0]  band_br0;
     reg  [2:0]  band_groups;
     reg  [2:0]  band_g_start;
     reg  [4:0]  band_off_first;
@@ -564,9 +566,10 @@ module trk_engine #(
     reg  [3:0]  words_ready;
     reg         band_finish;
 
-    wire [6:0] band_depth = (band_level == 2'd0) ? 7'd80 : (band_level == 2'd1) ? 7'd48 :
+    wire [6:0] band_depth = (band_level == 2'd0) ? 7'd85 : (band_level == 2'd1) ? 7'd48 :
                             (band_level == 2'd2) ? 7'd24 : 7'd16;
-    wire [4:0] band_bank_rows = (band_level == 2'd3) ? 5'd8 : (band_level == 2'd2) ? 5'd12 : 5'd16;
+    wire [4:0] band_bank_rows = (band_level == 2'd0) ? 5'd17 : (band_level == 2'd1) ? 5'd16 :
+                                (band_level == 2'd2) ? 5'd12 : 5'd8;
     wire [6:0] band_p = proc_base[7*band_level +: 7];
 
     // Window of the level around the centre
@@ -614,31 +617,32 @@ module trk_engine #(
             band_mod = band_mod - {4'b0, band_depth};
     end
 
-    // Quotients by 5 and 3 of values below 128, capped at 15, as constant tables
-    wire [511:0] fifths;
+    // Quotients by 5 and 3 of values below 128 as constant tables, the thirds
+    // capped at 15
+    wire [639:0] fifths;
     wire [511:0] thirds;
     genvar qv;
 
     generate
         for (qv = 0; qv < 128; qv = qv + 1) begin : quotient
-            localparam integer FIFTH = (qv / 5 > 15) ? 15 : qv / 5;
+            localparam integer FIFTH = qv / 5;
             localparam integer THIRD = (qv / 3 > 15) ? 15 : qv / 3;
-            assign fifths[4*qv +: 4] = FIFTH[3:0];
+            assign fifths[5*qv +: 5] = FIFTH[4:0];
             assign thirds[4*qv +: 4] = THIRD[3:0];
         end
     endgenerate
 
     // Bank and bank row of the first row, then the groups to read
     reg [2:0] band_q0_mod;
-    reg [3:0] band_q0_div;
+    reg [4:0] band_q0_div;
     reg [2:0] band_g_first;
     reg [2:0] band_g_last;
-    wire [3:0] band_q0_div5 = fifths[4*band_q0 +: 4];
+    wire [4:0] band_q0_div5 = fifths[5*band_q0 +: 5];
     wire [3:0] band_q0_div3 = thirds[4*band_q0 +: 4];
     wire [4:0] band_first_row = band_off_first + {2'd0, band_a};
     wire [4:0] band_last_row_a = band_off_last + {2'd0, band_a};
-    wire [3:0] band_first_div5 = fifths[4*band_first_row +: 4];
-    wire [3:0] band_last_div5 = fifths[4*band_last_row_a +: 4];
+    wire [4:0] band_first_div5 = fifths[5*band_first_row +: 5];
+    wire [4:0] band_last_div5 = fifths[5*band_last_row_a +: 5];
     wire [3:0] band_first_div3 = thirds[4*band_first_row +: 4];
     wire [3:0] band_last_div3 = thirds[4*band_last_row_a +: 4];
 
@@ -651,20 +655,20 @@ module trk_engine #(
                 band_g_last = band_last_div5[2:0];
             end
             2'd1: begin
-                band_q0_div = band_q0_div3;
+                band_q0_div = {1'b0, band_q0_div3};
                 band_q0_mod = band_q0[2:0] - {band_q0_div3[1:0], 1'b0} - band_q0_div3[2:0];
                 band_g_first = band_first_div3[2:0];
                 band_g_last = band_last_div3[2:0];
             end
             default: begin
-                band_q0_div = band_q0[4:1];
+                band_q0_div = {1'b0, band_q0[4:1]};
                 band_q0_mod = {2'b00, band_q0[0]};
                 band_g_first = band_first_row[3:1];
                 band_g_last = band_last_row_a[3:1];
             end
         endcase
 
-    wire [4:0] band_row_now = {1'b0, band_br0} + {2'b0, band_g};
+    wire [4:0] band_row_now = band_br0 + {2'b0, band_g};
     wire [4:0] band_row_ring = (band_row_now >= band_bank_rows) ? band_row_now - band_bank_rows : band_row_now;
     wire [12:0] band_row_addr = (band_level == 2'd3) ? {2'd0, band_row_ring, 6'd0} + {4'd0, band_row_ring, 4'd0} :
                                 (band_level == 2'd2) ? {1'b0, band_row_ring, 7'd0} + {3'd0, band_row_ring, 5'd0} :
@@ -681,7 +685,7 @@ module trk_engine #(
             band_we <= 9'd0;
             band_q0 <= 7'd0;
             band_a <= 3'd0;
-            band_br0 <= 4'd0;
+            band_br0 <= 5'd0;
             band_groups <= 3'd0;
             band_g_start <= 3'd0;
             band_off_first <= 5'd0;
@@ -925,6 +929,7 @@ module trk_engine #(
     reg  [4:0]        pass_cols;
     reg signed [15:0] pass_xhigh;
     reg signed [15:0] pass_xbase;
+    reg  [4:0]        pass_first;
     reg signed [15:0] pass_y0;
     reg  [2:0]        pass_dy0;
     reg  [2:0]        pass_lanes;
@@ -991,9 +996,8 @@ module trk_engine #(
     wire signed [15:0] go_u = pass_x0 - pass_xbase;
     wire signed [15:0] go_low = 16'sd0 - pass_xbase;
     wire signed [15:0] go_high = pass_xhigh - pass_xbase;
-    wire signed [15:0] go_index = clamp(go_u, go_low, go_high);
     wire signed [15:0] next_index = clamp(issue_u, issue_u_low, issue_u_high);
-    wire [4:0]  issue_idx_first = go_index[4:0];
+    wire [4:0]  issue_idx_first = pass_first;
     wire [4:0]  issue_idx_next = next_index[4:0];
     assign array_read_index = pass_go ? issue_idx_first : issue ? issue_idx_next : issue_idx;
     assign fine_read_addr = (pass_src == SRC_REF) ? {1'b1, ~level[0], array_read_index[3:2]}
@@ -1532,6 +1536,9 @@ module trk_engine #(
     reg  [19:0] abs0;
     reg  [15:0] texture_min;
     reg  [4:0]  unique_ratio;
+    reg  [11:0] path_cost_max;
+    reg  [11:0] path_cost;
+    reg         path_over;
     reg         parity;
     reg signed [15:0] r0_x, r0_y;
     reg  [63:0] ref_xs;
@@ -1583,7 +1590,7 @@ module trk_engine #(
 
     // Overwrite guard
     wire [19:0] oldest_row = ({13'd0, key} * 20'd8 > 20'd26) ? {13'd0, key} * 20'd8 - 20'd26 : 20'd0;
-    wire        overwrite_now = (frm_abs0 - abs0) >= oldest_row + 20'd80;
+    wire        overwrite_now = (frm_abs0 - abs0) >= oldest_row + 20'd85;
 
     // Winner neighbours, clamped to the 5 x 5 grid
     wire [2:0] nb_ym = (best_dy == 3'd0) ? 3'd0 : best_dy - 3'd1;
@@ -1696,6 +1703,19 @@ module trk_engine #(
     wire signed [19:0] trip_x = trip_base_x + {{16{back_sub_x[3]}}, back_sub_x};
     wire signed [19:0] trip_y = trip_base_y + {{16{back_sub_y[3]}}, back_sub_y};
 
+    // The first column is clamped here rather than at pass_go, because the
+    // read address of every array row follows it in that cycle.
+    function [4:0] first_column;
+        input signed [15:0] x0;
+        input signed [15:0] xhigh;
+        input signed [15:0] xbase;
+        reg   signed [15:0] index;
+        begin
+            index = clamp(x0 - xbase, 16'sd0 - xbase, xhigh - xbase);
+            first_column = index[4:0];
+        end
+    endfunction
+
     task start_pass;
         input [1:0] src;
         input [1:0] mode;
@@ -1715,6 +1735,7 @@ module trk_engine #(
             pass_cols <= cols;
             pass_xhigh <= xhigh;
             pass_xbase <= xbase;
+            pass_first <= first_column(x0, xhigh, xbase);
             pass_y0 <= y0;
             pass_dy0 <= dy0;
             pass_lanes <= lanes;
@@ -1734,6 +1755,9 @@ module trk_engine #(
             abs0 <= 20'd0;
             texture_min <= 16'd0;
             unique_ratio <= 5'd0;
+            path_cost_max <= 12'd0;
+            path_cost <= 12'd0;
+            path_over <= 1'b0;
             parity <= 1'b0;
             proc_base <= 28'd0;
             r0_x <= 16'sd0;
@@ -1804,6 +1828,7 @@ module trk_engine #(
             pass_cols <= 5'd0;
             pass_xhigh <= 16'sd0;
             pass_xbase <= 16'sd0;
+            pass_first <= 5'd0;
             pass_y0 <= 16'sd0;
             pass_dy0 <= 3'd0;
             pass_lanes <= 3'd0;
@@ -1869,7 +1894,7 @@ module trk_engine #(
                 forward_wait <= 1'b0;
                 if (tex_energy < texture_min)
                     forward_status <= ST_LOW_TEXTURE;
-                else if ({1'b0, best0, 4'd0} > best_unique_product)
+                else if ({1'b0, best0, 4'd0} > best_unique_product || path_over)
                     forward_status <= ST_NOT_UNIQUE;
                 else begin
                     forward_status <= ST_TRACKED;
@@ -1910,6 +1935,8 @@ module trk_engine #(
                     abs0 <= proc_job[F_ABS0 +: 20];
                     texture_min <= proc_job[F_TEX +: 16];
                     unique_ratio <= proc_job[F_UNQ +: 5];
+                    path_cost_max <= proc_job[F_PATH +: 12];
+                    path_cost <= 12'd0;
                     parity <= proc_job[F_PAR];
                     proc_base <= proc_job[F_BASE +: 28];
                     r0_x <= $signed({4'd0, proc_r0x});
@@ -1987,6 +2014,7 @@ module trk_engine #(
                             state <= P_FINE2_WAIT;
                         end else begin
                             // Next centre is twice the winner
+                            path_cost <= path_cost + {2'd0, best_cost};
                             band_start <= 1'b1;
                             band_start_level <= level - 2'd1;
                             if (level == 2'd3) begin
@@ -2018,6 +2046,7 @@ module trk_engine #(
                         near_yp <= cost_yp;
                         search_border <= best_dx == 4'd0 || best_dx == 4'd4 || best_dy == 3'd0 || best_dy == 3'd4;
                         best0 <= best_cost;
+                        path_cost <= path_cost + {2'd0, best_cost};
                         second <= 10'h3FF;
                         scan <= 5'd0;
                         scan_busy <= 1'b1;
@@ -2030,6 +2059,8 @@ module trk_engine #(
                 P_PARA: begin
                     terms_x <= parabola_terms(near_xm, near_c, near_xp);
                     terms_y <= parabola_terms(near_ym, near_c, near_yp);
+                    // Path cost compared here, so the forward gate decodes one flag
+                    path_over <= path_cost > path_cost_max;
                     state <= P_PARA2;
                 end
 

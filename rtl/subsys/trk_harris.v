@@ -18,7 +18,7 @@ module trk_harris #(
     output reg [SIDE_W-1:0]    out_side
 );
 
-    integer grad_row, product, column, kept, pair_trace, pair, delay;
+    integer grad_row, product, column, kept, pair, delay;
 
     // block[row][col], row 0 is y-2 and col 0 is c0-1
     function [7:0] pixel;
@@ -125,11 +125,10 @@ module trk_harris #(
     reg signed [31:0] ab [0:1];
     reg signed [31:0] gg [0:1];
     reg signed [31:0] trace_sq [0:1];
-    reg signed [15:0] trace [0:1];
+    wire signed [15:0] trace [0:1];
 
-    always @(*)
-        for (pair_trace = 0; pair_trace < 2; pair_trace = pair_trace + 1)
-            trace[pair_trace] = a[pair_trace] + b[pair_trace];
+    assign trace[0] = a[0] + b[0];
+    assign trace[1] = a[1] + b[1];
 
     always @(posedge clk)
         for (pair = 0; pair < 2; pair = pair + 1) begin

@@ -98,14 +98,18 @@ module trk_pyramid #(
     localparam ST_IDLE  = 2'd1;
     localparam ST_FRAME = 2'd2;
 
+    // level-0 ring of 17 bank rows in five banks, 85 positions
+    localparam [4:0] ROW0_LAST = 5'd16;
+    localparam [6:0] DEPTH0    = 7'd85;
+
     localparam BUF_FREE = 2'd0;
     localparam BUF_FILL = 2'd1;
     localparam BUF_DONE = 2'd2;
 
     function [12:0] row_320;
-        input [3:0] row;
+        input [4:0] row;
         begin
-            row_320 = {1'b0, row, 8'd0} + {3'd0, row, 6'd0};
+            row_320 = {row, 8'd0} + {2'd0, row, 6'd0};
         end
     endfunction
 
@@ -263,7 +267,7 @@ module trk_pyramid #(
     // Ring positions, advanced by each step that ends a row
 
     reg  [2:0] ring0_bank;
-    reg  [3:0] ring0_row;
+    reg  [4:0] ring0_row;
     reg  [1:0] ring1_bank;
     reg  [3:0] ring1_row;
     reg        ring2_bank;
@@ -278,7 +282,7 @@ module trk_pyramid #(
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             ring0_bank <= 3'd0;
-            ring0_row  <= 4'd0;
+            ring0_row  <= 5'd0;
             ring1_bank <= 2'd0;
             ring1_row  <= 4'd0;
             ring2_bank <= 1'b0;
@@ -288,7 +292,7 @@ module trk_pyramid #(
         end else if (step && step_last) begin
             if (ring0_bank == 3'd4) begin
                 ring0_bank <= 3'd0;
-                ring0_row  <= ring0_row + 4'd1;
+                ring0_row  <= ring0_row == ROW0_LAST ? 5'd0 : ring0_row + 5'd1;
             end else
                 ring0_bank <= ring0_bank + 3'd1;
             if (row_odd) begin
@@ -406,11 +410,13 @@ module trk_pyramid #(
     reg [4:0]   pyr_we0;
     reg [64:0]  pyr_addr0;
 
+    wire [4:0]  ring0_row_before = ring0_row == 5'd0 ? ROW0_LAST : ring0_row - 5'd1;
+
     always @(*)
         for (bank0 = 0; bank0 < 5; bank0 = bank0 + 1) begin
             pyr_en0[bank0] = step;
             pyr_we0[bank0] = step && bank0[2:0] == ring0_bank;
-            pyr_addr0[13 * bank0 +: 13] = row_320(bank0 <= ring0_bank ? ring0_row : ring0_row - 4'd1)
+            pyr_addr0[13 * bank0 +: 13] = row_320(bank0 <= ring0_bank ? ring0_row : ring0_row_before)
                                     + {4'd0, step_w};
         end
 
@@ -434,18 +440,22 @@ module trk_pyramid #(
     wire [8:0]  w2     = ctx_word(ctx2);
     wire [31:0] top1   = r2 == 10'd1 ? win[1] : win[2];
     wire [7:0]  top1_p = r2 == 10'd1 ? prev[1] : prev[2];
+    wire [31:0] mid1   = win[1];
+    wire [31:0] low1   = win[0];
+    wire [7:0]  mid1_p = prev[1];
+    wire [7:0]  low1_p = prev[0];
 
     reg [9:0] vert0 [0:4];
 
     always @(*) begin
         // column 4w-1 repeats column 0 at the left edge
         if (w2 == 9'd0)
-            vert0[0] = {2'd0, top1[7:0]} + {1'b0, win[1][7:0], 1'b0} + {2'd0, win[0][7:0]};
+            vert0[0] = {2'd0, top1[7:0]} + {1'b0, mid1[7:0], 1'b0} + {2'd0, low1[7:0]};
         else
-            vert0[0] = {2'd0, top1_p} + {1'b0, prev[1], 1'b0} + {2'd0, prev[0]};
+            vert0[0] = {2'd0, top1_p} + {1'b0, mid1_p, 1'b0} + {2'd0, low1_p};
         for (column = 0; column < 4; column = column + 1)
-            vert0[column + 1] = {2'd0, top1[8 * column +: 8]} + {1'b0, win[1][8 * column +: 8], 1'b0}
-                         + {2'd0, win[0][8 * column +: 8]};
+            vert0[column + 1] = {2'd0, top1[8 * column +: 8]} + {1'b0, mid1[8 * column +: 8], 1'b0}
+                         + {2'd0, low1[8 * column +: 8]};
     end
 
 
@@ -462,6 +472,7 @@ module trk_pyramid #(
     wire [1:0]  bank1_3 = ctx_bank1(ctx3);
     wire        read1  = stage[2] && r2[1:0] == 2'd3;
     wire        write1 = stage[3] && r3[0];
+    wire [3:0]  row1_before = ctx_row1(ctx2) - 4'd1;
     reg  [2:0]  pyr_en1;
     reg  [2:0]  pyr_we1;
     reg  [38:0] pyr_addr1;
@@ -471,9 +482,9 @@ module trk_pyramid #(
             pyr_we1[bank1] = write1 && bank1[1:0] == bank1_3;
             pyr_en1[bank1] = pyr_we1[bank1] || (read1 && bank1[1:0] != bank1_2);
             if (write1)
-                pyr_addr1[13 * bank1 +: 13] = row_320(ctx_row1(ctx3)) + {4'd0, w3};
+                pyr_addr1[13 * bank1 +: 13] = row_320({1'b0, ctx_row1(ctx3)}) + {4'd0, w3};
             else
-                pyr_addr1[13 * bank1 +: 13] = row_320(bank1 <= bank1_2 ? ctx_row1(ctx2) : ctx_row1(ctx2) - 4'd1)
+                pyr_addr1[13 * bank1 +: 13] = row_320({1'b0, bank1 <= bank1_2 ? ctx_row1(ctx2) : row1_before})
                                         + {4'd0, w2};
         end
 
@@ -665,7 +676,7 @@ module trk_pyramid #(
     wire live3 = live[ctx_tag(ctx5)];
     wire frame_starts = start_pipe[START_DELAY-1];
 
-    wire [6:0] base0 = {1'b0, ring0_row, 2'd0} + {3'd0, ring0_row} + {4'd0, ring0_bank};
+    wire [6:0] base0 = {ring0_row, 2'd0} + {2'd0, ring0_row} + {4'd0, ring0_bank};
     wire [6:0] base1 = {2'd0, ring1_row, 1'b0} + {3'd0, ring1_row} + {5'd0, ring1_bank};
     wire [6:0] base2 = {2'd0, ring2_row, ring2_bank};
     wire [6:0] base3 = {3'd0, ring3_row, ring3_bank};
@@ -923,12 +934,12 @@ module trk_pyramid #(
     wire [10:0] sched_allowed = sched_tag ? allowed_by_tag[21:11] : allowed_by_tag[10:0];
     wire sched_more = sched_on && live[sched_tag] && {26'd0, sched_row} < CELL_ROWS;
     wire trigger    = sched_more && sched_cells < sched_allowed && patch_count != 2'd2 && !frame_starts;
-    wire [6:0] ring_next = sched_ring >= 7'd56 ? sched_ring - 7'd56 : sched_ring + 7'd24;
-    wire [6:0] ring_first = base0 >= 7'd6 ? base0 - 7'd6 : base0 + 7'd74;
+    wire [6:0] ring_next = sched_ring >= DEPTH0 - 7'd24 ? sched_ring - (DEPTH0 - 7'd24) : sched_ring + 7'd24;
+    wire [6:0] ring_first = base0 >= 7'd6 ? base0 - 7'd6 : base0 + (DEPTH0 - 7'd6);
 
-    // Row 24j - 6 of cell row j may be replaced once base + 24j + 74 rows
+    // Row 24j - 6 of cell row j may be replaced once base + 24j + 79 rows
     // have been written since reset.
-    wire [19:0] deadline_first = frm_abs0 + 20'd74;
+    wire [19:0] deadline_first = frm_abs0 + {13'd0, DEPTH0} - 20'd6;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin

@@ -189,17 +189,38 @@ module trk_pyramid_cells #(
             list_turn <= list_turn + 3'd1;
 
     // candidate table, key + 1 with zero for an empty cell
-    wire [17:0] entry;
+    //
+    // Cells 0 to 1,023 of both buffers go to one memory and cells 1,024 to
+    // 1,535 to another, so 2 x 1,200 entries take 3,072 words, not 4,096.
+    wire [17:0] entry_low;
+    wire [17:0] entry_high;
+    reg         entry_sel;
 
-    gen_ram_sdp #(.DATA_W(18), .ADDR_W(12)) cand_ram (
+    gen_ram_sdp #(.DATA_W(18), .ADDR_W(11)) cand_ram_low (
         .clk     (clk),
-        .wr_en   (store_q),
-        .wr_addr ({write_buffer, store_cell}),
+        .wr_en   (store_q && !store_cell[10]),
+        .wr_addr ({write_buffer, store_cell[9:0]}),
         .wr_data (store_entry),
         .rd_en   (cand_rd_en),
-        .rd_addr ({cand_rd_buffer, cand_rd_cell}),
-        .rd_data (entry)
+        .rd_addr ({cand_rd_buffer, cand_rd_cell[9:0]}),
+        .rd_data (entry_low)
     );
+
+    gen_ram_sdp #(.DATA_W(18), .ADDR_W(10)) cand_ram_high (
+        .clk     (clk),
+        .wr_en   (store_q && store_cell[10]),
+        .wr_addr ({write_buffer, store_cell[8:0]}),
+        .wr_data (store_entry),
+        .rd_en   (cand_rd_en),
+        .rd_addr ({cand_rd_buffer, cand_rd_cell[8:0]}),
+        .rd_data (entry_high)
+    );
+
+    always @(posedge clk)
+        if (cand_rd_en)
+            entry_sel <= cand_rd_cell[10];
+
+    wire [17:0] entry = entry_sel ? entry_high : entry_low;
 
     assign cand_rd_data = {entry[17:10] != 8'd0, entry[17:10] - 8'd1, entry[9:0]};
 

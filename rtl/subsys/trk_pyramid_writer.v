@@ -93,14 +93,18 @@ module trk_pyramid_writer #(
     localparam ST_REQ   = 3'd3;
     localparam ST_DATA  = 3'd4;
 
-    function [3:0] div5;
+    // level-0 ring of 17 rows in five banks
+    localparam [4:0] ROW0_LAST = 5'd16;
+    localparam [6:0] DEPTH0    = 7'd85;
+
+    function [4:0] div5;
         input [6:0] value;
         integer i;
         begin
-            div5 = 4'd0;
-            for (i = 1; i < 16; i = i + 1)
+            div5 = 5'd0;
+            for (i = 1; i <= 16; i = i + 1)
                 if ({25'd0, value} >= 5 * i)
-                    div5 = i[3:0];
+                    div5 = i[4:0];
         end
     endfunction
 
@@ -130,9 +134,9 @@ module trk_pyramid_writer #(
     wire [10:0] corner_x  = {patch_cx, list_rd_data[9:5]};
     wire [10:0] left_x    = corner_x - 11'd6;
     wire [7:0]  ring_sum  = {1'b0, patch_ring} + {3'b0, list_rd_data[4:0]};
-    wire [6:0]  ring_top  = ring_sum >= 8'd80 ? ring_sum[6:0] - 7'd80 : ring_sum[6:0];
+    wire [6:0]  ring_top  = ring_sum >= {1'b0, DEPTH0} ? ring_sum[6:0] - DEPTH0 : ring_sum[6:0];
     wire [10:0] cell_index = patch_cell_base + {5'd0, patch_cx};
-    wire [3:0]  top_row   = div5(ring_top);
+    wire [4:0]  top_row   = div5(ring_top);
     wire [2:0]  top_fives = {top_row[0], 2'd0} + top_row[2:0];
     wire [2:0]  top_bank  = ring_top[2:0] - top_fives;
 
@@ -140,8 +144,8 @@ module trk_pyramid_writer #(
     wire        patch_open = patch_valid && !patch_pop && (patch_skip || cell_index < patch_allowed);
 
     // The band rows of a patch may be replaced once rows_written reaches the
-    // job's deadline, 24j + 74 rows into its frame. Cell row j + 2 rewrites
-    // the list entry a row earlier, which the entry's generation bits show.
+    // job's deadline, 24j + 79 rows into its frame. Cell row j + 2 rewrites
+    // the list entry six rows earlier, which the entry's generation bits show.
     wire [19:0] rows_past    = rows_written - patch_deadline;
     wire        band_gone    = rows_past < 20'h80000;
     wire        entry_stale  = list_rd_data[12:11] != patch_list[2:1];
@@ -153,11 +157,11 @@ module trk_pyramid_writer #(
     reg  [1:0]  read_level;
     reg  [2:0]  read_bank;
     reg  [12:0] read_base;
-    reg  [3:0]  patch_row;
+    reg  [4:0]  patch_row;
     reg  [8:0]  patch_word;
     reg  [1:0]  patch_shift;
 
-    wire [12:0] patch_row_addr = {1'b0, patch_row, 8'd0} + {3'b0, patch_row, 6'd0};
+    wire [12:0] patch_row_addr = {patch_row, 8'd0} + {2'b0, patch_row, 6'd0};
     assign rd_level = read_level;
     assign rd_bank  = read_bank;
     assign rd_addr  = kind_patch ? patch_row_addr + {4'd0, patch_word} + {11'd0, read_index[1:0]}
@@ -255,7 +259,7 @@ module trk_pyramid_writer #(
             read_level       <= 2'd0;
             read_bank        <= 3'd0;
             read_base        <= 13'd0;
-            patch_row        <= 4'd0;
+            patch_row        <= 5'd0;
             patch_word       <= 9'd0;
             patch_shift      <= 2'd0;
             capture          <= 1'b0;
@@ -289,7 +293,7 @@ module trk_pyramid_writer #(
                 if (kind_patch && read_index[1:0] == 2'd3) begin
                     if (read_bank == 3'd4) begin
                         read_bank <= 3'd0;
-                        patch_row <= patch_row + 4'd1;
+                        patch_row <= patch_row == ROW0_LAST ? 5'd0 : patch_row + 5'd1;
                     end else
                         read_bank <= read_bank + 3'd1;
                 end

@@ -4,8 +4,8 @@
 // at their frame starts, and list events from the two tables queue four deep per
 // camera, merged in turn onto the event stream.
 module trk_regs #(
-    parameter MAX_TRACKS  = 1024,
-    parameter ADMIT_LIMIT = 14
+    parameter MAX_TRACKS  = 1126,
+    parameter ADMIT_LIMIT = 19
 ) (
     input             clk,
     input             rst_n,
@@ -30,6 +30,7 @@ module trk_regs #(
     output     [15:0] texture_min,
     output     [4:0]  unique_ratio,
     output     [30:0] harris_min,
+    output     [11:0] path_cost_max,
     output     [3:0]  probe_sel,
 
     // camera status, camera 1 in the upper half
@@ -92,7 +93,7 @@ module trk_regs #(
     wire        global_page = apb_paddr[11:8] == 4'h0 && !apb_paddr[7];
     wire        camera_page = apb_paddr[11:8] == 4'h1;
     wire        aligned = apb_paddr[1:0] == 2'b00;
-    wire        mapped = aligned && ((global_page && word <= 5'h08) || (camera_page && word <= 5'h09));
+    wire        mapped = aligned && ((global_page && word <= 5'h09) || (camera_page && word <= 5'h09));
     wire        access = apb_psel && apb_penable && pclk_en;
     wire        write = access && apb_pwrite && mapped;
     wire        global_write = write && global_page;
@@ -106,6 +107,7 @@ module trk_regs #(
     reg [4:0]  unique_ratio_q;
     reg [30:0] harris_min_q;
     reg [3:0]  probe_sel_q;
+    reg [11:0] path_cost_max_q;
 
     wire [4:0] irq_set;
 
@@ -117,6 +119,7 @@ module trk_regs #(
             unique_ratio_q <= 5'd9;
             harris_min_q <= 31'd20000;
             probe_sel_q <= 4'd0;
+            path_cost_max_q <= 12'd560;
         end else if (global_write)
             case (word)
                 5'h01: ctrl <= apb_pwdata[1:0];
@@ -125,6 +128,7 @@ module trk_regs #(
                 5'h05: unique_ratio_q <= apb_pwdata[4:0];
                 5'h06: harris_min_q <= apb_pwdata[30:0];
                 5'h08: probe_sel_q <= apb_pwdata[3:0];
+                5'h09: path_cost_max_q <= apb_pwdata[11:0];
                 default: ;
             endcase
 
@@ -146,6 +150,7 @@ module trk_regs #(
     assign unique_ratio = unique_ratio_q;
     assign harris_min = harris_min_q;
     assign probe_sel = probe_sel_q;
+    assign path_cost_max = path_cost_max_q;
 
     // List lock and acknowledge
     reg [9:0] lock_value;
@@ -188,6 +193,7 @@ module trk_regs #(
             5'h06:   global_data = {1'b0, harris_min_q};
             5'h07:   global_data = {11'd0, CAPACITY_LIMIT, 4'd0, CAPACITY_TRACKS};
             5'h08:   global_data = {28'd0, probe_sel_q};
+            5'h09:   global_data = {20'd0, path_cost_max_q};
             default: global_data = 32'd0;
         endcase
 

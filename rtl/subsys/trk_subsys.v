@@ -2,7 +2,7 @@
 module trk_subsys #(
     parameter FRAME_W    = 1280,
     parameter FRAME_H    = 720,
-    parameter MAX_TRACKS = 1024
+    parameter MAX_TRACKS = 1126
 ) (
     input         clk,
     input         rst_n,
@@ -71,7 +71,7 @@ module trk_subsys #(
     output        dbg_valid
 );
 
-    localparam ADMIT_LIMIT = 14;
+    localparam ADMIT_LIMIT = 19;
 
     // Reset
     wire reset_n;
@@ -87,6 +87,7 @@ module trk_subsys #(
     wire [15:0]  texture_min;
     wire [4:0]   unique_ratio;
     wire [30:0]  harris_min;
+    wire [11:0]  path_cost_max;
     wire [3:0]   probe_sel;
     wire [1:0]   list_lock, list_ack;
     wire [2:0]   list_command;
@@ -135,6 +136,7 @@ module trk_subsys #(
         .cfg_texture_min  (texture_min),
         .cfg_unique       (unique_ratio),
         .cfg_harris_min   (harris_min),
+        .cfg_path_cost_max (path_cost_max),
         .mc_req_valid     (mc_req_valid[2:0]),
         .mc_req_ready     (mc_req_ready[2:0]),
         .mc_req_write     (mc_req_write[2:0]),
@@ -191,6 +193,7 @@ module trk_subsys #(
         .cfg_texture_min  (texture_min),
         .cfg_unique       (unique_ratio),
         .cfg_harris_min   (harris_min),
+        .cfg_path_cost_max (path_cost_max),
         .mc_req_valid     (mc_req_valid[5:3]),
         .mc_req_ready     (mc_req_ready[5:3]),
         .mc_req_write     (mc_req_write[5:3]),
@@ -292,6 +295,7 @@ module trk_subsys #(
         .texture_min      (texture_min),
         .unique_ratio     (unique_ratio),
         .harris_min       (harris_min),
+        .path_cost_max    (path_cost_max),
         .probe_sel        (probe_sel),
         .frame_count      (frame_count),
         .active_tracks    (active_tracks),

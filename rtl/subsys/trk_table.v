@@ -8,8 +8,8 @@
 module trk_table #(
     parameter FRAME_W     = 1280,
     parameter FRAME_H     = 720,
-    parameter MAX_TRACKS  = 1024,
-    parameter ADMIT_LIMIT = 14,
+    parameter MAX_TRACKS  = 1126,
+    parameter ADMIT_LIMIT = 19,
     parameter CAMERA      = 0,
     parameter [23:0] CAMERA_BASE = 24'h000000
 ) (
@@ -33,6 +33,7 @@ module trk_table #(
     input      [15:0] cfg_texture_min,
     input      [4:0]  cfg_unique,
     input      [30:0] cfg_harris_min,
+    input      [11:0] cfg_path_cost_max,
 
     // candidate table
     output            cand_rd_en,
@@ -56,6 +57,7 @@ module trk_table #(
     output     [19:0] job_abs0,
     output     [15:0] job_texture_min,
     output     [4:0]  job_unique,
+    output     [11:0] job_path_cost_max,
 
     // engine results
     input             res_valid,
@@ -220,6 +222,7 @@ module trk_table #(
     reg [19:0] q_abs0     [0:3];
     reg [15:0] q_texture  [0:3];
     reg [4:0]  q_unique   [0:3];
+    reg [11:0] q_path     [0:3];
     reg [2:0]  q_head;
     reg [2:0]  q_proc;
     reg [2:0]  q_tail;
@@ -238,18 +241,25 @@ module trk_table #(
     // Oldest frame still waiting for the pyramid to finish with its buffer
     reg        done_found;
     reg [1:0]  done_entry;
-    // First unprocessed entry that will produce a list and has no abort cause
+    // First entry still to write its header that will produce a list and has
+    // no abort cause, and whether a memory abort is among those entries
     reg        err_found;
     reg [1:0]  err_entry;
+    reg        memory_found;
     reg [2:0]  scan;
     integer    n;
     integer    m;
+
+    wire       busy_cur = state != S_INIT && state != S_IDLE;
+    wire       cur_open = busy_cur && pre_header;
+    wire [2:0] q_open   = q_proc + {2'd0, busy_cur && !pre_header};
 
     always @(*) begin
         done_found = 1'b0;
         done_entry = 2'd0;
         err_found = 1'b0;
         err_entry = 2'd0;
+        memory_found = 1'b0;
         for (n = 0; n < 4; n = n + 1) begin
             scan = q_head + n[2:0];
             if (scan != q_tail && !done_found && q_frame[scan[1:0]] &&
@@ -259,22 +269,36 @@ module trk_table #(
             end
         end
         for (n = 0; n < 4; n = n + 1) begin
-            scan = q_proc + n[2:0];
-            if ((q_tail - q_proc) > n[2:0] && !err_found &&
-                (!q_frame[scan[1:0]] || q_enabled[scan[1:0]]) &&
-                !q_link[scan[1:0]] && !q_memory[scan[1:0]]) begin
-                err_found = 1'b1;
-                err_entry = scan[1:0];
+            scan = q_open + n[2:0];
+            if ((q_tail - q_open) > n[2:0]) begin
+                if (!err_found && (!q_frame[scan[1:0]] || q_enabled[scan[1:0]]) &&
+                    !q_link[scan[1:0]] && !q_memory[scan[1:0]]) begin
+                    err_found = 1'b1;
+                    err_entry = scan[1:0];
+                end
+                if (q_memory[scan[1:0]])
+                    memory_found = 1'b1;
             end
         end
     end
 
-    wire busy_cur   = state != S_INIT && state != S_IDLE;
-    wire err_to_cur = mem_err && busy_cur && pre_header && !q_link[cur] && !q_memory[cur];
-    wire err_to_q   = mem_err && !(busy_cur && pre_header) && err_found;
-    wire err_new    = mem_err && !(busy_cur && pre_header) && !err_found && !q_full;
-    wire loss_new   = frm_abort && !rx_open && !q_full && !err_new;
+    // Error and loss routing
+    // An error or a between-frames loss that cannot get an entry in this
+    // cycle is held, so that neither is ever dropped. An enabled frame that
+    // starts in that cycle takes the cause on itself.
+    reg        err_held;
+    reg        loss_held;
+
+    wire err_in     = mem_err || err_held;
+    wire loss_in    = (frm_abort && !rx_open) || loss_held;
+    wire err_to_cur = err_in && cur_open && !q_link[cur] && !q_memory[cur];
+    wire err_to_q   = err_in && !cur_open && err_found;
+    wire err_alone  = err_in && !cur_open && !err_found && !memory_found;
     wire start_new  = frm_start && !q_full;
+    wire start_take = start_new && cfg_enable;
+    wire cause_new  = !start_new && !q_full && (err_alone || loss_in);
+    wire err_new    = cause_new && err_alone;
+    wire loss_new   = cause_new && !err_alone;
     wire release_head = q_head != q_proc &&
                         (!q_frame[q_head[1:0]] || q_pyr_done[q_head[1:0]]);
     wire proc_step;
@@ -291,6 +315,8 @@ module trk_table #(
             q_head <= 3'd0;
             q_proc <= 3'd0;
             q_tail <= 3'd0;
+            err_held <= 1'b0;
+            loss_held <= 1'b0;
             rx_open <= 1'b0;
             rx_entry <= 2'd0;
             rx_capture <= 1'b0;
@@ -304,6 +330,7 @@ module trk_table #(
                 q_abs0[m] <= 20'd0;
                 q_texture[m] <= 16'd0;
                 q_unique[m] <= 5'd0;
+                q_path[m] <= 12'd0;
             end
         end else begin
             cand_release <= 1'b0;
@@ -338,16 +365,20 @@ module trk_table #(
                 q_memory[err_entry] <= 1'b1;
 
             // New entries, at most one a cycle
+            err_held <= err_alone && !start_take && !cause_new;
+            loss_held <= loss_in && !start_take && !cause_new;
+
             if (start_new) begin
                 q_frame[q_tail[1:0]] <= 1'b1;
                 q_enabled[q_tail[1:0]] <= cfg_enable;
-                q_link[q_tail[1:0]] <= 1'b0;
-                q_memory[q_tail[1:0]] <= 1'b0;
+                q_link[q_tail[1:0]] <= start_take && loss_in && !err_alone;
+                q_memory[q_tail[1:0]] <= start_take && err_alone;
                 q_pyr_done[q_tail[1:0]] <= 1'b0;
                 q_mem_done[q_tail[1:0]] <= 1'b0;
                 q_overrun[q_tail[1:0]] <= 1'b0;
                 q_texture[q_tail[1:0]] <= cfg_texture_min;
                 q_unique[q_tail[1:0]] <= cfg_unique;
+                q_path[q_tail[1:0]] <= cfg_path_cost_max;
                 q_tail <= q_tail + 1'b1;
                 rx_open <= 1'b1;
                 rx_entry <= q_tail[1:0];
@@ -385,6 +416,7 @@ module trk_table #(
     assign job_abs0        = q_abs0[cur];
     assign job_texture_min = q_texture[cur];
     assign job_unique      = q_unique[cur];
+    assign job_path_cost_max = q_path[cur];
 
     wire cur_abort = q_link[cur] || q_memory[cur];
 
@@ -1196,8 +1228,11 @@ module trk_table #(
                     end
 
                 // Records out, then the header
+                // An abort cause that reaches the list by this cycle keeps
+                // its header back, and the abort below takes over.
                 S_FLUSH:
-                    if (writer_idle && !rec_valid) begin
+                    if (writer_idle && !rec_valid && !err_to_cur &&
+                        !(cur_abort && !in_abort)) begin
                         writer_flush <= 1'b0;
                         pre_header <= 1'b0;
                         active_tracks <= in_abort ? 12'd0 : kept + seeded;
@@ -1316,6 +1351,8 @@ module trk_table #(
 
     assign job_par = list_number[0];
 
-    assign idle = state == S_IDLE && q_head == q_tail && writer_idle && !ring_pick;
+    // The release pulse must reach the pyramid before the gate may close
+    assign idle = state == S_IDLE && q_head == q_tail && writer_idle && !ring_pick &&
+                  !err_held && !loss_held && !cand_release;
 
 endmodule

@@ -35,13 +35,16 @@ module trk_table_ring (
     reg [15:0] last_frame;
 
     // LIST_LOCK holds one slot, so a new lock moves it
-    wire       lock_next = lock ? command[2] : locked;
+    wire       ack_locked = ack && locked && locked_slot == command[1:0];
+    wire       lock_next = lock ? command[2] : locked && !ack_locked;
     wire [1:0] lock_slot_next = lock ? command[1:0] : locked_slot;
     wire [3:0] closed = lock_next ? (4'b0001 << lock_slot_next) : 4'b0000;
 
     // Slot choice
-    // The lock register is taken as it will be after this cycle, so a lock
-    // that arrives with the pick wins.
+    // Locks and acknowledgements are taken as they will be after this cycle,
+    // so one that arrives with the pick applies first.
+    wire [3:0] acked = ack ? (4'b0001 << command[1:0]) : 4'b0000;
+    wire [3:0] still_full = full & ~acked;
     reg       free_found;
     reg [1:0] free_slot;
     reg       old_found;
@@ -72,7 +75,7 @@ module trk_table_ring (
         free_slot = 2'd0;
         for (i = 1; i <= 4; i = i + 1) begin
             probe = previous + i[1:0];
-            if (!free_found && !full[probe] && !closed[probe]) begin
+            if (!free_found && !still_full[probe] && !closed[probe]) begin
                 free_found = 1'b1;
                 free_slot = probe;
             end
@@ -81,9 +84,9 @@ module trk_table_ring (
         old_found = 1'b0;
         old_slot = 2'd0;
         for (i = 0; i < 4; i = i + 1) begin
-            oldest = full[i] && !closed[i];
+            oldest = still_full[i] && !closed[i];
             for (j = 0; j < 4; j = j + 1)
-                if (j != i && full[j] && !closed[j] && rank[2*j +: 2] < rank[2*i +: 2])
+                if (j != i && still_full[j] && !closed[j] && rank[2*j +: 2] < rank[2*i +: 2])
                     oldest = 1'b0;
             if (oldest && !old_found) begin
                 old_found = 1'b1;
@@ -140,7 +143,7 @@ module trk_table_ring (
                 locked_slot <= command[1:0];
             end
             if (ack) begin
-                if (locked && locked_slot == command[1:0])
+                if (ack_locked)
                     locked <= 1'b0;
                 if (!(writing && write_slot == command[1:0]) &&
                     !(pick && pick_ok && pick_slot == command[1:0]))

@@ -1,6 +1,6 @@
 // Track slot memory, banks of 512 words so that 1126 slots need three
 module trk_table_slots #(
-    parameter MAX_TRACKS = 1024,
+    parameter MAX_TRACKS = 1126,
     parameter DATA_W     = 70
 ) (
     input               clk,

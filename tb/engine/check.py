@@ -8,7 +8,9 @@ LIMIT = 320
 BACKWARD = (6, 7)          # BACK_BORDER, BACK_MISMATCH
 MEMORY_ERROR = 11
 BAND_OVERWRITE = 10
+NOT_UNIQUE = 5
 TRACK_AREA = 0x180000      # track patches written by the frame with job_par = 1
+BAND_DEPTH = 85            # level-0 rows held by the band
 
 
 def main():
@@ -24,13 +26,22 @@ def main():
                         help="jobs run back to back: check the time between first band reads")
     parser.add_argument("--overwrites", action="store_true",
                         help="BAND_OVERWRITE may replace any result, and must appear")
+    parser.add_argument("--path-gate", action="store_true",
+                        help="some track must be rejected by the path cost alone")
+    parser.add_argument("--path-equal", action="store_true",
+                        help="some kept track must have a path cost equal to the threshold")
     args = parser.parse_args()
     data = args.data
+    config = {}
     with open(data + "/config.txt") as f:
-        fields = f.read().split()
-        if len(fields) != 2 or fields[0] != "cam_base":
-            raise SystemExit("check: FAIL unparsed config")
-        track_area = int(fields[1]) + TRACK_AREA
+        for line in f:
+            fields = line.split()
+            if not fields or fields[0] not in ("cam_base", "path_only", "path_equal") or fields[0] in config:
+                raise SystemExit("check: FAIL unparsed config line: %r" % line)
+            config[fields[0]] = [int(v) for v in fields[1:]]
+    if len(config) != 3 or len(config["cam_base"]) != 1:
+        raise SystemExit("check: FAIL incomplete config")
+    track_area = config["cam_base"][0] + TRACK_AREA
     expected = []
     with open(data + "/expect.txt") as f:
         for line in f:
@@ -38,7 +49,16 @@ def main():
             if len(fields) != 11:
                 raise SystemExit("check: FAIL unparsed expect line: %r" % line)
             expected.append(fields)
+    key_of_slot = {}
+    with open(data + "/jobs.txt") as f:
+        for line in f:
+            fields = line.split()
+            if len(fields) != 7:
+                raise SystemExit("check: FAIL unparsed job line: %r" % line)
+            key_of_slot[int(fields[0])] = int(fields[6])
     results, writes, end, failures, aborts, dispatches = [], {}, None, [], 0, []
+    # rows at the end of each job's last level-0 load, attached to its result
+    pending_guard, guards = {}, []
     with open(data + "/results.txt") as f:
         for line in f:
             fields = line.split()
@@ -46,6 +66,9 @@ def main():
                 continue
             if fields[0] == "R" and len(fields) == 11:
                 results.append([int(v) for v in fields[1:]])
+                guards.append(pending_guard.pop(results[-1][0], None))
+            elif fields[0] == "G" and len(fields) == 4:
+                pending_guard[int(fields[1])] = (int(fields[2]), fields[3] == "1")
             elif fields[0] == "W" and len(fields) == 3:
                 writes[int(fields[1])] = int(fields[2], 16)
             elif fields[0] == "E" and len(fields) == 4:
@@ -56,6 +79,8 @@ def main():
                 failures.append(line.strip())
             elif fields[0] == "A" and len(fields) in (3, 4):
                 aborts += fields[2] == "abort"
+                if fields[2] == "abort":
+                    pending_guard = {}
             
             else:
                 raise SystemExit("check: FAIL unparsed result line: %r" % line)
@@ -74,16 +99,35 @@ def main():
     overwrites = 0
 
     cycles = []
+    guard_checked = 0
     for index, (got, want) in enumerate(zip(results, expected)):
         slot, status, cx, cy, dx, dy, ix, iy, cost, used = got
         cycles.append(used)
         w_slot, w_status, w_cost = int(want[0]), int(want[1]), int(want[2])
         problems = []
+
+        # guard: written - depth >= oldest row, at the end of the level-0 load
+        guard = guards[index]
+        if status != MEMORY_ERROR and slot in key_of_slot:
+            if guard is None:
+                if status == BAND_OVERWRITE:
+                    problems.append("BAND_OVERWRITE without a level-0 load")
+            elif not guard[1]:
+                rows, _ = guard
+                oldest = max(8 * key_of_slot[slot] - 26, 0)
+                fired = rows - BAND_DEPTH >= oldest
+                guard_checked += 1
+                if fired != (status == BAND_OVERWRITE):
+                    problems.append("status %d with %d rows written and oldest row %d"
+                                    % (status, rows, oldest))
+
         address = track_area + 256 * slot
         if status == BAND_OVERWRITE and args.overwrites:
             overwrites += 1
             if writes.pop(address, None) is not None:
                 problems.append("patch written for BAND_OVERWRITE")
+            if problems:
+                errors.append("job %d slot %d (%s): %s" % (index, w_slot, want[9], "; ".join(problems)))
             continue
         if status == MEMORY_ERROR and args.memory_errors:
             memory_errors += 1
@@ -125,6 +169,17 @@ def main():
     if memory_errors != args.memory_errors:
         errors.append("%d MEMORY_ERROR results, expected %d" % (memory_errors, args.memory_errors))
 
+    # Path cost gate, on the results compared above
+    status_of = {got[0]: got[1] for got in results}
+    path_only = [slot for slot in config["path_only"] if status_of.get(slot) == NOT_UNIQUE]
+    path_equal = [slot for slot in config["path_equal"] if status_of.get(slot) == 0]
+    print("check: %d of %d tracks rejected by the path cost alone, %d of %d kept on the threshold" % (
+        len(path_only), len(config["path_only"]), len(path_equal), len(config["path_equal"])))
+    if args.path_gate and not path_only:
+        errors.append("no track rejected by the path cost alone")
+    if args.path_equal and not path_equal:
+        errors.append("no track kept with its path cost on the threshold")
+
     if args.interval:
         # jobs of one stripe after the first run at the engine's own pace
         keys = []
@@ -140,6 +195,7 @@ def main():
                 errors.append("interval %d between first band reads, over %d" % (max(gaps), LIMIT))
     if cycles:
         ordered = sorted(cycles)
+        print("check: %d guard decisions checked" % guard_checked)
         print("check: %d results, cycles a track min %d median %d max %d" % (
             len(cycles), ordered[0], ordered[len(ordered) // 2], ordered[-1]))
     for line in errors[:40]:

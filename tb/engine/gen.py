@@ -9,7 +9,7 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 
 from model.trk_model import (  # noqa: E402
-    Pyramid, coarse_image, match_tracks, patch_bytes, track_result,
+    NOT_UNIQUE, Pyramid, coarse_image, match_tracks, patch_bytes, track_result,
 )
 
 PREV_PARITY = 0          # frame N-1 slot; the job carries job_par = 1
@@ -71,6 +71,8 @@ def main():
     parser.add_argument("--shift", type=float, nargs=2, default=(2.375, -1.625))
     parser.add_argument("--texture-min", type=int, default=400)
     parser.add_argument("--unique", type=int, default=13)
+    parser.add_argument("--path-cost-max", default="560",
+                        help="PATH_COST_MAX, or 'edge' for the path cost of a kept track")
     parser.add_argument("--cam-base", type=lambda v: int(v, 0), default=0)
     parser.add_argument("--plain", action="store_true", help="plain tracks only")
     parser.add_argument("--crowd", type=int, default=-1,
@@ -163,7 +165,15 @@ def main():
         xs = np.clip(R0[i, 0] + span, 0, width - 1)
         patches[i] = prev8[np.ix_(ys, xs)]
 
-    batch = match_tracks(prev, cur, patches, S, V, args.texture_min, args.unique)
+    # At 'edge' the threshold equals the path cost of a track that the other
+    # gates keep, so that track is kept on equality and a quarter are not
+    if args.path_cost_max == "edge":
+        open_batch = match_tracks(prev, cur, patches, S, V, args.texture_min, args.unique, 0xFFF)
+        kept = sorted(int(open_batch["path"][i]) for i in admitted if open_batch["status"][i] == 0)
+        path_cost_max = kept[3 * len(kept) // 4]
+    else:
+        path_cost_max = int(args.path_cost_max, 0)
+    batch = match_tracks(prev, cur, patches, S, V, args.texture_min, args.unique, path_cost_max)
 
     # Memory image: coarse slot and patches of frame N-1, 64-bit words
     memory = {}
@@ -223,11 +233,21 @@ def main():
                 result["d0"], mins, result["s"], result["E"], result["second"], result["b"], result["sb"],
                 result["trip"]))
 
+    # Tracks that only the path cost rejects, and kept ones on the threshold
+    unique = 16 * batch["best"] <= args.unique * batch["second"]
+    path_only = [i for i in admitted if batch["status"][i] == NOT_UNIQUE and unique[i]]
+    path_equal = [i for i in admitted if batch["status"][i] == 0 and batch["path"][i] == path_cost_max]
     with open(os.path.join(args.out, "config.txt"), "w") as f:
         f.write("cam_base %d\n" % args.cam_base)
+        f.write("path_only %s\n" % " ".join(str(i) for i in path_only))
+        f.write("path_equal %s\n" % " ".join(str(i) for i in path_equal))
+    with open(os.path.join(args.out, "path_cost_max.hex"), "w") as f:
+        f.write("%03x\n" % (path_cost_max & 0xFFF))
 
     statuses = np.bincount(batch["status"][admitted], minlength=12)
     print("gen: %d tracks, %d admitted, status counts %s" % (count, len(admitted), statuses.tolist()))
+    print("gen: PATH_COST_MAX %d, %d tracks rejected by the path cost alone, %d kept on the threshold"
+          % (path_cost_max, len(path_only), len(path_equal)))
 
 
 if __name__ == "__main__":

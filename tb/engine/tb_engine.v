@@ -60,7 +60,7 @@ module tb_engine;
     wire [7:0]  frm_seq = next_frame ? 8'd6 : 8'd5;
 
     // Ring positions of this frame, after one earlier frame of the same size
-    wire [6:0] base0 = (ABS_BASE) % 80;
+    wire [6:0] base0 = (ABS_BASE) % 85;
     wire [6:0] base1 = (ABS_BASE / 2) % 48;
     wire [6:0] base2 = (ABS_BASE / 4) % 24;
     wire [6:0] base3 = (ABS_BASE / 8) % 16;
@@ -103,7 +103,7 @@ module tb_engine;
         begin
             per_row = (level <= 1) ? 320 : (level == 2) ? 160 : 80;
             banks = (level == 0) ? 5 : (level == 1) ? 3 : 2;
-            depth = (level == 0) ? 80 : (level == 1) ? 48 : (level == 2) ? 24 : 16;
+            depth = (level == 0) ? 85 : (level == 1) ? 48 : (level == 2) ? 24 : 16;
             base = (level == 0) ? base0 : (level == 1) ? base1 : (level == 2) ? base2 : base3;
             rows = (level == 0) ? rows_l0 : (level == 1) ? rows_l1 : (level == 2) ? rows_l2 : rows_l3;
             position = (address / per_row) * banks + bank;
@@ -180,6 +180,7 @@ module tb_engine;
     reg  [15:0] job_vy = 0;
     reg         job_new = 0;
     reg  [6:0]  job_key = 0;
+    reg  [11:0] path_cost_max [0:0];
 
     always @(posedge clk)
         if (rst_n) begin
@@ -402,6 +403,7 @@ module tb_engine;
         .job_abs0        (ABS_BASE[19:0]),
         .job_texture_min (16'd400),
         .job_unique      (5'd13),
+        .job_path_cost_max (path_cost_max[0]),
         .res_valid       (res_valid),
         .res_ready       (res_ready),
         .res_slot        (res_slot),
@@ -458,6 +460,14 @@ module tb_engine;
                 $fdisplay(result_file, "D %0d", cycle);
             end
         end
+
+    // Rows of the frame at the end of every level-0 load, for the guard check.
+    // The engine samples the guard at the next edge, so a row that completes
+    // at that edge makes either outcome legal.
+    always @(negedge clk)
+        if (rst_n && dut.band_finish && dut.band_level == 2'd0)
+            $fdisplay(result_file, "G %0d %0d %0d", dut.slot, rows0,
+                      rows0 < FRAME_H && cycle + 1 >= frame_start && (cycle + 1 - frame_start) % LINE == LINE - 1);
 
     // Search trace, with +trace
     reg trace = 1'b0;
@@ -527,6 +537,7 @@ module tb_engine;
         $readmemh({data_dir, "/level1.hex"}, level1);
         $readmemh({data_dir, "/level2.hex"}, level2);
         $readmemh({data_dir, "/level3.hex"}, level3);
+        $readmemh({data_dir, "/path_cost_max.hex"}, path_cost_max);
         jobs_file = $fopen({data_dir, "/jobs.txt"}, "r");
         if (jobs_file == 0) begin
             $display("tb_engine: FAIL no jobs file");

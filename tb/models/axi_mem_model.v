@@ -83,6 +83,22 @@ module axi_mem_model #(
     integer reported;
     integer i;
 
+    // Placed errors
+    // error_at is a cycle count from time zero, as the benches count, and a
+    // bench may move it during the run. The response that goes out in that
+    // cycle, and in the error_count - 1 cycles after it, answers SLVERR: a
+    // write response, the head one early if none is due, or else the last
+    // beat of a read burst. Write responses are held for error_hold cycles
+    // before it, so that several are queued. With a write reserve, the last
+    // completed write keeps its response for up to that many cycles past its
+    // due time, until a later write completes, so that a placed error finds a
+    // response also in a quiet stretch.
+    integer clocks;
+    integer error_at, error_count, error_hold, errors_placed, write_reserve;
+    integer header_camera, header_list;
+    integer headers [0:1];
+    reg     forcing, holding, forced, header_hit;
+
     initial begin
         rng = 1;
         cycle = 0;
@@ -95,7 +111,20 @@ module axi_mem_model #(
         beats_written = 0;
         for (i = 0; i < WORDS; i = i + 1)
             tag[i] = 32'd0;
+        clocks = 0;
+        errors_placed = 0;
+        headers[0] = 0;
+        headers[1] = 0;
+        if (!$value$plusargs("mem_error_at=%d", error_at)) error_at = -1;
+        if (!$value$plusargs("mem_error_count=%d", error_count)) error_count = 1;
+        if (!$value$plusargs("mem_error_hold=%d", error_hold)) error_hold = 0;
+        if (!$value$plusargs("mem_write_reserve=%d", write_reserve)) write_reserve = 0;
+        if (!$value$plusargs("mem_header_error_camera=%d", header_camera)) header_camera = -1;
+        if (!$value$plusargs("mem_header_error_list=%d", header_list)) header_list = -1;
     end
+
+    always @(posedge clk)
+        clocks <= clocks + 1;
 
     // Initial contents, from the bench
     task preload;
@@ -305,9 +334,18 @@ module axi_mem_model #(
                     ((!awaddr[22] && locked0[2] && awaddr[16:15] == locked0[1:0]) ||
                      (awaddr[22] && locked1[2] && awaddr[16:15] == locked1[1:0])))
                     violation("write into a locked list slot", awaddr);
+                // list header: offset 0 of a slot in the camera's ring
+                header_hit = 1'b0;
+                if (awaddr[21:17] == 5'b11000 && awaddr[14:0] == 15'd0) begin
+                    header_hit = header_camera == awaddr[22] && headers[awaddr[22]] == header_list;
+                    headers[awaddr[22]] = headers[awaddr[22]] + 1;
+                    if (header_hit)
+                        $display("NOTE mem: SLVERR on camera %0d header write %0d at 0x%06x, cycle %0d",
+                                 awaddr[22], header_list, awaddr, clocks);
+                end
                 aw_address[aw_tail] = awaddr;
                 aw_length[aw_tail] = awlen;
-                aw_error[aw_tail] = write_error_pending;
+                aw_error[aw_tail] = write_error_pending || header_hit;
                 if (write_error_pending)
                     $display("NOTE mem: SLVERR on the write burst at 0x%06x, cycle %0d", awaddr, cycle);
                 write_error_pending = 1'b0;
@@ -352,11 +390,17 @@ module axi_mem_model #(
             end
 
             // Write response
-            if (b_count > 0 && b_due[b_head] <= cycle && !chance(b_gap)) begin
+            forcing = error_at >= 0 && clocks + 1 >= error_at && clocks + 1 < error_at + error_count;
+            holding = error_at >= 0 && clocks + 1 >= error_at - error_hold && clocks + 1 < error_at;
+            forced = 1'b0;
+            if (b_count > 0 && (forcing || (!holding && b_due[b_head] <= cycle &&
+                                            (b_count > 1 || b_due[b_head] + write_reserve <= cycle) &&
+                                            !chance(b_gap)))) begin
                 bvalid <= 1'b1;
-                bresp <= b_error[b_head] ? 2'b10 : 2'b00;
-                if (b_error[b_head])
+                bresp <= (b_error[b_head] || forcing) ? 2'b10 : 2'b00;
+                if (b_error[b_head] || forcing)
                     error_responses <= error_responses + 1;
+                forced = forcing;
                 // the response is taken at the next edge, since bready is high
                 b_head = (b_head + 1) % QUEUE;
                 b_count = b_count - 1;
@@ -388,6 +432,12 @@ module axi_mem_model #(
                 rdata <= memory[word];
                 rresp <= ar_error[ar_head] ? 2'b10 : 2'b00;
                 rlast <= r_beat == ar_length[ar_head];
+                if (forcing && !forced && r_beat == ar_length[ar_head]) begin
+                    rresp <= 2'b10;
+                    forced = 1'b1;
+                    if (!ar_error[ar_head])
+                        error_responses <= error_responses + 1;
+                end
                 beats_read = beats_read + 1;
                 if (FRAME_CHECKS && address[21:19] < 3'd6) begin
                     want = expected_frame(address[23:0]);
@@ -410,6 +460,13 @@ module axi_mem_model #(
             end else begin
                 rvalid <= 1'b0;
                 rlast <= 1'b0;
+            end
+
+            if (forcing) begin
+                if (forced)
+                    errors_placed = errors_placed + 1;
+                else
+                    violation("no response to carry the placed error in cycle", clocks + 1);
             end
 
             // Address and data ready

@@ -14,7 +14,9 @@ sys.path.insert(0, ROOT)
 from model.trk_model import pyramid, cell_candidates  # noqa: E402
 
 CAM_BASE = 0x400000
-DEPTH = (80, 48, 24, 16)
+DEPTH = (85, 48, 24, 16)
+# a patch of cell row j must be out before row 24 j + LAST_SAFE_ROW completes
+LAST_SAFE_ROW = DEPTH[0] - 7
 CELL_W, CELL_H = 32, 24
 
 
@@ -65,6 +67,7 @@ class Failure(Exception):
 
 OVERLOAD = False
 LATE_PATCHES = False
+BAND_LATE = False
 
 
 def split_epochs(log_path):
@@ -380,7 +383,7 @@ def check_epoch(lines, frames, width, height, harris_min, first, last, expect_st
     else:
         # Every dropped tile row and late patch must pulse overrun once. A patch with
         # wrong data or none at all was surely read late or skipped; one whose last beat
-        # left after row 24j + 73 was complete may have been read late.
+        # left after row 24j + LAST_SAFE_ROW was complete may have been read late.
         wrong = [burst[0] for burst in patch_bursts if not burst[4]] + [key[0] for key in missing]
         late = timing["possibly_late"]
         lowest = len(dropped_rows) + len(wrong)
@@ -389,6 +392,9 @@ def check_epoch(lines, frames, width, height, harris_min, first, last, expect_st
             fail("the writer never fell behind, though memory was starved")
         if LATE_PATCHES and len(late) + len(missing) == 0:
             fail("no patch was late, so the case does not test the overrun of a patch")
+        if BAND_LATE and not late:
+            fail("no patch was out after row 24j + %d, so the case does not test the band deadline"
+                 % LAST_SAFE_ROW)
         if not lowest <= figures["overruns"] <= highest:
             fail("overrun pulsed %d times for %d dropped tile rows and %d to %d late patches"
                  % (figures["overruns"], len(dropped_rows), len(wrong), len(late) + len(missing)))
@@ -398,10 +404,10 @@ def check_epoch(lines, frames, width, height, harris_min, first, last, expect_st
             if flag != surely and not (flag and maybe):
                 fail("frame %d gave frm_overrun %d with its memory done" % (seq, flag))
         summary = ("frames %d complete %d, overruns %d, dropped tile rows %d, patches %d: "
-                   "%d wrong, %d missing, %d out after row 24j + 73, frames flagged %s"
+                   "%d wrong, %d missing, %d out after row 24j + %d, frames flagged %s"
                    % (len(start_order), len(good), figures["overruns"], len(dropped_rows),
                       len(patch_bursts), len(wrong) - len(missing), len(missing), len(late),
-                      mem_done))
+                      LAST_SAFE_ROW, mem_done))
         return errors, summary, final, len(aborts)
 
     # candidate tables, one dump per memory done in frame order
@@ -438,8 +444,8 @@ def patch_timing(patch_bursts, starts, start_order, row_last, width, height, fai
     Patch i of cell row j may start once 24 (i + 1) <= (W / 32) (n - n_j + 1), with n
     the frame's complete rows and n_j = 24 j + 30. After the last row n goes on one row
     every P cycles, P being the time between the last two rows. Row 24 j - 6 is replaced
-    by row 24 j + 74, counted across frames, which may come in once row 24 j + 73 is
-    complete."""
+    by row 24 j - 6 + DEPTH[0] (24 j + 79), counted across frames, which may come in once
+    row 24 j + 78 is complete."""
     cells_x = width // CELL_W
     last_beats = {}
     for (frame, row), cycle in row_last.items():
@@ -475,14 +481,14 @@ def patch_timing(patch_bursts, starts, start_order, row_last, width, height, fai
             early.append("frame %d cell row %d patch %d started at cycle %d with %d rows in, "
                          "before the pacing rule allows" % (seq, j, i, offered, rows_in))
         latest = rows_in - ready if latest is None else max(latest, rows_in - ready)
-        deadline = complete_at.get(starts[seq]["abs0"] + CELL_H * j + 73)
+        deadline = complete_at.get(starts[seq]["abs0"] + CELL_H * j + LAST_SAFE_ROW)
         if deadline is None:
             continue
         if finished > deadline:
             possibly_late.append(seq)
             late.append("frame %d cell row %d patch %d (offered at cycle %d, last beat at %d) was "
                         "not out of the band when row %d was complete at cycle %d"
-                        % (seq, j, i, offered, finished, CELL_H * j + 73, deadline))
+                        % (seq, j, i, offered, finished, CELL_H * j + LAST_SAFE_ROW, deadline))
     for message in early[:4]:
         fail(message)
     if len(early) > 4:
@@ -514,13 +520,17 @@ def main():
                              "pulse overrun, and memory data only tell which patches were late")
     parser.add_argument("--late-patches", action="store_true",
                         help="with --overload, the case must make some patches late")
+    parser.add_argument("--band-late", action="store_true",
+                        help="with --overload, some patch must still be going out when its "
+                             "band deadline passes")
     parser.add_argument("plusargs", nargs="*")
     args = parser.parse_args()
     args.sim = os.path.abspath(args.sim)
     args.work = os.path.abspath(args.work)
-    global OVERLOAD, LATE_PATCHES
+    global OVERLOAD, LATE_PATCHES, BAND_LATE
     OVERLOAD = args.overload
     LATE_PATCHES = args.late_patches
+    BAND_LATE = args.band_late
 
     os.makedirs(args.work, exist_ok=True)
     frames = make_frames(args.width, args.height, args.frames, args.seed, args.style)

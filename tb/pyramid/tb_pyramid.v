@@ -22,6 +22,7 @@ module tb_pyramid;
     integer line_gap;
     integer frame_gap;
     integer mem_stall;
+    integer mem_ready_pm;
     integer harris_value;
     integer lost_frame;
     integer lost_line;
@@ -37,6 +38,7 @@ module tb_pyramid;
     integer mem_errors = 0;
     integer overruns = 0;
     integer max_cycles;
+    integer drain_cycles;
     integer log_file;
     integer cycle = 0;
     integer errors = 0;
@@ -286,8 +288,14 @@ module tb_pyramid;
             errors = errors + 1;
         end
     end else begin
-        mc_req_ready <= ($random(seed) % 100 + 100) % 100 >= mem_stall;
-        mc_wready    <= ($random(seed) % 100 + 100) % 100 >= mem_stall;
+        // +mem_ready_pm gives the ready rate per mille, for rates below 1 %
+        if (mem_ready_pm >= 0) begin
+            mc_req_ready <= ($random(seed) % 1000 + 1000) % 1000 < mem_ready_pm;
+            mc_wready    <= ($random(seed) % 1000 + 1000) % 1000 < mem_ready_pm;
+        end else begin
+            mc_req_ready <= ($random(seed) % 100 + 100) % 100 >= mem_stall;
+            mc_wready    <= ($random(seed) % 100 + 100) % 100 >= mem_stall;
+        end
         mc_wdone     <= 1'b0;
 
         // a burst starts when its request is first offered
@@ -416,7 +424,7 @@ module tb_pyramid;
                         errors = errors + 1;
                     end
                     // entry: (frame seq, row, ring position)
-                    depth = lvl == 0 ? 80 : lvl == 1 ? 48 : lvl == 2 ? 24 : 16;
+                    depth = lvl == 0 ? 85 : lvl == 1 ? 48 : lvl == 2 ? 24 : 16;
                     q = (base_now[7 * lvl +: 7] + rows_seen[lvl]) % depth;
                     row_q[lvl][row_tail[lvl] % 128] = {seq_now, rows_seen[lvl][9:0], 7'd0, q[6:0]};
                     row_tail[lvl] = row_tail[lvl] + 1;
@@ -516,6 +524,7 @@ module tb_pyramid;
         if (!$value$plusargs("line_gap=%d", line_gap)) line_gap = 8;
         if (!$value$plusargs("frame_gap=%d", frame_gap)) frame_gap = 1;
         if (!$value$plusargs("mem_stall=%d", mem_stall)) mem_stall = 30;
+        if (!$value$plusargs("mem_ready_pm=%d", mem_ready_pm)) mem_ready_pm = -1;
         if (!$value$plusargs("harris_min=%d", harris_value)) harris_value = 20000;
         if (!$value$plusargs("lost_frame=%d", lost_frame)) lost_frame = -1;
         if (!$value$plusargs("lost_line=%d", lost_line)) lost_line = 40;
@@ -526,6 +535,7 @@ module tb_pyramid;
         if (!$value$plusargs("reset_line=%d", reset_line)) reset_line = 48;
         if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = FRAMES * FRAME_H * 2500 + 400000;
         if (!$value$plusargs("error_burst=%d", error_burst)) error_burst = -1;
+        if (!$value$plusargs("drain=%d", drain_cycles)) drain_cycles = 200000;
         if (!$value$plusargs("frames=%s", frames_path)) frames_path = "frames.hex";
         if (!$value$plusargs("log=%s", log_path)) log_path = "tb.log";
         log_file = $fopen(log_path, "w");
@@ -561,7 +571,7 @@ module tb_pyramid;
         end
 
         // wait for every frame's memory writes
-        limit = cycle + 200000;
+        limit = cycle + drain_cycles;
         while (cycle < limit && (mem_done_count + abort_count < expect_events || cand_cell != -1 || done_head != done_tail))
             @(posedge clk);
         idle(100);

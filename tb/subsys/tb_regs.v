@@ -34,6 +34,7 @@ module tb_regs;
     wire [15:0] texture_min, evt_frame;
     wire [4:0]  unique_ratio;
     wire [30:0] harris_min;
+    wire [11:0] path_cost_max;
     wire [3:0]  probe_sel, evt_flags;
     wire        evt_valid, evt_camera;
     wire [1:0]  evt_slot;
@@ -55,7 +56,7 @@ module tb_regs;
         .apb_paddr(paddr), .apb_pwdata(pwdata), .apb_prdata(prdata),
         .apb_pready(pready), .apb_pslverr(pslverr), .irq(irq),
         .cam_enable(cam_enable), .texture_min(texture_min), .unique_ratio(unique_ratio),
-        .harris_min(harris_min), .probe_sel(probe_sel),
+        .harris_min(harris_min), .path_cost_max(path_cost_max), .probe_sel(probe_sel),
         .frame_count(frame_count), .active_tracks(active_tracks), .overloads(overloads),
         .overwrites(overwrites), .losses(losses), .overruns(overruns), .list_state(list_state),
         .last_list(last_list), .list_lock(list_lock), .list_ack(list_ack),
@@ -209,6 +210,7 @@ module tb_regs;
             check_register("HARRIS_MIN", 12'h018, 32'd20000);
             check_register("CAPACITY", 12'h01C, (32'd15 << 16) | 32'd1024);
             check_register("PROBE_SEL", 12'h020, 32'd0);
+            check_register("PATH_COST_MAX", 12'h024, 32'd560);
             check_register("LIST_LOCK 0", 12'h118, 32'd0);
             check_register("LIST_ACK 0", 12'h11C, 32'd0);
             check_register("LIST_LOCK 1", 12'h198, 32'd0);
@@ -218,6 +220,7 @@ module tb_regs;
             expect32("unique_ratio", {27'd0, unique_ratio}, 32'd9);
             expect32("harris_min", {1'b0, harris_min}, 32'd20000);
             expect32("probe_sel", {28'd0, probe_sel}, 32'd0);
+            expect32("path_cost_max", {20'd0, path_cost_max}, 32'd560);
             expect32("irq", {31'd0, irq}, 32'd0);
             expect32("evt_valid", {31'd0, evt_valid}, 32'd0);
         end
@@ -344,24 +347,30 @@ module tb_regs;
         write_register(12'h014, 32'hffff_ffff);
         write_register(12'h018, 32'hffff_ffff);
         write_register(12'h020, 32'hffff_ffff);
+        write_register(12'h024, 32'hffff_ffff);
         check_register("CTRL ones", 12'h004, 32'h3);
         check_register("IRQ_ENABLE ones", 12'h00C, 32'h1f);
         check_register("TEXTURE_MIN ones", 12'h010, 32'hffff);
         check_register("UNIQUE_RATIO ones", 12'h014, 32'h1f);
         check_register("HARRIS_MIN ones", 12'h018, 32'h7fff_ffff);
         check_register("PROBE_SEL ones", 12'h020, 32'hf);
+        check_register("PATH_COST_MAX ones", 12'h024, 32'hfff);
+        expect32("path_cost_max out", {20'd0, path_cost_max}, 32'hfff);
         expect32("harris_min out", {1'b0, harris_min}, 32'h7fff_ffff);
         write_register(12'h004, 32'h2);
         write_register(12'h010, 32'h1234);
         write_register(12'h014, 32'hd);
         write_register(12'h018, 32'h0765_4321);
         write_register(12'h020, 32'h5);
+        write_register(12'h024, 32'h2a7);
         write_register(12'h00C, 32'h0);
         check_register("CTRL", 12'h004, 32'h2);
         check_register("TEXTURE_MIN", 12'h010, 32'h1234);
         check_register("UNIQUE_RATIO", 12'h014, 32'hd);
         check_register("HARRIS_MIN", 12'h018, 32'h0765_4321);
         check_register("PROBE_SEL", 12'h020, 32'h5);
+        check_register("PATH_COST_MAX", 12'h024, 32'h2a7);
+        expect32("path_cost_max out", {20'd0, path_cost_max}, 32'h2a7);
         expect32("outputs", {cam_enable, texture_min, unique_ratio, probe_sel},
                  {2'd2, 16'h1234, 5'd13, 4'd5});
         expect32("harris_min out", {1'b0, harris_min}, 32'h0765_4321);
@@ -418,7 +427,7 @@ module tb_regs;
         // Unmapped addresses
         for (i = 0; i < 41; i = i + 1)
             snapshot[i] = 32'd0;
-        check_unmapped(12'h024);
+        check_unmapped(12'h028);
         check_unmapped(12'h07C);
         check_unmapped(12'h080);
         check_unmapped(12'h0FC);
@@ -434,6 +443,7 @@ module tb_regs;
         check_register("TEXTURE_MIN after unmapped", 12'h010, 32'h1234);
         check_register("HARRIS_MIN after unmapped", 12'h018, 32'h0765_4321);
         check_register("PROBE_SEL after unmapped", 12'h020, 32'h5);
+        check_register("PATH_COST_MAX after unmapped", 12'h024, 32'h2a7);
         check_register("IRQ_ENABLE after unmapped", 12'h00C, 32'h0);
 
         // IRQ_STATUS sources, W1C and irq

@@ -37,7 +37,7 @@ module tb_subsys_frame;
     wire [71:0] dbg_data;
     wire        dbg_valid;
 
-    trk_subsys #(.FRAME_W(FRAME_W), .FRAME_H(FRAME_H), .MAX_TRACKS(1024)) dut (
+    trk_subsys #(.FRAME_W(FRAME_W), .FRAME_H(FRAME_H), .MAX_TRACKS(1126)) dut (
         .clk(clk), .rst_n(rst_n), .pclk_en(pclk_en), .irq(irq),
         .cam0_valid(cam0_valid), .cam0_ready(cam0_ready), .cam0_data(cam0_data),
         .cam0_sof(cam0_sof), .cam0_eol(cam0_eol), .cam0_lost(1'b0),

@@ -35,7 +35,7 @@ module tb_subsys_smoke;
     wire [71:0] dbg_data;
     wire        dbg_valid;
 
-    trk_subsys #(.FRAME_W(1280), .FRAME_H(96), .MAX_TRACKS(1024)) dut (
+    trk_subsys #(.FRAME_W(1280), .FRAME_H(96), .MAX_TRACKS(1126)) dut (
         .clk(clk), .rst_n(rst_n), .pclk_en(pclk_en), .irq(irq),
         .cam0_valid(cam0_valid), .cam0_ready(cam0_ready), .cam0_data(cam0_data),
         .cam0_sof(cam0_sof), .cam0_eol(cam0_eol), .cam0_lost(cam0_lost),
@@ -174,7 +174,7 @@ module tb_subsys_smoke;
         if (sampled_data !== 32'h54524B01 || sampled_error)
             fail("ID in the first access after reset");
         apb(1'b0, 12'h01C, 32'd0);
-        if (sampled_data !== 32'h000E_0400)
+        if (sampled_data !== 32'h0013_0466)
             fail("CAPACITY");
 
         // Disable both cameras, the gates must close

@@ -36,6 +36,28 @@ def read_jobs(path):
     return jobs
 
 
+def read_rows(path, width):
+    rows = []
+    with open(path) as f:
+        for line in f:
+            fields = [int(v) for v in line.split()]
+            if len(fields) != width:
+                raise SystemExit("FAIL: unparsed line %r in %s" % (line, path))
+            rows.append(tuple(fields))
+    return rows
+
+
+def read_needs(path):
+    needs = []
+    with open(path) as f:
+        for line in f:
+            fields = line.split()
+            if len(fields) != 2:
+                raise SystemExit("FAIL: unparsed line %r in %s" % (line, path))
+            needs.append((fields[0], int(fields[1])))
+    return needs
+
+
 def main():
     case = sys.argv[1]
     failures = 0
@@ -79,6 +101,52 @@ def main():
                     print("  job %d: expected %s got %s" % (j, a, b))
                     break
         checked += len(jobs)
+
+    want_seeds = read_rows(case + "/seeds_expected.txt", 4)
+    have_seeds = read_rows(case + "/seeds_rtl.txt", 16)
+    # A frame that an error aborts after its seed selection has a selection in
+    # the RTL only, so selections are matched by frame in order.
+    matched = []
+    rows = iter(have_seeds)
+    for want in want_seeds:
+        have = next((row for row in rows if row[0] == want[0] % 256), None)
+        if have is None:
+            print("FAIL: no seed selection for frame %d" % want[0])
+            failures += 1
+            break
+        matched.append((want, have))
+    for want, have in matched:
+        frame, free, first, second = want
+        if (have[2], have[3], have[4], have[5]) != (free, first, second, first + second):
+            print("FAIL: seeding of frame %d: expected %d free, %d + %d taken, got %d free, "
+                  "%d + %d taken, %d seeded" % (frame, free, first, second, have[2], have[3],
+                                                have[4], have[5]))
+            failures += 1
+
+    # Seeding that the case must reach. An abort row is the pass (3 for a
+    # take pass) and round (1 for the second) in which the memory error came.
+    aborts = read_rows(case + "/seed_aborts_rtl.txt", 2)
+    coverage = {
+        "abort_marking": aborts.count((3, 0)),
+        "abort_final": aborts.count((3, 1)),
+        "second_round": sum(row[4] > 0 for row in have_seeds),
+        "second_refused": sum(row[8] > 0 for row in have_seeds),
+        "count_only": sum(row[6] == 1 for row in have_seeds),
+        "first_only": sum(row[6] == 3 for row in have_seeds),
+        "top_slot": max([row[9] for row in have_seeds] + [-1]),
+    }
+    for name, least in read_needs(case + "/needs.txt"):
+        if coverage[name] < least:
+            print("FAIL: %s is %d, the case needs %d" % (name, coverage[name], least))
+            failures += 1
+    longest = {}
+    for row in have_seeds:
+        longest[row[6]] = max(longest.get(row[6], 0), row[1])
+    print("seeding: %d selections, %d with second-round takes, %d with second-round "
+          "refusals, top slot %d; longest by passes %s" % (
+              len(have_seeds), coverage["second_round"], coverage["second_refused"],
+              coverage["top_slot"],
+              ", ".join("%d: %d cycles" % item for item in sorted(longest.items()))))
 
     words = sum(len(l[3]) for l in expected)
     if failures:

@@ -16,7 +16,11 @@ module tb_table;
     // Event kinds and ring operations, as in gen.py
     localparam K_FRAME = 0, K_LOST_MID = 1, K_LOST_AFTER = 2, K_MEMERR_MID = 3,
                K_MEMERR_IDLE = 4, K_DISABLED = 5, K_RESET = 6;
-    localparam OP_NONE = 0, OP_LOCK = 1, OP_UNLOCK = 2, OP_LOCK_AT_START = 3;
+    localparam K_HDR_AFTER = 7, K_HDR_ERR = 8, K_ERR_AT_START = 9, K_ERR_BEFORE_START = 10,
+               K_ERR_AT_START_DISABLED = 11, K_ERR_TRIPLE = 12, K_ERR_PRE_ISSUE = 13,
+               K_ERR_ISSUE = 14, K_LOSS_ERR_IDLE = 15, K_LOSS_ERR_OPEN = 16, K_QUEUE_FULL = 17;
+    localparam OP_NONE = 0, OP_LOCK = 1, OP_UNLOCK = 2, OP_LOCK_AT_START = 3,
+               OP_ACK_AT_START = 4;
 
     reg clk = 1'b0;
     reg rst_n = 1'b0;
@@ -40,6 +44,7 @@ module tb_table;
     reg  [15:0] cfg_texture_min = 16'd400;
     reg  [4:0]  cfg_unique = 5'd13;
     reg  [30:0] cfg_harris_min = 31'd20000;
+    reg  [11:0] cfg_path_cost_max = 12'd560;
     wire        cand_rd_en;
     wire [10:0] cand_rd_cell;
     reg  [18:0] cand_rd_data = 19'd0;
@@ -59,6 +64,7 @@ module tb_table;
     wire [19:0] job_abs0;
     wire [15:0] job_texture_min;
     wire [4:0]  job_unique;
+    wire [11:0] job_path_cost_max;
     reg         res_valid = 1'b0;
     wire        res_ready;
     reg  [10:0] res_slot = 11'd0;
@@ -83,7 +89,18 @@ module tb_table;
     wire        mc_wlast;
     reg         mc_wdone = 1'b0;
     reg         mc_werr = 1'b0;
-    reg         mem_err = 1'b0;
+    reg         mem_err_task = 1'b0;
+    reg         mem_err_watch = 1'b0;
+    reg         mem_err_header = 1'b0;
+    wire        mem_err = mem_err_task || mem_err_watch || mem_err_header;
+    reg         header_error_armed = 1'b0;
+    reg         header_hold = 1'b0;
+    reg         pre_issue_armed = 1'b0;
+    reg         issue_armed = 1'b0;
+    integer     watch_hits = 0;
+    integer     header_errors = 0;
+    integer     header_issue_due = 0;
+    integer     header_errors_due = 0;
     reg         list_lock = 1'b0;
     reg         list_ack = 1'b0;
     reg  [2:0]  list_command = 3'd0;
@@ -113,13 +130,14 @@ module tb_table;
         .frm_end(frm_end), .frm_mem_done(frm_mem_done), .frm_overrun(1'b0), .frm_abort(frm_abort),
         .frm_par(frm_par), .frm_harris_min(frm_harris_min),
         .cfg_enable(cfg_enable), .cfg_texture_min(cfg_texture_min), .cfg_unique(cfg_unique),
-        .cfg_harris_min(cfg_harris_min),
+        .cfg_harris_min(cfg_harris_min), .cfg_path_cost_max(cfg_path_cost_max),
         .cand_rd_en(cand_rd_en), .cand_rd_cell(cand_rd_cell), .cand_rd_data(cand_rd_data),
         .cand_release(cand_release),
         .job_valid(job_valid), .job_ready(job_ready), .job_slot(job_slot), .job_sx(job_sx),
         .job_sy(job_sy), .job_vx(job_vx), .job_vy(job_vy), .job_new(job_new),
         .job_key(job_key), .job_seq(job_seq), .job_par(job_par), .job_base(job_base),
         .job_abs0(job_abs0), .job_texture_min(job_texture_min), .job_unique(job_unique),
+        .job_path_cost_max(job_path_cost_max),
         .res_valid(res_valid), .res_ready(res_ready), .res_slot(res_slot),
         .res_status(res_status), .res_cx(res_cx), .res_cy(res_cy), .res_dx(res_dx),
         .res_dy(res_dy), .res_ix(res_ix), .res_iy(res_iy), .res_cost(res_cost),
@@ -141,7 +159,7 @@ module tb_table;
     reg [95:0] results [0:RESULTS-1];
     reg [39:0] offsets [0:FRAMES-1];
     reg [1023:0] dir;
-    integer log_file, job_file;
+    integer log_file, job_file, seed_file, seed_abort_file;
 
     initial begin
         if (!$value$plusargs("dir=%s", dir)) begin
@@ -153,6 +171,8 @@ module tb_table;
         $readmemh({dir, "/offsets.hex"}, offsets);
         log_file = $fopen({dir, "/lists_rtl.txt"}, "w");
         job_file = $fopen({dir, "/jobs_rtl.txt"}, "w");
+        seed_file = $fopen({dir, "/seeds_rtl.txt"}, "w");
+        seed_abort_file = $fopen({dir, "/seed_aborts_rtl.txt"}, "w");
     end
 
     // ------------------------------------------------------------------
@@ -274,6 +294,8 @@ module tb_table;
     integer bursts = 0;
     integer beat = 0;
     integer done_delay [0:15];
+    reg     done_header [0:15];
+    reg     is_header;
     integer done_count = 0;
     integer outstanding = 0;
     reg locked = 1'b0;
@@ -285,6 +307,7 @@ module tb_table;
         mc_wready <= ($random % 4) != 0;
         mc_wdone <= 1'b0;
         mc_werr <= 1'b0;
+        mem_err_header <= 1'b0;
 
         if (mc_req_valid && mc_req_ready) begin
             offset = mc_req_addr - 24'h300000;
@@ -319,6 +342,7 @@ module tb_table;
                 errors = errors + 1;
             end
             if (beat == burst_beats[0]) begin
+                is_header = burst_base[0] % 4096 == 0 && burst_beats[0] == 1;
                 for (k = 0; k < 15; k = k + 1) begin
                     burst_base[k] = burst_base[k+1];
                     burst_beats[k] = burst_beats[k+1];
@@ -326,6 +350,7 @@ module tb_table;
                 bursts = bursts - 1;
                 beat = 0;
                 done_delay[done_count] = 2 + ($random & 15);
+                done_header[done_count] = is_header;
                 done_count = done_count + 1;
             end
         end
@@ -333,10 +358,18 @@ module tb_table;
         if (done_count > 0) begin
             if (done_delay[0] > 0)
                 done_delay[0] = done_delay[0] - 1;
-            else begin
+            else if (!(done_header[0] && header_hold)) begin
                 mc_wdone <= 1'b1;
-                for (k = 0; k < 15; k = k + 1)
+                if (done_header[0] && header_error_armed) begin
+                    mc_werr <= 1'b1;
+                    mem_err_header <= 1'b1;
+                    header_error_armed <= 1'b0;
+                    header_errors = header_errors + 1;
+                end
+                for (k = 0; k < 15; k = k + 1) begin
                     done_delay[k] = done_delay[k+1];
+                    done_header[k] = done_header[k+1];
+                end
                 done_count = done_count - 1;
                 outstanding = outstanding - 1;
             end
@@ -382,6 +415,41 @@ module tb_table;
             collisions = collisions + 1;
     end
 
+    // Errors placed against the header issue of the list in S_FLUSH
+    always @(negedge clk) begin
+        mem_err_watch = 1'b0;
+        if (pre_issue_armed && dut.state == 12 && mc_wdone && !mc_werr &&
+            dut.u_writer.outstanding == 5'd1 && dut.u_writer.state == 3'd0 &&
+            dut.u_writer.count == 7'd0 && !dut.u_writer.high_pending &&
+            !(mc_req_valid && mc_req_ready) && !dut.rec_valid) begin
+            mem_err_watch = 1'b1;
+            pre_issue_armed = 1'b0;
+            watch_hits = watch_hits + 1;
+        end
+        if (issue_armed && dut.state == 12 && dut.writer_idle && !dut.rec_valid) begin
+            mem_err_watch = 1'b1;
+            issue_armed = 1'b0;
+            watch_hits = watch_hits + 1;
+        end
+    end
+
+    // Acknowledgement in the list-start cycle
+    reg ack_armed = 1'b0;
+    integer ack_arm_slot = 0;
+    integer ack_collisions = 0;
+    integer ack_collisions_due = 0;
+
+    always @(posedge clk) begin
+        if (ack_armed && dut.state == 1 && dut.q_proc != dut.q_tail && !dut.ring_pick) begin
+            list_ack <= 1'b1;
+            list_command <= {1'b0, ack_arm_slot[1:0]};
+            ack_armed = 1'b0;
+        end else if (list_ack && !ack_armed && dut.ring_pick)
+            list_ack <= 1'b0;
+        if (list_ack && dut.ring_pick)
+            ack_collisions = ack_collisions + 1;
+    end
+
     task command;
         input is_lock;
         input [2:0] value;
@@ -399,9 +467,9 @@ module tb_table;
     task pulse_mem_err;
         begin
             @(negedge clk);
-            mem_err = 1'b1;
+            mem_err_task = 1'b1;
             @(negedge clk);
-            mem_err = 1'b0;
+            mem_err_task = 1'b0;
         end
     endtask
 
@@ -428,6 +496,52 @@ module tb_table;
             if (close_cycles > close_max) close_max = close_cycles;
             close_cycles = 0;
         end
+    end
+
+    // Every seed selection: frame, cycles from start to done, free slots,
+    // takes of each round, slots seeded, passes over the cells, selected cells
+    // refused in each round, the highest slot seeded, then the cycles of the
+    // count, threshold and take steps of each round
+    integer seed_begin = 0, seed_free = 0, seed_passes = 0, seed_top = -1;
+    integer seed_taken [0:1];
+    integer seed_refused [0:1];
+    integer seed_steps [0:7];
+    integer seed_round, seed_step, seed_slot;
+    reg seed_issuing = 1'b0;
+
+    always @(posedge clk) begin
+        seed_issuing <= dut.u_seed.issuing;
+        if (dut.u_seed.start) begin
+            seed_begin = cycle;
+            seed_free = dut.u_seed.free_slots;
+            seed_passes = 0;
+            seed_top = -1;
+            for (seed_round = 0; seed_round < 2; seed_round = seed_round + 1) begin
+                seed_taken[seed_round] = 0;
+                seed_refused[seed_round] = 0;
+            end
+            for (seed_step = 0; seed_step < 8; seed_step = seed_step + 1)
+                seed_steps[seed_step] = 0;
+        end
+        seed_step = {dut.u_seed.second, dut.u_seed.pass};
+        seed_steps[seed_step] = seed_steps[seed_step] + 1;
+        if (dut.u_seed.issuing && !seed_issuing)
+            seed_passes = seed_passes + 1;
+        if (dut.u_seed.pass == 3 && dut.u_seed.selected && !dut.u_seed.stall) begin
+            if (dut.u_seed.s3_room)
+                seed_taken[dut.u_seed.second] = seed_taken[dut.u_seed.second] + 1;
+            else
+                seed_refused[dut.u_seed.second] = seed_refused[dut.u_seed.second] + 1;
+        end
+        seed_slot = dut.u_seed.slot_wr_addr;
+        if (dut.seed_port && dut.u_seed.slot_wr_en && seed_slot > seed_top)
+            seed_top = seed_slot;
+        if (dut.u_seed.done)
+            $fwrite(seed_file, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n",
+                    dut.job_seq, cycle - seed_begin + 1, seed_free, seed_taken[0],
+                    seed_taken[1], dut.u_seed.seeded, seed_passes, seed_refused[0],
+                    seed_refused[1], seed_top, seed_steps[1], seed_steps[2], seed_steps[3],
+                    seed_steps[5], seed_steps[6], seed_steps[7]);
     end
 
     // ------------------------------------------------------------------
@@ -510,6 +624,10 @@ module tb_table;
             end else if (lock_op == OP_UNLOCK) begin
                 command(1'b1, 3'd0);
                 locked = 1'b0;
+            end else if (lock_op == OP_ACK_AT_START) begin
+                ack_arm_slot = lock_slot;
+                ack_armed = 1'b1;
+                ack_collisions_due = ack_collisions_due + 1;
             end else if (lock_op == OP_LOCK_AT_START) begin
                 lock_arm_slot = lock_slot;
                 lock_armed = 1'b1;
@@ -583,13 +701,144 @@ module tb_table;
                         // During seed selection
                         while (!(dut.state == 8 && dut.job_seq == pyramid_frame % 256))
                             @(negedge clk);
-                        repeat (200) @(negedge clk);
+                        repeat (-200 * when) @(negedge clk);
+                        $fwrite(seed_abort_file, "%0d %0d\n", dut.u_seed.pass,
+                                dut.u_seed.second);
                         pulse_mem_err;
                     end
                     pyramid_frame = pyramid_frame + 1;
                 end
                 K_MEMERR_IDLE: begin
                     pulse_mem_err;
+                end
+                K_HDR_AFTER: begin
+                    lists_due = lists_due + 1;
+                    start_frame(1'b1);
+                    finish_frame;
+                    wait_cycles = 0;
+                    while (dut.state != 13 && wait_cycles < 400000) begin
+                        @(negedge clk);
+                        wait_cycles = wait_cycles + 1;
+                    end
+                    mem_err_task = 1'b1;
+                    @(negedge clk);
+                    mem_err_task = 1'b0;
+                    pyramid_frame = pyramid_frame + 1;
+                end
+                K_HDR_ERR: begin
+                    header_error_armed = 1'b1;
+                    header_errors_due = header_errors_due + 1;
+                    start_frame(1'b1);
+                    finish_frame;
+                    pyramid_frame = pyramid_frame + 1;
+                end
+                K_ERR_AT_START, K_ERR_AT_START_DISABLED: begin
+                    while (held_tail - held_head >= 2) @(negedge clk);
+                    cfg_enable = kind == K_ERR_AT_START;
+                    frm_start = 1'b1;
+                    mem_err_task = 1'b1;
+                    frm_seq = pyramid_frame[7:0];
+                    frm_base = {pyramid_frame[6:0], 21'd0};
+                    frm_abs0 = pyramid_frame * 720;
+                    held_frame[held_tail] = pyramid_frame;
+                    held_tail = held_tail + 1;
+                    @(negedge clk);
+                    frm_start = 1'b0;
+                    mem_err_task = 1'b0;
+                    finish_frame;
+                    pyramid_frame = pyramid_frame + 1;
+                end
+                K_ERR_BEFORE_START: begin
+                    lists_due = lists_due + 1;
+                    while (held_tail - held_head >= 2) @(negedge clk);
+                    mem_err_task = 1'b1;
+                    @(negedge clk);
+                    mem_err_task = 1'b0;
+                    start_frame(1'b1);
+                    finish_frame;
+                    pyramid_frame = pyramid_frame + 1;
+                end
+                K_ERR_TRIPLE: begin
+                    @(negedge clk);
+                    mem_err_task = 1'b1;
+                    repeat (3) @(negedge clk);
+                    mem_err_task = 1'b0;
+                end
+                K_ERR_PRE_ISSUE, K_ERR_ISSUE: begin
+                    header_issue_due = header_issue_due + 1;
+                    if (kind == K_ERR_PRE_ISSUE)
+                        pre_issue_armed = 1'b1;
+                    else
+                        issue_armed = 1'b1;
+                    start_frame(1'b1);
+                    finish_frame;
+                    pyramid_frame = pyramid_frame + 1;
+                end
+                K_LOSS_ERR_IDLE: begin
+                    @(negedge clk);
+                    frm_abort = 1'b1;
+                    mem_err_task = 1'b1;
+                    @(negedge clk);
+                    frm_abort = 1'b0;
+                    mem_err_task = 1'b0;
+                end
+                K_LOSS_ERR_OPEN: begin
+                    lists_due = lists_due + 1;
+                    start_frame(1'b1);
+                    repeat (FRAME_LEN) @(negedge clk);
+                    frm_end = 1'b1;
+                    @(negedge clk);
+                    frm_end = 1'b0;
+                    if (!(dut.pre_header && dut.state >= 2 && dut.state <= 12)) begin
+                        $display("ERROR: no list open for the loss and error, state %0d", dut.state);
+                        errors = errors + 1;
+                    end
+                    frm_abort = 1'b1;
+                    mem_err_task = 1'b1;
+                    @(negedge clk);
+                    frm_abort = 1'b0;
+                    mem_err_task = 1'b0;
+                    repeat (50) @(negedge clk);
+                    frm_mem_done = 1'b1;
+                    @(negedge clk);
+                    frm_mem_done = 1'b0;
+                    pyramid_frame = pyramid_frame + 1;
+                end
+                K_QUEUE_FULL: begin
+                    lists_due = lists_due + 4;
+                    header_hold = 1'b1;
+                    start_frame(1'b1);
+                    finish_frame;
+                    pyramid_frame = pyramid_frame + 1;
+                    wait_cycles = 0;
+                    while (!(dut.state == 13 && dut.u_writer.hdr_wait) && wait_cycles < 400000) begin
+                        @(negedge clk);
+                        wait_cycles = wait_cycles + 1;
+                    end
+                    repeat (3) begin
+                        start_frame(1'b1);
+                        repeat (20) @(negedge clk);
+                        frm_abort = 1'b1;
+                        @(negedge clk);
+                        frm_abort = 1'b0;
+                        held_tail = held_tail - 1;
+                        pyramid_frame = pyramid_frame + 1;
+                    end
+                    if (!dut.q_full) begin
+                        $display("ERROR: queue not full");
+                        errors = errors + 1;
+                    end
+                    frm_abort = 1'b1;
+                    @(negedge clk);
+                    frm_abort = 1'b0;
+                    repeat (5) @(negedge clk);
+                    pulse_mem_err;
+                    repeat (20) @(negedge clk);
+                    if (!dut.loss_held || !dut.err_held) begin
+                        $display("ERROR: loss or error not held while the queue is full");
+                        errors = errors + 1;
+                    end
+                    header_hold = 1'b0;
                 end
                 K_RESET: begin
                     // Reset in the middle of a frame, which leaves no list
@@ -641,12 +890,24 @@ module tb_table;
             $display("ERROR: %0d candidate buffers never released", held_tail - held_head);
             errors = errors + 1;
         end
+        if (ack_collisions != ack_collisions_due) begin
+            $display("ERROR: an acknowledgement never met a list start (%0d of %0d)",
+                     ack_collisions, ack_collisions_due);
+            errors = errors + 1;
+        end
+        if (watch_hits != header_issue_due || header_errors != header_errors_due) begin
+            $display("ERROR: %0d of %0d errors placed at a header issue, %0d of %0d header write errors",
+                     watch_hits, header_issue_due, header_errors, header_errors_due);
+            errors = errors + 1;
+        end
         if (collisions != collisions_due) begin
             $display("ERROR: the lock never met a list start");
             errors = errors + 1;
         end
         $fclose(log_file);
         $fclose(job_file);
+        $fclose(seed_file);
+        $fclose(seed_abort_file);
         $display("cycles: sort %0d, seed selection %0d, list close %0d (largest in the run)",
                  sort_max, seed_max, close_max);
         $display("tb_table: %0d lists, %0d cycles, %0d lock collisions, %0d resets, %0d errors",

@@ -12,10 +12,12 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 sys.path.insert(0, os.path.join(ROOT, "tests", "cases"))
+sys.path.insert(0, os.path.join(ROOT, "tests", "model"))
 
 import cases  # noqa: E402
 import seqgen  # noqa: E402
-from model import Camera, ListRing  # noqa: E402
+import spec_ref  # noqa: E402
+from model import NEW, OVERLOAD, TRACKED, Camera, ListRing  # noqa: E402
 
 DESCRIPTOR_MARK = 0xD5
 
@@ -55,7 +57,7 @@ def render(sequence, width, height, count, folder):
     if total < count + first:
         fail("sequence renders %d frames, %d needed" % (total, count + first))
     if "case" in sequence:
-        spec = cases.make(sequence["case"], seed, width, height, total)
+        spec = cases.make(sequence["case"], seed, width, height, total, **sequence.get("options", {}))
     else:
         spec = copy.deepcopy(sequence["spec"])
         spec.setdefault("gain", 0.6)
@@ -121,6 +123,35 @@ def after_loss(loss, timing, height):
              % (loss["cycles"], loss["after_end"], to_start))
 
 
+def reader_entry(scenario, camera, number, model, result, index, kind):
+    """Expected list entry after the reader's action on it, applied to the model's ring."""
+    action = reader_action(scenario, camera, number)
+    ring = model.ring
+    ack_mask = 0
+    lock = 0
+    if action == "ack":
+        ack_mask = 1 << result.slot
+    elif action == "lock":
+        lock = 1
+        model.lock(result.slot)
+    elif action == "release":
+        for slot in range(4):
+            if ring.slot_state(slot) in (ListRing.FULL, ListRing.LOCKED):
+                ack_mask |= 1 << slot
+    for slot in range(4):
+        if ack_mask >> slot & 1:
+            model.ack(slot)
+
+    # The next list may already hold its slot when the reader looks.
+    probe = copy.deepcopy(ring)
+    return {
+        "event": index, "frame": result.frame, "slot": result.slot,
+        "words": result.words(), "ack_mask": ack_mask, "lock": lock,
+        "list_state": ring.register(), "next_slot": probe.start(),
+        "kind": kind,
+    }
+
+
 def reader_action(scenario, camera, number):
     """Reader action after list `number` of this camera: ('ack'|'lock'|'hold'|'release')."""
     reader = scenario.get("reader")
@@ -142,7 +173,7 @@ def expected_lists(scenario, camera, images, events):
     # Thresholds stay at the model's defaults, which are the registers' reset
     # values, because the bench never writes them.
     def fresh():
-        return Camera(width, height, scenario.get("max_tracks", 1024), camera, "manual")
+        return Camera(width, height, scenario.get("max_tracks", 1126), camera, "manual")
 
     model = fresh()
     entries = []
@@ -163,42 +194,269 @@ def expected_lists(scenario, camera, images, events):
         if result is None:
             continue
 
-        action = reader_action(scenario, camera, number)
-        ring = model.ring
-        ack_mask = 0
-        lock = 0
-        if action == "ack":
-            ack_mask = 1 << result.slot
-        elif action == "lock":
-            lock = 1
-            model.lock(result.slot)
-        elif action == "release":
-            for slot in range(4):
-                if ring.slot_state(slot) in (ListRing.FULL, ListRing.LOCKED):
-                    ack_mask |= 1 << slot
-        for slot in range(4):
-            if ack_mask >> slot & 1:
-                model.ack(slot)
-
-        # The next list may already hold its slot when the reader looks.
-        probe = copy.deepcopy(ring)
-        next_slot = probe.start()
-        entries.append({
-            "event": index, "frame": result.frame, "slot": result.slot,
-            "words": result.words(), "ack_mask": ack_mask, "lock": lock,
-            "list_state": ring.register(), "next_slot": next_slot,
-            "kind": event,
-        })
+        entries.append(reader_entry(scenario, camera, number, model, result, index, event))
         number += 1
     registers = model.registers()
     return entries, registers, full_keys
 
 
+def hold_check(scenario, camera, images, events, entries):
+    """Fails unless the model holds the scenario's track count and every list's OVERLOAD
+    and NEW records are those of the specification's admission and selection."""
+    hold = scenario["hold_tracks"]
+    width, height = scenario["width"], scenario["height"]
+    max_tracks = scenario.get("max_tracks", 1126)
+    if any(event != "frame" for event in events) or len(entries) != len(events):
+        fail("camera %d: a track count can only be held over plain frames" % camera)
+    harris_min = Camera(width, height).harris_min
+    position, velocity = {}, {}
+    held = []
+    for index, entry in enumerate(entries):
+        header, words = entry["words"][0], entry["words"][1:]
+        records = [{"x": word & 0x3FFF, "y": (word >> 14) & 0x1FFF, "status": (word >> 27) & 0xF,
+                    "slot": (word >> 32) & 0x7FF} for word in words]
+        tracks = {slot: (position[slot], velocity[slot]) for slot in position}
+        tracked = {}
+        for r in records:
+            if r["status"] == TRACKED:
+                start = position[r["slot"]]
+                tracked[r["slot"]] = ((r["x"], r["y"]), (r["x"] - start[0], r["y"] - start[1]))
+        found = spec_ref.cell_candidates(images[index], harris_min)
+        refused, new = spec_ref.frame_outcome(tracks, tracked, found, width, height, max_tracks)
+        overloads = [r["slot"] for r in records if r["status"] == OVERLOAD]
+        seeds = [(r["slot"], spec_ref.cell_of(r["x"] // 8, r["y"] // 8, width))
+                 for r in records if r["status"] == NEW]
+        if overloads != refused:
+            fail("camera %d list %d: %d OVERLOAD records, the specification gives %d"
+                 % (camera, index, len(overloads), len(refused)))
+        if seeds != new:
+            first = next(n for n, (a, b) in enumerate(zip(seeds + [None], new + [None])) if a != b)
+            fail("camera %d list %d: %d NEW records, the specification gives %d, first "
+                 "difference at NEW record %d" % (camera, index, len(seeds), len(new), first))
+
+        for r in records:
+            slot = r["slot"]
+            if r["status"] == NEW:
+                position[slot], velocity[slot] = (r["x"], r["y"]), (0, 0)
+            elif r["status"] == TRACKED:
+                position[slot], velocity[slot] = tracked[slot]
+            else:
+                del position[slot], velocity[slot]
+        active = (header >> 41) & 0xFFF
+        if active != len(position):
+            fail("camera %d list %d: header counts %d active tracks, the records %d"
+                 % (camera, index, active, len(position)))
+        if index >= hold["from_event"]:
+            if active != hold["active"]:
+                fail("camera %d list %d has %d active tracks, the scenario holds %d"
+                     % (camera, index, active, hold["active"]))
+            held.append((len(overloads), len(seeds)))
+    if len(held) < hold["frames"]:
+        fail("camera %d holds %d tracks over %d lists, the scenario needs %d"
+             % (camera, hold["active"], len(held), hold["frames"]))
+    print("camera %d: %d tracks from list %d on, OVERLOAD and NEW per list %s"
+          % (camera, hold["active"], hold["from_event"], held))
+
+
+# Directed cases
+# A scenario can give each camera's outcome per event ("outcomes"): one or
+# more of frame, memerr, lost, none (no list) and noevent (a list whose
+# header write fails), a second one being a list of its own after the first.
+
+OUTCOMES = ("frame", "memerr", "lost", "none", "noevent")
+PROBES = {"header": 1, "start": 2, "abort": 3, "frame": 4}
+
+
+def directed_events(scenario, camera, events):
+    """Driver events with the directed kinds, and the model's outcomes."""
+    events = list(events)
+    eol = scenario.get("sof_eol")
+    if eol and eol["camera"] == camera:
+        events[eol["event"]] = "sof_eol"
+    ctrl = scenario.get("ctrl")
+    if ctrl and ctrl["camera"] == camera:
+        for index in ctrl["events"]:
+            if index < 1 or index >= len(events):
+                fail("a stopped event needs an event before it")
+            if events[index] == "frame":
+                events[index] = "stopped"
+    outcomes = scenario["cameras"][camera].get("outcomes")
+    if outcomes is None:
+        if any(event in ("sof_eol", "stopped") for event in events):
+            fail("camera %d: a stopped frame or a start beat that ends its line needs outcomes" % camera)
+        return events, None
+    if len(outcomes) != len(events):
+        fail("camera %d has %d outcomes for %d events" % (camera, len(outcomes), len(events)))
+    outcomes = [entry.split() for entry in outcomes]
+    for index, actions in enumerate(outcomes):
+        if not actions or any(action not in OUTCOMES for action in actions):
+            fail("camera %d event %d: outcome %r" % (camera, index, actions))
+        # an aborted frame's list is not timed from the frame's end
+        if events[index] == "frame" and actions[0] == "memerr":
+            events[index] = "memerr"
+    return events, outcomes
+
+
+def expected_outcomes(scenario, camera, images, events, outcomes, directed):
+    """expected_lists for a scenario that gives its outcomes."""
+    width, height = scenario["width"], scenario["height"]
+    model = Camera(width, height, scenario.get("max_tracks", 1126), camera, "manual")
+    ack = scenario.get("ack_at_start")
+    failed = scenario.get("header_error")
+    entries = []
+    full_keys = []
+    number = 0
+    started = 0
+    for index, actions in enumerate(outcomes):
+        full_keys.append(set())
+        for position, action in enumerate(actions):
+            if action == "none":
+                continue
+            if ack and ack["camera"] == camera and started == ack["list"]:
+                model.ack(ack["slot"])
+            kind = "frame" if action in ("frame", "noevent") else action
+            result = model.event(kind, images[index] if kind == "frame" else None)
+            started += 1
+
+            # A header that fails gives no event and frees its slot
+            if action == "noevent":
+                if not failed or failed["camera"] != camera or failed["list"] != result.frame:
+                    fail("camera %d list %d has no event, but the scenario fails no header of it"
+                         % (camera, result.frame))
+                model.ring.state[result.slot] = ListRing.FREE
+                last = entries[-1] if entries else {"frame": 0, "slot": 0}
+                directed[camera] = {"slot": result.slot, "frame_count": model.frame_count,
+                                    "last_list": (last["frame"] << 16) | last["slot"]}
+                continue
+
+            entry = reader_entry(scenario, camera, number, model, result, index, action)
+            entry["inserted"] = int(position > 0)
+            entries.append(entry)
+            number += 1
+    return entries, model.registers(), full_keys
+
+
+def directed_plusargs(scenario, directed):
+    plusargs = []
+    error = scenario.get("frame_error")
+    if error:
+        plusargs += ["+frame_error_camera=%d" % error["camera"],
+                     "+frame_error_event=%d" % error["event"],
+                     "+frame_error_offset=%d" % error["offset"]]
+    error = scenario.get("list_error")
+    if error:
+        plusargs += ["+list_error_camera=%d" % error["camera"],
+                     "+list_error_frame=%d" % error["frame"],
+                     "+mem_error_hold=%d" % error.get("hold", 0)]
+        for index, (delay, count) in enumerate(error["windows"][:2]):
+            plusargs += ["+list_error_delay%d=%d" % (index, delay),
+                         "+list_error_count%d=%d" % (index, count)]
+    error = scenario.get("header_error")
+    if error:
+        failed = directed.get(error["camera"])
+        if failed is None:
+            fail("the failed header of camera %d has no noevent outcome" % error["camera"])
+        plusargs += ["+mem_header_error_camera=%d" % error["camera"],
+                     "+mem_header_error_list=%d" % error["list"],
+                     "+failed_frame_count=%d" % failed["frame_count"],
+                     "+failed_last_list=%d" % failed["last_list"],
+                     "+failed_slot=%d" % failed["slot"]]
+    ctrl = scenario.get("ctrl")
+    if ctrl:
+        plusargs += ["+ctrl_camera=%d" % ctrl["camera"],
+                     "+ctrl_events=%d" % sum(1 << index for index in ctrl["events"]),
+                     "+ctrl_line=%d" % ctrl["line"]]
+        # A stop in the tail of the frame before each stopped event, that
+        # many cycles after its last beat, in place of one after its list
+        if "after_end" in ctrl:
+            offsets = ctrl["after_end"]
+            if isinstance(offsets, int):
+                offsets = [offsets] * len(ctrl["events"])
+            if len(offsets) != len(ctrl["events"]) or min(offsets) < 1:
+                fail("a CTRL stop after the end needs one offset of at least one cycle a stopped event")
+            plusargs += ["+ctrl_after_end%d=%d" % (index, offset)
+                         for index, offset in zip(ctrl["events"], offsets)]
+    return plusargs
+
+
+def reference_probe(scenario):
+    """The probe of the run without the placed event: (camera, probe, count)."""
+    placed = scenario.get("place_error")
+    if placed:
+        return placed["camera"], placed["probe"], placed["count"]
+    ack = scenario.get("ack_at_start")
+    if ack:
+        return ack["camera"], "start", ack["list"]
+    return None
+
+
+def write_reference(out, scenario, plusargs):
+    probe = reference_probe(scenario)
+    if probe is None:
+        return
+    camera, name, count = probe
+    with open(os.path.join(out, "reference"), "w") as handle:
+        handle.write("\n".join(plusargs + ["+reference_mode=1", "+reference_probe=%d" % PROBES[name],
+                                           "+reference_camera=%d" % camera,
+                                           "+reference_count=%d" % count]) + "\n")
+
+
+def place(path, out):
+    """Place the scenario's event from the reference run's probe cycle."""
+    scenario = load(path)
+    camera, name, count = reference_probe(scenario)
+    at = None
+    phase = None
+    sums = {}
+    with open(os.path.join(out, "reference.log")) as handle:
+        for text in handle:
+            fields = text.split()
+            if fields[:2] == ["REFERENCE", "cycle"]:
+                at = int(fields[2])
+            elif fields[:2] == ["REFERENCE", "sum"]:
+                sums[int(fields[2])] = int(fields[3])
+            elif fields[:2] == ["REFERENCE", "pclk_en"]:
+                phase = int(fields[2])
+    if at is None:
+        fail("the reference run never reached camera %d %s %d" % (camera, name, count))
+    plusargs = ["+reference_probe=%d" % PROBES[name], "+reference_camera=%d" % camera,
+                "+reference_count=%d" % count, "+reference_cycle=%d" % at]
+    placed = scenario.get("place_error")
+    if placed:
+        start = at + placed["offset"]
+        recurs = name != "header" or placed["offset"] >= 0
+        plusargs += ["+mem_error_at=%d" % start, "+mem_error_count=%d" % placed.get("errors", 1),
+                     "+reference_recurs=%d" % recurs]
+        if name == "header" and placed["offset"] < 0:
+            plusargs += ["+no_header_camera=%d" % camera, "+no_header_frame=%d" % count]
+        print("camera %d %s %d at cycle %d in the reference run, error response placed at cycle %d"
+              % (camera, name, count, at, start))
+    else:
+        ack = scenario["ack_at_start"]
+        # A register write pulses the ring in the cycle after an access edge,
+        # which is a cycle with pclk_en low. The write's select rises four
+        # cycles before the pulse.
+        if phase:
+            fail("the list start at cycle %d has pclk_en high, so no LIST_ACK pulse can reach it; "
+                 "move the camera's start offset by one cycle" % at)
+        start = at - 4
+        plusargs += ["+ack_at=%d" % at, "+ack_camera=%d" % ack["camera"],
+                     "+ack_slot=%d" % ack["slot"], "+reference_recurs=1"]
+        print("camera %d list start %d at cycle %d in the reference run, LIST_ACK placed there"
+              % (camera, count, at))
+    if start - 1 not in sums:
+        fail("the reference run has no port sum for cycle %d" % (start - 1))
+    plusargs += ["+placed_from=%d" % start, "+reference_sum=%d" % sums[start - 1]]
+    with open(os.path.join(out, "plusargs"), "a") as handle:
+        handle.write("\n".join(plusargs) + "\n")
+    return 0
+
+
 def descriptor(entry):
     # 63:56 mark, 55:48 event, 47:46 next slot, 45 lock, 43:40 ack mask,
-    # 39:38 slot, 37:32 zero, 31:16 frame, 15:0 record count
+    # 39:38 slot, 37 inserted list, 36:32 zero, 31:16 frame, 15:0 record count
     count = len(entry["words"]) - 1
-    return ((DESCRIPTOR_MARK << 56) | ((entry["event"] & 0xFF) << 48)
+    return ((DESCRIPTOR_MARK << 56) | ((entry["event"] & 0xFF) << 48) | (entry.get("inserted", 0) << 37)
             | ((entry["next_slot"] & 3) << 46) | (entry["lock"] << 45)
             | ((entry["ack_mask"] & 0xF) << 40) | ((entry["slot"] & 3) << 38)
             | ((entry["frame"] & 0xFFFF) << 16) | (count & 0xFFFF))
@@ -219,9 +477,14 @@ def main():
     parser.add_argument("scenario")
     parser.add_argument("out")
     parser.add_argument("--frames", type=int, help="override the number of frames")
+    parser.add_argument("--vblank", type=int, help="override the vertical blanking in lines")
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one expected record bit (the comparison must fail)")
+    parser.add_argument("--place", action="store_true",
+                        help="place the scenario's event from the reference run in OUT")
     args = parser.parse_args()
+    if args.place:
+        return place(args.scenario, args.out)
 
     scenario = load(args.scenario)
     if args.frames:
@@ -229,19 +492,28 @@ def main():
     width, height = scenario["width"], scenario["height"]
     os.makedirs(args.out, exist_ok=True)
     timing = dict(TIMING_DEFAULTS, **scenario.get("timing", {}))
+    if args.vblank is not None:
+        timing["vblank_lines"] = args.vblank
     memory = dict(MEMORY_DEFAULTS, **scenario.get("memory", {}))
 
     plusargs = ["+dir=%s" % os.path.abspath(args.out)]
     summary = {"name": scenario["name"], "lists": []}
     stripes = []
+    directed = {}
     for camera, setup in enumerate(scenario["cameras"]):
         folder = os.path.join(args.out, "cam%d" % camera)
-        events = events_for(scenario, camera)
+        events, outcomes = directed_events(scenario, camera, events_for(scenario, camera))
         images = render(setup["sequence"], width, height, len(events), folder)
         for index, image in enumerate(images):
             write_beats(image, os.path.join(folder, "frame_%04d.hex" % index))
-        entries, registers, full_keys = expected_lists(scenario, camera, images, events)
+        if outcomes:
+            entries, registers, full_keys = expected_outcomes(scenario, camera, images, events,
+                                                              outcomes, directed)
+        else:
+            entries, registers, full_keys = expected_lists(scenario, camera, images, events)
         stripes.append(full_keys)
+        if "hold_tracks" in scenario:
+            hold_check(scenario, camera, images, events, entries)
         if args.corrupt and camera == 0:
             summary["corrupted"] = corrupt(entries, camera)
 
@@ -253,7 +525,8 @@ def main():
         with open(os.path.join(folder, "expect.hex"), "w") as out:
             out.write("\n".join("%016x" % word for word in words) + "\n")
 
-        codes = {"frame": 0, "lost": 1, "memerr": 2, "reset": 3, "beats": 4}
+        codes = {"frame": 0, "lost": 1, "memerr": 2, "reset": 3, "beats": 4, "stopped": 6,
+                 "sof_eol": 7}
         with open(os.path.join(folder, "events.hex"), "w") as out:
             out.write("\n".join("%x" % codes[event] for event in events) + "\n")
 
@@ -291,6 +564,7 @@ def main():
         "+texture_min=%d" % defaults.texture_min,
         "+unique_ratio=%d" % defaults.unique_ratio,
         "+harris_min=%d" % defaults.harris_min,
+        "+path_cost_max=%d" % defaults.path_cost_max,
         "+line_cycles=%d" % timing["line_cycles"],
         "+active_cycles=%d" % timing["active_cycles"],
         "+vblank_lines=%d" % timing["vblank_lines"],
@@ -327,6 +601,11 @@ def main():
     reset = scenario.get("core_reset")
     if reset:
         plusargs += ["+reset_line=%d" % reset["line"], "+reset_cycles=%d" % reset["cycles"]]
+
+    plusargs += directed_plusargs(scenario, directed)
+    if "reserve" in memory:
+        plusargs.append("+mem_write_reserve=%d" % memory["reserve"])
+    write_reference(args.out, scenario, plusargs)
 
     with open(os.path.join(args.out, "plusargs"), "w") as out:
         out.write("\n".join(plusargs) + "\n")

@@ -6,7 +6,7 @@ module subsys_tb;
 
     parameter FRAME_W    = 1280;
     parameter FRAME_H    = 96;
-    parameter MAX_TRACKS = 1024;
+    parameter MAX_TRACKS = 1126;
 
     localparam EXPECT_WORDS = 1 << 18;
     localparam MAX_LISTS = 256;
@@ -122,12 +122,13 @@ module subsys_tb;
     integer    sof_wait_max [0:1];
     integer    driver_errors [0:1];
     wire [1:0] driver_done, frame_end, lost_rise;
+    wire       cam0_line_end, cam1_line_end;
     wire [31:0] started0, started1, unstarted0, unstarted1;
 
     cam_driver #(.CAMERA(0), .FRAME_W(FRAME_W), .FRAME_H(FRAME_H)) camera0 (
         .clk (clk), .rst_n (rst_n),
         .valid (cam0_valid), .ready (cam0_ready), .data (cam0_data),
-        .sof (cam0_sof), .eol (cam0_eol), .lost (cam0_lost),
+        .sof (cam0_sof), .eol (cam0_line_end), .lost (cam0_lost),
         .event_index (event_index[0]), .line (line[0]), .done (driver_done[0]),
         .started (started0), .unstarted (unstarted0),
         .frame_end (frame_end[0]), .end_index (end_index[0]),
@@ -138,7 +139,7 @@ module subsys_tb;
     cam_driver #(.CAMERA(1), .FRAME_W(FRAME_W), .FRAME_H(FRAME_H)) camera1 (
         .clk (clk), .rst_n (rst_n),
         .valid (cam1_valid), .ready (cam1_ready), .data (cam1_data),
-        .sof (cam1_sof), .eol (cam1_eol), .lost (cam1_lost),
+        .sof (cam1_sof), .eol (cam1_line_end), .lost (cam1_lost),
         .event_index (event_index[1]), .line (line[1]), .done (driver_done[1]),
         .started (started1), .unstarted (unstarted1),
         .frame_end (frame_end[1]), .end_index (end_index[1]),
@@ -153,14 +154,20 @@ module subsys_tb;
     // frame start. The memory model counts it as a frame that started at the
     // abort, so the finished frame's tail has the usual grace.
     reg [31:0] aborted [0:1];
-    wire [31:0] numbered0 = started0 + aborted[0];
-    wire [31:0] numbered1 = started1 + aborted[1];
+    reg [31:0] skipped [0:1];
+    reg [31:0] inserted [0:1];
+    wire [31:0] numbered0 = started0 + aborted[0] - skipped[0] + inserted[0];
+    wire [31:0] numbered1 = started1 + aborted[1] - skipped[1] + inserted[1];
 
     initial begin
         sof_age[0] = 0;
         sof_age[1] = 0;
         aborted[0] = 0;
         aborted[1] = 0;
+        skipped[0] = 0;
+        skipped[1] = 0;
+        inserted[0] = 0;
+        inserted[1] = 0;
     end
 
     always @(posedge clk) begin
@@ -238,7 +245,7 @@ module subsys_tb;
     integer exp_overloads [0:1];
     integer exp_losses [0:1];
     integer vblank_lines, loss_cycles;
-    integer texture_min, unique_ratio, harris_min;
+    integer texture_min, unique_ratio, harris_min, path_cost_max;
     integer slverr_line, slverr_read, reset_line, reset_cycles;
     integer timeout;
     integer memory_bound;
@@ -310,6 +317,7 @@ module subsys_tb;
         need("texture_min", texture_min);
         need("unique_ratio", unique_ratio);
         need("harris_min", harris_min);
+        need("path_cost_max", path_cost_max);
         need("vblank_lines", vblank_lines);
         if (!$value$plusargs("loss_cycles=%d", loss_cycles)) loss_cycles = 0;
         if (!$value$plusargs("slverr_line=%d", slverr_line)) slverr_line = -1;
@@ -356,6 +364,586 @@ module subsys_tb;
             end
         end
     end
+
+    // Directed cases
+    // Events placed at a cycle of the tables, and the checks that each one
+    // hit its window. The tables' cycles come from probes, so a netlist run
+    // has none of these.
+    localparam PROBE_HEADER = 1;
+    localparam PROBE_START  = 2;
+    localparam PROBE_ABORT  = 3;
+    localparam PROBE_FRAME  = 4;
+    localparam KIND_STOPPED = 6;
+    localparam KIND_SOF_EOL = 7;
+
+    integer reference_mode, reference_probe, reference_camera, reference_count, reference_cycle;
+    integer reference_recurs, placed_from, probe_seen;
+    reg [31:0] reference_sum;
+    integer error_at, error_count;
+    integer frame_error_camera, frame_error_event, frame_error_offset, frame_error_sof;
+    integer list_error_camera, list_error_frame, list_error_event, list_error_window;
+    integer list_error_delay [0:1];
+    integer list_error_count [0:1];
+    integer header_error_camera, failed_frame_count, failed_last_list, failed_slot, failed_due;
+    integer no_header_camera, no_header_frame, no_header_writes;
+    integer ack_at, ack_camera, ack_slot, ack_pulse, ack_pick;
+    integer ctrl_camera, ctrl_events, ctrl_line, ctrl_value;
+    integer ctrl_after_end [0:31];
+    integer slverr_seen, slverr_first, window_errors, errors_planned, frame_error_start;
+    integer list_error_start, failed_checked, sof_eol_events, sof_eol_beats;
+    reg [31:0] stop_done, restart_done;
+
+    initial begin
+        if (!$value$plusargs("reference_mode=%d", reference_mode)) reference_mode = 0;
+        if (!$value$plusargs("reference_probe=%d", reference_probe)) reference_probe = 0;
+        if (!$value$plusargs("reference_camera=%d", reference_camera)) reference_camera = -1;
+        if (!$value$plusargs("reference_count=%d", reference_count)) reference_count = -1;
+        if (!$value$plusargs("reference_cycle=%d", reference_cycle)) reference_cycle = -1;
+        if (!$value$plusargs("reference_recurs=%d", reference_recurs)) reference_recurs = 0;
+        if (!$value$plusargs("reference_sum=%d", reference_sum)) reference_sum = 0;
+        if (!$value$plusargs("placed_from=%d", placed_from)) placed_from = -1;
+        if (!$value$plusargs("mem_error_at=%d", error_at)) error_at = -1;
+        if (!$value$plusargs("mem_error_count=%d", error_count)) error_count = 1;
+        if (!$value$plusargs("frame_error_camera=%d", frame_error_camera)) frame_error_camera = -1;
+        if (!$value$plusargs("frame_error_event=%d", frame_error_event)) frame_error_event = -1;
+        if (!$value$plusargs("frame_error_offset=%d", frame_error_offset)) frame_error_offset = 6;
+        if (!$value$plusargs("list_error_camera=%d", list_error_camera)) list_error_camera = -1;
+        if (!$value$plusargs("list_error_frame=%d", list_error_frame)) list_error_frame = -1;
+        if (!$value$plusargs("list_error_delay0=%d", list_error_delay[0])) list_error_delay[0] = 0;
+        if (!$value$plusargs("list_error_count0=%d", list_error_count[0])) list_error_count[0] = 1;
+        if (!$value$plusargs("list_error_delay1=%d", list_error_delay[1])) list_error_delay[1] = -1;
+        if (!$value$plusargs("list_error_count1=%d", list_error_count[1])) list_error_count[1] = 1;
+        if (!$value$plusargs("mem_header_error_camera=%d", header_error_camera)) header_error_camera = -1;
+        if (!$value$plusargs("failed_frame_count=%d", failed_frame_count)) failed_frame_count = -1;
+        if (!$value$plusargs("failed_last_list=%d", failed_last_list)) failed_last_list = -1;
+        if (!$value$plusargs("failed_slot=%d", failed_slot)) failed_slot = -1;
+        if (!$value$plusargs("no_header_camera=%d", no_header_camera)) no_header_camera = -1;
+        if (!$value$plusargs("no_header_frame=%d", no_header_frame)) no_header_frame = -1;
+        if (!$value$plusargs("ack_at=%d", ack_at)) ack_at = -1;
+        if (!$value$plusargs("ack_camera=%d", ack_camera)) ack_camera = 0;
+        if (!$value$plusargs("ack_slot=%d", ack_slot)) ack_slot = 0;
+        if (!$value$plusargs("ctrl_camera=%d", ctrl_camera)) ctrl_camera = -1;
+        if (!$value$plusargs("ctrl_events=%d", ctrl_events)) ctrl_events = 0;
+        if (!$value$plusargs("ctrl_line=%d", ctrl_line)) ctrl_line = 0;
+        for (k = 0; k < 32; k = k + 1)
+            if (!$value$plusargs($sformatf("ctrl_after_end%0d=%%d", k), ctrl_after_end[k]))
+                ctrl_after_end[k] = -1;
+        probe_seen = -1;
+        frame_error_sof = -1;
+        list_error_event = -1;
+        list_error_window = 0;
+        failed_due = -1;
+        no_header_writes = 0;
+        ack_pulse = -1;
+        ack_pick = -1;
+        ctrl_value = 3;
+        slverr_seen = 0;
+        slverr_first = -1;
+        errors_planned = error_at >= 0 ? error_count : 0;
+        frame_error_start = -1;
+        list_error_start = -1;
+        failed_checked = 0;
+        sof_eol_beats = 0;
+        window_errors = 0;
+        stop_done = 0;
+        restart_done = 0;
+    end
+
+    task window_fail;
+        input string text;
+        begin
+            window_errors = window_errors + 1;
+            fail({"window: ", text});
+        end
+    endtask
+
+    // Start beats that end their line
+    always @(posedge clk) begin
+        if (cam0_valid && cam0_ready && cam0_sof && cam0_eol) begin
+            sof_eol_beats = sof_eol_beats + 1;
+            $display("NOTE cycle %0d: camera 0 start beat that ends its line", cycle);
+        end
+        if (cam1_valid && cam1_ready && cam1_sof && cam1_eol) begin
+            sof_eol_beats = sof_eol_beats + 1;
+            $display("NOTE cycle %0d: camera 1 start beat that ends its line", cycle);
+        end
+    end
+
+    assign cam0_eol = cam0_line_end || (cam0_sof && event_index[0] < events[0] && kinds[event_index[0]] == KIND_SOF_EOL);
+    assign cam1_eol = cam1_line_end || (cam1_sof && event_index[1] < events[1] && kinds1[event_index[1]] == KIND_SOF_EOL);
+
+    // Frames of a stopped camera take no number, and an error list between
+    // frames takes one at its event at the latest
+    integer captured [0:1];
+    reg [63:0] captured_desc;
+
+    initial begin
+        captured[0] = 0;
+        captured[1] = 0;
+    end
+
+    always @(posedge clk) begin
+        if (cam0_valid && cam0_ready && cam0_sof && event_index[0] < events[0] && kinds[event_index[0]] == KIND_STOPPED)
+            skipped[0] <= skipped[0] + 1;
+        if (cam1_valid && cam1_ready && cam1_sof && event_index[1] < events[1] && kinds1[event_index[1]] == KIND_STOPPED)
+            skipped[1] <= skipped[1] + 1;
+        if (rst_n && evt_valid && evt_ready) begin
+            if (captured[evt_camera] < lists[evt_camera]) begin
+                captured_desc = expected_word(evt_camera, offset[evt_camera][captured[evt_camera]]);
+                if (captured_desc[37])
+                    inserted[evt_camera] <= inserted[evt_camera] + 1;
+            end
+            captured[evt_camera] = captured[evt_camera] + 1;
+        end
+    end
+
+    // Port sum
+    // A placed event is checked against a run without it, and the two runs
+    // must agree at every port up to the cycle before the event.
+    reg [31:0] port_sum = 32'd0;
+    reg [31:0] sum_history [0:63];
+    wire [23:0] port_bits = {mem_awvalid, mem_awready, mem_wvalid, mem_wready, mem_wlast,
+                             mem_bvalid, mem_bresp, mem_arvalid, mem_arready, mem_rvalid,
+                             mem_rlast, mem_rresp, cam0_valid, cam0_ready, cam1_valid, cam1_ready,
+                             apb_psel, apb_penable, apb_pready, evt_valid, evt_ready};
+
+    always @(posedge clk) begin
+        port_sum = {port_sum[26:0], port_sum[31:27]} ^ {8'd0, port_bits} ^ mem_awaddr ^ mem_araddr ^
+                   mem_wdata[31:0] ^ mem_wdata[63:32] ^ apb_prdata ^ {irq, 15'd0, cam0_data ^ cam1_data};
+        sum_history[cycle & 63] = port_sum;
+        if (placed_from >= 0 && cycle == placed_from - 1) begin
+            if (port_sum != reference_sum)
+                window_fail($sformatf("the run differs from the reference run by cycle %0d", cycle));
+            else
+                $display("NOTE cycle %0d: ports equal to the reference run up to here", cycle);
+        end
+    end
+
+    // Table probes
+`ifndef NETLIST
+    // S_HEADER of trk_table, entered in the cycle after the header is issued
+    wire [1:0] header_state = {dut.camera1.table_unit.state == 5'd13, dut.camera0.table_unit.state == 5'd13};
+    wire [1:0] probe_pick   = {dut.camera1.table_unit.u_ring.pick, dut.camera0.table_unit.u_ring.pick};
+    wire [1:0] probe_ack    = {dut.camera1.table_unit.u_ring.ack, dut.camera0.table_unit.u_ring.ack};
+    wire [1:0] probe_start  = {dut.camera1.table_unit.frm_start, dut.camera0.table_unit.frm_start};
+    wire [1:0] probe_abort  = {dut.camera1.table_unit.frm_abort, dut.camera0.table_unit.frm_abort};
+`else
+    wire [1:0] header_state = 2'b00;
+    wire [1:0] probe_pick   = 2'b00;
+    wire [1:0] probe_ack    = 2'b00;
+    wire [1:0] probe_start  = 2'b00;
+    wire [1:0] probe_abort  = 2'b00;
+`endif
+    reg [1:0] header_before = 2'b00;
+    integer   probe_counts [0:1][1:4];
+    integer   probe_last [0:1][1:4];
+    integer   p, q;
+
+    initial
+        for (p = 0; p < 2; p = p + 1)
+            for (q = 1; q <= 4; q = q + 1) begin
+                probe_counts[p][q] = 0;
+                probe_last[p][q] = -1;
+            end
+
+    task probe_event;
+        input integer kind;
+        input integer camera;
+        input integer at;
+        string name;
+        begin
+            name = kind == PROBE_HEADER ? "header issued" : kind == PROBE_START ? "list start" :
+                   kind == PROBE_ABORT ? "abort at the table" : "frame start at the table";
+            $display("NOTE cycle %0d: camera %0d %0s, %0d", at, camera, name, probe_counts[camera][kind]);
+            if (kind == reference_probe && camera == reference_camera &&
+                probe_counts[camera][kind] == reference_count) begin
+                probe_seen = at;
+                if (reference_mode) begin
+                    $display("REFERENCE cycle %0d", at);
+                    $display("REFERENCE pclk_en %0d", pclk_en);
+                    for (q = at - 48; q < at; q = q + 1)
+                        $display("REFERENCE sum %0d %0d", q, sum_history[q & 63]);
+                    $finish;
+                end
+            end
+            probe_counts[camera][kind] = probe_counts[camera][kind] + 1;
+            probe_last[camera][kind] = at;
+        end
+    endtask
+
+    always @(posedge clk)
+        if (rst_n) begin
+            for (p = 0; p < 2; p = p + 1) begin
+                if (header_state[p] && !header_before[p])
+                    probe_event(PROBE_HEADER, p, cycle - 1);
+                if (probe_pick[p])
+                    probe_event(PROBE_START, p, cycle);
+                if (probe_abort[p])
+                    probe_event(PROBE_ABORT, p, cycle);
+                if (probe_start[p])
+                    probe_event(PROBE_FRAME, p, cycle);
+                if (probe_ack[p] && p == ack_camera && ack_at >= 0 && ack_pulse < 0 && cycle > ack_at - 5)
+                    ack_pulse = cycle;
+                if (probe_start[p] && p == frame_error_camera && frame_error_sof >= 0 && frame_error_start < 0)
+                    frame_error_start = cycle;
+                if (probe_start[p] && p == list_error_camera && list_error_event >= 0 && list_error_start < 0)
+                    list_error_start = cycle;
+                if (probe_pick[p] && p == ack_camera && ack_at >= 0 && ack_pick < 0 && cycle >= ack_at)
+                    ack_pick = cycle;
+            end
+            header_before <= header_state;
+        end
+
+    // Error responses at the port
+    always @(posedge clk)
+        if (rst_n && (mem_bvalid && mem_bresp == 2'b10 || mem_rvalid && mem_rlast && mem_rresp == 2'b10)) begin
+            $display("NOTE cycle %0d: SLVERR %0s response, at the tables in cycle %0d",
+                     cycle, mem_bvalid && mem_bresp == 2'b10 ? "write" : "read", cycle + 1);
+            if (slverr_first < 0)
+                slverr_first = cycle;
+            slverr_seen = slverr_seen + 1;
+        end
+
+    // Errors placed against a frame start or a list event
+    always @(posedge clk) begin
+        if (frame_error_camera >= 0 && frame_error_sof < 0 &&
+            (frame_error_camera ? cam1_valid && cam1_ready && cam1_sof : cam0_valid && cam0_ready && cam0_sof) &&
+            event_index[frame_error_camera] == frame_error_event) begin
+            frame_error_sof = cycle;
+            error_at = cycle + frame_error_offset;
+            ram.error_at = error_at;
+            ram.error_count = 1;
+            errors_planned = 1;
+            $display("NOTE cycle %0d: camera %0d first beat of event %0d taken, error placed at cycle %0d",
+                     cycle, frame_error_camera, frame_error_event, error_at);
+        end
+        if (list_error_camera >= 0 && list_error_event < 0 && evt_valid && evt_ready &&
+            evt_camera == list_error_camera && evt_frame == list_error_frame) begin
+            list_error_event = cycle;
+            error_at = cycle + list_error_delay[0];
+            error_count = list_error_count[0];
+            ram.error_at = error_at;
+            ram.error_count = error_count;
+            errors_planned = error_count;
+            $display("NOTE cycle %0d: camera %0d list %0d event, %0d errors placed from cycle %0d",
+                     cycle, list_error_camera, list_error_frame, error_count, error_at);
+        end
+        if (list_error_event >= 0 && list_error_window == 0 && list_error_delay[1] >= 0 &&
+            cycle >= error_at + error_count) begin
+            list_error_window = 1;
+            error_at = list_error_event + list_error_delay[1];
+            error_count = list_error_count[1];
+            ram.error_at = error_at;
+            ram.error_count = error_count;
+            errors_planned = errors_planned + error_count;
+            $display("NOTE cycle %0d: %0d errors placed from cycle %0d", cycle, error_count, error_at);
+        end
+    end
+
+    // List headers written
+    // Bursts are followed from address to response, so that each header
+    // beat and each header response is known.
+    reg [31:0] burst_address [0:63];
+    reg [7:0]  burst_length [0:63];
+    reg        burst_header [0:63];
+    reg [63:0] burst_word [0:63];
+    integer    burst_tail = 0, burst_data = 0, burst_response = 0, burst_beat = 0;
+    reg [31:0] header_address;
+
+    always @(posedge clk)
+        if (!rst_n) begin
+            burst_tail = 0;
+            burst_data = 0;
+            burst_response = 0;
+            burst_beat = 0;
+        end else begin
+            if (mem_awvalid && mem_awready) begin
+                burst_address[burst_tail & 63] = mem_awaddr;
+                burst_length[burst_tail & 63] = mem_awlen;
+                burst_header[burst_tail & 63] = mem_awaddr[21:17] == 5'b11000 && mem_awaddr[14:0] == 15'd0;
+                burst_tail = burst_tail + 1;
+            end
+            if (mem_wvalid && mem_wready && burst_data != burst_tail) begin
+                if (burst_header[burst_data & 63] && burst_beat == 0) begin
+                    burst_word[burst_data & 63] = mem_wdata;
+                    header_address = burst_address[burst_data & 63];
+                    $display("NOTE cycle %0d: camera %0d header write slot %0d, %0s",
+                             cycle, header_address[22], header_address[16:15], header_text(mem_wdata));
+                    if (header_address[22] == no_header_camera && mem_wdata[15:0] == no_header_frame) begin
+                        no_header_writes = no_header_writes + 1;
+                        if (!mem_wdata[30])
+                            window_fail($sformatf("camera %0d list %0d header written without the memory error flag",
+                                                  no_header_camera, no_header_frame));
+                    end
+                end
+                if (mem_wlast) begin
+                    burst_data = burst_data + 1;
+                    burst_beat = 0;
+                end else begin
+                    burst_beat = burst_beat + 1;
+                end
+            end
+            if (mem_bvalid && burst_response != burst_data) begin
+                if (burst_header[burst_response & 63] && mem_bresp == 2'b10) begin
+                    header_address = burst_address[burst_response & 63];
+                    $display("NOTE cycle %0d: camera %0d header write of frame %0d answered SLVERR",
+                             cycle, header_address[22], burst_word[burst_response & 63][15:0]);
+                    if (header_address[22] == header_error_camera && failed_due < 0)
+                        failed_due = cycle + 8;
+                end
+                burst_response = burst_response + 1;
+            end
+        end
+
+    // CTRL stops in a frame's tail
+    // The tail runs from the frame's last beat to its list event at the
+    // table. A stop written there must let the frame list and close the gate
+    // only once the camera is idle.
+    integer tail_rows [0:1];
+    integer tail_event [0:1];
+    integer tail_from [0:1];
+    integer tail_listed [0:1];
+    integer tail_beat [0:31];
+    integer tail_stop [0:31];
+    integer tail_list [0:31];
+    integer tail_gate [0:31];
+    integer tail_pending, tail_camera;
+`ifndef NETLIST
+    wire [1:0] probe_enable = dut.cam_enable;
+    wire [1:0] probe_list   = {dut.camera1.list_event, dut.camera0.list_event};
+    wire [1:0] probe_gate   = {dut.camera1.gate_enable, dut.camera0.gate_enable};
+`else
+    wire [1:0] probe_enable = 2'b11;
+    wire [1:0] probe_list   = 2'b00;
+    wire [1:0] probe_gate   = 2'b11;
+`endif
+    reg [1:0] enable_before = 2'b11;
+    reg [1:0] gate_before = 2'b11;
+
+    initial begin
+        tail_pending = -1;
+        for (c = 0; c < 2; c = c + 1) begin
+            tail_rows[c] = 0;
+            tail_event[c] = -1;
+            tail_from[c] = 0;
+            tail_listed[c] = -1;
+        end
+        for (k = 0; k < 32; k = k + 1) begin
+            tail_beat[k] = -1;
+            tail_stop[k] = -1;
+            tail_list[k] = -1;
+            tail_gate[k] = -1;
+        end
+    end
+
+    task frame_beat;
+        input integer camera;
+        input sof, eol;
+        begin
+            if (sof)
+                tail_rows[camera] = 0;
+            if (eol)
+                tail_rows[camera] = tail_rows[camera] + 1;
+            if (eol && tail_rows[camera] == FRAME_H) begin
+                tail_event[camera] = event_index[camera];
+                tail_from[camera] = cycle;
+                tail_listed[camera] = -1;
+            end
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (cam0_valid && cam0_ready)
+            frame_beat(0, cam0_sof, cam0_eol);
+        if (cam1_valid && cam1_ready)
+            frame_beat(1, cam1_sof, cam1_eol);
+        for (tail_camera = 0; tail_camera < 2; tail_camera = tail_camera + 1)
+            if (probe_list[tail_camera] && tail_listed[tail_camera] < 0)
+                tail_listed[tail_camera] = cycle;
+
+        // The list event can come before the stop is written
+        if (ctrl_camera >= 0 && tail_pending > 0) begin
+            if (tail_event[ctrl_camera] == tail_pending - 1 && tail_beat[tail_pending] < 0)
+                tail_beat[tail_pending] = tail_from[ctrl_camera];
+            if (tail_event[ctrl_camera] == tail_pending - 1 && tail_list[tail_pending] < 0 &&
+                tail_listed[ctrl_camera] >= 0 && tail_listed[ctrl_camera] < cycle)
+                tail_list[tail_pending] = tail_listed[ctrl_camera];
+            if (enable_before[ctrl_camera] && !probe_enable[ctrl_camera] && tail_stop[tail_pending] < 0) begin
+                tail_stop[tail_pending] = cycle;
+                $display("NOTE cycle %0d: CTRL stop at camera %0d, %0d cycles after the last beat of event %0d",
+                         cycle, ctrl_camera, cycle - tail_beat[tail_pending], tail_pending - 1);
+            end
+            if (probe_list[ctrl_camera] && tail_list[tail_pending] < 0 && tail_event[ctrl_camera] == tail_pending - 1) begin
+                tail_list[tail_pending] = cycle;
+                $display("NOTE cycle %0d: camera %0d table raised its list, %0d cycles after the last beat",
+                         cycle, ctrl_camera, cycle - tail_beat[tail_pending]);
+            end
+            if (gate_before[ctrl_camera] && !probe_gate[ctrl_camera] && tail_gate[tail_pending] < 0 &&
+                tail_stop[tail_pending] >= 0) begin
+                tail_gate[tail_pending] = cycle;
+                $display("NOTE cycle %0d: camera %0d clock gate closed, %0d cycles after the table raised its list",
+                         cycle, ctrl_camera, cycle - tail_list[tail_pending]);
+            end
+        end
+        enable_before <= probe_enable;
+        gate_before <= probe_gate;
+    end
+
+    // Timed host actions
+    function automatic bit host_due();
+        integer e;
+        begin
+            host_due = 1'b0;
+            if (ack_at >= 0 && cycle == ack_at - 5)
+                host_due = 1'b1;
+            if (failed_due >= 0 && cycle >= failed_due)
+                host_due = 1'b1;
+            if (ctrl_camera >= 0) begin
+                e = event_index[ctrl_camera];
+                if (e + 1 < 32 && ctrl_events[e + 1] && !stop_done[e + 1] &&
+                    (ctrl_after_end[e + 1] < 0 ? listed(ctrl_camera) == e :
+                     tail_event[ctrl_camera] == e && cycle >= tail_from[ctrl_camera] + ctrl_after_end[e + 1]))
+                    host_due = 1'b1;
+                if (e < 32 && ctrl_events[e] && !restart_done[e] && line[ctrl_camera] >= ctrl_line &&
+                    line[ctrl_camera] < FRAME_H)
+                    host_due = 1'b1;
+            end
+        end
+    endfunction
+
+    // Event of the camera's latest checked list
+    function automatic integer listed(input integer camera);
+        reg [63:0] desc;
+        begin
+            listed = -1;
+            if (next_list[camera] > 0) begin
+                desc = expected_word(camera, offset[camera][next_list[camera] - 1]);
+                listed = desc[55:48];
+            end
+        end
+    endfunction
+
+    task host_action;
+        integer e, camera;
+        reg [31:0] value;
+        begin
+            if (ack_at >= 0 && cycle == ack_at - 5) begin
+                // The pulse reaches the ring in the cycle after the access
+                // phase, which this call puts four cycles on.
+                apb.write(12'h11C + ack_camera * 12'h80, ack_slot);
+                if (locked[ack_camera][2] && locked[ack_camera][1:0] == ack_slot)
+                    locked[ack_camera] = 3'd0;
+                $display("NOTE cycle %0d: camera %0d LIST_ACK of slot %0d written", cycle, ack_camera, ack_slot);
+            end else if (failed_due >= 0 && cycle >= failed_due) begin
+                failed_due = -1;
+                camera = header_error_camera;
+                apb_read_check(12'h100 + camera * 12'h80, failed_frame_count, 32'h0000FFFF,
+                               $sformatf("camera %0d FRAME_COUNT after the failed header", camera));
+                apb_read_check(12'h120 + camera * 12'h80, failed_last_list, 32'hFFFF0003,
+                               $sformatf("camera %0d LAST_LIST after the failed header", camera));
+                apb.read(12'h114 + camera * 12'h80, value);
+                if (value[2 * failed_slot +: 2] != 2'd0)
+                    fail($sformatf("camera %0d LIST_STATE 0x%04x after the failed header, slot %0d not free",
+                                   camera, value[15:0], failed_slot));
+                apb.read(12'h008, value);
+                if (value[camera] || !value[4])
+                    fail($sformatf("IRQ_STATUS 0x%02x after camera %0d's failed header, expected bit 4 and not bit %0d",
+                                   value, camera, camera));
+                failed_checked = 1;
+                $display("NOTE cycle %0d: registers after the failed header checked", cycle);
+            end else begin
+                e = event_index[ctrl_camera];
+                if (e + 1 < 32 && ctrl_events[e + 1] && !stop_done[e + 1]) begin
+                    stop_done[e + 1] = 1'b1;
+                    ctrl_value = ctrl_value & ~(1 << ctrl_camera);
+                    $display("NOTE cycle %0d: CTRL 0x%0x before camera %0d event %0d", cycle, ctrl_value, ctrl_camera, e + 1);
+                    if (ctrl_after_end[e + 1] >= 0)
+                        tail_pending = e + 1;
+                end else begin
+                    restart_done[e] = 1'b1;
+                    ctrl_value = ctrl_value | (1 << ctrl_camera);
+                    $display("NOTE cycle %0d: CTRL 0x%0x at camera %0d event %0d line %0d", cycle, ctrl_value,
+                             ctrl_camera, e, line[ctrl_camera]);
+                end
+                apb.write(12'h004, ctrl_value);
+                apb_read_check(12'h004, ctrl_value, 32'h3, "CTRL");
+            end
+        end
+    endtask
+
+    // Window figures, and whether each event hit its window
+    task window_report;
+        begin
+            if (reference_cycle >= 0) begin
+                $display("STAT window reference camera %0d probe %0d count %0d at cycle %0d, placed from %0d",
+                         reference_camera, reference_probe, reference_count, reference_cycle, placed_from);
+                if (reference_recurs && probe_seen != reference_cycle)
+                    window_fail($sformatf("the probe came at cycle %0d, in the reference run at %0d",
+                                          probe_seen, reference_cycle));
+            end
+            if (error_at >= 0) begin
+                $display("STAT window errors placed %0d of %0d, first SLVERR at %0d, %0d in all",
+                         ram.errors_placed, errors_planned, slverr_first, slverr_seen);
+                if (ram.errors_placed != errors_planned)
+                    window_fail("not every placed error went out");
+            end
+            if (frame_error_camera >= 0) begin
+                $display("STAT window camera %0d first beat at %0d, frame start at the table %0d, error at the tables %0d",
+                         frame_error_camera, frame_error_sof, frame_error_start, error_at + 1);
+                if (frame_error_sof < 0)
+                    window_fail("the frame of the placed error never started");
+                else if (frame_error_start != frame_error_sof + 7)
+                    window_fail("the frame start did not come seven cycles after the first beat");
+            end
+            if (list_error_camera >= 0) begin
+                $display("STAT window camera %0d list %0d event at %0d, next frame start at the table %0d",
+                         list_error_camera, list_error_frame, list_error_event, list_error_start);
+                if (list_error_event < 0)
+                    window_fail("the list of the placed errors never came");
+                else if (list_error_start >= 0 && list_error_start <= list_error_event + list_error_delay[0] +
+                         list_error_count[0])
+                    window_fail("a frame started before the placed errors reached the idle table");
+            end
+            if (no_header_camera >= 0)
+                $display("STAT window camera %0d headers written for frame %0d: %0d", no_header_camera,
+                         no_header_frame, no_header_writes);
+            if (header_error_camera >= 0 && !failed_checked)
+                window_fail($sformatf("no header write of camera %0d was answered SLVERR", header_error_camera));
+            sof_eol_events = 0;
+            for (q = 0; q < events[0]; q = q + 1)
+                sof_eol_events = sof_eol_events + (kinds[q] == KIND_SOF_EOL);
+            for (q = 0; q < events[1]; q = q + 1)
+                sof_eol_events = sof_eol_events + (kinds1[q] == KIND_SOF_EOL);
+            if (sof_eol_events != 0 || sof_eol_beats != 0)
+                $display("STAT window start beats that end their line %0d, events %0d", sof_eol_beats, sof_eol_events);
+            if (sof_eol_beats != sof_eol_events)
+                window_fail("a start beat that ends its line was not taken as placed");
+            if (ack_at >= 0) begin
+                $display("STAT window LIST_ACK at the ring %0d, list start %0d, reference list start %0d",
+                         ack_pulse, ack_pick, ack_at);
+                if (ack_pulse != ack_at || ack_pick != ack_at)
+                    window_fail("the acknowledgement missed the list start");
+            end
+            for (q = 1; q < 32; q = q + 1)
+                if (ctrl_camera >= 0 && ctrl_events[q] && ctrl_after_end[q] >= 0) begin
+                    $display("STAT window camera %0d event %0d last beat at %0d, CTRL stop at %0d (+%0d, %0d before the list event), list event at the table %0d (+%0d), gate closed at %0d (+%0d)",
+                             ctrl_camera, q - 1, tail_beat[q], tail_stop[q], tail_stop[q] - tail_beat[q],
+                             tail_list[q] - tail_stop[q], tail_list[q], tail_list[q] - tail_beat[q], tail_gate[q],
+                             tail_gate[q] - tail_beat[q]);
+                    if (tail_beat[q] < 0 || tail_stop[q] <= tail_beat[q] || tail_list[q] < 0 ||
+                        tail_stop[q] >= tail_list[q])
+                        window_fail($sformatf("the CTRL stop before camera %0d event %0d missed the tail of event %0d",
+                                              ctrl_camera, q, q - 1));
+                    if (tail_gate[q] < 0 || tail_gate[q] <= tail_list[q])
+                        window_fail($sformatf("camera %0d clock gate did not close after the list of event %0d",
+                                              ctrl_camera, q - 1));
+                end
+            if (ctrl_camera >= 0 && (stop_done != ctrl_events || restart_done != ctrl_events))
+                window_fail($sformatf("CTRL stops 0x%0x and restarts 0x%0x, events 0x%0x", stop_done,
+                                      restart_done, ctrl_events));
+            $display("STAT window errors %0d", window_errors);
+        end
+    endtask
 
     // Reset ports
     // While rst_n is low every ready output refuses, and the memory
@@ -620,6 +1208,8 @@ module subsys_tb;
                 count = desc[15:0];
                 state = expected_word(camera, base + 2 + count);
                 kind = camera ? kinds1[desc[55:48]] : kinds[desc[55:48]];
+                if (desc[37])
+                    kind = 5;
                 compared_lists = compared_lists + 1;
                 differ = 0;
 
@@ -746,9 +1336,10 @@ module subsys_tb;
             apb_read_check(12'h010, texture_min, 32'hFFFF, "TEXTURE_MIN after reset");
             apb_read_check(12'h014, unique_ratio, 32'h1F, "UNIQUE_RATIO after reset");
             apb_read_check(12'h018, harris_min, 32'h7FFFFFFF, "HARRIS_MIN after reset");
+            apb_read_check(12'h024, path_cost_max, 32'hFFF, "PATH_COST_MAX after reset");
             apb.write(12'h00C, 32'h1F);
             apb_read_check(12'h00C, 32'h1F, 32'h1F, "IRQ_ENABLE");
-            apb_read_check(12'h01C, {11'd0, 5'd14, 4'd0, MAX_TRACKS[11:0]}, 32'hFFFFFFFF, "CAPACITY");
+            apb_read_check(12'h01C, {11'd0, 5'd19, 4'd0, MAX_TRACKS[11:0]}, 32'hFFFFFFFF, "CAPACITY");
             apb.read(12'hFFC, read_value);
             if (!apb.last_error)
                 fail("unmapped register answered without pslverr");
@@ -780,6 +1371,8 @@ module subsys_tb;
                     end
                 end
                 access_after_reset;
+            end else if (host_due() && rst_n) begin
+                host_action;
             end else if (event_head != event_tail && rst_n) begin
                 check_list(event_entry[event_head % EVENT_QUEUE], event_cycle[event_head % EVENT_QUEUE]);
                 event_head = event_head + 1;
@@ -866,6 +1459,8 @@ module subsys_tb;
                      beats_read, beats_written, peak_reads, peak_writes, mem_error_responses, mem_errors);
             $display("STAT memory mbytes_per_s %0.1f", (beats_read + beats_written) * 8.0 * 50.0 / cycle);
             $display("STAT compared_lists %0d mismatched_lists %0d cycles %0d", compared_lists, mismatched_lists, cycle);
+            window_report;
+            total = errors + mem_errors + driver_errors[0] + driver_errors[1];
             if (total == 0 && next_list[0] == lists[0] && next_list[1] == lists[1])
                 $display("PASS");
             else

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, "tests", "cases"))
 
 import cases  # noqa: E402
 import seqgen  # noqa: E402
-from model import Camera, decode_header, decode_record  # noqa: E402
+from model import LINK_LOST, NEW, TRACKED, Camera, decode_header, decode_record  # noqa: E402
 
 SEQUENCES = (("drift", 111), ("subpixel", 112))
 
@@ -177,6 +177,43 @@ def check_host(log, lists, failures):
           % (len(commands), excused, host_lists, links_seen))
 
 
+def loss_tracks(lists, min_tracks, failures):
+    """Tracks on both cameras when the first link is lost, and the lost list
+    against the tracks active at its start."""
+    losses = sorted((entry["frame"], key) for key, got in lists.items() for entry in got if entry["flags"] & 1)
+    if not losses:
+        failures.append("no link-loss list")
+        return
+    number, (epoch, lost_camera) = losses[0]
+    before = {}
+    for camera in range(2):
+        found = [entry for entry in lists.get((epoch, camera), []) if entry["frame"] == number - 1]
+        if not found:
+            failures.append("camera %d: no list %d before the loss" % (camera, number - 1))
+            continue
+        before[camera] = found[0]
+        active = decode_header(found[0]["words"][0])["active"]
+        print("camera %d: %d tracks active at the loss (list %d)" % (camera, active, number - 1))
+        if active < min_tracks:
+            failures.append("camera %d: %d tracks active at the loss, fewer than %d" % (camera, active, min_tracks))
+    if lost_camera not in before:
+        return
+
+    # The lost list holds exactly the tracks that the list before left active
+    lost = next(entry for entry in lists[(epoch, lost_camera)] if entry["frame"] == number)
+    records = [decode_record(word) for word in lost["words"][1:]]
+    active = sorted(fields["slot"] for fields in map(decode_record, before[lost_camera]["words"][1:])
+                    if fields["status"] in (TRACKED, NEW))
+    unmarked = sum(1 for fields in records if fields["status"] != LINK_LOST)
+    if unmarked:
+        failures.append("camera %d list %d: %d records not LINK_LOST" % (lost_camera, number, unmarked))
+    if sorted(fields["slot"] for fields in records) != active:
+        failures.append("camera %d list %d: its %d records are not the %d tracks active at its start"
+                        % (lost_camera, number, len(records), len(active)))
+    print("camera %d list %d: %d tracks marked LINK_LOST of %d active" % (lost_camera, number, len(records) - unmarked,
+                                                                      len(active)))
+
+
 def describe(word, header):
     if header:
         fields = decode_header(word)
@@ -286,6 +323,8 @@ def check(args):
                 failures.append("camera %d: aborted lists %s, the fault %s gives %s"
                                 % (camera, aborts[camera] or "none", args.fault, want or "none"))
         check_host(args.log, lists, failures)
+    if args.min_tracks is not None:
+        loss_tracks(lists, args.min_tracks, failures)
     for line in failures:
         print("FAIL " + line if not line.startswith("    ") else line)
     print("top check: %s, %d lists compared" % ("PASS" if not failures else "FAIL", compared))
@@ -368,6 +407,41 @@ def drop_link(words):
     return words[:at] + words[at + 5:]
 
 
+def edit_lost_list(text, edit):
+    """Applies edit(words) to the words of the first link-loss list and fixes its count."""
+    lines = text.splitlines()
+    at = next(i for i, line in enumerate(lines) if line.startswith("LIST ") and int(line.split()[6]) & 1)
+    fields = lines[at].split()
+    count = int(fields[5])
+    words = [int(line.split()[1], 16) for line in lines[at + 1:at + 2 + count]]
+    words = edit(words)
+    fields[5] = str(len(words) - 1)
+    body = [" ".join(fields)] + ["W %016x" % word for word in words]
+    return "\n".join(lines[:at] + body + lines[at + 2 + count:]) + "\n"
+
+
+def lower_active(text, camera, active):
+    """Sets the active count in the header of the camera's list before the first loss."""
+    lines = text.splitlines()
+    number = next(int(line.split()[3]) for line in lines if line.startswith("LIST ") and int(line.split()[6]) & 1)
+    at = next(i for i, line in enumerate(lines)
+              if line.startswith("LIST ") and line.split()[2:4] == [str(camera), str(number - 1)])
+    header = int(lines[at + 1].split()[1], 16)
+    header = header & ~(0xFFF << 41) | active << 41
+    lines[at + 1] = "W %016x" % header
+    return "\n".join(lines) + "\n"
+
+
+LOSS_SELFTEST = (
+    ("lost list missing a track", lambda text: edit_lost_list(text, lambda words: words[:-1]),
+     "are not the"),
+    ("lost track not marked", lambda text: edit_lost_list(
+        text, lambda words: words[:1] + [words[1] & ~(0xF << 27) | TRACKED << 27] + words[2:]),
+     "records not LINK_LOST"),
+    ("fewer tracks at the loss", lambda text: lower_active(text, 0, 0),
+     "camera 0: 0 tracks active at the loss, fewer than"),
+)
+
 SELFTEST = (
     ("cut frame with a list", "core", lambda text: cut_last_sof(text, 0, 1), "the cut frame must give none"),
     ("aborted first list after the reset", "core", lambda text: flag_first_list(text, 1, 0),
@@ -387,7 +461,12 @@ def selftest(args):
     text = open(args.log).read()
     os.makedirs(args.out, exist_ok=True)
     status = 0
-    for name, fault, corrupt, message in (("uncorrupted", "core", lambda text: text, None),) + SELFTEST:
+    if args.loss:
+        runs = tuple((name, args.loss, corrupt, message) for name, corrupt, message in LOSS_SELFTEST)
+    else:
+        args.min_tracks = None
+        runs = SELFTEST
+    for name, fault, corrupt, message in (("uncorrupted", args.loss or "core", lambda text: text, None),) + runs:
         path = os.path.join(args.out, name.replace(" ", "_") + ".log")
         with open(path, "w") as out:
             out.write(corrupt(text))
@@ -415,7 +494,9 @@ def main():
         command.add_argument("--width", type=int, default=1280)
         command.add_argument("--height", type=int, default=96)
         command.add_argument("--images", type=int, default=8)
-        command.add_argument("--max-tracks", type=int, default=1024)
+        command.add_argument("--max-tracks", type=int, default=1126)
+        command.add_argument("--min-tracks", type=int,
+                             help="tracks that each camera must hold at the first link loss")
         if name == "prepare":
             command.add_argument("out")
         elif name == "check":
@@ -423,8 +504,9 @@ def main():
             command.add_argument("dir")
             command.add_argument("log")
         else:
+            command.add_argument("--loss", help="corrupt the lost list of a passing run with this fault instead")
             command.add_argument("dir")
-            command.add_argument("log", help="log of a passing core-reset run")
+            command.add_argument("log", help="log of a passing core-reset run, or with --loss of a passing run of that fault")
             command.add_argument("out", help="folder for the corrupted logs")
     args = parser.parse_args()
     return {"prepare": prepare, "check": check, "selftest": selftest}[args.command](args)

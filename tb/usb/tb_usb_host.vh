@@ -109,6 +109,10 @@
     integer     preview_aborted = 0;
     integer     preview_empty_cuts = 0;
     integer     preview_last_frame = -1;
+    reg         preview_end_seen [0:63];
+    reg         preview_end_status [0:63];
+    integer     preview_end_lines [0:63];
+    integer     preview_end_order [0:63];
     integer     trace_entries = 0;
     reg  [71:0] trace_buffer [0:2047];
     reg  [15:0] word;
@@ -216,6 +220,10 @@
         integer frame;
         begin
             frame = payload[0];
+            preview_end_seen[frame % 64] = 1'b1;
+            preview_end_status[frame % 64] = payload[1] != 0;
+            preview_end_lines[frame % 64] = frame == preview_frame_seen ? preview_line_next : 0;
+            preview_end_order[frame % 64] = preview_ends;
             preview_ends = preview_ends + 1;
             if (preview_frame_seen < 0 && payload[1] != 0 && frame > preview_last_frame) begin
                 preview_empty_cuts = preview_empty_cuts + 1;

@@ -188,6 +188,25 @@
             event_count[evt_picked] = event_count[evt_picked] - 1;
         end
 
+    // Event port and LIST_ACK times of camera 0 around one frame: when the
+    // frame before it was taken, when it was first offered, and the next
+    // acknowledgement after that take
+    integer watch_frame = -1;
+    time    watch_taken = 0;
+    time    watch_offered = 0;
+    time    watch_ack = 0;
+
+    always @(posedge clk)
+        if (rst_core_n && watch_frame >= 0) begin
+            if (evt_valid && evt_ready && evt_camera == 1'b0 && evt_frame == 16'(watch_frame - 1))
+                watch_taken = $time;
+            if (evt_valid && evt_camera == 1'b0 && evt_frame == 16'(watch_frame) && watch_offered == 0)
+                watch_offered = $time;
+            if (watch_taken != 0 && watch_ack == 0 && pclk_en && apb_psel && apb_penable && apb_pready &&
+                apb_pwrite && apb_paddr == 12'h11C)
+                watch_ack = $time;
+        end
+
     task push_event;
         input integer camera;
         input integer frame;

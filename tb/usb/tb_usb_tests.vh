@@ -384,6 +384,18 @@
                      preview_complete, preview_aborted, preview_ends, preview_empty_cuts);
             errors = errors + 1;
         end
+        // Three events back to back: the end packet of the first cut frame
+        // must go out before the third event cuts the second
+        write_list(0, 3);
+        write_list(0, 3);
+        write_list(0, 3);
+        wait (preview_complete == 4 || $time > 60000000);
+        #20000;
+        if (preview_complete != 4 || preview_aborted != 4 || preview_ends != 8 || preview_empty_cuts != 3) begin
+            $display("ERROR test: three events: previews complete %0d aborted %0d ends %0d cut before a line %0d",
+                     preview_complete, preview_aborted, preview_ends, preview_empty_cuts);
+            errors = errors + 1;
+        end
         send_write(1'b1, 12'h004, 32'h3, 11'd51);
         expect_response(11'd51, 1'b0, 32'd0, 1'b0);
         $display("test: preview done at %0t, %0d lines", $time, preview_lines);
@@ -482,8 +494,8 @@
         wait_response(11'd600, 200, status, data);
         $display("shell: framing errors %0d, stale events %0d, previews cut %0d, read errors %0d",
                  data[7:0], data[15:8], data[23:16], data[31:24]);
-        if (data[23:16] != 2) begin
-            $display("ERROR test: USB_ERRORS %h, expected two previews cut short", data);
+        if (data[23:16] != 4) begin
+            $display("ERROR test: USB_ERRORS %h, expected four previews cut short", data);
             errors = errors + 1;
         end
 
@@ -503,6 +515,54 @@
                 errors = errors + 1;
             end
         end
+        // Preview frame N has lines out when event N+1 cuts it, and event
+        // N+2 is offered while the reader is still on N+1's list, so N's end
+        // packet is due when N+2 could be taken. N must still get its end
+        // packet with status 1, before N+1's and N+2's. N+2 is written only
+        // once N+1 is taken, because its level 1 goes to N's frame slot and
+        // no line of N may be read after that.
+        lists_on = 1'b0;
+        wait_readers_idle(1000);
+        for (k = 0; k < 64; k = k + 1)
+            preview_end_seen[k] = 1'b0;
+        send_write(1'b1, 12'h004, 32'h7, 11'd52);
+        expect_response(11'd52, 1'b0, 32'd0, 1'b0);
+        mark = frame_number[0];
+        write_list(0, 10);
+        wait ((preview_frame_seen == mark && preview_line_next >= 4) || $time > 80000000);
+        watch_frame = mark + 2;
+        write_list(0, 3);
+        wait (watch_taken != 0 || $time > 80000000);
+        write_list(0, 3);
+        wait (preview_end_seen[(mark + 2) % 64] || $time > 80000000);
+        #20000;
+        $display("test: preview cut with an event waiting: frame %0d, frame %0d taken at %0t, frame %0d offered at %0t, acknowledgement at %0t",
+                 mark, mark + 1, watch_taken, mark + 2, watch_offered, watch_ack);
+        if (!(watch_taken != 0 && watch_taken < watch_offered && watch_offered < watch_ack)) begin
+            $display("ERROR test: frame %0d was not offered while the reader held frame %0d's list", mark + 2, mark + 1);
+            errors = errors + 1;
+        end
+        if (!preview_end_seen[mark % 64] || !preview_end_status[mark % 64] || preview_end_lines[mark % 64] < 4) begin
+            $display("ERROR test: frame %0d, cut after %0d lines, has no end packet with status 1 (seen %0d status %0d)",
+                     mark, preview_end_lines[mark % 64], preview_end_seen[mark % 64], preview_end_status[mark % 64]);
+            errors = errors + 1;
+        end
+        if (!preview_end_seen[(mark + 1) % 64] || !preview_end_status[(mark + 1) % 64] ||
+            !preview_end_seen[(mark + 2) % 64] || preview_end_status[(mark + 2) % 64] ||
+            preview_end_lines[(mark + 2) % 64] != LEVEL1_H ||
+            preview_end_order[(mark + 1) % 64] != preview_end_order[mark % 64] + 1 ||
+            preview_end_order[(mark + 2) % 64] != preview_end_order[mark % 64] + 2) begin
+            $display("ERROR test: end packets of frames %0d and %0d missing, out of order or with the wrong status",
+                     mark + 1, mark + 2);
+            for (k = 0; k < 3; k = k + 1)
+                $display("    frame %0d: end seen %0d status %0d after %0d lines, end packet %0d", mark + k,
+                         preview_end_seen[(mark + k) % 64], preview_end_status[(mark + k) % 64],
+                         preview_end_lines[(mark + k) % 64], preview_end_order[(mark + k) % 64]);
+            errors = errors + 1;
+        end
+        send_write(1'b1, 12'h004, 32'h3, 11'd53);
+        expect_response(11'd53, 1'b0, 32'd0, 1'b0);
+
         report_pacing;
         $display("master 0: %0d bursts, longest handshake wait %0d cycles", m0_done, m0_wait_max);
         if (m0_wait_max > 64) begin

@@ -15,6 +15,7 @@ DEFAULT_FRAMES = {
     "untextured": 20,
     "mixed": 20,
     "stripes": 6,
+    "grid": 6,
 }
 
 # Seeds of the two sets never overlap. Thresholds may only be tuned on the tuning set.
@@ -145,8 +146,9 @@ CASES = {
 
 # Subsystem bench cases, kept out of CASES and so out of the accuracy figures
 
-STRIPE_LIMIT = 14
-STRIPE_BUDGET = 1024
+# The specification's admission limit and MAX_TRACKS
+STRIPE_LIMIT = 19
+STRIPE_BUDGET = 1126
 
 # The scene stays within this many pixels of its first position, since a step near half
 # a pixel on both axes makes some of these corners fail the uniqueness check.
@@ -166,12 +168,13 @@ CORNER_CLASHES = {0: (2, 3), 1: (3,)}
 def stripe_counts(width, height, keys, limit=STRIPE_LIMIT):
     """Corners per cell row for the top, second, third and bottom corner rows.
 
+    `keys` lists the keys to fill to `limit`, or maps each key to its own track count.
     Keys 3c + 1 and 3c + 2 lie within cell row c. Key 3c takes what it can from the
     bottom of cell row c - 1 and the rest from the top of cell row c."""
     columns = width // 32
     cell_rows = height // 24
     last = height // 8 - 1
-    need = {k: limit for k in keys}
+    need = dict(keys) if isinstance(keys, dict) else {k: limit for k in keys}
     counts = []
     carried = 0
     for c in range(cell_rows):
@@ -187,23 +190,48 @@ def stripe_counts(width, height, keys, limit=STRIPE_LIMIT):
 
 
 def stripe_keys(width, height, budget=STRIPE_BUDGET, limit=STRIPE_LIMIT):
-    """Keys to fill: those whose band slack holds a cell row's patch row (3j - 3 and
-    3j - 2) and the tail keys, then others from the bottom up while the cells allow."""
+    """Keys to fill, budget // limit of them. First the keys 3j - 3 and 3j - 2 of every
+    cell row j, whose slack windows take the first candidate patches of that cell row,
+    then the other tail keys and the rest from the bottom up, each only while the cells
+    allow. At 19 a key the first group alone is 59 keys."""
     last = height // 8 - 1
     usable = range(1, last + 1)
-    keys = [k for k in usable if k % 3 != 2 or k >= last - 5][:budget // limit]
-    stripe_counts(width, height, keys, limit)
-    for k in reversed(usable):
-        if len(keys) == budget // limit:
+    wanted = budget // limit
+    preferred = [k for k in usable if k % 3 != 2]
+    preferred += [k for k in usable if k % 3 == 2 and k >= last - 5]
+    others = [k for k in reversed(usable) if k not in preferred]
+    keys = []
+    for k in preferred + others:
+        if len(keys) == wanted:
             break
-        if k in keys:
-            continue
         try:
             stripe_counts(width, height, keys + [k], limit)
         except ValueError:
             continue
         keys.append(k)
     return sorted(keys)
+
+
+def stripe_fill(width, height, groups, limit=STRIPE_LIMIT):
+    """Track count of each key for groups [first, last, count], taken in order. Every
+    key gets as many tracks, up to its count, as the cells left by the keys before it
+    allow, so a group listed late can end up partly filled or empty."""
+    need = {}
+    for first, last, count in groups:
+        for k in range(first, last + 1):
+            for n in range(min(count, limit), 0, -1):
+                try:
+                    counts = stripe_counts(width, height, {**need, k: n}, limit)
+                except ValueError:
+                    continue
+
+                # stripe_counts leaves out a key that no corner row reaches (key 0)
+                placed = sum(row[slot] for c, row in enumerate(counts) for slot in range(4)
+                             if 3 * c + slot == k)
+                if placed == n:
+                    need[k] = n
+                    break
+    return need
 
 
 def stripe_layout(rng, width, height, keys, limit=STRIPE_LIMIT):
@@ -235,11 +263,13 @@ def stripe_layout(rng, width, height, keys, limit=STRIPE_LIMIT):
     return points
 
 
-def case_stripes(rng, width, height, frames):
+def case_stripes(rng, width, height, frames, keys=None):
     # The background is a faint texture whose corners stay far below HARRIS_MIN, so
-    # that the placed corners are the only candidates.
+    # that the placed corners are the only candidates. Without `keys` (groups for
+    # stripe_fill) the keys are those of stripe_keys, all at the limit.
     layout_rng = np.random.default_rng(rng.integers(1 << 62))
-    points = stripe_layout(layout_rng, width, height, stripe_keys(width, height))
+    chosen = stripe_fill(width, height, keys) if keys else stripe_keys(width, height)
+    points = stripe_layout(layout_rng, width, height, chosen)
     place = np.zeros(2)
     motion = []
     for _ in range(frames - 1):
@@ -250,15 +280,39 @@ def case_stripes(rng, width, height, frames):
             "contrast": 12.0}
 
 
+def grid_layout(rng, width, height):
+    """One corner in every cell at a random row, 12 rows or more below the one above it."""
+    points = []
+    above = [None] * (width // 32)
+    for c in range(height // 24):
+        for col in range(width // 32):
+            low = max(24 * c + CORNER_ROWS[0], 8.5)
+            if above[col] is not None:
+                low = max(low, above[col] + 12.0)
+            high = min(24 * c + CORNER_ROWS[-1], height - 12.0)
+            y = float(rng.uniform(low, high))
+            x = 32 * col + 8 + rng.uniform(0.0, 14.0)
+            points.append([x, y, int(rng.integers(2)), float(rng.uniform(78.0, 92.0))])
+            above[col] = y
+    return points
+
+
+def case_grid(rng, width, height, frames):
+    layout_rng = np.random.default_rng(rng.integers(1 << 62))
+    return {"motion": still(frames), "corners": grid_layout(layout_rng, width, height),
+            "corner_sigma": 5.0, "corner_sharpness": 0.6, "contrast": 12.0}
+
+
 BENCH_CASES = {
     "stripes": case_stripes,
+    "grid": case_grid,
 }
 
 
-def make(name, seed, width=1280, height=720, frames=None):
+def make(name, seed, width=1280, height=720, frames=None, **options):
     frames = frames or DEFAULT_FRAMES[name]
     rng = np.random.default_rng([seed, 7])
-    spec = (CASES.get(name) or BENCH_CASES[name])(rng, width, height, frames)
+    spec = (CASES.get(name) or BENCH_CASES[name])(rng, width, height, frames, **options)
     spec.update({"name": name, "frames": frames})
     spec.setdefault("gain", 0.6)
     return spec

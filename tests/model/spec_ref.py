@@ -145,7 +145,7 @@ def search(reference, ref_centre, candidate, centre, radius):
     return costs, best
 
 
-def match(prev_levels, cur_levels, S, V, texture_min=400, unique_ratio=13):
+def match(prev_levels, cur_levels, S, V, texture_min=400, unique_ratio=13, path_cost_max=560):
     """One track through the coarse-to-fine search and the gates, written from the text."""
     height, width = cur_levels[0].shape
     prev = [CensusCache(level) for level in prev_levels]
@@ -190,7 +190,9 @@ def match(prev_levels, cur_levels, S, V, texture_min=400, unique_ratio=13):
     second = min(cost for (dx, dy), cost in costs.items()
                  if max(abs(dx - d0[0]), abs(dy - d0[1])) >= 2)
     out["second"] = second
-    if 16 * costs[d0] > unique_ratio * second:
+    path = sum(out["costs%d" % level][out["d%d" % level]] for level in range(4))
+    out["path"] = path
+    if 16 * costs[d0] > unique_ratio * second or path > path_cost_max:
         out["status"] = 5
         return out
 
@@ -224,7 +226,7 @@ def stripe_key(S, V, height):
 # Seeding
 
 CELL_WIDTH, CELL_HEIGHT, MARGIN = 32, 24, 8
-ADMISSION_LIMIT = 14
+ADMISSION_LIMIT = 19
 
 
 def cell_of(x, y, width):
@@ -261,30 +263,47 @@ def seed_key(x, y, height):
     return stripe_key((8 * x, 8 * y), (0, 0), height)
 
 
-def select(found, blocked, kept_keys, free, height, limit=ADMISSION_LIMIT, stripe_room=True):
-    """Cells taken for new tracks, in cell order.
+def select_rounds(found, blocked, kept_keys, free, height, limit=ADMISSION_LIMIT):
+    """Cells taken by the first and by the second seeding round, each in cell order.
 
     found is cell -> (strength key, x, y), blocked the cells holding the C of a track
     tracked in this frame, kept_keys the next keys of the kept tracks and free the number
-    of free slots. stripe_room=False gives the rule without the stripe test."""
+    of free slots."""
     count = [0] * (height // 8)
     for key in kept_keys:
         count[key] += 1
 
-    eligible = [cell for cell in found if cell not in blocked]
-    if stripe_room:
-        eligible = [cell for cell in eligible if count[seed_key(*found[cell][1:], height)] < limit]
-    selected = sorted(eligible, key=lambda cell: (-found[cell][0], cell))[:free]
-    if not stripe_room:
-        return sorted(selected)
+    def next_key(cell):
+        return seed_key(*found[cell][1:], height)
 
-    taken = []
-    for cell in sorted(selected):
-        key = seed_key(*found[cell][1:], height)
-        if count[key] < limit:
-            count[key] += 1
-            taken.append(cell)
-    return taken
+    def one_round(cells, slots):
+        ranked = sorted(cells, key=lambda cell: (-found[cell][0], cell))[:slots]
+        taken = []
+        for cell in sorted(ranked):
+            if count[next_key(cell)] < limit:
+                count[next_key(cell)] += 1
+                taken.append(cell)
+        return taken
+
+    eligible = [cell for cell in found if cell not in blocked and count[next_key(cell)] < limit]
+    first = one_round(eligible, free)
+    if len(first) == free:
+        return first, []
+
+    # the rest of the eligible cells, against the counts the first round left
+    rest = [cell for cell in eligible if cell not in first and count[next_key(cell)] < limit]
+    return first, one_round(rest, free - len(first))
+
+
+def select(found, blocked, kept_keys, free, height, limit=ADMISSION_LIMIT, stripe_room=True):
+    """Cells taken for new tracks, in cell order.
+
+    stripe_room=False gives the rule without the stripe test, which has one round."""
+    if not stripe_room:
+        eligible = [cell for cell in found if cell not in blocked]
+        return sorted(sorted(eligible, key=lambda cell: (-found[cell][0], cell))[:free])
+    first, second = select_rounds(found, blocked, kept_keys, free, height, limit)
+    return sorted(first + second)
 
 
 def admission(tracks, height, limit=ADMISSION_LIMIT):
@@ -296,6 +315,19 @@ def admission(tracks, height, limit=ADMISSION_LIMIT):
         rank[key] = rank.get(key, 0) + 1
         out.append((key, slot, rank[key] <= limit))
     return out
+
+
+def frame_outcome(tracks, tracked, found, width, height, max_tracks, limit=ADMISSION_LIMIT):
+    """OVERLOAD slots and NEW (slot, cell) pairs of one frame, both in list order.
+
+    tracks is slot -> (S, V) at the frame start, tracked slot -> (c, D) of the tracks
+    that matching kept and found the frame's cell candidates."""
+    refused = [slot for _, slot, admitted in admission(tracks, height, limit) if not admitted]
+    blocked = {cell_of((c[0] + 4) >> 3, (c[1] + 4) >> 3, width) for c, _ in tracked.values()}
+    kept_keys = [stripe_key(c, D, height) for c, D in tracked.values()]
+    free = [slot for slot in range(max_tracks) if slot not in tracked]
+    taken = select(found, blocked, kept_keys, len(free), height, limit)
+    return refused, list(zip(free, taken))
 
 
 def static_lists(candidate_frames, height, max_tracks, limit=ADMISSION_LIMIT, stripe_room=True):

@@ -10,6 +10,7 @@ from common import (LINK_LOST, MEMORY_ERROR, NEW, OVERLOAD, TRACKED, History, cu
 from common import decode_record as decode
 
 HARRIS_MIN = 20000
+LIMIT = spec_ref.ADMISSION_LIMIT
 
 
 def camera(seq, **args):
@@ -70,13 +71,14 @@ def test_header_record_fields_and_ages():
         ages = {r["slot"]: r["age"] for r in rows if r["status"] in (NEW, TRACKED)}
 
 
-def seeding_run(max_tracks):
+def seeding_run(max_tracks, width=1280):
     """Checks the order and the seeding of every list, and counts how often each part of
     the stripe test changed the outcome: candidates selected only because those in full
-    stripes were not eligible, and selected candidates dropped in cell order."""
-    seq = sequence("drift", 22, 1280, 120, 5)
+    stripes were not eligible, selected candidates dropped in cell order, and candidates
+    taken by the second round."""
+    seq = sequence("drift", 22, width, 120, 5)
     history = camera(seq, max_tracks=max_tracks)
-    promoted = dropped = 0
+    promoted = dropped = second_round = 0
     for t in range(seq.frames):
         image = seq.render(t)
         held_before = set(history.position)
@@ -99,8 +101,8 @@ def seeding_run(max_tracks):
         blocked = {cell_of((r["x"] + 4) >> 3, (r["y"] + 4) >> 3, seq.width) for r in kept}
         kept_keys = [next_key(r, seq.height) for r in kept]
         found = candidates(image)
-        taken = spec_ref.select(found, blocked, kept_keys, len(free), seq.height)
-        assert taken == cells, (max_tracks, t, len(taken), len(cells))
+        first, second = spec_ref.select_rounds(found, blocked, kept_keys, len(free), seq.height)
+        assert sorted(first + second) == cells, (max_tracks, t, len(first), len(second), len(cells))
         for r, cell in zip(new, cells):
             assert (r["x"] // 8, r["y"] // 8) == found[cell][1:], (max_tracks, t, cell)
 
@@ -108,18 +110,87 @@ def seeding_run(max_tracks):
         ranked = sorted((cell for cell in found if cell not in blocked),
                         key=lambda cell: (-found[cell][0], cell))
         eligible = [cell for cell in ranked
-                    if count[spec_ref.seed_key(*found[cell][1:], seq.height)] < 14]
+                    if count[spec_ref.seed_key(*found[cell][1:], seq.height)] < LIMIT]
         promoted += len(set(eligible[:len(free)]) - set(ranked[:len(free)]))
-        dropped += min(len(free), len(eligible)) - len(taken)
-    return promoted, dropped
+        dropped += min(len(free), len(eligible)) - len(first)
+        second_round += len(second)
+    return promoted, dropped, second_round
 
 
 def test_order_and_seeding():
     # Free slots to spare: the stripe test drops selected candidates in cell order.
-    assert seeding_run(1024)[1] > 0
+    assert seeding_run(1126)[1] > 0
 
     # Few free slots: a candidate in a full stripe must not take a place in the selection.
     assert seeding_run(180)[0] > 0
+
+    # 64 cells a row crowd the keys, so the first round falls short and the second one
+    # takes candidates.
+    assert seeding_run(250, width=2048)[2] > 0
+
+
+def round_scene():
+    """Placed corners with one strength band a cell row: 40 in key 2 (third strongest),
+    30 in key 5 (strongest), 30 in key 7 and 10 in key 10 (weakest)."""
+    width, height = 1280, 96
+    rng = np.random.default_rng(29)
+    groups = ((14.5, 40, (74.0, 80.0)), (37.5, 30, (110.0, 116.0)), (54.5, 30, (90.0, 96.0)),
+              (78.5, 10, (66.0, 70.0)))
+    points = []
+    for y, count, (low, high) in groups:
+        for column in sorted(rng.permutation(width // 32)[:count]):
+            points.append([32 * column + 8 + rng.uniform(0.0, 14.0), y, int(rng.integers(2)),
+                           float(rng.uniform(low, high))])
+    return custom_sequence([{"dx": 0.0, "dy": 0.0}] * 2, width, height, 30, corners=points,
+                           corner_sigma=5.0, corner_sharpness=0.6, contrast=12.0)
+
+
+def test_second_seeding_round():
+    seq = round_scene()
+    image, next_image = seq.render(0), seq.render(1)
+    found = candidates(image)
+    keys = Counter(spec_ref.seed_key(x, y, seq.height) for _, x, y in found.values())
+    assert keys[5] > LIMIT and keys[7] > LIMIT, keys
+
+    for max_tracks in (50, 65):
+        first, second = spec_ref.select_rounds(found, set(), [], max_tracks, seq.height)
+        taken = sorted(first + second)
+        taken_keys = Counter(spec_ref.seed_key(*found[cell][1:], seq.height) for cell in taken)
+        print("    %d slots: first round %d, second round %d, by key %s"
+              % (max_tracks, len(first), len(second), sorted(taken_keys.items())))
+        assert len(first) < max_tracks and second
+        assert max(taken_keys.values()) == LIMIT
+        # some second-round cells come before first-round ones, so the list interleaves them
+        assert taken != first + second
+        if max_tracks == 50:
+            assert len(taken) == max_tracks
+        else:
+            # the second round falls short too, and a third one would have found these
+            room = [cell for cell in found if cell not in taken
+                    and taken_keys[spec_ref.seed_key(*found[cell][1:], seq.height)] < LIMIT]
+            assert len(taken) < max_tracks and room, (len(taken), len(room))
+
+        history = camera(seq, max_tracks=max_tracks)
+        header, rows = history.frame(image)
+        check_list(history, 0, 0)
+        assert all(r["status"] == NEW for r in rows)
+        assert [cell_of(r["x"] // 8, r["y"] // 8, seq.width) for r in rows] == taken
+        assert [r["slot"] for r in rows] == list(range(len(taken)))
+        assert [(r["x"] // 8, r["y"] // 8) for r in rows] == [found[cell][1:] for cell in taken]
+
+        # the next frame tracks them all and seeds the slots left, from the spec's rules
+        tracks = {slot: (history.position[slot], history.velocity[slot]) for slot in history.position}
+        header, rows = history.frame(next_image)
+        check_list(history, 1, 0)
+        tracked = {r["slot"]: ((r["x"], r["y"]), (r["x"] - r["S"][0], r["y"] - r["S"][1]))
+                   for r in rows if r["status"] == TRACKED}
+        assert len(tracked) == len(taken)
+        refused, new = spec_ref.frame_outcome(tracks, tracked, candidates(next_image), seq.width,
+                                              seq.height, max_tracks)
+        assert not refused and header["overload"] == 0
+        assert [(r["slot"], cell_of(r["x"] // 8, r["y"] // 8, seq.width))
+                for r in rows if r["status"] == NEW] == new
+        assert len(new) == (0 if max_tracks == 50 else max_tracks - len(taken))
 
 
 def test_selection_with_few_free_slots():
@@ -155,31 +226,38 @@ def test_overload_beyond_the_admission_limit():
         kept = Counter(next_key(r, height) for r in rows if r["status"] == TRACKED)
         new = Counter(next_key(r, height) for r in rows if r["status"] == NEW)
         for key in new:
-            assert kept[key] + new[key] <= 14, (t, key, kept[key], new[key])
+            assert kept[key] + new[key] <= LIMIT, (t, key, kept[key], new[key])
         seeded_in.update((r["slot"], next_key(r, height)) for r in rows if r["status"] == NEW)
 
-    # frame 1 keeps more than 14 tracks for key 5 and so seeds none there
-    assert kept[5] > 14 and new[5] == 0, (kept[5], new[5])
+    # frame 1 keeps more than the limit for key 5 and so seeds none there
+    assert kept[5] > LIMIT and new[5] == 0, (kept[5], new[5])
 
     header, rows = history.frame(seq.render(2))
     by_key = {}
     for r in rows:
         if r["status"] != NEW:
             by_key.setdefault(spec_ref.stripe_key(r["S"], r["V"], height), []).append(r)
-    assert len(by_key[5]) > 14, {k: len(g) for k, g in by_key.items()}
+    assert len(by_key[5]) > LIMIT, {k: len(g) for k, g in by_key.items()}
     assert {seeded_in[r["slot"]] for r in by_key[5]} >= {3, 5, 7}
     for group in by_key.values():
         slots = [r["slot"] for r in group]
         assert slots == sorted(slots)
         for number, r in enumerate(group):
-            assert (r["status"] == OVERLOAD) == (number >= 14), (number, r["status"])
+            assert (r["status"] == OVERLOAD) == (number >= LIMIT), (number, r["status"])
     assert header["overload"] == 1
     check_list(history, 2, 0)
 
 
 def test_static_scene_refuses_no_new_track():
-    # The first and last cell rows have 16 rows inside the margin and crowd keys 2 and 88.
-    seq = sequence("static", 28, 1280, 720, 5)
+    # The first and last cell rows have 16 rows inside the margin. Flat rows around them
+    # leave texture on rows 12 to 20 and 700 to 708 only, so that their corners crowd
+    # keys 2 and 88 beyond the limit.
+    width, height = 1280, 720
+    flat = [{"rect": [-300.0, -300.0, width + 300.0, 11.5], "level": 120.0},
+            {"rect": [-300.0, 20.5, width + 300.0, 24.0], "level": 120.0},
+            {"rect": [-300.0, 696.0, width + 300.0, 699.5], "level": 120.0},
+            {"rect": [-300.0, 708.5, width + 300.0, height + 300.0], "level": 120.0}]
+    seq = sequence("static", 28, width, height, 5, flat=flat)
     history = camera(seq)
     found, lists = [], []
     seeded = set()
@@ -192,18 +270,18 @@ def test_static_scene_refuses_no_new_track():
         lists.append((len(refused), len(seeded & set(refused)), len(new)))
         seeded = set(new)
     crowd = np.bincount([spec_ref.seed_key(x, y, seq.height) for _, x, y in found[0].values()])
-    with_rule = spec_ref.static_lists(found, seq.height, 1024)
-    without_rule = spec_ref.static_lists(found, seq.height, 1024, stripe_room=False)
+    with_rule = spec_ref.static_lists(found, seq.height, 1126)
+    without_rule = spec_ref.static_lists(found, seq.height, 1126, stripe_room=False)
     print("    candidates in keys 2 and 88: %d, %d" % (crowd[2], crowd[88]))
     print("    model (OVERLOAD, of them new, NEW) per frame %s" % lists)
     print("    without the stripe test %s" % without_rule)
 
-    assert crowd[2] > 14 and crowd[88] > 14
+    assert crowd[2] > LIMIT and crowd[88] > LIMIT
     assert lists == with_rule
-    assert all(refused_new == 0 for _, refused_new, _ in lists)
-    for (overloads, _, _), (unchecked, refused_new, _) in zip(lists[1:], without_rule[1:]):
-        assert unchecked >= 20 and refused_new > 0
-        assert 4 * overloads <= unchecked
+    assert lists[0][2] == 1126
+    assert all(overloads == 0 for overloads, _, _ in lists)
+    for unchecked, refused_new, _ in without_rule[1:]:
+        assert unchecked >= 8 and refused_new == unchecked
 
 
 def abort_check(history, track_list, status, flag):

@@ -3,9 +3,9 @@
 import numpy as np
 
 import spec_ref
-from common import (BACK_BORDER, BACK_MISMATCH, BAND_OVERWRITE, MATCHED, NEW, SEARCH_BORDER,
-                    TRACKED, History, custom_sequence, inside_margin, model, run, sequence,
-                    true_motion)
+from common import (BACK_BORDER, BACK_MISMATCH, BAND_OVERWRITE, MATCHED, NEW, OVERLOAD,
+                    SEARCH_BORDER, TRACKED, History, custom_sequence, inside_margin, model, run,
+                    sequence, true_motion)
 
 
 def full_size(test):
@@ -168,7 +168,7 @@ def test_review4_horizontal_reach():
     print("    kept fraction by motion: %s" % ", ".join(figures))
 
 
-@known_failure("the gates keep 15 to 34 % of tracks moving beyond the reach, with a wrong displacement")
+@known_failure("the gates keep 4 of 1,106 tracks moving beyond the reach, with a wrong displacement")
 def test_review4_outside_reach_rejected():
     """Beyond the searched +/-16 rows and +/-46 columns no track may be kept, whatever it matched."""
     figures = []
@@ -210,11 +210,11 @@ def test_review10_dense_bottom_stripes_next_frame():
                 keys[key] = keys.get(key, 0) + 1
         assert min(keys) >= height // 8 - 5, keys
         densest = max(densest, max(keys.values()))
-    assert densest > 15, densest
+    assert densest > spec_ref.ADMISSION_LIMIT, densest
 
-    # Three of the dense keys at the admission limit of 14
+    # Three of the dense keys at the admission limit
     total, accepted, accurate = tally(first, truth)
-    assert total >= 42 * (len(first.lists) - 1), total
+    assert total >= 3 * spec_ref.ADMISSION_LIMIT * (len(first.lists) - 1), total
     assert accepted >= 0.9 * total and accurate >= 0.95 * accepted, (total, accepted, accurate)
 
 
@@ -248,12 +248,53 @@ def test_second_review_steady_motions():
 @full_size
 def test_second_review_static_scene_fills_the_table():
     package = model()
-    seq = sequence("static", 19, 1280, 720, 4)
-    camera = package.Camera(width=1280, height=720, max_tracks=1024)
+    seq = sequence("static", 19, 1280, 720, 5)
+    camera = package.Camera(width=1280, height=720, max_tracks=1126)
     history = History(camera)
     active = []
     for t in range(seq.frames):
-        header, _ = history.frame(seq.render(t))
+        image = seq.render(t)
+        header, rows = history.frame(image)
         active.append(header["active"])
+        if t == 0:
+            # the empty table takes every slot only with the second round
+            found = spec_ref.cell_candidates(image, camera.harris_min)
+            first, second = spec_ref.select_rounds(found, set(), [], 1126, seq.height)
+            assert len(first) < 1126 and len(first) + len(second) == 1126, (len(first), len(second))
+            cells = [spec_ref.cell_of(r["x"] // 8, r["y"] // 8, seq.width) for r in rows]
+            assert cells == sorted(first + second)
     print("    active tracks per frame %s" % active)
-    assert active[2] == 1024 and active[-1] == 1024, active
+    assert active == [1126] * seq.frames, active
+
+
+@full_size
+def test_corner_grid_holds_the_budget():
+    """A corner in every cell: 1,126 tracks from the first frame on, and every frame's
+    OVERLOAD and NEW records as the specification's admission and selection give them."""
+    package = model()
+    seq = sequence("grid", 81, 1280, 720, 6)
+    camera = package.Camera(width=1280, height=720, max_tracks=1126)
+    history = History(camera)
+    active, outcome = [], []
+    for t in range(seq.frames):
+        image = seq.render(t)
+        tracks = {slot: (history.position[slot], history.velocity[slot]) for slot in history.position}
+        header, rows = history.frame(image)
+        tracked = {r["slot"]: ((r["x"], r["y"]), (r["x"] - r["S"][0], r["y"] - r["S"][1]))
+                   for r in rows if r["status"] == TRACKED}
+        found = spec_ref.cell_candidates(image, camera.harris_min)
+        if t == 0:
+            first, second = spec_ref.select_rounds(found, set(), [], 1126, seq.height)
+            assert len(first) < 1126 and second, (len(first), len(second))
+        refused, new = spec_ref.frame_outcome(tracks, tracked, found, seq.width, seq.height, 1126)
+        assert [r["slot"] for r in rows if r["status"] == OVERLOAD] == refused, t
+        assert [(r["slot"], spec_ref.cell_of(r["x"] // 8, r["y"] // 8, seq.width))
+                for r in rows if r["status"] == NEW] == new, t
+        assert header["overload"] == int(bool(refused))
+        if t:
+            assert len(tracked) >= 0.99 * (len(tracks) - len(refused)), (t, len(tracked))
+        active.append(header["active"])
+        outcome.append((len(refused), len(new)))
+    print("    active tracks per frame %s, (OVERLOAD, NEW) per frame %s" % (active, outcome))
+    assert len(found) == 1200
+    assert active == [1126] * seq.frames, active

@@ -569,3 +569,210 @@ constraint checks, which list the USB crossing under ``clk_usb``.
      - Reset table, clock and reset plan, F and the range of L corrected
        with the budget of row U3.
      - document
+
+Review of the interface departures
+----------------------------------
+
+Directed runs found eight cases in which the subsystem or the USB shell gave
+another outcome than the interface document states. Each was reviewed
+against that document and the model, and either the RTL now gives the stated
+outcome or the document states a new one that is safe for the host, with its
+reason. A ninth case (E9) was found while writing the scenarios. The rows
+below name the unit benches and the directed subsystem scenarios
+(``tests/cases/top_dep_*.json``, run by ``tb/top/run``) that cover each
+case. Each scenario checks that its event hit the intended cycle. On the
+RTL before the fixes (commit 20e8bb3) every scenario of E1, E3 and E5, the
+USB test of E4, ``dep_err_burst`` of E2 and ``dep_ctrl_restart`` of E6 fail.
+``dep_err_queued``, ``dep_sof_eol`` and the two loss-and-error scenarios pass
+on both, because that RTL already gave those outcomes, and
+``dep_ctrl_tail`` was run only on the fixed RTL and on it without the fix of
+E9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A memory error was lost for one camera in four windows. After its list
+       had issued the header, an error response to that header included, the
+       error marked the finished entry and was dropped with it. An error in
+       the cycle in which the list issued its header marked the entry one
+       cycle too late. In a frame-start cycle the new frame took the only
+       queue entry of that cycle. The camera kept its tracks on reference
+       data that could not be trusted and gave no ``MEMORY_ERROR`` list.
+     - high
+     - The error search skips a list whose header is out, so the error
+       aborts the next list. The header waits while an error reaches its
+       list. A frame that starts with an error takes it on itself, and an
+       error that finds no room waits in ``err_held``.
+     - table testbench ``corners``; subsystem scenarios ``dep_err_after_issue``,
+       ``dep_err_header_resp``, ``dep_err_frame_start``, ``dep_err_at_issue``
+   * - E2
+     - Errors in consecutive cycles on an idle table gave up to three
+       ``MEMORY_ERROR`` lists, because each error found the abort entry of
+       the first not yet started and made one of its own.
+     - low
+     - An error that finds no list to abort joins a queued memory abort.
+     - table testbench ``corners``; subsystem scenarios ``dep_err_burst``,
+       ``dep_err_queued``
+   * - E3
+     - An error one cycle before a header write let that header out in the
+       cycle the abort took over. ``OVERLOADS`` and ``OVERWRITES`` counted
+       the records of a list that was then aborted, the slot held a header
+       with the marker and frame number a reader looks for, and the abort
+       header lost the drop count.
+     - medium
+     - Covered by the fix of E1: the header waits for an abort cause that
+       has reached its list.
+     - table testbench ``corners`` (under a full ring); subsystem scenarios
+       ``dep_err_before_issue``, ``dep_err_at_issue``
+   * - E4
+     - A second event of the previewed camera before the end packet of a cut
+       preview was sent replaced the frame number of that end packet, so the
+       earlier frame's lines had no end packet.
+     - medium
+     - The reader sends a due end packet before it takes the next event.
+     - USB testbench (three events back to back, and a second event before
+       the cut preview's end packet)
+   * - E5
+     - A ``LIST_ACK`` in the cycle of a list start applied after the slot
+       choice. With four full slots the writer dropped the oldest list and
+       counted a drop, also when the acknowledged slot was another one, so
+       an unsent list was overwritten while a sent one stayed.
+     - medium
+     - The ring takes an acknowledgement, like a lock, as it will be after
+       the cycle.
+     - table testbench ``corners`` (oldest and newest slot); subsystem
+       scenario ``dep_ack_at_start``
+   * - E6
+     - A camera enabled again in the middle of a frame, after its clock gate
+       had closed, took the first beat as a stray beat and aborted its next
+       frame with a ``LINK_LOST`` list, so a healthy link lost its tracks
+       and ``LOSSES`` counted one.
+     - medium
+     - ``trk_camera`` drops beats from the closing of the gate up to the
+       next frame start, and the camera keeps its tracks as after a restart
+       in vertical blanking.
+     - subsystem scenarios ``dep_ctrl_restart``, ``dep_ctrl_tail``
+   * - E7
+     - A start beat that also ends its line (a one-beat frame) hung the
+       camera before the pyramid fix of 89630ce. It now starts the frame and
+       cuts it at once, which the interface document did not state.
+     - low
+     - None in the RTL. The interface document states the outcome: a
+       ``LINK_LOST`` list of the start tracks, one count in ``LOSSES`` and a
+       wait for the next frame start.
+     - subsystem scenario ``dep_sof_eol`` (passes on the RTL before the
+       fixes too, as the row says)
+   * - E8
+     - A loss between frames that met an error in the same cycle, or a full
+       queue, was dropped. In the first case the memory abort already
+       covered it, but with a full queue the camera kept the tracks of a
+       lost link.
+     - medium
+     - The same-cycle outcome is kept and stated, one ``MEMORY_ERROR`` list
+       without a ``LOSSES`` count, as for one frame. A loss that finds no
+       room waits in ``loss_held``.
+     - table testbench ``corners``; subsystem scenarios ``dep_loss_err_open``,
+       ``dep_loss_err_idle`` (a full queue is not reachable at the ports,
+       because a held table holds the camera stream back)
+   * - E9
+     - Found while writing the scenarios. ``CTRL`` stopping a camera in its
+       frame's tail let the clock gate close in the cycle after the list
+       event, while the table's one-cycle candidate-buffer release to the
+       pyramid was still high. In silicon the pyramid would miss the
+       release and hold the next frame's first beat, and the closed-gate
+       check of ``trk_camera`` fired for six cycles at each stop.
+     - high
+     - The table does not report idle while the release pulse is high.
+     - subsystem scenario ``dep_ctrl_tail`` (stops at three points of the
+       tail; fails with the check's errors without the fix)
+
+Review of the 1,126-track change
+--------------------------------
+
+The 1,126-track budget deepened the level-0 band to 85 rows, raised the
+admission limit to 19 and added a second seeding round. That changed the
+architecture, so the changed sections of the specification and the RTL of
+the bands, the pyramid and its patch writer, the engine's band reads and
+guard and the seed selection were reviewed against the requirements in the
+same way.
+
+Most of the change holds. The ring arithmetic was worked at 720, 120 and 96
+lines, where ``P_0`` moves on by 40, 35 and 11 a frame. The pyramid's write
+and filter rows, the patch writer's first ring position, its step of 24 rows
+and its wrap after bank row 16, and the engine's reduction by 8, 4, 2 and 1
+times 85 with its quotients by five all land on the row that the frame
+position gives. The guard and the patch deadline fire exactly when the row
+that replaces the oldest one may be coming in. At the top keys, in the tail
+and in frames of 96 and 120 lines, levels 2, 1 and 3 keep at least 8, 12 and
+36 line times more than level 0, so level 0 always binds first. Over a run of
+any length the admission budget leaves no fewer than 19.8 tracks a stripe and
+camera, so 19 holds. Synthesis of the whole prototype (``flow/synth.sh``)
+maps 207 DP16KD, as the specification counts. Read side by side, the model,
+the specification and ``trk_table_seed`` agree on the slot order of both
+rounds, on the three stripe codes and on few free slots. The faults are in
+the frame schedule after a full tail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Both cameras in phase, keys 84 to 89 full (114 tracks each), keys 0
+       to 4 of the next frame full and the later keys at the average of
+       12.5, the USB readers at their limit, no vertical blanking. The frame
+       schedule takes the tail as 38.0 line times at 258 MB/s, but the next
+       frame's rows arrive during it. Its coarse rows (840 B a line time for
+       both cameras) go out from its row 2 and its candidate patches (693 B)
+       from row 30, at the line rates of the admission budget, so the tracks
+       get 4,200 of the 5,733 B a line time and the tail takes 46.4 line
+       times. With the 17.5 line times of seed selection, list close and
+       sort, the first dispatch comes 63.9 line times after the last row, at
+       row 64 instead of 56. Keys 0 to 3 at 7.7 line times each end at 94.9
+       against row 85, and key 4, whose oldest row 6 is replaced by row 91,
+       ends at 102.7. Keys 2 to 7 get ``BAND_OVERWRITE``, up to 11.7 line
+       times late. Key 4 is also missing from the specification's own count:
+       with its 38.0 line times and the 2 lines of blanking that it asks for,
+       key 4 ends at row 92.2. The guard stays silent only from 9 lines of
+       blanking on. Without blanking, 14 tracks in each of keys 0 to 3 are
+       already late, so "none otherwise" does not hold either.
+     - medium
+     - The specification's frame schedule now derives the tail with the
+       next frame's coarse and patch writes (39.0 line times at 30 lines of
+       blanking, 46.4 without) and states that the tracker needs at least 9
+       lines of vertical blanking. The 720p60 timing has 30.
+     - Subsystem scenario ``full_tail`` at 9 lines of blanking (keys 1 to 4
+       and 84 to 88 full on both cameras, 99 tail tracks, guard silent).
+       Not reproduced: the subsystem bench's memory serves reads and writes
+       on separate channels, so the next frame's writes do not slow the
+       tail, and the guard stayed silent down to no blanking (run record of
+       the tail and blanking runs). A shared-bus run of this case through
+       the SDRAM model is still missing.
+   * - R2
+     - The latency budget takes the tail as 0.84 ms and states no blanking.
+       With both tails full as in R1 and lists of 2,252 records, the next
+       frame's coarse rows start at line time 32 of the tail even with the
+       standard 30 lines of blanking, so the tail takes 39.0 line times
+       (0.87 ms) and the lists leave 2.87 ms after the last active line, not
+       2.84. With less blanking the tail grows to 46.4 line times (1.03 ms)
+       and the latency to 3.03 ms without blanking. Below 5 lines the lists
+       miss the 3 ms limit.
+     - low
+     - The latency budget takes the tail as 0.87 ms at 30 lines of
+       blanking (2.87 ms in all) and states that it holds from 5 lines of
+       blanking on, which the 9 lines of R1 cover.
+     - Partly: ``full_tail`` gives its lists at most 0.916 ms after the
+       last active line at 30 lines of blanking, against 1.04 ms for the
+       steps before the USB transfer. ``tb/top/run_full_top`` checks 3 ms at
+       the USB pins on the ``full720`` images only, not on this case.

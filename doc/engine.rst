@@ -82,8 +82,13 @@ array row ``i + a``, where ``a = (P_l + y_s) mod B_l``. Only frame rows and
 words inside the level are read, so a window at a border takes fewer
 cycles. The ring position of y_s is reduced by conditional subtractions of
 8, 4, 2 and 1 times D_l over two cycles, which is exact while
-``P_l + y_s < 16 D_l`` (frames up to 1,200 lines). Set-up takes four cycles
-from the centre to the first read.
+``P_l + y_s < 16 D_l`` (frames up to 1,276 lines with the 85-row level-0
+band). The bank ``a`` and the first bank row then come from constant tables
+of the quotients by 5 and 3. At level 0 the first bank row runs from 0 to 16
+and the rows of the window wrap from bank row 16 to 0. For example, at
+``P_0 = 40`` (the second 720-line frame) window row 0 of y_s = 50 is ring
+position 90 - 85 = 5, so ``a = 0`` and the window starts at bank row 1.
+Set-up takes four cycles from the centre to the first read.
 
 Words are read in word-major order (all groups of word 0, then word 1), so
 columns complete from the left and the stream of the level runs behind the
@@ -191,6 +196,14 @@ then fails the backward check has written a patch that nothing reads,
 because its slot is free and can only be reused by a new track, whose
 reference is a candidate patch.
 
+The path cost of ``NOT_UNIQUE`` is summed while the levels run. A 12-bit
+register is cleared when the job starts, and ``best_cost`` is added to it as
+each of levels 3 to 1 passes its winner on and again when the level-0
+winner is taken. Its compare with the job's ``PATH_COST_MAX`` is registered
+in the first parabola cycle, so the forward gate decodes one flag more and
+no cycle is added. The threshold travels in the job word like
+``TEXTURE_MIN`` and ``UNIQUE_RATIO``, which makes that word 168 bits wide.
+
 When a job's status is known, its result is raised and the next job
 starts. The result does not wait for the patch write, whose beats may still
 be going out and whose response comes later. We do this because at the top
@@ -210,7 +223,7 @@ carry c, D and C whenever they were computed. ``res_cost`` is the best
 level-0 cost. A read error on any reference beat of the job makes the
 status ``MEMORY_ERROR``. Otherwise a level-0 load that finished after the
 guard fired makes it ``BAND_OVERWRITE``. The guard compares, at the end of
-the level-0 load, ``frm_abs0 - job_abs0`` with ``80 + max(8k - 26, 0)``.
+the level-0 load, ``frm_abs0 - job_abs0`` with ``85 + max(8k - 26, 0)``.
 
 Abort and errors
 ~~~~~~~~~~~~~~~~
@@ -225,14 +238,15 @@ beat or write response with an error.
 Ports beyond the microarchitecture
 ----------------------------------
 
-=============== === ==================================================
-Port            Dir Description
-=============== === ==================================================
-``abort``       in  pulse from the table
-``eng_idle``    out no job held, no memory transfer open
-``eng_err``     out one pulse per error response seen
-``CAM_BASE``    par camera base address (``24'h400000`` for camera 1)
-=============== === ==================================================
+===================== === ==================================================
+Port                  Dir Description
+===================== === ==================================================
+``abort``             in  pulse from the table
+``job_path_cost_max`` in  12 bits, ``PATH_COST_MAX`` of the job's frame
+``eng_idle``          out no job held, no memory transfer open
+``eng_err``           out one pulse per error response seen
+``CAM_BASE``          par camera base address (``24'h400000`` for camera 1)
+===================== === ==================================================
 
 ``frm_rows`` is read as four 10-bit counts with level 0 in bits 9:0, and
 ``job_base`` as four 7-bit positions with level 0 in bits 6:0.
@@ -382,15 +396,15 @@ when the census comparisons were shared.
 ==================================== ========== ========== ===========
 Figure                               Before     Now        Budget
 ==================================== ========== ========== ===========
-LUT4 after synthesis                 16,439     10,398
-CCU2C                                2,384      1,961
+LUT4 after synthesis                 16,439     10,485
+CCU2C                                2,384      2,028
 distributed RAM (TRELLIS_DPR16X4)    0          220
-logic cells after packing            23,295     17,242     about 10,000
-flip-flops                           13,165     7,171
+logic cells after packing            23,295     17,503     about 10,000
+flip-flops                           13,165     7,177
 EBR (DP16KD)                         2          2          few
 multipliers (MULT18X18D)             4          4          10
-Fmax of ``clk``, seed 1              78.6 MHz   71.6 MHz   67 MHz
-Fmax of ``clk``, seed 2              78.1 MHz   80.5 MHz   67 MHz
+Fmax of ``clk``, seed 1              78.6 MHz   73.4 MHz   67 MHz
+Fmax of ``clk``, seed 2              78.1 MHz   78.4 MHz   67 MHz
 Fmax of ``clk``, seed 1 at c9c4796              74.5 MHz   67 MHz
 worst ``res_cycles``, normal memory  312        292        320
 widest dispatch pace in ``crowd``    309        305        320
@@ -441,7 +455,8 @@ otherwise that of step 7. Step 9a is step 9 with its loop index set before
 the conditional loops, synthesized again for comparison. Step 10 raises the
 result without waiting for the patch write and frees a queue entry when its
 job starts (see "Cycles at the top level"). It passed the same cases and the
-``slowwrite`` case below, and it is the version in the tree.
+``slowwrite`` case below. Step 11 is the 85-row level-0 band of the 1,126
+budget, described below, and it is the version in the tree.
 
 ==== ================================== ====== ===== === ====== ====== ========== ===== ====
 Step Change                             LUT4   CCU2C DPR Cells  FF     Fmax (MHz) Worst Pace
@@ -470,6 +485,9 @@ Step Change                             LUT4   CCU2C DPR Cells  FF     Fmax (MHz
 9a   step 9, loop index set first       10,405 1,968 220 17,267 7,176  70.5, 80.1 318   305
 10   result before the patch write      10,398 1,961 220 17,242 7,171  71.6, 80.5 292   305
      ends, entry freed at job start
+11a  85-row level-0 band                10,399 1,975 220 17,277 7,172  66.5, 83.7 292   305
+11   step 11a, first column clamped     10,485 2,028 220 17,503 7,177  73.4, 78.4 292   305
+     at pass set-up
 ==== ================================== ====== ===== === ====== ====== ========== ===== ====
 
 "Worst" is the largest ``res_cycles`` of all cases with normal memory and
@@ -483,6 +501,20 @@ from the random memory: that job waited 29 cycles for its patch write.
 Fmax moves by several MHz between steps and seeds. In the worst run (step 3,
 seed 1) the critical path went from the pass registers through the column
 clamp to the read address of the 168 distributed RAMs of the level-0 rows.
+
+Step 11a changes only the band loader: 17 bank rows at level 0, a 5-bit
+first bank row and quotient table by five, and 85 in the guard. Its logic
+grew by 35 cells, but on seed 1 it routed at 66.5 MHz and missed the 67 MHz
+target, while step 10 run again on the same flow reached 84.0 MHz. The
+critical path was the one of step 3 again. It starts at
+``pass_xbase``, subtracts it from 0, clamps the first column and fans out
+to the read address of every array row (15.05 ns, 11.2 ns of it routing).
+The pass registers are written in the same cycle as ``pass_go``, so that
+clamp had to settle in the pass's first cycle. Step 11 computes the first
+column in ``start_pass`` into ``pass_first``, which leaves only the next
+column's clamp ahead of the row RAMs. Seed 1 then reaches 73.4 MHz, with
+the critical path from the issue control through ``array_read_index`` to
+the level-0 row RAMs (13.6 ns). The move costs 226 logic cells.
 
 The engine is now at 74 % of its first size but still about 70 % above
 its budget. We do not see a way to 12,000 cells inside the cycle limit with
@@ -517,14 +549,23 @@ and crowded into one stripe.
 The band model returns, for each ring position, the newest frame row written
 there so far, and the frame advances one level-0 row every 1,111 cycles, so
 a read of a row that is not yet in, or already overwritten, gives wrong
-data. The memory model accepts requests and beats at random and returns
-reads after a random latency. For every job the checker compares status,
+data. The frame follows one earlier frame of the same height, so its ring
+positions do not start at zero (``P_0`` is 40 at 720 lines and 35 at 120).
+The memory model accepts requests and beats at random and returns reads
+after a random latency. For every job the checker compares status,
 cost, c, D and C with the model, the written patch bytes with the model's
-patch (three zero bytes a row), and the cycle count with 320. In ``crowd``
+patch (three zero bytes a row), and the cycle count with 320. It also
+checks every guard decision. The testbench logs the frame's complete rows at
+the end of each level-0 load, and the result must be ``BAND_OVERWRITE``
+exactly when rows - 85 >= max(8k - 26, 0). A row that completes at the edge
+where the engine samples the guard allows either outcome. In ``crowd``
 it also checks the time between the first band reads of consecutive jobs
-of one stripe against 320. It fails on any missing or extra result or
-write, an unparsed line, a protocol error seen by the memory model, or a
-timeout.
+of one stripe against 320. In ``main``, ``second`` and ``pathedge`` at
+least one track must be rejected by the path cost alone (``NOT_UNIQUE``
+although the ratio passes), and in ``pathedge`` a kept track must have a
+path cost equal to ``PATH_COST_MAX`` (560 in the other cases). It fails on
+any missing or extra result or write, an unparsed line, a protocol error
+seen by the memory model, or a timeout.
 
 ========= ==============================================================
 Case      Content
@@ -546,6 +587,9 @@ readerr   error on read burst 100, exactly one ``MEMORY_ERROR``
 writeerr  error on the third write, an error pulse and every result as
           the model's
 abort     abort in the sixth job, drain, then the jobs again
+pathedge  100 tracks, ``PATH_COST_MAX`` set to the path cost of the kept
+          track at the upper quartile, so that track is kept on equality
+          and 22 others are rejected by the path cost alone
 ========= ==============================================================
 
 The smoke case also passes under Icarus Verilog, four-state, which takes
@@ -561,10 +605,19 @@ Four faults planted in copies of the engine were each caught by the cases
 above: the lane tie order (``main``), the parabola's last comparison
 (``main``), the horizontal texture terms (``main``) and the guard threshold
 (``overrun``, where reads of overwritten rows then give wrong results).
+For the 85-row band, five more were run through ``main`` and ``overrun``:
+16 level-0 bank rows, a level-0 depth of 80 and the quotient table by five
+capped at 15 each failed both. A guard at 95 rows failed ``overrun``. A guard
+at 80 rows passed both until the guard decisions were checked, and then
+failed ``overrun``.
 Three more were planted in the RAM-based version, and each failed eleven or
 twelve of the twelve cases: issuing a word one cycle after its last write
 (``words_done`` instead of ``words_ready``), swapping the two reference
 slots, and taking the two-column census bits from the one-shift delay.
+Three faults in the path cost were caught the same way: the path flag left
+out of the gate (``main`` and ``pathedge``), ``>=`` in place of ``>``
+(``pathedge``), and the level-0 winner left out of the sum (``main`` and
+``pathedge``).
 Not covered: frames narrower than 1280, an abort while a patch write is in
 flight, an abort between two jobs while the next job's level-3 reference is
 being loaded, and a memory error together with an abort.

@@ -27,7 +27,7 @@ Target       What it does
 ``synth``    yosys ``synth_ecp5 -nowidelut`` of ``trk_top``
 ``pack``     nextpnr ``--pack-only`` on the netlist, with the LPF
 ``pnr``      full place and route on the committed seed with the floorplan,
-             then the timing, hold and SDRAM write route checks and the
+             then the timing, hold and I/O route checks and the
              placement picture
 ``seeds``    place and route on the committed seed and seeds 101, 202 and
              303 side by side, all four reported with setup, hold and SDRAM
@@ -36,6 +36,9 @@ Target       What it does
 ``ooc``      out-of-context synthesis and routing of each unit in
              ``flow/ooc.list`` at its clocks' targets
 ``model``    the Murphi models (``formal/murphi/run``)
+``sta``      OpenSTA check of ``constraints/trk_subsys.sdc`` on a yosys netlist
+             of ``trk_subsys`` over a check-only cell library (``flow/sta/run``,
+             also a CI runner)
 ``full``     full-length Verilator runs (``tb/top/run_full``) and the
              top-level USB bench (``tb/top/run_usb``)
 ``mutation`` the clock targets of the LPF, then the planted faults of
@@ -94,8 +97,9 @@ moves the SDRAM write and enable registers beside their pins (floorplan
 document). After the hold check, ``make pnr`` and every seed of ``make
 seeds`` run ``flow/io_route_check.py OUT/routed.sdf OUT/routed.json``,
 which fails a run in which one of these registers reaches its pad in more
-than the 3.0 ns of the SDRAM write budget; ``tests/cases/io_route/run`` is
-its self-test. ``flow/floorplan_report.py`` prints each unit's boxes and
+than the 3.0 ns of the SDRAM write budget, or the ``FIFOADR1`` register in
+more than the 2.5 ns that the USB pin budget assumes;
+``tests/cases/io_route/run`` is its self-test. ``flow/floorplan_report.py`` prints each unit's boxes and
 block RAM sites.
 
 Every clock has a ``FREQUENCY`` line in the LPF. The pin lines and the

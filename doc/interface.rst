@@ -16,7 +16,7 @@ Parameter      Prototype Meaning
 ============== ========= ====================================================
 ``FRAME_W``    1280      active pixels per line, a multiple of 64
 ``FRAME_H``    720       active lines per frame, a multiple of 24, at least 96
-``MAX_TRACKS`` 1024      track slots per camera (1126 after the budget change)
+``MAX_TRACKS`` 1126      track slots per camera
 ============== ========= ====================================================
 
 Short frames (``FRAME_H`` = 96 or 120 at full width) are used in CI. Every
@@ -264,43 +264,44 @@ Registers
 
 Per-camera registers are at ``0x100`` for camera 0 and ``0x180`` for camera 1.
 
-======= ================ === ================================================
-Address Name             Acc Description
-======= ================ === ================================================
-0x000   ``ID``           RO  ``0x54524B01``
-0x004   ``CTRL``         RW  bit 0 camera 0 enable, bit 1 camera 1 enable
-                             (reset 3)
-0x008   ``IRQ_STATUS``   W1C bit 0/1 list done camera 0/1, bit 2/3 error
-                             camera 0/1 (a list with header flag bit 29 or
-                             31), bit 4 memory error
-0x00C   ``IRQ_ENABLE``   RW  same bits, reset 0
-0x010   ``TEXTURE_MIN``  RW  16 bits, reset 400
-0x014   ``UNIQUE_RATIO`` RW  5 bits, in sixteenths, reset 9
-0x018   ``HARRIS_MIN``   RW  31 bits, reset 20000
-0x01C   ``CAPACITY``     RO  bits 11:0 ``MAX_TRACKS``, bits 20:16 admission
-                             limit (14)
-0x020   ``PROBE_SEL``    RW  4 bits, debug bus select
-0x100+  ``FRAME_COUNT``  RO  lists written
-0x104+  ``ACTIVE``       RO  active tracks
-0x108+  ``OVERLOADS``    RO  tracks refused admission, cumulative
-0x10C+  ``OVERWRITES``   RO  band overwrite errors, cumulative
-0x110+  ``LOSSES``       RO  link losses and geometry errors, cumulative
-0x114+  ``LIST_STATE``   RO  bits 2i+1:2i state of ring slot i (0 free,
-                             1 full, 2 locked, 3 being written),
-                             bits 15:8 drops since reset
-0x118+  ``LIST_LOCK``    RW  bit 4 lock, bits 1:0 slot, reads the value last
-                             written (``LIST_STATE`` shows the lock)
-0x11C+  ``LIST_ACK``     WO  writing slot s (bits 1:0) marks it sent (free)
-0x120+  ``LAST_LIST``    RO  bits 1:0 slot and 31:16 frame number of the
-                             newest complete list
-0x124+  ``OVERRUNS``     RO  pyramid overruns, cumulative: coarse tile rows
-                             dropped, and candidate patches read when the row
-                             that replaces their oldest row may already be
-                             coming in
-======= ================ === ================================================
+======= ================== === ================================================
+Address Name               Acc Description
+======= ================== === ================================================
+0x000   ``ID``             RO  ``0x54524B01``
+0x004   ``CTRL``           RW  bit 0 camera 0 enable, bit 1 camera 1 enable
+                               (reset 3)
+0x008   ``IRQ_STATUS``     W1C bit 0/1 list done camera 0/1, bit 2/3 error
+                               camera 0/1 (a list with header flag bit 29 or
+                               31), bit 4 memory error
+0x00C   ``IRQ_ENABLE``     RW  same bits, reset 0
+0x010   ``TEXTURE_MIN``    RW  16 bits, reset 400
+0x014   ``UNIQUE_RATIO``   RW  5 bits, in sixteenths, reset 9
+0x018   ``HARRIS_MIN``     RW  31 bits, reset 20000
+0x01C   ``CAPACITY``       RO  bits 11:0 ``MAX_TRACKS``, bits 20:16 admission
+                               limit (19)
+0x020   ``PROBE_SEL``      RW  4 bits, debug bus select
+0x024   ``PATH_COST_MAX``  RW  12 bits, reset 560
+0x100+  ``FRAME_COUNT``    RO  lists written
+0x104+  ``ACTIVE``         RO  active tracks
+0x108+  ``OVERLOADS``      RO  tracks refused admission, cumulative
+0x10C+  ``OVERWRITES``     RO  band overwrite errors, cumulative
+0x110+  ``LOSSES``         RO  link losses and geometry errors, cumulative
+0x114+  ``LIST_STATE``     RO  bits 2i+1:2i state of ring slot i (0 free,
+                               1 full, 2 locked, 3 being written),
+                               bits 15:8 drops since reset
+0x118+  ``LIST_LOCK``      RW  bit 4 lock, bits 1:0 slot, reads the value last
+                               written (``LIST_STATE`` shows the lock)
+0x11C+  ``LIST_ACK``       WO  writing slot s (bits 1:0) marks it sent (free)
+0x120+  ``LAST_LIST``      RO  bits 1:0 slot and 31:16 frame number of the
+                               newest complete list
+0x124+  ``OVERRUNS``       RO  pyramid overruns, cumulative: coarse tile rows
+                               dropped, and candidate patches read when the row
+                               that replaces their oldest row may already be
+                               coming in
+======= ================== === ================================================
 
-``TEXTURE_MIN``, ``UNIQUE_RATIO``, ``HARRIS_MIN`` and ``CTRL`` are sampled by
-each camera at its frame start, seven cycles after it accepts the frame's
+``TEXTURE_MIN``, ``UNIQUE_RATIO``, ``HARRIS_MIN``, ``PATH_COST_MAX`` and
+``CTRL`` are sampled by each camera at its frame start, seven cycles after it accepts the frame's
 first beat. A write during a frame takes effect at the next frame of that
 camera. ``CTRL`` also drives the camera's clock gate, which acts at once
 (section "Concurrent requests").
@@ -313,9 +314,9 @@ slot, in ring order, whose state is free. When no slot is free, it takes the
 oldest full slot that is not locked, and counts one drop. A locked slot is
 never written. With one slot locked and the other three full, the oldest of
 the three is dropped. The reader locks the slot that it is sending through
-``LIST_LOCK`` and frees it through ``LIST_ACK``. A lock that reaches the ring
-in the cycle of a list start applies before the choice, and an acknowledgement
-after it (section "Concurrent requests").
+``LIST_LOCK`` and frees it through ``LIST_ACK``. A lock or an
+acknowledgement that reaches the ring in the cycle of a list start applies
+before the choice (section "Concurrent requests").
 
 The first list after reset goes to slot 0. One slot at most is locked: a
 ``LIST_LOCK`` write with bit 4 set locks the slot in bits 1:0 and releases
@@ -340,7 +341,9 @@ Memory error
 A response with SLVERR aborts the frame in progress on both cameras. Each
 list holds the tracks active at its frame start with status
 ``MEMORY_ERROR`` and header flag bit 30, and ``IRQ_STATUS`` bit 4 is set.
-Both tables are empty afterwards.
+Both tables are empty afterwards. An error that comes after a camera's list
+has issued its header aborts that camera's next list instead (section
+"Concurrent requests").
 
 Concurrent requests
 -------------------
@@ -385,7 +388,7 @@ requests that meet at a register are a host access and the hardware.
        effect.
      - register testbench, level only (read two cycles after each write)
    * - A settings write (``TEXTURE_MIN``, ``UNIQUE_RATIO``, ``HARRIS_MIN``,
-       ``CTRL``) against a frame start
+       ``PATH_COST_MAX``, ``CTRL``) against a frame start
      - A write that has taken effect by the frame-start cycle, seven cycles
        after the frame's first beat is accepted, applies to that frame, and
        a later one to the camera's next frame.
@@ -461,32 +464,80 @@ Memory and list ring
      - Each camera aborts the list it has open. Every track active at its
        frame start is listed as ``MEMORY_ERROR`` with header flag bit 30, and
        ``IRQ_STATUS`` bit 4 is set in the cycle after the error. A camera
-       with no list open writes a ``MEMORY_ERROR`` list of its tracks (no
-       records when it has none), stopped by ``CTRL`` or not. Further error
-       responses before an abort list has issued its header belong to that
-       abort.
+       with no list open or queued writes a ``MEMORY_ERROR`` list of its
+       tracks (no records when it has none), stopped by ``CTRL`` or not.
      - table testbench (errors during the sort, dispatch and seed selection
        and between frames), top-level subsystem bench ``slverr``, top-level
        bench ``sdram``
+   * - Several error responses before an abort list has issued its header,
+       in consecutive cycles or not
+     - They all belong to that abort, also while its list waits in the queue
+       behind another, so each camera gives one ``MEMORY_ERROR`` list.
+     - table testbench (three errors in a row on an idle table), subsystem
+       scenarios ``dep_err_burst`` and ``dep_err_queued``
+   * - An error response just before a list issues its header write
+     - Errors reach the tables one cycle after the response, and a list
+       issues its header write at least four cycles before the header's
+       ``mem_awvalid``. An error that reaches a table in the cycle in which
+       its list would issue the header, or earlier, aborts the list. No
+       header of that list is written, ``OVERLOADS`` and ``OVERWRITES`` do
+       not count its records, and the abort list goes into the same slot
+       with the same frame number and the drop count of the list start. An
+       error that reaches it later leaves the list as it is.
+     - table testbench (an error a cycle before the header issue and in it,
+       under a full ring), subsystem scenarios ``dep_err_before_issue`` and
+       ``dep_err_at_issue``
+   * - An error response after a list has issued its header, an error
+       response to that header write included
+     - The list is not aborted, and the error aborts the camera's next list.
+       That is the next frame already queued with no abort cause, or else a
+       ``MEMORY_ERROR`` list of the tracks after the list in progress, which
+       follows it at once.
+     - table testbench (an error after the header is issued, an error
+       response to the header), subsystem scenario ``dep_err_after_issue``
+   * - An error response to a header write
+     - No event and no list bit in ``IRQ_STATUS``. The slot goes back to
+       free, ``LAST_LIST`` keeps its value, and ``FRAME_COUNT`` and the frame
+       number advance.
+     - table testbench (an error response to the header), subsystem scenario
+       ``dep_err_header_resp``
+   * - An error response that reaches a table in a frame-start cycle, seven
+       cycles after the frame's first beat is accepted
+     - The error belongs to that frame, whose first beat was taken before
+       it, so the frame gives one ``MEMORY_ERROR`` list of the tracks active
+       at its start and no list of its own. On an idle table an error a
+       cycle earlier gives a ``MEMORY_ERROR`` list first, and the frame then
+       gives its own list. A frame that starts with ``CTRL`` low gives no
+       list, so the error gives its own ``MEMORY_ERROR`` list after it.
+     - table testbench (errors at an enabled and a disabled frame start, and
+       a cycle before one), subsystem scenario ``dep_err_frame_start``
    * - An error response and a link loss for the same frame
      - The first to arrive sets the abort. In the same cycle the memory
        error wins (``MEMORY_ERROR``, no ``LOSSES`` count).
      - none
-   * - An error response to a header write
-     - No event and no list bit in ``IRQ_STATUS``. The slot goes back to
-       free, ``LAST_LIST`` keeps its value, and ``FRAME_COUNT`` and the frame
-       number advance. The error then aborts as any other.
-     - none
+   * - An error response and a link loss between frames (section "Link
+       loss") reaching a table in one cycle
+     - When the error joins a list that is open or queued, the loss gives a
+       ``LINK_LOST`` list of its own after it and ``LOSSES`` counts one. When
+       both would start a list, one ``MEMORY_ERROR`` list covers both and
+       ``LOSSES`` does not count the loss, as for one frame.
+     - table testbench (on an idle table and with a list open), subsystem
+       scenarios ``dep_loss_err_idle`` and ``dep_loss_err_open``
+   * - A loss or an error response that finds a table's queue of four
+       frames and aborts full
+     - It waits until an entry is free and is then taken as if it had just
+       arrived, so it is never dropped.
+     - table testbench (a loss and an error behind a held header)
    * - A list start and a ``LIST_LOCK`` pulse in one cycle
      - The lock applies first, so the writer chooses among the other slots and
        the locked slot is not written.
      - table testbench (lock at the list start)
    * - A list start and a ``LIST_ACK`` pulse in one cycle
-     - The acknowledgement applies after the choice, so the writer still
-       sees that slot full. When no slot is free and it is the oldest
-       unlocked one, the writer takes it and counts a drop, although the
-       reader has sent its list.
-     - none
+     - The acknowledgement applies first, so the acknowledged slot is free for
+       the choice (and unlocked if it was locked), and the writer counts no
+       drop because of it.
+     - table testbench (the oldest and the newest of four full slots),
+       subsystem scenario ``dep_ack_at_start``
    * - ``LIST_ACK`` of the slot being written, also in the cycle in which the
        list completes
      - The slot stays being written and becomes full when the header is in.
@@ -563,6 +614,14 @@ Streams
      - Not a frame start. It is dropped while the camera waits, and after a
        finished frame it aborts the next one.
      - none
+   * - A beat with ``camN_sof`` and ``camN_eol`` high together (a frame
+       start that also ends its line)
+     - A geometry error of a frame that has started. The beat is taken, the
+       frame-start cycle samples the settings and the frame takes a frame
+       number, and the frame is cut at once. Its list holds its start tracks
+       as ``LINK_LOST``, ``LOSSES`` counts one, and the camera waits for the
+       next beat with ``camN_sof`` and ``camN_lost`` low.
+     - subsystem scenario ``dep_sof_eol``
    * - A frame start while the candidate buffer it needs is still held
      - ``camN_ready`` is low on the first beat until the table releases the
        buffer.
@@ -574,14 +633,18 @@ Streams
        and writes its coarse levels and candidate patches, but it gives no
        list and takes no frame number.
      - smoke test (gates close, a stopped camera drains its stream), frame
-       test (stopped camera), table testbench (a disabled frame)
+       test (stopped camera), table testbench (a disabled frame), subsystem
+       scenario ``dep_ctrl_tail`` (stops in a frame's tail)
    * - ``CTRL`` starts a camera during a frame
-     - Beats up to the next frame start are discarded. A camera stopped
-       after a finished frame takes the first of them, or ``camN_lost``
-       high, as a stray beat. The next frame is then aborted with a
-       ``LINK_LOST`` list of the tracks it held, and ``LOSSES`` counts one.
-       Starting the camera in vertical blanking keeps its tracks.
-     - none
+     - Once the clock gate has closed, beats are taken and dropped up to the
+       next beat with ``camN_sof`` and ``camN_lost`` low, also after ``CTRL``
+       starts the camera again. The camera keeps its tracks, as when it is
+       started in vertical blanking, and its next frame is matched against
+       its last listed frame. ``camN_lost`` high between the restart and
+       that frame start is handled as after the camera's last frame. The
+       dropped beats are not taken as stray beats, because that would drop
+       the tracks of a healthy link.
+     - subsystem scenario ``dep_ctrl_restart``
    * - ``LIST_LOCK``, ``LIST_ACK`` or a memory error for a stopped camera
      - The pulse opens the camera's clock gate for its cycle, so the ring
        follows the command and an error gives its list.
@@ -622,7 +685,9 @@ Streams
    * - An event of the previewed camera during its preview
      - It ends the preview with an end packet of status 1, and an event
        without flags starts the next preview (USB design note, section
-       "Preview reader").
+       "Preview reader"). The reader sends an end packet that is due before
+       it takes another event, so every preview frame ends with its own end
+       packet.
      - USB testbench (preview cut by the next), top-level USB bench
        ``preview``, ``preview_loss``
    * - Preview line reads against the pyramid's level-1 writes of the same
@@ -702,23 +767,3 @@ bus.
    * - A core reset during an I2C transfer
      - Both lines are released at once, and the command gives no response.
      - none
-
-Departures of the present RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The present RTL does not give the outcome above in these cases:
-
-* An error is lost for a camera from the cycle in which its list issues the
-  header write until the list is closed, an error response to that header
-  write included, and when it comes seven cycles after the camera accepts a
-  frame's first beat while its table is idle. That camera gives no
-  ``MEMORY_ERROR`` list and keeps its tracks.
-* Errors in consecutive cycles on an idle table give a ``MEMORY_ERROR`` list
-  each, up to three, before the abort begins.
-* An error one cycle before a list issues its header write lets the header
-  go out before the abort takes over, and ``OVERLOADS`` and ``OVERWRITES``
-  count its records. The slot holds that header until the abort list's
-  header replaces it, and the abort list's header loses the drop count.
-* When a second event of the previewed camera is taken before the end packet
-  of a cut preview has been sent, only the later frame's end packet goes
-  out, so the earlier frame's lines have no end packet.

@@ -430,8 +430,8 @@ random lengths 1 to 32 beats          92.4 %   93.5 %   370
 
 The figures are those of the ``full_cl3`` and ``full_cl2`` runs at the
 middle corner, with the read latency of 13 and 12 cycles that the I/O ring
-gives there. The specification counts on 70 % (280 MB/s) and its peak is
-274.8 MB/s. The tracker mix reaches 331 MB/s with no address locality at
+gives there. The specification counts on 70 % (280 MB/s), and a run of full
+stripes asks 271.0 MB/s at the 1,126-track budget. The tracker mix reaches 331 MB/s with no address locality at
 all. The loss has not been broken down by cause.
 
 SDRAM model

@@ -136,14 +136,17 @@ Band ports
 Port A belongs to the pyramid and is internal to it and ``trk_bands``. Port
 B is a read-only port per bank with one cycle of read latency:
 
-============ ===== ======== ===================================
-Level        Banks Data     Address
-============ ===== ======== ===================================
-0            5     32 bits  bank row x 320 + word (13 bits)
-1            3     16 bits  bank row x 320 + word (13 bits)
-2            2     16 bits  bank row x 160 + word (12 bits)
-3            2     16 bits  bank row x 80 + word (10 bits)
-============ ===== ======== ===================================
+============ ===== ========= ======== ===================================
+Level        Banks Bank rows Data     Address
+============ ===== ========= ======== ===================================
+0            5     17        32 bits  bank row x 320 + word (13 bits)
+1            3     16        16 bits  bank row x 320 + word (13 bits)
+2            2     12        16 bits  bank row x 160 + word (12 bits)
+3            2     8         16 bits  bank row x 80 + word (10 bits)
+============ ===== ========= ======== ===================================
+
+The bands therefore hold 85, 48, 24 and 16 rows. Ring position q of level l
+is in bank ``q mod B_l`` at bank row ``q div B_l``.
 
 The signals are ``bb_en_l{0..3}`` (one bit a bank), ``bb_addr_l{0..3}``
 (concatenated, bank 0 in the low bits) and ``bb_data_l{0..3}``. The words a

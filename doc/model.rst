@@ -15,12 +15,12 @@ How the model maps onto the specification
 Each frame is handled in the order of the specification. The pyramid and the
 census of every level are computed once for the whole frame. The active
 tracks get their stripe keys, are counted into (k, slot) order and admitted
-up to 14 a key. The admitted tracks are then matched together as one batch
-of arrays: for every track and every candidate the 25 census vectors of the
-window are gathered by fancy indexing, so no step loops over pixels or
-tracks in Python. Results update the table, the Harris candidates of the
-frame are selected into the free slots, and the list is closed with its
-header.
+up to 19 a key, the specification's admission limit. The admitted tracks are
+then matched together as one batch of arrays: for every track and every
+candidate the 25 census vectors of the window are gathered by fancy
+indexing, so no step loops over pixels or tracks in Python. Results update
+the table, the Harris candidates of the frame are selected into the free
+slots in one or two rounds, and the list is closed with its header.
 
 ================================ ==========================================
 Specification section            Model
@@ -113,9 +113,9 @@ track.
 Camera
 ~~~~~~
 
-``Camera(width=1280, height=720, max_tracks=1024, camera=0, reader='ack',
-texture_min=400, unique_ratio=9, harris_min=20000)`` holds one camera's
-table, its previous pyramid and its list ring.
+``Camera(width=1280, height=720, max_tracks=1126, camera=0, reader='ack',
+texture_min=400, unique_ratio=9, harris_min=20000, admission_limit=19)``
+holds one camera's table, its previous pyramid and its list ring.
 
 ================================== ========================================
 Member                             Content

@@ -183,7 +183,10 @@ candidate in raster order on a tie. On the last Harris row of the cell row
 (row 24j + 23, or H - 9 in the last cell row) each cell's result goes to the
 candidate table and to the patch list.
 
-The candidate table is one 4,096 x 18 memory: buffer bit, then cell index.
+The candidate table holds 2 x 1,200 entries of 18 bits in two memories,
+cells 0 to 1,023 in one of 2,048 words and cells 1,024 to 1,535 in one of
+1,024, each addressed by the buffer bit and the low cell bits. That is 3 EBR
+on the FPGA instead of the 4 of a single 4,096-word memory.
 An entry holds key + 1 (zero for an empty cell), x mod 32 and y mod 24, and
 the read port turns this into the 19-bit ``cand_rd_data``. For an empty cell
 only the valid bit is defined. The two buffers follow the frames. A frame
@@ -208,7 +211,7 @@ Patches. For each cell with a candidate (x, y) the writer reads four words
 of each row y-6 .. y+6, which always cover columns x-6 .. x+6, shifts out the
 unused bytes, and writes the 13 rows as one 26-beat burst to candidate slot
 ``cell`` of the frame's slot. The oldest row that cell row j needs, 24j - 6,
-stays in the band until row 24j + 74 arrives.
+stays in the 85-row level-0 band until row 24j + 79 arrives.
 
 The patches are paced by the camera's rows, as the design specification
 requires (section "Candidate patches"), so that they never take more than
@@ -222,8 +225,9 @@ the whole frame the rule allows the first floor((W/32) (n - 29) / 24) cells
 in cell-index order. Each of the two frame tags keeps that count with a
 remainder below 24, adding W/32 per row from row 30 on. At 1280 pixels the
 rows open 1, 2, 2, 1, 2, 2, ... cells, so patch 0 of cell row j starts at
-n = 24j + 30 and patch 39 at n = 24j + 53, 21 rows before its deadline. At
-128 pixels a cell opens every sixth row.
+n = 24j + 30 and patch 39 at n = 24j + 53. That is 20 rows before cell row
+j + 2 rewrites its list entry (section "Overruns") and 26 rows before its
+band deadline. At 128 pixels a cell opens every sixth row.
 
 After the frame's last row, n runs on by one every P cycles, where P is the
 time between the completions of the frame's last two rows, until every cell
@@ -256,17 +260,22 @@ Each of the following pulses ``overrun`` once:
 
 * A tile row that finds its queue full. It is dropped.
 * A patch whose last band read comes when ``frm_abs0`` has reached the job's
-  deadline, the frame's base plus 24j + 74. That is ``written - 80 >=
+  deadline, the frame's base plus 24j + 79. That is ``written - 85 >=
   oldest`` for the oldest row 24j - 6, the same test as the engine's
   overwrite guard: the row that replaces the oldest one may already be coming
   in. Every earlier read of the patch came earlier, so one check covers all
   52 reads. The patch is still written.
 * A cell whose patch-list entry was rewritten before the writer read it. The
   list has two halves, so cell row j + 2 rewrites the entries of cell row j
-  while row 24j + 73 comes in, one row before the band deadline. Each entry
+  while row 24j + 73 comes in, six rows before the band deadline. Each entry
   holds bits 2:1 of the count of cell rows stored, and the job holds the bits
   it expects. An entry of another generation is skipped and counted, since
   it may have hidden a candidate.
+
+For a slow writer the list is therefore the first limit. A patch that
+still finds its entry has six row times for its 52 band reads (3,840 cycles
+at a beat a cycle, 6,667 at 720p60). In the testbench the band test fired
+only with the memory ready 0.4 % of the time, and then once.
 
 A tile row and a patch in the same cycle give two pulses, the patch's a cycle
 later. A frame whose writer is behind when the next frame starts keeps its
@@ -311,14 +320,15 @@ Port             Dir Width     Description
 The pyramid has no read data port on ``mc_*``. ``trk_bands`` has the same
 ``ba_*`` ports and the port B signals ``bb_en_l*``, ``bb_addr_l*`` and
 ``bb_data_l*`` of the microarchitecture document. Each band bank is built from
-1,024-word ``gen_ram_tdp`` cells (five for a level-0 or level-1 bank, two for
-level 2, one for level 3) with the read data selected one cycle later, which
-maps to the 71 EBR of the specification.
+1,024-word ``gen_ram_tdp`` cells with the read data selected one cycle later:
+six cells for a level-0 bank of 17 rows (5,440 words), five for a level-1
+bank, two for level 2 and one for level 3. A 32-bit cell takes two EBR in
+true dual-port mode, so the bands map to 81 EBR, 60 of them at level 0.
 
 Resources
 ---------
 
-Out of context on the LFE5U-85F at commit c9c4796 (``synth_ecp5
+Out of context on the LFE5U-85F with the 85-row level-0 band (``synth_ecp5
 -nowidelut``, then ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 --out-of-context --placer static --freq 67 --seed 1``). ``trk_pyramid`` does
 not contain the bands, so they were synthesized on their own (Yosys only, not
@@ -327,24 +337,27 @@ placed).
 =============== =============== =========== ===================
 Resource        ``trk_pyramid`` Budget      ``trk_bands``
 =============== =============== =========== ===================
-LUT4 (COMB)     7,054           6,500       1,455 (LUT4)
-FF              2,906                       52
-EBR (DP16KD)    4               4           71
+LUT4 (COMB)     7,153           6,500       1,790 (LUT4)
+FF              2,910                       52
+EBR (DP16KD)    4               4           81
 MULT18X18D      24              24          0
 LUTRAM (RAMW)   111
-Fmax            86.0 MHz        67 MHz
+Fmax            82.1 MHz        67 MHz
 =============== =============== =========== ===================
 
 The COMB figure includes the 222 LUTs of distributed RAM (the cell-row best,
 the patch list, the tile queue and the writer's beat groups), and it is
-8.5 % over the budget. The pacing added 463 of them: the two frame counts,
+10.0 % over the budget. The pacing added 463 of them: the two frame counts,
 the row timer of the tail, the 20-bit deadlines of the jobs and the wider
 patch list. The four EBR hold the candidate table. The LUTs of
 ``trk_bands`` are the read-data selects of the level-0 and level-1 banks,
-which are built from five cells each, and count against the engine's budget.
-The critical path runs from a cell's final best through the strength key
-into its candidate-table entry. The ``trk_bands`` column was not run again, since the bands did not
-change.
+which are built from six and five cells, and count against the engine's
+budget. The sixth cell of each level-0 bank added 335 of them (1,455 with
+80 rows). The critical path now runs from the patch list's half select
+through the patch's ring position and its division by five into the
+writer's first bank (12.2 ns). With 80 rows the pyramid reached 86.0 MHz,
+and its critical path ran from a cell's final best through the strength key
+into its candidate-table entry.
 
 Verification
 ------------
@@ -361,55 +374,65 @@ model (``pyramid`` and ``cell_candidates``):
 * every tile-row and patch byte written to the memory model, each written
   exactly once and none missing,
 * the start of every patch against the pacing rule, and its last beat
-  against the first beat of the row that replaces its oldest row,
+  against the completion of row 24j + 78, after which row 24j + 79 may
+  replace its oldest row,
 * the candidate table, read out after each ``frm_mem_done``,
 * the counts of ``frm_end``, ``frm_mem_done``, ``frm_abort``, ``mem_err`` and
   ``overrun``, ``frm_overrun`` with each ``frm_mem_done``, and
   ``camN_ready``, which may only be low on a frame start, and every ready and
   valid output low in reset.
 
-The memory model stalls ``mc_req_ready`` and ``mc_wready`` at random and
-answers each burst 2 to 9 cycles after its last beat. A bench error line, an
+The memory model stalls ``mc_req_ready`` and ``mc_wready`` at random (a
+percentage, or with ``+mem_ready_pm`` a ready rate per mille) and answers
+each burst 2 to 9 cycles after its last beat. A bench error line, an
 unparsed log line, a missing summary, a simulator failure or a timeout fails
 the run, and so does an unknown control output in the Icarus case.
 
-================== ============ ===================================================
-Case               Frames       Purpose
-================== ============ ===================================================
-short_back_to_back 3 x 1280x96  random gaps, one cycle between frames
-short_no_gaps      3 x 1280x96  a beat every cycle, no line or frame blanking
-short_lost         3 x 1280x96  link loss in the middle frame
-short_geometry     3 x 1280x96  a line missing, the next frame lost with it
-short_ties         3 x 1280x96  periodic image, equal responses in every cell
-short_held_buffer  3 x 1280x96  buffer released late (ready low at a frame
-                                start) and a write response with an error
-short_reset        3 x 1280x96  reset in the middle frame, the next frame's
-                                first beat in the first cycle after it
-short_slow_memory  3 x 1280x96  line time of 720p60, memory ready 15 % of
-                                cycles, no overrun allowed
-short_starved      3 x 1280x96  no blanking, memory ready 15 % of cycles:
-                                every frame must still reach frm_mem_done,
-                                and the overrun count must lie between the
-                                data surely lost and the data possibly lost
-short_late_patches 3 x 1280x96  the same with memory ready 5 % of cycles,
-                                where patches are late or skipped, and
-                                ``frm_overrun`` on every frame that lost data
-four_state         1 x 1280x96  Icarus, no unknown control output after reset
-cell_rows_odd      3 x 1280x120 five cell rows, a threshold that leaves cells
-                                empty
-narrow_640         3 x 640x96   level 3 ends in a partial tile
-narrow_128         3 x 128x96   four cells a row, level 3 in a partial tile
-full_720           2 x 1280x720 full frames back to back
-line_time_720      2 x 1280x720 720p60 line time and 30 blank lines
-================== ============ ===================================================
+=================== ============ ===================================================
+Case                Frames       Purpose
+=================== ============ ===================================================
+short_back_to_back  3 x 1280x96  random gaps, one cycle between frames
+short_no_gaps       3 x 1280x96  a beat every cycle, no line or frame blanking
+short_lost          3 x 1280x96  link loss in the middle frame
+short_geometry      3 x 1280x96  a line missing, the next frame lost with it
+short_ties          3 x 1280x96  periodic image, equal responses in every cell
+short_held_buffer   3 x 1280x96  buffer released late (ready low at a frame
+                                 start) and a write response with an error
+short_reset         3 x 1280x96  reset in the middle frame, the next frame's
+                                 first beat in the first cycle after it
+short_slow_memory   3 x 1280x96  line time of 720p60, memory ready 15 % of
+                                 cycles, no overrun allowed
+short_starved       3 x 1280x96  no blanking, memory ready 15 % of cycles:
+                                 every frame must still reach frm_mem_done,
+                                 and the overrun count must lie between the
+                                 data surely lost and the data possibly lost
+short_late_patches  3 x 1280x96  the same with memory ready 5 % of cycles,
+                                 where patches are skipped, and
+                                 ``frm_overrun`` on every frame that lost data
+short_band_deadline 3 x 1280x96  memory ready 0.4 % of cycles, so that some
+                                 patch is still going out after its band
+                                 deadline
+four_state          1 x 1280x96  Icarus, no unknown control output after reset
+cell_rows_odd       3 x 1280x120 five cell rows, a threshold that leaves cells
+                                 empty
+narrow_640          3 x 640x96   level 3 ends in a partial tile
+narrow_128          3 x 128x96   four cells a row, level 3 in a partial tile
+full_720            2 x 1280x720 full frames back to back
+line_time_720       2 x 1280x720 720p60 line time and 30 blank lines
+=================== ============ ===================================================
 
 Every case passed. With the pacing, a memory that is ready 15 % of the time
 drops tile rows (129 overruns) but never makes a patch late. At 5 % the run
-gave 333 overruns for 219 dropped tile rows, 113 patches skipped for a
-rewritten list entry and 3 that may have been late, no patch with wrong
-data, and ``frm_overrun`` on all three frames.
+gave 332 overruns for 219 dropped tile rows and 113 patches skipped for a
+rewritten list entry. No patch was still going out after its band deadline,
+none had wrong data, and ``frm_overrun`` was set on all three frames. With
+80 rows the same run also had 3 patches that may have been late for the
+band. At 0.4 % (``short_band_deadline``) the run gave 544 overruns for 236
+dropped tile rows, 307 skipped patches and 2 patches still going out after
+row 24j + 78, against bounds of 543 and 545. A probe on the writer showed
+that exactly one of them pulsed ``overrun`` for the band.
 
-In ``full_720`` the ring positions of the second frame are (0, 24, 12, 10)
+In ``full_720`` the ring positions of the second frame are (40, 24, 12, 10)
 for levels 0 to 3, and ``frm_mem_done`` followed ``frm_end`` by 28,010 cycles
 (29.4 row times). In ``line_time_720`` it followed by 32,348 cycles, 29.1
 line times of 1,111 cycles, as the pacing of the last cell row requires.
@@ -422,6 +445,14 @@ were each caught: no pacing in the writer and a tail row every 11 cycles
 fail the pacing check of ``short_no_gaps``, and ignoring the list generation
 writes wrong patches that break the overrun bounds with the memory ready 7 %
 of the time.
+
+Seven faults of the 85-row band were run through every case but the two
+720-line ones. The level-0 ring wrapping at 16 bank rows, the row above bank
+row 0 taken as 15, the writer's patch row not wrapping after 16, its ring
+position reduced by 80, the first patch ring position and the step between
+cell rows at their 80-row values each failed every case. A patch deadline at
+the 80-row value (24j + 74) failed ``short_late_patches`` and
+``short_band_deadline`` only.
 
 Open points
 -----------

@@ -123,9 +123,9 @@ runs in displacement. Between it and the searched range a track is found
 only when the coarse levels happen to pick the right side. Because 8 * p3
 lies within 4 pixels of the prediction V/8, the sure reach around the
 prediction itself is +/-32 columns and +/-8 rows. A track whose motion lies
-beyond the searched range has no correct candidate at all, and nothing but
-the uniqueness and backward checks stops it from being kept at a wrong
-position (listed as a known limit in the README).
+beyond the searched range has no correct candidate at all. The path cost of
+the uniqueness gate (section "Gates") rejects most such tracks, but a few are
+still kept at a wrong position (listed as a known limit in the README).
 
 Subpixel refinement
 ~~~~~~~~~~~~~~~~~~~
@@ -164,10 +164,15 @@ The checks run in this order, and the first that fails sets the status.
 
    E has 144 terms and at most 36,720. The census alone cannot tell texture
    from sensor noise, so this gate uses pixel differences.
-4. ``NOT_UNIQUE`` when ``16 * best > UNIQUE_RATIO * second``, where best is
-   the winner's cost and second is the lowest cost among the level-0
-   candidates at a Chebyshev distance of 2 or more from the winner (16 of
-   the 25, since the winner is inside the inner 3 x 3).
+4. ``NOT_UNIQUE`` when ``16 * best > UNIQUE_RATIO * second`` or
+   ``path > PATH_COST_MAX``. Here best is the winner's cost and second is the
+   lowest cost among the level-0 candidates at a Chebyshev distance of 2 or
+   more from the winner (16 of the 25, since the winner is inside the inner
+   3 x 3). The path cost adds up the winner costs of the four levels, and is
+   at most 2,400::
+
+      path = cost3(d3) + cost2(d2) + cost1(d1) + cost0(d0)
+
 5. Backward check. The current level-0 window at C is the reference, and the
    candidates are the windows centred on R0 + b, b in -2..2 per axis, in the
    previous frame's level 0 (all inside the stored patch, which covers
@@ -179,6 +184,27 @@ The checks run in this order, and the first that fails sets the status.
       trip    = D + landing - 8 * C
 
    ``BACK_MISMATCH`` when ``|trip.x| > 4`` or ``|trip.y| > 4``.
+
+The path cost catches motion beyond the searched range. No candidate at
+any level then lines up with the feature, so the level-3 winner is only the
+least bad wrong window, and each finer level refines it into a local
+minimum. That level-0 winner is off the border and costs about half as much
+as the candidates two or more away, or less, so the ratio passes it. The
+backward check compares the same pair of windows and closes the round trip.
+Such a track gives itself away by matching poorly at every level at once.
+Wrong tracks of this kind had median winner costs of 218, 205, 178 and 87 at
+levels 3 to 0, against 121, 81, 70 and 37 for good tracks near the reach. In
+the review test of seven motions beyond the range, 97 of 1,106 matched
+tracks were kept without the path cost and 4 with it.
+
+``PATH_COST_MAX`` resets to 560. It was chosen on the tuning seeds, as the
+lowest multiple of 20 at which tuning-seed versions of the review's
+vertical-reach and steady-motion tests keep their limits and stay within 0.2
+points of their figures without the path cost. Those tuning-seed versions
+were built only after the first value tried, 460, had been seen to fail the
+two review tests on their own seeds (worst phase 0.65 at -15 rows, and 0.815
+kept at a motion of (-17.25, 14.5)). The review tests on their own seeds
+therefore informed the choice, and are not an independent check of it.
 
 The backward window is taken at C rather than at the exact result c, so the
 round trip adds (landing - C) to the forward displacement c - S instead of
@@ -238,8 +264,8 @@ level at the worst phase                         320 ceil(X/4) +
                                                  160 ceil(X/8))
 candidate patches, paced plus one late a         416 (ceil(5X/3) + 1)     8,320   329,888
 camera (section "Candidate patches")
-USB readers at their rate limit (USB budget)     8 (floor(1,111 X / 20)   5,144   211,360
-                                                 + 32)
+USB readers at their rate limit (USB budget)     8 (floor(1,111.1 X /     5,144   211,360
+                                                 20) + 32)
 tracks, 848 B each and their 8-byte records      1,712 a track a stripe
 =============================================== ======================== ======= =========
 
@@ -253,7 +279,7 @@ stripes n   times    tracks, B    and camera         19 a stripe, MB/s
 =========== ======== ============ ================== ====================
 1           11       44,740       26.1               230.0
 2           19       78,838       23.0               247.4
-10          83       350,340      20.5               263.8
+10          83       350,340      20.5               266.4
 59          475      2,014,308    19.9               271.0
 =========== ======== ============ ================== ====================
 
@@ -282,7 +308,9 @@ corners of a third of a cell row, 40 cells wide), and at 14 a key the
 stripes admit about 1,104 tracks, short of 1,126 (design review, row D8).
 
 These changes were compared for the budget of 1,126. EBR are a camera's, for
-level 0 or the added buffer. In true dual-port mode an EBR is at most 18 bits
+level 0 or the added buffer. The tail and the latency are those of section
+"Latency" with one seeding round and the vertical blanking covering the
+tail. In true dual-port mode an EBR is at most 18 bits
 wide, so a 32-bit bank costs two EBR for every 1,024 words it starts.
 
 .. list-table::
@@ -459,26 +487,34 @@ Frame schedule
 
 Keys 84 to 89 all dispatch at the last row, so up to 114 tracks run after
 the last active line (6 x 19 x 320 = 36,480 cycles, or 32.8 line times, at
-the engine's limit). Key j's oldest row is replaced by row 8j - 661 of
-the next frame, which leaves 11 line times plus the vertical blanking for key
-84 and 8 line times more for each later key. Key 84 runs first and needs
-19 x 320 cycles, 5.5 line times, and each later key 5.5 more. With both
-cameras' tails in phase the memory sets the pace instead: 2 x 114 x 856 B of
-tracks, 2 x 1,120 B of coarse tile rows and the paced patches (2 x 49 x
-208 B) at the 258 MB/s left beside the USB readers take 0.84 ms, or 38.0 line
-times, and each key takes 5.7 of them. The next frame's first dispatch is at
-its row 47. It waits for the tail, seeding and the next sort, some 61,700
-cycles (55.5 line times) after the last row in that worst case, with the
-second seeding round. With the standard 30 lines of vertical blanking that is
-row 26 of the next frame, 21 line times early. Without vertical blanking it
-is row 56, 9 line times late. Keys 0 to 3 then take up the delay, because
-their oldest row is row 0, which stays in the band until row 85 is written.
-Full stripes at the memory's pace take 7.7 line times each (33,956 B of
-every 8 line times are left for tracks), so four of them end at row 86, one
-line time late, and the overwrite guard reports it. The schedule therefore
-needs at least 2 lines of vertical blanking when both the tail and the first
-four keys are full, and none otherwise. The memory traffic of the tail is in
-section "Candidate patches".
+the engine's limit). Key j's oldest row is replaced by row 8j - 661 of the
+next frame, which leaves 11 line times plus the vertical blanking for key 84
+and 8 line times more for each later key. Key 84 runs first and needs
+19 x 320 cycles, 5.5 line times, and each later key 5.5 more.
+
+With both cameras' tails in phase the memory sets the pace instead. While
+the vertical blanking lasts, 2 x 114 x 856 B of tracks, 2 x 1,120 B of
+coarse tile rows and the paced patches (2 x 49 x 208 B) share the 258 MB/s
+left beside the USB readers, which would take 0.84 ms, or 38.0 line times.
+Once the next frame's rows come in, its coarse rows (840 B a line time for
+both cameras from its row 2) and candidate patches (from its row 30) take
+their share too. With the standard 30 lines of blanking the tail then takes
+39.0 line times (0.87 ms), and without blanking 46.4.
+
+The next frame's first dispatch is at its row 47. It waits for the tail, the
+list, seeding (up to four passes) and the next sort, which end some 17.5
+line times after the tail. With 30 lines of blanking that is row 27 of the
+next frame, 20 line times early. With short blanking the first keys lose
+that time: the oldest row of keys 0 to 3 is row 0, which stays in the band
+until row 85 is written, key 4's is replaced by row 91, and a full stripe on
+both cameras takes 7.7 line times at the memory's pace (33,956 B of every 8
+line times are left for tracks). With full tails and keys 0 to 4 full on both
+cameras, a line-time model of the schedule keeps the overwrite guard silent
+from 9 lines of vertical blanking on, and without blanking keys 2 to 7 would
+be overwritten (design review, row R1). The tracker therefore needs at least
+9 lines of vertical blanking, and the 720p60 timing has 30. At the first
+release's limit of 14 the schedule held without blanking. The memory traffic
+of the tail is in section "Candidate patches".
 
 Seeding
 -------
@@ -537,8 +573,9 @@ floor(5 (n - 29) / 3) for the whole frame and its tail, so any 6 consecutive
 rows allow exactly 10 patches, and any X rows at most ceil(5X/3), at any phase
 between the two cameras. A patch that waits for the memory can start one row
 late, which gives the one late patch of the admission budget. A cell row
-finishes at row 24j + 53 when the memory keeps up, 26 rows before its
-deadline.
+finishes at row 24j + 53 when the memory keeps up, 20 rows before the
+patch list's entry for cell row j is rewritten at row 24j + 73 (pyramid
+design note), which comes 6 rows before the band's deadline.
 
 The last cell row (j = H/24 - 1 when H is a multiple of 24) is ready at
 n = H + 6 and finishes at H + 29, counted rows included. Its oldest row,
@@ -597,8 +634,10 @@ some of the selected candidates in, and at 19 a key the panning and zoom
 sequences then fell short of 1,126 tracks by up to 3 in about half of their
 frames, although enough eligible candidates in other keys were left. With
 the second round the model holds 1,126 on every frame of those sequences
-(run record of the capacity study). The round costs two more passes over the
-cells, 0.08 ms, and only when the first round falls short.
+(run record of the capacity study). Because the slots go out in cell order
+over both rounds, a first round with a threshold only marks its cells, and a
+last pass lists everything. Selection then takes up to four passes over the
+cells, 0.16 ms at most (6,573 cycles in the table testbench's worst case).
 
 The stripe test keeps a new track from being refused in its first frame.
 Without it, the first and last cell rows, which have only 16 rows inside the
@@ -674,22 +713,23 @@ Budget
 
 All figures are at 60 frames a second for both cameras and at 1,126 tracks a
 camera, with every track kept. Peak is the rate while both cameras match
-stripes at the admission limit of 19, one every 8 line times.
+stripes at the admission limit of 19, one every 8 line times, with the
+pyramid's writes at their line rate.
 
 =========================================== ========= ========
 Traffic                                     Average   Peak
                                             MB/s      MB/s
 =========================================== ========= ========
-coarse levels 1 to 3 written (302,400 B a    36.3      36.3
+coarse levels 1 to 3 written (302,400 B a    36.3      37.8
 frame)
 coarse references read                       58.4      92.3
 level-0 reference patches read               28.1      44.5
 level-0 patches written                      28.1      44.5
-candidate patches written (1,200 x 208 B)    30.0      30.0
+candidate patches written (1,200 x 208 B)    30.0      31.3
 level-1 preview read, one camera             13.8      13.8
 track lists written and read (2,252          4.3       4.3
 records a frame at most)
-total                                        199.0     265.7
+total                                        199.0     268.5
 =========================================== ========= ========
 
 The usable figure is 280 MB/s, 70 % of the 400 MB/s bus. The earlier plan
@@ -710,12 +750,12 @@ N+1 writes is therefore frame N-1's, which the tail of frame N may still be
 reading. The two never meet on an address, because they work at opposite
 ends of the frame:
 
-- The tail of frame N runs for at most 38.0 line times after the last row
+- The tail of frame N runs for at most 46.4 line times after the last row
   (section "Frame schedule"), and its tracks have keys 84 to 89. They read
   level-1 rows 323 and below, level-2 rows 160 and below, level-3 rows 79
   and below, and candidate patches of cell rows 27 to 29.
-- In the same 38.0 line times frame N+1 writes level-1 rows up to 22,
-  level-2 rows up to 11 and level-3 rows up to 6 (all in tile row 0), and
+- In the same 46.4 line times frame N+1 writes level-1 rows up to 22,
+  level-2 rows up to 10 and level-3 rows up to 4 (all in tile row 0), and
   candidate patches of cell row 0 at most.
 - Track patches are written by the engine only, one track at a time, so frame
   N+1's first patch write follows frame N's last read.
@@ -735,21 +775,24 @@ budget runs from that line:
 ================================================ ==========
 Step                                             Time
 ================================================ ==========
-tail of at most 114 tracks, at the memory's pace 0.84 ms
-(the last candidate patches, paced to row
-H + 29, 0.64 ms, run beside it)
+tail of at most 114 tracks, at the memory's pace 0.87 ms
+with 30 lines of vertical blanking (the last
+candidate patches, paced to row H + 29, run
+beside it)
 seed selection (up to four passes over 1,200     0.16 ms
 cells)
 list completion, header and event                0.01 ms
 wait for the preview line being read, 80 beats   0.03 ms
 USB transfer of both lists, 2 x 18 KB at 20 MB/s 1.80 ms
 (assumed host rate)
-total                                            2.84 ms
+total                                            2.87 ms
 ================================================ ==========
 
 The host rate of 20 MB/s is an assumed figure for a USB 2.0 bulk endpoint
 through the bridge. With lists of typical size (about 1,200 records, 9.6 KB),
-the transfer takes 1.0 ms.
+the transfer takes 1.0 ms. The tail grows when the vertical blanking is
+short, to 1.03 ms without blanking, and the budget holds from 5 lines of
+blanking on (design review, row R2).
 
 USB budget
 ----------
@@ -760,16 +803,16 @@ stream, register access and trace read-out on one bulk endpoint.
 ========================================================= =========
 Stream                                                    MB/s
 ========================================================= =========
-track lists, 2 x 2,048 records of 8 bytes at 60 frames    2.0
+track lists, 2 x 2,252 records of 8 bytes at 60 frames    2.2
 (largest lists; about 1.1 MB/s at typical size)
 level-1 preview, 640 x 360 bytes at 60 frames, one camera 13.8
 register access and trace read-out, on demand             under 0.5
-total                                                     16.3
+total                                                     16.5
 ========================================================= =========
 
 The bridge bus moves 96 MB/s (16 bits at 48 MHz). A USB 2.0 bulk endpoint
 through the bridge is assumed to sustain 20 MB/s to the host (assumed host
-figure), which leaves 3.7 MB/s spare. Track lists have priority over the
+figure), which leaves 3.5 MB/s spare. Track lists have priority over the
 preview, and a preview frame that cannot be sent whole is skipped.
 
 A faster host would let the list and preview readers take more of the SDRAM

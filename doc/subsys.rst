@@ -149,7 +149,11 @@ The pulses open the gate for the cycle they arrive in, so the table still
 tracks its list ring while the camera is stopped. While the gate is closed
 the camera stream is taken and dropped (``camN_ready`` high), to avoid
 filling the receiver's FIFO. After CTRL enables the camera again, it joins at
-the next frame start.
+the next frame start with the tracks it held. From the closing of the gate
+``trk_camera`` drops every beat up to one with ``camN_sof`` high and
+``camN_lost`` low, also once the gate is open again, because the pyramid
+would take a beat from the middle of a frame as a stray beat and abort the
+next frame with a ``LINK_LOST`` list.
 
 The FPGA build passes the gated clock straight through. Logic behind the gate
 must therefore hold its state by its own enables whenever the gate enable is

@@ -309,22 +309,28 @@ as ``FRAME_W/64`` bursts of four beats, one from each tile of tile row y / 32,
 at offset 32 (y mod 32) within the tile, and is sent as one preview line
 packet. After the last line an end packet with status 0 follows.
 
-An event of the previewed camera that arrives before frame N is finished
-ends frame N with an end packet of status 1, whatever its flags, and frame
-N+1 then starts from line 0 unless its event carries the link-lost or
-memory-error flag. The host discards every frame that ends with status 1, and
-no line of a frame that ends with status 0 is stale. Frame N+2 overwrites
-slot N mod 2 from the top, and its first level-1 row is written no earlier
-than 32 line times after the last active line of frame N+1 (30 lines of
-blanking and the two rows that level-1 row 0 needs), 0.71 ms at 720p60. The
-event of frame N+1 is raised within 0.6 ms of that line, the subsystem's part
-of the latency budget. From then on the reader starts no line of frame N,
-because it takes a waiting event before every line, and the line in progress
-has finished its reads within 32 us. So every line of a frame that ends with
-status 0 was read before frame N+2 could reach it. A flagged event must end
-the preview too, although it starts none, because the frame after it writes
-slot N mod 2 all the same, a whole frame time before the next event can cut
-the preview. The preview stops, silently, while the link is down.
+An event of the previewed camera that arrives before frame N is finished ends
+frame N with an end packet of status 1, whatever its flags, and frame N+1 then
+starts from line 0 unless its event carries the link-lost or memory-error
+flag. The reader sends an end packet that is due before it takes another
+event. Otherwise an event that cut frame N+1 as well would overwrite the
+pending end packet, and frame N would be left without one. The host discards
+every frame that ends with status 1, and no line of a frame that ends with
+status 0 is stale. Frame N+2 overwrites slot N mod 2 from the top, and its
+first level-1 row is written no earlier than 32 line times after the last
+active line of frame N+1 (30 lines of blanking and the two rows that level-1
+row 0 needs), 0.71 ms at 720p60. The event of frame N+1 is raised within
+1.04 ms of that line, the subsystem's part of the latency budget, so the
+reader can start a line of frame N after frame N+2's first write. Such a line
+can be stale, but its preview is then still in progress when the event of
+frame N+1 comes, and that event ends it with status 1. From then on the
+reader starts no line of frame N, because it takes a waiting event before
+every line, and the line in progress has finished its reads within 32 us. So
+every line of a frame that ends with status 0 was read before frame N+2 could
+reach it. A flagged event must end the preview too, although it starts none,
+because the frame after it writes slot N mod 2 all the same, a whole frame
+time before the next event can cut the preview. The preview stops, silently,
+while the link is down.
 
 Memory mux
 ----------
@@ -418,9 +424,10 @@ Before that, a list can wait for the preview line in progress, which is at
 most 1,600 cycles (32 us) of reads and a packet of 325 words (33 us at the
 host). The lock, the state read and the header check add under 1 us, and the
 idle commit adds 1.3 us at the end. From the frame's last active line the
-worst case is 0.64 ms of tail, 0.08 ms of seed selection, 0.01 ms for the list
-header and event, 0.03 ms behind a preview line and 1.80 ms for both lists,
-2.56 ms in all against the 3 ms limit, while no trace read-out is running.
+worst case is 0.87 ms of tail, 0.16 ms of seed selection, 0.01 ms for the
+list header and event, 0.03 ms behind a preview line and 1.80 ms for both
+lists, 2.87 ms in all against the 3 ms limit, while no trace read-out is
+running (specification, "Latency").
 
 Pin timing
 ~~~~~~~~~~
@@ -474,8 +481,12 @@ launched at c reaches it t + c + (1.5 to 5.0) + t after that edge. Setup at
 the bridge has 20.83 - 10.0 - (2.0 + c + 5.0) = 3.83 - c, and hold has
 0.6 + c + 1.5 = 2.1 + c, both at the ends of the trace range.
 ``FIFOADR1`` adds up to 2.5 ns of fabric route, so its setup has 1.33 - c.
-It changes three cycles before the first strobe that uses it, though, which
-is why it and not a strobe takes that pin.
+The figure is the clock-to-Q and route of its fabric register, which
+``flow/io_route_check.py`` reads from every routed run and fails above
+2.5 ns. The four seeds of the release run route it in 1.11 to 1.40 ns
+(1.36 ns on the committed seed), which would leave 2.43 - c. It changes
+three cycles before the first strobe that uses it, though, which is why it
+and not a strobe takes that pin.
 
 The two hold margins bound c from both sides, c <= 2.0 ns and c >= -2.1 ns,
 a window of 4.1 ns for a spread of 2.71 ns. They are equal at
@@ -658,7 +669,8 @@ stall, a host stall with the reader held in a list of 600 records while six
 more lists pass through the ring, the same with a list that is still being
 written into the slot of the next event, ``IFCLK`` stopped for 200 us, a USB-domain reset in the middle of a register write, a core reset
 in mid-traffic with a command waiting at the release, a preview frame sent
-whole and one cut short by the next, a trace around a compare trigger with
+whole and one cut short by the next, frames cut before their first line by
+two and by three events back to back, a trace around a compare trigger with
 100 words of pre-trigger, and one around a ``trig_in`` edge with 10.
 
 The design review's host stall is 100 ms, six frame times at 60 frames a
@@ -717,6 +729,9 @@ Scenario         Frames What it exercises
                         ``trig_in`` trigger of the trace, ``MEM_STATUS``
 ``corner_early`` 5      ``commands`` with every delay of the pin timing
 ``corner_late``         budget at its early or late end
+``latency_not_  3       an SDRAM data bit read low, so the controller finds
+found``                 no read latency: ``MEM_STATUS`` through USB before
+                        and after the failure, SLVERR on every request
 ================ ====== ======================================================
 
 Short runs also put the clock and the bridge at opposite ends of their

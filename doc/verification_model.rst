@@ -136,9 +136,10 @@ UNIQUE_RATIO 9 97.14 %      99.82 %    94.44 %     95.91 %    92.40 %
 
 These two runs were made with an admission limit of 20 and the old
 uniqueness default of 13. With the present defaults (ratio 9, limit 15) the
-same set gives 97.07 % kept, 99.81 % within half a pixel and 94.30 %
+same set gave 97.07 % kept, 99.81 % within half a pixel and 94.30 %
 dropped, with 10,479 ``OVERLOAD`` records left out of both figures against
-832 before (model accuracy record).
+832 before (model accuracy record). The model accuracy record has the later
+runs, the latest with the 1,126-track budget and the path-cost gate.
 
 Out of 607,508 matched records at the defaults, 2,994 are in the must-drop
 set. The accuracy target (95 %) is met at both settings. The drop target
@@ -177,24 +178,49 @@ Test group           What it checks                                   Frames
                      E, second, b, landing, trip and status)
 ``test_format``      header and record fields, ages, (k, slot) order, 1280 x 96,
                      NEW slot and cell order, seeding against a       1280 x 120,
-                     reference Harris, selection with 37 slots,       2048 x 96
-                     ``OVERLOAD`` past 20 a key, ``LINK_LOST`` and
-                     ``MEMORY_ERROR`` lists, the list ring with
-                     readers ack, none and manual (lock and
-                     acknowledge), age saturation at 2047 (2,051
-                     frames at 320 x 96)
+                     reference Harris, selection with 37 slots, both  1280 x 720,
+                     seeding rounds, ``OVERLOAD`` past 19 a key, a    2048 x 96,
+                     static scene whose edge keys crowd beyond the    2048 x 120
+                     limit, ``LINK_LOST`` and ``MEMORY_ERROR`` lists,
+                     the list ring with readers ack, none and manual
+                     (lock and acknowledge), age saturation at 2047
+                     (2,051 frames at 320 x 96)
 ``test_review``      review findings 1 to 4 and 10, the steady        1280 x 96 to
-                     motions of the second review, and the full-size  1280 x 720
-                     fill to 1,024 tracks
+                     motions of the second review, the full-size fill 1280 x 720
+                     to 1,126 tracks, and a corner in every cell
+                     holding 1,126 tracks
 ==================== ================================================ ============
 
-The whole set takes about 80 s on one core. One full-size test
-(``test_second_review_static_scene_fills_the_table``, 4 s) is left out by
-``--quick``, which prints its name.
+The whole set takes about 140 s on one core. Two full-size tests
+(``test_second_review_static_scene_fills_the_table``, 7 s, and
+``test_corner_grid_holds_the_budget``, 11 s) are left out by ``--quick``,
+which prints their names.
 
-On commit 5962b9d, 33 tests pass and one is a known failure. That test is
-marked with its reason, still runs, and fails the run if it ever passes, so
-the mark has to be removed once the fault is fixed.
+With the model for 1,126 tracks, 37 tests pass and one is a known failure.
+That test is marked with its reason, still runs, and fails the run if it ever
+passes, so the mark has to be removed once the fault is fixed.
+
+* Seeding. Over a drifting sequence every list has its records in (k, slot)
+  order and its ``NEW`` records on the free slots in ascending order and in
+  cell order, on the cells that the specification's two rounds take. At
+  1280 x 120 the stripe test drops selected candidates when slots are to
+  spare and promotes others when they are few, and at 2048 x 120 with 250
+  slots the second round takes candidates.
+* Seeding rounds. On placed corners with one strength band a cell row
+  (1280 x 96, keys 5 and 7 crowded beyond the limit), 50 slots are filled by
+  38 candidates of the first round and 12 of the second. With 65 slots the
+  rounds take 43 and 14 and leave 8 slots free although candidates with room
+  remain, because there is no third round. The ``NEW`` records come in cell
+  order, so the two rounds are interleaved, and the next frame seeds the
+  slots left from those candidates.
+* Admission. Three textured bands that meet in key 5 put 58 tracks into it.
+  The first 19 of each key in slot order are matched and the rest are
+  ``OVERLOAD``, and no key gets more than 19 tracks from seeding.
+* Edge keys. A static 1280 x 720 scene whose first and last cell rows are
+  textured on rows 12 to 20 and 700 to 708 only has 38 and 34 candidates in
+  keys 2 and 88. It holds 1,126 tracks from the first frame with no
+  ``OVERLOAD``, as ``spec_ref.static_lists`` predicts, while without the
+  stripe test 10 to 12 new tracks a frame would be refused and seeded again.
 
 * Finding 1. Static and subpixel sequences keep more than 90 % of the matched
   tracks that stay inside the margin, and 95 % or more of the kept ones are
@@ -219,25 +245,36 @@ the mark has to be removed once the fault is fixed.
   track can have the right displacement, yet 15 % to 34 % are kept with a
   wrong one, depending on the motion. The uniqueness gate compares the best
   cost with the second best only, and a false match among similar costs can
-  still pass it. At ``UNIQUE_RATIO`` = 9 the figure drops to about 7 %.
-* Finding 10. The model has no band timing. Dense bottom stripes (more than
-  14 tracks a key, the admission limit) track normally from frame to frame,
-  no overwrite is ever reported, and two runs give identical lists.
+  still pass it. At ``UNIQUE_RATIO`` = 9 the figure drops to about 7 %, and
+  with the path-cost gate (``PATH_COST_MAX`` = 560, specification "Gates") 4
+  of the test's 1,106 tracks are kept.
+* Finding 10. The model has no band timing. Dense bottom stripes (three keys
+  at the admission limit of 19 and one beyond it) track normally from frame
+  to frame, no overwrite is ever reported, and two runs give identical lists.
   Overwrites and frame overlap can only be shown in the RTL run.
 * Second review. A feature at row 200 moving 7 rows a frame with a
   prediction of 7 rows is kept with D within 2/8 pixel of (0, 56), and six
   steady motions up to 35 columns and 14.5 rows keep at least 90 %. A static
-  1280 x 720 scene reaches 1,024 active tracks in its first frame and stays
-  there.
+  1280 x 720 scene has 1,126 active tracks on all five frames. Its first
+  frame needs the second round, because the first takes only 1,122.
+* Corner grid. A static 1280 x 720 scene with a placed corner in every cell
+  (case ``grid``) has 1,126 active tracks on all six frames, the first round
+  taking 1,101 and the second 25. Every list's ``OVERLOAD`` and ``NEW``
+  records are those that the specification's admission and selection give
+  from the list before. On some corners the position creeps by an eighth of
+  a pixel a frame, and in frame 5 two keys gain a twentieth track that way,
+  so two tracks are refused and two new ones are seeded.
 
 Each group was also run on copies of the model with one rule broken. A
 parabola that truncates instead of rounding, a census that sets a bit on
 equal pixels, and an admission limit of 21 each fail at least one test, and
-the round-trip rule of the earlier plan fails finding 2. A model whose list
+the round-trip rule of the earlier plan fails finding 2. For the seeding
+rules, copies with one round only, with a third round, with the ``NEW``
+records in round order and with an admission limit of 18 or 20 each fail
+at least three of the seeding, admission and fill tests. A model whose list
 marker is wrong stops ``tools/accuracy.py`` with exit status 2, and a
 truth with the sign of the translation flipped fails
 ``test_truth_follows_the_image``.
 
-Not covered: lists longer than a few hundred records in the format tests,
-the register width cuts of the thresholds, the event file and command line
+Not covered: the register width cuts of the thresholds, the event file and command line
 of the model, real camera images, and anything that depends on timing.

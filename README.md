@@ -1,6 +1,6 @@
 # lewes-proto: census-transform feature tracker
 
-The tracker follows up to 1,024 features on each of two 720p60 cameras. Its
+The tracker follows up to 1,126 features on each of two 720p60 cameras. Its
 subsystem `trk_subsys` is plain Verilog with generic cells (RAMs, a clock
 gate, a clock divider and synchronizers), written to go to silicon unchanged.
 The FPGA prototype on an LFE5U-85F (grade 8, CABGA381) runs the subsystem at
@@ -60,6 +60,24 @@ trace, AXI mux, I/O rings, PLLs and `trk_top`). The subsystem has no clock
 crossing of its own, so every crossing of the clock and reset plan
 (doc/clocks_resets.rst) lies in the shell.
 
+`constraints/trk_subsys.sdc` holds the subsystem's timing constraints as the
+SoC takes them: `clk` (20 ns in the prototype, one variable to change), a
+generated clock at the output of each camera's clock gate, input and output
+delays of 40 % of the period on every port, recovery and removal checks on
+the reset with no false path, and one multicycle path from the APB inputs.
+That path holds only if the SoC's APB master runs on `clk` with `pclk_en`
+as its enable, and `flow/sta/apb_proof.ys` proves the subsystem's side with
+a yosys SAT proof. The interface document gives no port timing, so the
+40 % is a placeholder for the SoC's own budget. `make sta` reads the SDC
+with OpenSTA on a yosys netlist of `trk_subsys` over a check-only cell
+library that `flow/sta/cells_lib.py` writes, and fails on any `check_setup`
+warning; its self-test sees SDCs without `clk` and without `clk_cam1`
+fail. **The library's delays are placeholders, not those of any process**,
+so the slack it reports is not judged. The SDC does not cover clock
+uncertainty, latency or jitter, input transitions, driving cells, output
+loads, operating corners or test mode, and the shell's clocks are in the
+prototype's LPF, not here.
+
 ## Documents
 
 | Document | Content |
@@ -92,17 +110,73 @@ nextpnr packing). The test command is `make test`. Other targets:
 | `make bit` | bitstream |
 | `make ooc` | each unit alone, out of context |
 | `make model` | Murphi model (needs Debian's `rumur`) |
-| `make full` | six 720p frames on both cameras against the model in Verilator (subsystem, and the whole prototype read through USB), and the top-level USB bench |
+| `make sta` | OpenSTA check of the subsystem's SDC (also a CI runner) |
+| `make full` | six 720p frames on both cameras against the model in Verilator (subsystem, and the whole prototype read through USB), the top-level USB bench, and link loss at 720p (`tb/top/run_full_loss`) |
 | `make accuracy` | the model's accuracy on the full-size sequences |
 | `make results` | all of the above from committed files, then line coverage, the netlist smoke test and the four-state run (`tb/top/run_release`): every result of the release |
 | `python3 tests/model/run.py` | the model tests without pytest |
 
 Tools: yosys 0.69, nextpnr-ecp5 0.11.1 with ecppack and the Trellis
-database, Icarus Verilog 13, Verilator 5.046, Python 3 with numpy and
-pytest, and Debian's `rumur` for `make model`. `.ci/run` installs numpy and
+database, Icarus Verilog 13, Verilator 5.046, OpenSTA 3.1.0 (`sta`) for
+`make sta`, Python 3 with numpy and pytest, and Debian's `rumur` for `make
+model`. `.ci/run` installs numpy and
 pytest where they are missing; `make results` installs nothing, and a run
 without one of these tools fails at the step that needs it. `build/` holds
 every output and is never committed.
+
+## Since release 1.0: the 1,126-track budget
+
+After release 1.0 the track budget rose by a tenth to 1,126 a camera, as the
+requirements ask. The figures of this section come from commit 83356ee (RTL,
+model and benches) unless a line names another run; release 1.1, with the
+whole prototype closed again at one commit, has not been made yet.
+
+What changed:
+
+- **Capacity** (specification, "Admission limit" and "Choice of the band
+  depth"; design review rows R1 and R2): the level-0 band has five banks of
+  17 rows (85, 11 line times of slack), so a run of full stripes rather than
+  one stripe's window sets the admission limit, now 19 (a run of 59 full
+  stripes on both cameras asks 271.0 MB/s of the usable 280). Seed selection
+  has a second round for the slots that a filling key leaves. The pyramid's
+  candidate table takes 3 EBR instead of 4, and the design needs 207 of the
+  device's 208 EBR (synthesis of the whole prototype). The schedule now
+  needs at least 9 lines of vertical blanking, and the list latency budget
+  is 2.87 ms at the 720p60 timing's 30 lines.
+- **Interface departures**: the RTL gives the interface document's outcomes
+  after memory errors, a `LIST_ACK` in a list-start cycle, a camera
+  restarted mid-frame and a loss meeting an error or a full queue, and the
+  USB reader keeps every preview end packet (design review rows E1 to E9,
+  thirteen directed scenarios in CI). The departures section of the
+  interface document is gone.
+- **Path-cost gate**: a new register `PATH_COST_MAX` rejects tracks whose
+  four winner costs add up above 560, for motion beyond the searched range
+  (known issue 3).
+- **Hand-off**: the SDC of `trk_subsys` with its OpenSTA check (`make sta`).
+- **Smaller items**: `FIFOADR1`'s routed delay is checked by the flow, a
+  top-level run reads `MEM_STATUS` after an SDRAM initialisation failure,
+  the resources section counts three PLLs, and the repeated bench and flow
+  code is shared (known issues 6, 17 and 18).
+
+### Met at commit 83356ee
+
+- **Capacity on the model** (`runs/capacity`): 1,126 tracks on every frame
+  of the static, panning and zoom sequences at 1,126 slots and 19 a key.
+- **Accuracy on the model** (`runs/model_accuracy`, section "Path cost
+  gate"): 99.85 % of accepted tracks within half a pixel (target 95 %) and
+  99.34 % of tracks on flat or occluded areas dropped (target 90 %), 621
+  full-size frames.
+- **Model tests**: 37 pass, and `test_review4_outside_reach_rejected` stays
+  an expected failure (known issue 3).
+
+### Open
+
+- Release 1.1: the seed sweep, hold, out-of-context timing, floorplan,
+  coverage, netlist smoke test and four-state run at one commit with 1,126
+  tracks.
+- Pin timing rests on assumed figures until the data sheets, the IBIS model
+  and the board's traces replace them.
+- The area estimate of 48,200 LUTs (known issue 2).
 
 ## Release 1.0
 
@@ -232,7 +306,10 @@ release, each with the commit it ran on.
    appears. The SDRAM path measured at the top level (23 to 30 cycles on
    average) is well inside this, and every bench scenario passes, but the
    arbiter's limit of eight outstanding reads leaves no room for a slower
-   memory.
+   memory. At 19 a key a run of full stripes asks about 0.13 to 0.16 read
+   requests a cycle, which eight outstanding reads carry only with a mean
+   round trip of 50 to 61 cycles under load, so this margin is smaller than
+   at the first release.
 2. **Area.** The whole prototype packs to 66,671 logic cells
    (`runs/release_1.0`) against the customer's estimate of 48,200 LUTs. The
    match engine packed to 17,242 logic cells against an estimate of about
@@ -240,9 +317,14 @@ release, each with the commit it ran on.
    6,500 at 2d87ea6; the table synthesizes to 2,613 LUT4 against its 2,600
    and needs 9 EBR against 8 at 1,126 tracks (`runs/ooc_c9c4796`).
 3. **Motion beyond the searched range** (46 columns, 16 rows around the
-   level-3 centre) is kept at a wrong position in about 7 % of cases. The
-   model test `test_review4_outside_reach_rejected` fails and is kept as an
-   expected failure.
+   level-3 centre) was kept at a wrong position in about 7 % of cases. The
+   path-cost gate (specification, "Gates") cuts this to 4 of the 1,106
+   tracks of the review test, so `test_review4_outside_reach_rejected` stays
+   an expected failure. Its threshold of 560 was chosen on the tuning seeds,
+   but only after the first value had been seen to fail two review tests on
+   their own seeds, so those tests do not check it independently, and it
+   was set on synthetic images with one grey level of noise
+   (`runs/model_accuracy`). It is a register, `PATH_COST_MAX`.
 4. **Backward check at half-pixel offsets**: in the model's subpixel sweep
    the round trip rejected 53 of 9,581 tracks, 49 of them with a forward
    result within half a pixel (model test of review finding 2).
@@ -256,9 +338,10 @@ release, each with the commit it ran on.
    cell register; the true figure beyond such a register is smaller.
 6. **USB pin timing** rests on assumed figures (USB bridge document). The
    smallest margins are 0.56 ns of output hold over 0.3 ns traces and
-   0.16 ns of single-cycle setup on `FIFOADR1`, whose fabric route is
-   assumed at 2.5 ns and not checked on the routed design (it leads every
-   strobe by three cycles, so only that single-cycle figure depends on it).
+   0.16 ns of single-cycle setup on `FIFOADR1`, whose fabric route the
+   budget takes at 2.5 ns. `flow/io_route_check.py` now reads it from the
+   routed design and fails above 2.5 ns: 1.11 to 1.40 ns on the four routed
+   designs of release 1.0 (RTL of 66dfea9), so the margin there is larger.
    How soon an ECP5 PLL drops its lock after its reference stops is not
    known; the IFCLK watch resets the USB side seven `clk_usb` cycles after
    the last IFCLK edge either way, and in those cycles the sequencer can
@@ -270,15 +353,19 @@ release, each with the commit it ran on.
    back to the heap placer after 20 minutes (75.68 MHz against 67). The
    engine keeps the least margin, 1.5 ns of the 14.9 ns period at 67 MHz,
    and the table 1.7 ns.
-8. **Capacity at the admission limit**: on a grid with a corner in every
-   cell, the stripes admit about 1,104 tracks on average at 14 a key (design
-   review, row D8), enough for 1,024 but short of the 1,126 that follow the
-   first release. Stripe room at seed selection keeps new tracks out of full
-   stripes, so the shortfall shows as fewer tracks, not as refusals.
+8. **Capacity at the admission limit** (resolved after release 1.0): at 14
+   a key the stripes admitted about 1,104 tracks on a full grid. The
+   85-row level-0 band, the limit of 19 and the second seeding round hold
+   1,126 tracks on every frame of the static, panning and zoom sequences in
+   the model (`runs/capacity`) and on the corner grid at 720p in the RTL
+   (`full_grid`). The worst case of the budget, a run of 59 consecutive full
+   stripes, cannot be built with one corner a cell: `full_stripes` fills 59
+   keys at 19 but at most two of every three in a row.
 9. **Engine cycles at the memory's usable rate**: in the worst-case
-   stripes, 99 of 10,220 tracks took more than 320 engine cycles (at most
-   439) while the memory set their pace; the stripes still finished inside
-   their slack, which is the check of that scenario.
+   stripes at 19 a key, 44 and 50 tracks of the two cameras took more than
+   320 engine cycles (at most 391 and 442) while the memory set their pace
+   (at 14 a key, 99 of 10,220, at most 439). The stripes still finished
+   inside their slack, which is the check of that scenario.
 10. **Pyramid overrun check of candidate entries**: a cell row's list entry
     carries a generation number that sees rewrites within 7 cell rows only;
     a writer more than 7 cell rows late could miss a candidate in an entry
@@ -293,39 +380,42 @@ release, each with the commit it ran on.
 12. **USB unit bench**: with the readers' rate limit in place the memory
     model always answers within the paced gap, so the bench cannot show its
     "one burst open at a time" check failing.
-13. **Departures from the interface document** (interface document,
-    "Departures of the present RTL"), found by directed runs and not fixed:
-    a memory error can be lost for one camera in four narrow windows (while
-    its list writes the header, an error response to that header write, the
-    frame-start cycle of an idle table, the cycle its records finish); errors
-    in consecutive cycles on an idle table give up to three `MEMORY_ERROR`
-    lists; an error one cycle before a header write lets that header out and
-    counts its records in `OVERLOADS` and `OVERWRITES`; a second event of the
-    previewed camera before a cut preview's end packet loses that end
-    packet; a `LIST_ACK` of the oldest slot in the cycle of a list start
-    still counts a drop; and a camera enabled again mid-frame gives a
-    `LINK_LOST` list and counts a loss. None is covered by a CI scenario.
-14. **A start beat that also ends its line** (a one-beat frame, a geometry
-    error) hung the camera before the pyramid fix of 89630ce; it now gives
-    a lost list, shown by a directed run only, with no CI scenario.
-15. **A between-frames loss together with a memory error**: the table's
-    loss entry is dropped if `mem_err` arrives in the same cycle or its
-    queue is full (`trk_table`). Whether that outcome is right has not been
-    examined.
+13. **Departures from the interface document** (resolved after release
+    1.0): a memory error lost for a camera in four windows, several
+    `MEMORY_ERROR` lists from errors in consecutive cycles, a header that
+    escaped before an abort, a cut preview's lost end packet, a
+    `LIST_ACK` in the cycle of a list start counting a drop, and a camera
+    enabled mid-frame giving a `LINK_LOST` list. The RTL now gives the
+    interface document's outcomes, the document states the new outcome of
+    the restart, and the document's departures section is gone (design
+    review, rows E1 to E6, with a directed scenario each in CI).
+14. **A start beat that also ends its line** (resolved after release 1.0):
+    the interface document states the outcome, a `LINK_LOST` list of the
+    start tracks, and the CI scenario `dep_sof_eol` checks it (row E7).
+15. **A between-frames loss together with a memory error** (resolved after
+    release 1.0): the same-cycle outcome is stated, and a loss or an error
+    that finds the table's queue full now waits instead of being dropped
+    (row E8). The full queue is covered by the table testbench only, since
+    a held table holds the camera stream back before it fills.
 16. **Floorplan** (floorplan document): the camera regions raised `clk_core`
     by 4.5 to 7 MHz on the two seeds compared at 2d87ea6, at the cost of
     `clk_capture` (about 200 MHz, still far above 100) and 30 to 64 % more
     routing time. Small regions beside the SDRAM pads stalled the static
     placer's final legalisation for reasons not found, so those registers
     are moved after placement instead.
-17. **SDRAM latency measurement failure** raises `init_failed`, now shown in
-    the shell register `MEM_STATUS`; the memory unit bench covers the
-    failure (SLVERR on every request), but no top-level run reads
-    `MEM_STATUS` after one (`trk_sdram_top` has 60.9 % line coverage).
-18. **Repeated code**: `top_tb.sv` and `usb_top_tb.sv` repeat the SDRAM
-    board delays (about 20 lines each), `flow/io_route_check.py` repeats the
-    SDF reading of `flow/hold_check.py`, and `trk_top` instantiates three
-    PLLs with the same port list.
+17. **SDRAM latency measurement failure** raises `init_failed`, shown in the
+    shell register `MEM_STATUS`. The top-level USB run `latency_not_found`
+    (a data bit stuck low in the SDRAM model) reads `MEM_STATUS` through USB
+    after the failure (bit 1 set 204 us after reset, every burst answered
+    with SLVERR, no list at the host). Its first requests come 3.4 ms after
+    the failure, so a request already waiting for the measurement is
+    covered by the memory unit bench only. The run is not in the line
+    coverage set yet (`trk_sdram_top` had 60.9 % at release 1.0).
+18. **Repeated code** (resolved after release 1.0): the SDRAM board delays
+    of both top-level benches are in `tb/models/sdram_board.v`, the SDF
+    reading of the hold and I/O route checks in `flow/sdf.py`, and the
+    three PLLs of `trk_top` in `rtl/shell/trk_pll.v`, with the same
+    EHXPLLL parameters as before.
 19. **Hold check without common path credit**: `flow/hold_check.py` takes
     a clock's route at its minimum for the launch and its maximum for the
     capture, with no credit for the part both share. On the global
@@ -340,3 +430,18 @@ release, each with the commit it ran on.
     "Failed attempts"). `make results` now runs CI first and then place
     and route beside one chain of the other checks; a slower or busier
     machine can still trip a limit.
+21. **Vertical blanking**: the frame schedule at 19 a key needs at least 9
+    lines of vertical blanking (specification, "Frame schedule"; the 720p60
+    timing has 30), a figure from a line-time model of full tails followed
+    by full first keys (design review, row R1). The subsystem bench serves
+    reads and writes on separate channels and did not reproduce it: the
+    guard stayed silent down to no blanking in `full_tail`, and no run of
+    that case through the shared SDRAM model exists. At 0 and 1 lines the
+    same case overran the pyramid's coarse tile queue in the frame after
+    the first, because that frame's list of 1,112 `NEW` records went out
+    beside the next frame's first coarse rows (`runs/tail_blanking`). A
+    list of only new tracks also follows a rejoin or a core reset.
+22. **Seed selection time**: with the second round, selection takes up to
+    four passes over the cells, 6,573 cycles (0.13 ms) at most in the table
+    testbench against 0.16 ms in the latency budget. Both cameras writing
+    their `NEW` records at once was not measured.

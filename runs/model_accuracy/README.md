@@ -1,5 +1,88 @@
 # Model accuracy on the synthetic sequences
 
+## Path cost gate
+
+The uniqueness gate now also rejects a track whose path cost, the sum of
+the winner costs of its four levels, is above `PATH_COST_MAX` (reset 560,
+specification, "Gates"). It is there for motion beyond the searched range,
+where every level's winner is wrong but the level-0 one can still pass the
+ratio and the backward check. The measurement was run with the defaults on
+the working-tree model with the gate (on top of commit 20e8bb3,
+`model/trk_model.py` sha256 da441d5ec0da9013...), and the summary was copied
+to `summary_path_gate.json`:
+
+```
+python3 tools/accuracy.py --jobs 6 --json build/pathgate/accuracy.json
+```
+
+```
+case        frames  matched  accept%  within%     bad   drop%   flat%   occl% overload
+drift           60    64068    97.74    99.86       0     n/a     n/a     n/a      114
+fast            60    64039    96.40    99.89       0     n/a     n/a     n/a      143
+mixed           60    64055    94.15    99.70    1289   99.30   99.28   99.32      100
+occlusion       60    64103    96.17    99.83    1318   99.32   99.42   99.20       79
+static          30    30402    99.98   100.00       0     n/a     n/a     n/a        0
+subpixel       195   215877    98.29    99.95       0     n/a     n/a     n/a      315
+untextured      60    63754    96.01    99.57     282   99.65   99.65     n/a      128
+zoom_in         48    50549    95.22    99.77       0     n/a     n/a     n/a      121
+zoom_out        48    50469    98.40    99.88       0     n/a     n/a     n/a      201
+overall        621   667316    97.09    99.85    2889   99.34   99.40   99.26     1201
+accuracy target met, drop target met
+```
+
+For the figures without the gate, the same model was run with
+`--path-cost-max 4095`, above the largest possible path cost of 2,400
+(`summary_path_gate_off.json`, `--jobs 3`):
+
+| `PATH_COST_MAX` | Matched | Kept | Kept within 1/2 px | Must-drop tracks | Dropped | Flat dropped | Covered dropped |
+|---|---|---|---|---|---|---|---|
+| 4095 (no gate) | 667,319 | 97.11 % | 99.81 % | 2,983 | 94.47 % | 96.03 % | 92.28 % |
+| 560 | 667,316 | 97.09 % | 99.85 % | 2,889 | 99.34 % | 99.40 % | 99.26 % |
+
+Both targets are met, 99.85 % within half a pixel against 95 % and 99.34 %
+dropped against 90 %. Kept tracks fall by 0.02 points. The drop figure rises
+in `mixed` (93.33 to 99.30 %), `occlusion` (94.90 to 99.32 %) and
+`untextured` (97.87 to 99.65 %), so the gate also removes most of the
+occluder-edge tracks for which `UNIQUE_RATIO` 9 was chosen. We have not gone
+back to that choice.
+
+The threshold was chosen on the tuning seeds 901 to 903, on an earlier copy
+of the model whose seeding has changed since. It is the lowest multiple of
+20 at which tuning-seed versions of the review's vertical-reach and
+steady-motion tests keep their limits (0.75 and 0.90 kept) and stay within
+0.2 points of their figures without the gate. Those tuning-seed versions
+did not exist when the first value, 460, was tried. That value lies 20 below
+the lowest path cost of a wrong track beyond the range on the tuning seeds,
+and it was seen to fail the two review tests on their own seeds (0.65 at
+-15 rows, 0.815 at a motion of (-17.25, 14.5)). Only then were the
+tuning-seed versions built, and 560 was chosen on them. The review tests on
+their own seeds have therefore informed the threshold and do not check it
+independently. The tracks lost at 460 were mostly new tracks moving 13 to
+15 rows, beyond the sure reach.
+
+| Threshold | Beyond the range, kept | Outside cases, kept | Vertical reach, worst phase | Steady motion, worst |
+|---|---|---|---|---|
+| none | 7.91 % | 218 of 3,333 | 0.76 | 0.914 |
+| 460 | 0.00 % | 0 | 0.64 | 0.819 |
+| 540 | 0.13 % | 8 | 0.76 | 0.902 |
+| 560 | 0.27 % | 14 | 0.76 | 0.912 |
+| 600 | 0.81 % | 33 | 0.76 | 0.914 |
+
+The model tests were run on the same model (`python3 -m pytest -q
+tests/model`): 36 passed, 1 expected failure, and
+`test_match_track_against_reference` failed, because the test's own text
+reference did not have the gate yet (status 5 from the model against 0 from
+the reference). With the gate added to a copy of that reference, 37 passed.
+The expected failure `test_review4_outside_reach_rejected` now keeps 4 of
+1,106 tracks moving beyond the range, against 97 of 1,106 on the same model
+with `PATH_COST_MAX` at 4095, so known issue 3 stays open.
+
+Not checked: real camera images, blur and rotation, any of which raises the
+costs at every level. The sequences have noise of one grey level, which is
+why the threshold is a register rather than a constant.
+
+## Earlier runs
+
 Seed selection now leaves out a candidate whose stripe in the next frame
 already holds the admission limit of 14 (specification, "Selection"). The
 measurement was run again with the defaults on that model (`python3

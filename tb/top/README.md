@@ -36,11 +36,13 @@ and the frames each camera has started.
 | memory map | a write lands outside the map or in a locked list slot, or a read touches the list ring |
 | frame slots | a read returns data not written since reset or written by another frame than the one before the reader, or a write goes to the previous frame's slot more than 16 line times (48 for track patches) after the next frame started; an abort after a finished frame counts as a frame start |
 | lists | a list, its event fields or the registers `FRAME_COUNT`, `LAST_LIST` and `LIST_STATE` after the reader's actions differ from the model |
-| registers | `TEXTURE_MIN`, `UNIQUE_RATIO` or `HARRIS_MIN` after reset differ from the model's defaults, `CAPACITY` or `ID` is wrong, an unmapped address answers without `pslverr`, or `IRQ_STATUS` and `irq` do not show a finished list |
+| registers | `TEXTURE_MIN`, `UNIQUE_RATIO`, `HARRIS_MIN` or `PATH_COST_MAX` after reset differ from the model's defaults, `CAPACITY` or `ID` is wrong, an unmapped address answers without `pslverr`, or `IRQ_STATUS` and `irq` do not show a finished list |
 | end state | `FRAME_COUNT`, `ACTIVE`, `OVERLOADS`, `LOSSES` differ from the model, or `OVERWRITES` is not zero |
 | engine | a result reports more than 320 cycles (`res_cycles`, read through `probes.vh`) |
 | latency | a list leaves more than 60,000 cycles (1.2 ms) after its frame's last active line, which leaves 1.8 ms of the 3 ms for both lists over USB, or a link-loss list leaves more than one frame time after the loss |
 | reset | a ready output is high, a request valid is high or a response ready is low while `rst_n` is low |
+| window | a placed error finds no response to carry it, the run leaves the first run's ports before the placed event, a probed cycle moves, a frame start is not 7 cycles after its first beat, a frame starts before the placed errors reach an idle table, a `LIST_ACK` misses the list start, an aborted list's header is written without flag bit 30, or a `CTRL` stop or start is not made |
+| failed header | `FRAME_COUNT`, `LAST_LIST`, the slot's state in `LIST_STATE` or `IRQ_STATUS` read 8 cycles after SLVERR to a header write differ from the model's, the slot free and bit 4 set without the list bit |
 
 A list difference prints the header or the first records that differ,
 decoded. The first access after a reset is an ID read whose setup phase is
@@ -59,8 +61,69 @@ first beat of a frame through the reset.
 | `slverr` | 5 at 1280 x 96 | one SLVERR write response mid-frame, both cameras abort |
 | `core_reset` | 6 at 1280 x 96 | core reset mid-frame, first access in the first cycle after it |
 | `list_lock` | 9 at 1280 x 96 | camera 0 locks list 1 and acknowledges nothing until list 7 |
-| `full720` | 6 at 1280 x 720 | full-size frames with up to 1,024 tracks a camera (`run_full`) |
-| `full_stripes` | 6 at 1280 x 720 | the worst case of the memory budget (`run_full`): 73 stripe keys at the admission limit on both cameras in phase, aligned with the candidate cell rows, and a memory that sustains 276 MB/s on this mix |
+| `dep_err_before_issue` | 6 at 1280 x 96 | an error that reaches the tables one cycle before camera 0's list 4 issues its header, with one drop at that list start and overloads in that frame: the abort list takes the slot, the frame number and the drop count, `OVERLOADS` leaves out the frame, and no header of the frame is written |
+| `dep_err_at_issue` | 6 at 1280 x 96 | the same with the error in the header-issue cycle |
+| `dep_err_after_issue` | 4 at 1280 x 96 | an error in the cycle after camera 0's list 2 issues its header: the list stays and a `MEMORY_ERROR` list of its tracks follows |
+| `dep_err_header_resp` | 4 at 1280 x 96 | SLVERR to the header write of camera 0's list 2: no event, then a `MEMORY_ERROR` list |
+| `dep_err_frame_start` | 4 at 1280 x 96 | an error that reaches camera 0's idle table in the frame-start cycle of frame 2 (the response 6 cycles after the first beat): one `MEMORY_ERROR` list for the frame and no list of its own |
+| `dep_err_burst` | 4 at 1280 x 96 | SLVERR in three consecutive cycles on camera 0's idle table, and once more 1,500 cycles later before the error lists' headers: one `MEMORY_ERROR` list on each camera |
+| `dep_err_queued` | 4 at 1280 x 96 | errors in the two cycles after camera 0's list 2 issues its header, the second while the `MEMORY_ERROR` list waits behind it: one such list |
+| `dep_ack_at_start` | 6 at 1280 x 96 | camera 0 locks list 0 and holds lists 1 to 3, and a `LIST_ACK` of slot 0 reaches the ring in the cycle of list 4's start: list 4 goes to slot 0 with no drop |
+| `dep_ctrl_restart` | 5 at 1280 x 96 | `CTRL` stops camera 0 after list 0 and starts it at line 40 of frame 1: no list for frame 1 and frame 2 matches against frame 0; the same in frame 3 with a link loss at line 60, which gives a `LINK_LOST` list |
+| `dep_ctrl_tail` | 8 at 1280 x 96 | `CTRL` stops camera 0 in the tail of frames 1, 3 and 5, 1, 16,000 and 32,500 cycles after the frame's last beat (`after_end` in `ctrl`), while about 33,400 cycles of matching remain, and starts it at line 40 of the next frame. Each of these frames gives its list, the clock gate closes only after that list's event at the table, and the next frame gives no list. A stop that lands outside the tail fails the run |
+| `dep_sof_eol` | 4 at 1280 x 96 | camera 0's frame 2 starts with a beat that also ends its line: a `LINK_LOST` list of its start tracks and one count in `LOSSES` |
+| `dep_loss_err_open` | 4 at 1280 x 96 | a loss 3 cycles after camera 0's frame 1 and an error reach the table in one cycle while the frame's list is open: a `MEMORY_ERROR` list, then a `LINK_LOST` list of its own |
+| `dep_loss_err_idle` | 4 at 1280 x 96 | the same 40,000 cycles after the frame, on an idle table: one `MEMORY_ERROR` list and no count in `LOSSES` |
+| `full720` | 6 at 1280 x 720 | full-size frames with up to 1,126 tracks a camera (`run_full`) |
+| `full_stripes` | 6 at 1280 x 720 | the worst case of the memory budget (`run_full`): 59 stripe keys at the admission limit of 19 (1,121 tracks a camera) on both cameras in phase, aligned with the candidate cell rows, and a memory that sustains 276 MB/s on this mix |
+| `full_grid` | 6 at 1280 x 720 | a corner in every cell of a static scene on both cameras in phase (`run_full`): 1,126 tracks a camera on every list |
+| `full_tail` | 6 at 1280 x 720 | a full tail followed by full first keys, on both cameras in phase, with 9 lines of vertical blanking and the memory of `full_stripes` (`run_full`): keys 1 to 4 and 84 to 88 hold 19 tracks each, key 89 holds 4 (99 tracks after the last row), key 83 holds 9, key 5 holds 4 and keys 6 to 82 hold 12 (1,112 a camera); no overwrite and every list equal to the model |
+
+Scenario preparation keeps the capacity cases from weakening unseen.
+`full_stripes` fails unless the model has 59 keys full on both cameras in
+every frame from the second on (`full_stripes` in the JSON file), and
+`full_tail` fails unless it has 9 (keys 1 to 4 and 84 to 88). `full_grid`
+fails unless the model holds 1,126 tracks a camera on every list and each
+list's `OVERLOAD` and `NEW` records are the ones that the specification's
+admission and selection give from the list before (`hold_tracks`, checked
+with `tests/model/spec_ref.py`).
+
+`full_tail` comes as close as one corner a cell allows to a full tail
+followed by full first keys (design review, rows R1 and R2). Key 0 takes no
+track, because its corners would lie above the margin, and keys 85 to 89
+share the 80 cells of the last two cell rows, so the tail holds 99 tracks
+instead of 6 x 19. The keys are set by the stripes case's `keys` option,
+groups of first key, last key and track count that are filled in order as
+far as the cells allow, and a sequence hands its `options` to its case. Note
+that the memory model stalls reads and writes independently. The next frame's
+coarse rows and candidate patches are writes, so they do not slow the tail's
+reads, and the tail takes about 39 line times at any blanking. The figures
+at 0 to 30 lines of blanking are in `runs/tail_blanking`, run with
+`scenario.py --vblank N` (after the bench binary in `run_one`), which
+overrides a scenario's blanking.
+
+The `dep_` scenarios place one request against another at a chosen cycle,
+with the outcomes of the interface document's tables of concurrent requests.
+Each camera's `outcomes` give the model's result for every frame: `frame`,
+`memerr`, `lost`, `none` (no list) or `noevent` (a list whose header write
+fails, so it raises no event and its slot is freed). A second word is a list
+of its own that follows. The memory model answers SLVERR in a given cycle,
+with the oldest write response early if none is due, or else on the last
+beat of a read burst, and it fails the run when there is neither. A write
+reserve (`reserve` in the JSON file) keeps the last write response back for
+up to that many cycles until a later write completes, so that a response is
+at hand in a quiet stretch. The model can also fail the n-th header write of
+a camera, found at offset 0 of a ring slot.
+
+An event placed against a cycle of a table (`place_error`, `ack_at_start`)
+needs that cycle from a run without the event, so `run_one` runs the bench
+twice. The first run stops at the table's probe (the header issue, a list
+start or an abort that reaches the table, read from the table's state and
+ring) and prints the cycle and a running sum of the ports. The second run
+places the event at its offset and fails unless its ports match the first
+run's up to the cycle before the event. Errors placed against a first beat
+(`frame_error`) or a list event (`list_error`) are set during the run. Every
+run prints the probe cycles, the placed event and each error response.
 
 ## Top-level bench
 
@@ -99,18 +162,20 @@ responses are in the crossing when it resets. A frame start at the release
 comes from `restart_frame` of the deserializer model, which begins a new
 frame at its next falling edge.
 
-The SDRAM model sees the clock, commands and write data 3.9 ns after our
-output registers and returns read data 6.15 ns after its clock edge, the
-middle of the assumed pin and board figures in the memory controller
-document. The controller's read latency counts on these delays, and without
-them every read returns its words one period early. Both are transport
-delays and can be set per run with `+sdram_out_ns=<ns>` and
+Both top-level benches put the SDRAM model behind its board traces
+(`tb/models/sdram_board.v`). It sees the clock, commands and write data
+3.9 ns after our output registers and returns read data 6.15 ns after its
+clock edge, the middle of the assumed pin and board figures in the memory
+controller document. The controller's read latency counts on these delays,
+and without them every read returns its words one period early. Both are
+transport delays and can be set per run with `+sdram_out_ns=<ns>` and
 `+sdram_in_ns=<ns>`. `tb/top/run_top_one` passes them from
 `TOPTB_SDRAM_OUT_NS` and `TOPTB_SDRAM_IN_NS`, and any argument after its
 four is handed to the bench as well, for example
 `tb/top/run_top_one none OUT BENCH IMAGES +sdram_in_ns=7.5`. With
-`+sdram_in_ns=11` the words come back one period late and the memory-path
-check fails.
+`+sdram_in_ns=11` the latency measurement fails on all three tries (the
+SDRAM takes their six words and nothing more), and the run fails with no
+lists.
 
 The bench logs every frame start with the image it carried and dumps every
 list from the SDRAM model 5 us after the table finishes it. At the end it
@@ -152,14 +217,30 @@ lose its response, and the read waiting at the release may not. Every list
 that reaches the host must equal one in SDRAM, and there must be one link
 packet for the start and one for each link event.
 
+`tb/top/run_full_loss` builds the top-level bench at 1280 x 720 and runs
+`lock` and `pclk` side by side on the images of `full720`, eight frames by
+default. The fault comes in the middle of the deserializer's frame 3 (line
+360, pixel 640). The subsystem's first frame is the deserializer's frame 1,
+so the loss comes after two frames of tracking, when both cameras hold the
+budget of 1,126 or within a few tracks of it. The bench's flush limit is one
+frame time here (16.7 ms), and the host reads are spaced so that the 11-bit
+tag does not wrap. With `--min-tracks 1120`, `top_check.py` also requires
+each camera's list before the loss to leave at least 1,120 tracks active,
+and the lost list to hold exactly the tracks that the list before left
+active (`TRACKED` or `NEW`), each marked `LINK_LOST`. Every frame but the
+last one started must give a list on both cameras. A self-test must see the
+check fail on three corrupted copies of the `lock` log: a track left out of
+the lost list, a track not marked lost and too few tracks at the loss.
+
 ## Running
 
 | Command | What it runs |
 |---|---|
-| `tb/top/run` | the CI set: both subsystem heights and the top-level bench built in parallel, every scenario above but `full720`, the eight top-level faults, a self-test of the comparison on a corrupted expected list, and a self-test of `top_check.py` on corrupted copies of the `core` log |
-| `tb/top/run_full [FRAMES]` | `full720` and `full_stripes` at 1280 x 720 |
+| `tb/top/run` | the CI set: both subsystem heights and the top-level bench built in parallel, every scenario above but the three at 1280 x 720, the eight top-level faults, a self-test of the comparison on a corrupted expected list, and a self-test of `top_check.py` on corrupted copies of the `core` log |
+| `tb/top/run_full [FRAMES]` | every `tests/cases/top_full*.json` at 1280 x 720 (`full720`, `full_grid`, `full_stripes`, `full_tail`), one after the other |
 | `tb/top/run_usb` | the USB bench scenarios below, side by side, with the checker's self-tests |
 | `tb/top/run_full_top [FRAMES]` | the whole prototype at 1280 x 720 read through USB (below) |
+| `tb/top/run_full_loss [FRAMES]` | the top-level faults `lock` and `pclk` at 1280 x 720 with both cameras near the budget of 1,126 tracks, side by side (above) |
 | `tb/top/coverage` | line coverage of the RTL from every subsystem scenario, both 720p scenarios, the eight top-level faults and the seven USB scenarios, 25 Verilator runs merged (runs/coverage) |
 | `tb/top/netlist_smoke` | gate-level `synth_ecp5` netlist of `trk_top` at 96 lines with the ECP5 cell models (yosys's where they simulate, `netlist_cells.v` for the block RAM, multiplier, delay and I/O cells), in the top-level bench (fault `none`, 4 frames), and a run that must fail on one inverted LUT |
 | `tb/top/run_release` | coverage (90 % of RTL lines needed), netlist smoke test and four-state run, after the CI set |
@@ -204,6 +285,20 @@ runs the scenarios side by side.
 | `preview_loss` | 7 | the same stall, and camera 0's link lost in frame 3; the loss ends the preview in progress with status 1 |
 | `commands` | 5 | register writes and read-backs, reset values, unmapped addresses and a bad opcode, `MEM_STATUS`; I2C on both cameras (write, read, wrong-address NACK, a slave that stretches SCL); two trace windows, by masked compare and by `trig_in`, every entry compared with the bus the bench sampled |
 | `corner_early`, `corner_late` | 5 | `commands` with every assumed pin, trace, PLL and bridge delay of the USB pin budget at its early or late end |
+| `latency_not_found` | 3 | SDRAM DQ5 reads low (`+sdram_stuck_dq=5`), so the read latency is never found; `MEM_STATUS` read through USB before and after the failure, SLVERR with the full beat count on every request, NOP and DQ undriven at the SDRAM after the failure, the memory error in `IRQ_STATUS`, no list at the host |
+
+In `latency_not_found` the host must read `MEM_STATUS` as 0 at 100 us and
+with bit 1 set, bit 0 clear and an error count between the bench's counts
+at the read and at the end of the run. `init_failed` must rise 200 to 220 us
+after the reset, no request may wait longer than 50 us at the end, and the
+USB reader's memory read errors in `USB_ERRORS` may not exceed its SLVERR
+beats. Every list header write fails, which gives no list event (interface
+document, section "Concurrent requests"), so `FRAME_COUNT` must lie between
+the lists started before its read and those started by the end, and no list
+event may occur. The cameras' first requests come well after the
+measurement has failed, because a frame's first active line follows its VS
+by 25 lines (0.55 ms), so this run sees only new requests. The memory unit
+bench's `latency_not_found` covers a request that waits for the measurement.
 
 The bridge model sits behind its traces (`tb/models/fx2_board.v`), which
 checks setup and hold at the bridge and at our input registers on every edge,
@@ -216,7 +311,8 @@ that each APB transfer at the subsystem boundary moves only on an edge with
 latency from a frame's last active line to the last word of its list at the USB
 pins. Each run shows the checker failing on a corrupted expected list, a list
 packet cut short, a 0.05 ms latency limit, a corrupted preview pixel, register
-value, I2C byte and trace entry, and the APB rule on the opposite phase.
+value, I2C byte and trace entry, the APB rule on the opposite phase, and the
+memory failure check of `latency_not_found` on the log of `lists`.
 
 `tb/top/run_full_top` runs the same bench at 1280 x 720 with the images of
 `full720`: at least six frames on both cameras at 720p60 line timing with

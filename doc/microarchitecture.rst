@@ -11,7 +11,7 @@ Module           Function
 ``trk_pyramid``  takes the camera stream, builds levels 0 to 3 into the
                  bands, writes the coarse tiles to memory, finds Harris
                  candidates per grid cell and writes their patches
-``trk_bands``    the 14 band RAMs of one camera, port A for the pyramid and
+``trk_bands``    the 12 band banks of one camera, port A for the pyramid and
                  port B for the engine
 ``trk_engine``   matches one track at a time: fetches its references,
                  searches levels 3 to 0, refines, gates, checks backwards,

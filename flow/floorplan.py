@@ -1,4 +1,4 @@
-# nextpnr-ecp5 floorplan: regions before placement, SDRAM write registers moved before routing
+# nextpnr-ecp5 floorplan: regions before placement, I/O registers moved before routing
 import re
 
 # Camera units. Each camera keeps to its half of the device, and its pyramid
@@ -19,9 +19,13 @@ FILL_LIMIT = {"TRELLIS_COMB": 0.80, "TRELLIS_FF": 0.80, "TRELLIS_RAMW": 0.80}
 FILL_LIMIT_OTHER = 1.0
 PLACED_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
 
-# SDRAM write data and enable registers, moved after placement to the nearest
-# free slice within SEARCH tiles of their pads
-SDRAM_DATA_PORT = re.compile(r"^sdram_dq\[\d+\]$")
+# Fabric registers of pads with a tight output budget, moved after placement
+# to the nearest free slice within SEARCH tiles of their pads: the SDRAM write
+# data and enables, and FIFOADR1, whose I/O tile has no register
+MOVED_PADS = [
+    (re.compile(r"^sdram_dq\[\d+\]$"), ("I", "T")),
+    (re.compile(r"^usb_fifoadr1$"), ("I",)),
+]
 SEARCH = 12
 
 
@@ -159,23 +163,29 @@ def place_regions():
 
 
 def write_registers():
-    """Register driving each SDRAM data pad's output and enable, with the pads it drives."""
+    """Register driving each moved pad's output and enable, with the pads it drives."""
     pads_of = {}
+    found = [0] * len(MOVED_PADS)
     for cell_name, cell in cells:
         if str(cell.type) != "TRELLIS_IO":
             continue
         pad_net = port_net(cell, "B")
-        if pad_net is None or not SDRAM_DATA_PORT.match(pad_net.name):
+        if pad_net is None:
             continue
+        kinds = [n for n, (pattern, _) in enumerate(MOVED_PADS) if pattern.match(pad_net.name)]
+        if not kinds:
+            continue
+        found[kinds[0]] += 1
         pad = bel_location(str(cell.bel) if cell.bel is not None else str(cell.attrs["BEL"]))
-        for port in ("I", "T"):
+        for port in MOVED_PADS[kinds[0]][1]:
             net = port_net(cell, port)
             driver = net.driver.cell if net is not None else None
             if driver is None or str(driver.type) != "TRELLIS_FF":
                 raise FloorplanError(f"{pad_net.name} {port} is not driven by a fabric register")
             pads_of.setdefault(driver.name, set()).add(pad)
-    if not pads_of:
-        raise FloorplanError("no SDRAM data pads found")
+    for (pattern, _), count in zip(MOVED_PADS, found):
+        if count == 0:
+            raise FloorplanError(f"no pad matches {pattern.pattern}")
     return pads_of
 
 
@@ -230,7 +240,7 @@ def move_write_registers():
         if found[0][1] != old[0][1]:
             moves += 1
         print(f"{register:<44} {old[0][1]:>22} -> {found[0][1]}")
-    print(f"floorplan: {moves} SDRAM write registers moved beside their pads")
+    print(f"floorplan: {moves} I/O registers moved beside their pads")
 
 
 if placed:

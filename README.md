@@ -160,8 +160,39 @@ What changed:
 
 ### Met at commit 83356ee
 
+Run record `runs/tracks1126_83356ee` unless a line names another.
+
+- **CI**: `.ci/run` from a clean clone with an empty HOME and a bare PATH
+  passes in 16 min 10 s: lint, thirteen test runners (the subsystem bench
+  now with 23 scenarios, thirteen of them directed at the interface
+  outcomes, and the OpenSTA check among them), three planted faults
+  caught, synthesis and packing.
 - **Capacity on the model** (`runs/capacity`): 1,126 tracks on every frame
   of the static, panning and zoom sequences at 1,126 slots and 19 a key.
+- **RTL equal to the model at 1,126 tracks**: every list of the full-size
+  subsystem scenarios (`full720`, `full_grid` holding 1,126 on every list,
+  `full_stripes` with 59 keys at 19, `full_tail`), with no overwrite and at
+  60.0 frames a second, and of every CI scenario.
+- **Whole prototype at 720p60 with 1,126 tracks** (`tb/top/run_full_top`):
+  seven frames on both cameras with drifting pixel clocks, every list and
+  all six preview frames equal to the model, 59.96 frames a second on both
+  cameras with none dropped, 193.0 MB/s of SDRAM traffic against 280, 15.16
+  MB/s on USB, and at most 1.684 ms from a frame's last active line to the
+  last word of both lists at the USB pins (limit 3 ms, budget 2.87 ms).
+- **Link loss at 720p with 1,126 tracks on both cameras**
+  (`tb/top/run_full_loss`): camera 1's LOCK dropped and its PCLK stopped,
+  each in mid-frame: all 1,126 tracks listed `LINK_LOST` 94.0 and 95.3 us
+  after the fault, camera 0's lists equal to the model, camera 1 back at
+  the next frame start with its lists equal to the model.
+- **Out of context**: every unit meets its target a third above its clocks
+  (engine 80.79, pyramid 85.71 and table 69.88 MHz against 67, the table
+  now with the static placer).
+- **Place and route, clocks and hold**: the committed seed and seeds 101,
+  202 and 303 meet every clock, setup and hold (`clk_core` 60.13 to 63.90
+  MHz against 50, hold at least 0.359 ns on the global clocks), every
+  crossing within its bound and every SDRAM write route (at most 2.07 ns
+  against 3.0), with 207 of 208 block RAMs and 68,715 logic cells. The new
+  `FIFOADR1` route check fails on all four (known issue 23).
 - **Accuracy on the model** (`runs/model_accuracy`, section "Path cost
   gate"): 99.85 % of accepted tracks within half a pixel (target 95 %) and
   99.34 % of tracks on flat or occluded areas dropped (target 90 %), 621
@@ -171,9 +202,12 @@ What changed:
 
 ### Open
 
-- Release 1.1: the seed sweep, hold, out-of-context timing, floorplan,
-  coverage, netlist smoke test and four-state run at one commit with 1,126
-  tracks.
+- `make seeds` fails on the `FIFOADR1` route (known issue 23). The fix
+  that moves its register beside the pad is in `flow/floorplan.py`; see
+  known issue 23 for how far it has been run.
+- Release 1.1: the seed sweep, hold, out-of-context timing, floorplan
+  document, coverage grouped by cause, netlist smoke test and four-state run
+  at one commit with 1,126 tracks.
 - Pin timing rests on assumed figures until the data sheets, the IBIS model
   and the board's traces replace them.
 - The area estimate of 48,200 LUTs (known issue 2).
@@ -310,8 +344,10 @@ release, each with the commit it ran on.
    requests a cycle, which eight outstanding reads carry only with a mean
    round trip of 50 to 61 cycles under load, so this margin is smaller than
    at the first release.
-2. **Area.** The whole prototype packs to 66,671 logic cells
-   (`runs/release_1.0`) against the customer's estimate of 48,200 LUTs. The
+2. **Area.** The whole prototype packs to 66,671 logic cells at release 1.0
+   (`runs/release_1.0`) and to 68,715 with the 1,126-track design
+   (`runs/tracks1126_83356ee`) against the customer's estimate of 48,200
+   LUTs. The
    match engine packed to 17,242 logic cells against an estimate of about
    10,000 (design note of the engine) and the pyramid to 7,054 LUT4 against
    6,500 at 2d87ea6; the table synthesizes to 2,613 LUT4 against its 2,600
@@ -445,3 +481,13 @@ release, each with the commit it ran on.
     four passes over the cells, 6,573 cycles (0.13 ms) at most in the table
     testbench against 0.16 ms in the latency budget. Both cameras writing
     their `NEW` records at once was not measured.
+23. **`FIFOADR1` route**: at commit 83356ee the register of `FIFOADR1` was
+    placed 40 tiles or more from its pad on every seed, 2.87 to 3.28 ns
+    against the 2.5 ns that the USB pin budget assumes, which would miss
+    the single-cycle setup at the bridge at the far end of the assumed
+    ranges (`runs/tracks1126_83356ee`). `flow/floorplan.py` now moves it
+    beside its pad after placement, like the SDRAM write registers. That
+    run of the committed seed had not finished when this was written.
+24. **Block RAM full**: the design places 207 of the device's 208 block
+    RAMs. No unit can gain a block RAM without another giving one back, and
+    routing took 59 to 72 minutes a seed against 27 to 44 at release 1.0.

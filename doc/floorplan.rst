@@ -6,9 +6,11 @@ of the LFE5U-85F, and the two cameras have the same units, so where the
 placer puts them decides most of the core clock's margin. ``flow/pnr.sh``
 gives nextpnr ``flow/floorplan.py`` twice: before placement
 (``--pre-place``), where it sets the region constraints, and before routing
-(``--pre-route``), where it moves the SDRAM write registers beside their
-pins. This document describes the device as the placer sees it, where each
-unit sits, and what the constraints do.
+(``--pre-route``), where it moves the SDRAM write registers and the
+``FIFOADR1`` register beside their pins. This document describes the device
+as the placer sees it, where each unit sits, and what the constraints do.
+Its figures are those of release 1.0 unless a paragraph names the
+1,126-track design.
 
 Device
 ------
@@ -289,6 +291,13 @@ outer pins over about 17 rows and was the worst of them on every run. Since
 66dfea9 each pin has its own enable register, kept apart in synthesis, and
 it sits beside its pad like the output register (section "At the
 release").
+
+The register of ``FIFOADR1`` is moved the same way. Its I/O tile takes no
+register, and the USB pin budget allows its fabric route 2.5 ns. Left to
+the placer it landed near its pad at release 1.0 (1.11 to 1.40 ns), but 40
+tiles or more away in the 1,126-track design (2.87 to 3.28 ns on four
+seeds at commit 83356ee), so ``flow/floorplan.py`` moves it after
+placement, and ``flow/io_route_check.py`` checks its route against 2.5 ns.
 
 A region of five by five tiles beside each pad was tried first. With these
 regions the static placer did not finish its final legalisation on the

@@ -483,10 +483,14 @@ the bridge has 20.83 - 10.0 - (2.0 + c + 5.0) = 3.83 - c, and hold has
 ``FIFOADR1`` adds up to 2.5 ns of fabric route, so its setup has 1.33 - c.
 The figure is the clock-to-Q and route of its fabric register, which
 ``flow/io_route_check.py`` reads from every routed run and fails above
-2.5 ns. The four seeds of the release run route it in 1.11 to 1.40 ns
-(1.36 ns on the committed seed), which would leave 2.43 - c. It changes
-three cycles before the first strobe that uses it, though, which is why it
-and not a strobe takes that pin.
+2.5 ns. The four seeds of release 1.0 route it in 1.11 to 1.40 ns
+(1.36 ns on the committed seed), which would leave 2.43 - c, but the
+placer had put it near the pad by chance. With the 1,126-track design it
+sat 40 tiles or more away and took 2.87 to 3.28 ns, so ``flow/floorplan.py``
+now moves it beside its pad after placement, with the SDRAM write
+registers (floorplan document). It changes three cycles before the first
+strobe that uses it, though, which is why it and not a strobe takes that
+pin.
 
 The two hold margins bound c from both sides, c <= 2.0 ns and c >= -2.1 ns,
 a window of 4.1 ns for a spread of 2.71 ns. They are equal at

@@ -68,6 +68,7 @@ full:
 	TOPTB_OUT=build/toptb_full tb/top/run_usb
 	tb/top/run_full_top
 	tb/top/run_full_loss
+	tb/top/run_full_tail
 
 # Every result of the project from committed files: CI, the seed sweep, the
 # bitstream, unit timing, the Murphi models, full-length runs, accuracy, and

@@ -757,8 +757,14 @@ the frame schedule after a full tail.
        Not reproduced: the subsystem bench's memory serves reads and writes
        on separate channels, so the next frame's writes do not slow the
        tail, and the guard stayed silent down to no blanking (run record of
-       the tail and blanking runs). A shared-bus run of this case through
-       the SDRAM model is still missing.
+       the tail and blanking runs). Through the SDRAM model
+       (``tb/top/run_full_tail``, the whole prototype at 30, 25, 9 and 0
+       lines, below 25 with a copy of the camera receiver whose first
+       active line follows the blanking) the tail grows from 26.7 to 30.2
+       line times, and the guard stays silent at every blanking, key 4
+       finishing about 5 line times early. The exact case of the row (114
+       tail tracks, key 0 full, the readers at their limit) is not
+       reachable with one corner a cell.
    * - R2
      - The latency budget takes the tail as 0.84 ms and states no blanking.
        With both tails full as in R1 and lists of 2,252 records, the next
@@ -772,7 +778,6 @@ the frame schedule after a full tail.
      - The latency budget takes the tail as 0.87 ms at 30 lines of
        blanking (2.87 ms in all) and states that it holds from 5 lines of
        blanking on, which the 9 lines of R1 cover.
-     - Partly: ``full_tail`` gives its lists at most 0.916 ms after the
-       last active line at 30 lines of blanking, against 1.04 ms for the
-       steps before the USB transfer. ``tb/top/run_full_top`` checks 3 ms at
-       the USB pins on the ``full720`` images only, not on this case.
+     - ``tb/top/run_full_tail``: both lists of the full-tail case reach
+       the USB pins at most 1.670 ms after the last active line, at no
+       blanking, and 1.64 ms at 30 lines, against 3 ms.

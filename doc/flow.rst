@@ -39,8 +39,9 @@ Target       What it does
 ``sta``      OpenSTA check of ``constraints/trk_subsys.sdc`` on a yosys netlist
              of ``trk_subsys`` over a check-only cell library (``flow/sta/run``,
              also a CI runner)
-``full``     full-length Verilator runs (``tb/top/run_full``) and the
-             top-level USB bench (``tb/top/run_usb``)
+``full``     full-length Verilator runs (``tb/top/run_full``,
+             ``run_full_top``, ``run_full_loss`` and ``run_full_tail``) and
+             the top-level USB bench (``tb/top/run_usb``)
 ``mutation`` the clock targets of the LPF, then the planted faults of
              ``tests/mutations.csv`` (``tools/mutation.py``), each of which
              its check must catch

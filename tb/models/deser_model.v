@@ -33,6 +33,18 @@ module deser_model #(
     integer v;
     integer seed;
 
+    // Vertical blanking, +vblank_lines=<n> at run time. The front porch is cut
+    // first, then the back porch and the sync, so below V_SYNC + V_BACK lines
+    // the first active line follows the VS edge by exactly n lines and the
+    // receiver's V_START must be set to n. At 0 VS rises with the first active
+    // line. Active lines keep their numbers, and the lines before the frame's
+    // first line are skipped.
+    integer vblank;
+    integer lead;
+    integer first_line;
+    integer last_line;
+    integer sync_lines;
+
     function real drift_ppm;
         input real now_ns;
         real phase;
@@ -74,8 +86,8 @@ module deser_model #(
     always @(negedge pclk) begin
         if (h == H_TOTAL - 1) begin
             h = 0;
-            if (v == V_TOTAL - 1) begin
-                v = 0;
+            if (v == last_line) begin
+                v = first_line;
                 frame = frame + 1;
             end else
                 v = v + 1;
@@ -89,7 +101,7 @@ module deser_model #(
             data <= $random(seed);
         end else begin
             hs <= h < H_SYNC;
-            vs <= v < V_SYNC;
+            vs <= v >= first_line && v < first_line + sync_lines;
             if (h >= H_SYNC + H_BACK && h < H_SYNC + H_BACK + FRAME_W &&
                 v >= V_SYNC + V_BACK && v < V_SYNC + V_BACK + FRAME_H)
                 data <= {pixel_value(frame, v - V_SYNC - V_BACK, h - H_SYNC - H_BACK),
@@ -100,9 +112,20 @@ module deser_model #(
     end
 
     initial begin
+        if (!$value$plusargs("vblank_lines=%d", vblank))
+            vblank = V_TOTAL - FRAME_H;
+        if (vblank < 0) begin
+            $display("ERROR: deser_model: vblank_lines=%0d", vblank);
+            $finish;
+        end
+        lead       = vblank < V_SYNC + V_BACK ? vblank : V_SYNC + V_BACK;
+        first_line = V_SYNC + V_BACK - lead;
+        last_line  = V_SYNC + V_BACK + FRAME_H - 1 + vblank - lead;
+        sync_lines = lead == 0 ? 1 : lead < V_SYNC ? lead : V_SYNC;
+
         seed = SEED;
         h    = H_TOTAL - 1;
-        v    = V_TOTAL - 1;
+        v    = last_line;
         frame = -1;
         hs   = 1'b0;
         vs   = 1'b0;
@@ -135,7 +158,7 @@ module deser_model #(
     task restart_frame;
         begin
             h = H_TOTAL - 1;
-            v = V_TOTAL - 1;
+            v = last_line;
         end
     endtask
 

@@ -10,11 +10,19 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import scenario  # noqa: E402
 import top_check  # noqa: E402
 import usb_check  # noqa: E402
+from model import BAND_OVERWRITE, TRACKED  # noqa: E402
 
 LATENCY_MS = 3.0
 SDRAM_MBPS = 280.0
 HOST_MBPS = 20.0
 RATE_TOLERANCE = 0.01
+
+# 720p60 line of 1,650 pixels at 74.25 MHz, in ns
+LINE_NS = 1650 * 1000.0 / 74.25
+CORE_NS = 20.0
+SDRAM_BURST_BYTES = 8
+BAND_DEPTH = 85
+TAIL_FIRST_KEY = 84
 
 
 def prepare(args):
@@ -120,6 +128,155 @@ def figures(args):
     return 0 if not failures else 1
 
 
+def engine_log(path):
+    """Job handoffs and results at each camera's engine, and the SDRAM
+    command counts, from the ENG and SDRAM lines."""
+    jobs, results, sdram = {0: [], 1: []}, {0: [], 1: []}, []
+    for line in open(path):
+        fields = line.split()
+        if len(fields) == 6 and fields[0] == "ENG" and fields[2] == "job":
+            jobs[int(fields[1])].append((float(fields[5]), int(fields[3]), int(fields[4])))
+        elif len(fields) == 7 and fields[0] == "ENG" and fields[2] == "result":
+            results[int(fields[1])].append((float(fields[5]), int(fields[3]), int(fields[4]), int(fields[6])))
+        elif len(fields) == 4 and fields[0] == "SDRAM":
+            sdram.append((float(fields[1]), int(fields[2]) + int(fields[3])))
+    return jobs, results, sdram
+
+
+def sdram_rate(sdram, begin, end):
+    """MB/s of READ and WRITE commands between the samples nearest inside a window."""
+    inside = [sample for sample in sdram if begin <= sample[0] <= end]
+    if len(inside) < 2:
+        return None
+    (first, before), (last, after) = inside[0], inside[-1]
+    return (after - before) * SDRAM_BURST_BYTES / ((last - first) * 1e-9) / 1e6
+
+
+def register_counts(path):
+    """OVERWRITES and OVERRUNS of both cameras at the end of the run."""
+    for line in open(path):
+        fields = line.split()
+        if fields[:3] == ["STAT", "registers", "overwrites"] and len(fields) == 8 and fields[5] == "overruns":
+            return [int(fields[3]), int(fields[4])], [int(fields[6]), int(fields[7])]
+    return None, None
+
+
+def guard(args):
+    log = usb_check.read_log(args.log)
+    lists = {key[1]: value for key, value in top_check.parse(args.log)[1].items() if key[0] == 0}
+    jobs, results, sdram = engine_log(args.log)
+    overwrites, overruns = register_counts(args.log)
+    failures = []
+
+    if args.plant:
+        # One TRACKED record of the newest list of camera 0 turned into BAND_OVERWRITE
+        newest = max(lists.get(0, []), key=lambda entry: entry["frame"], default=None)
+        index = next((i for i, word in enumerate(newest["words"][1:], 1) if word >> 27 & 15 == TRACKED), None) \
+            if newest else None
+        if index is None:
+            failures.append("no TRACKED record to plant an overwrite in")
+        else:
+            newest["words"][index] = newest["words"][index] & ~(15 << 27) | BAND_OVERWRITE << 27
+            print("INFO planted BAND_OVERWRITE in camera 0 list %d record %d" % (newest["frame"], index - 1))
+    if overwrites is None:
+        failures.append("no OVERWRITES and OVERRUNS line in the log")
+    if not results[0] or not results[1]:
+        failures.append("no engine results in the log")
+    if len(sdram) < 2:
+        failures.append("no SDRAM command counts in the log")
+
+    print("| Camera | List | Tail tracks | Tail end after the last active line (line times) "
+          "| Engine busy after the last active line (line times) | SDRAM in the tail (MB/s) "
+          "| List event (ms) | Next frame's first job (key, row) | Key 84 (line times) | Key 4 (line times) "
+          "| Latest key (line times) | Overwrites by key | `BAND_OVERWRITE` records | Header bit 31 |")
+    print("|---|---|---|---|---|---|---|---|---|---|---|---|---|---|")
+    records = [0, 0]
+    for camera in range(2):
+        events = {frame: time for (cam, frame), time in log["events"].items() if cam == camera and time}
+        keys = {}
+        pending = sorted(jobs[camera])
+        for entry in sorted(lists.get(camera, []), key=lambda entry: entry["frame"]):
+            frame = entry["frame"]
+            marked = sum(1 for word in entry["words"][1:] if word >> 27 & 15 == BAND_OVERWRITE)
+            flagged = entry["words"][0] >> 31 & 1
+            records[camera] += marked
+            sof, following = log["sof"].get((camera, frame)), log["sof"].get((camera, frame + 1))
+            last = log["active_end"].get((camera, sof[0])) if sof else None
+            after = log["active_end"].get((camera, following[0])) if following else None
+            if frame not in events or last is None:
+                print("| %d | %d |%s %d | %d |" % (camera, frame, " |" * 10, marked, flagged))
+                continue
+
+            # Results of this frame come after the previous list event and
+            # before its own, and each takes its key from its slot's last job
+            begin, end = events.get(frame - 1, 0.0), events[frame]
+            while pending and pending[0][0] <= end:
+                _, slot, key = pending.pop(0)
+                keys[slot] = key
+            mine = [(time, slot, status) for time, slot, status, _ in results[camera] if begin < time <= end]
+            busy = sum(cycles for time, _, _, cycles in results[camera] if last < time <= end)
+            finish, late = {}, {}
+            for time, slot, status in mine:
+                key = keys.get(slot, -1)
+                finish[key] = max(finish.get(key, 0.0), time)
+                if status == BAND_OVERWRITE:
+                    late[key] = late.get(key, 0) + 1
+
+            # Each key's last result against the end of the row before the
+            # one that replaces its oldest row
+            def margin(key):
+                row = max(8 * key - 26, 0) + BAND_DEPTH - 1
+                if key not in finish or (row >= args.height and after is None):
+                    return None
+                due = after - (2 * args.height - 1 - row) * LINE_NS if row >= args.height \
+                    else last - (args.height - 1 - row) * LINE_NS
+                return (finish[key] - due) / LINE_NS
+
+            margins = {key: margin(key) for key in finish if key >= 0}
+            margins = {key: value for key, value in margins.items() if value is not None}
+            latest = max(margins.items(), key=lambda item: item[1]) if margins else None
+            first = next(((time, key) for time, _, key in jobs[camera] if time > end), None)
+            tail_end = max(time for time, _, _ in mine) if mine else None
+            rate = sdram_rate(sdram, last, tail_end) if tail_end else None
+            shown = [
+                "%d" % sum(1 for _, slot, _ in mine if keys.get(slot, -1) >= TAIL_FIRST_KEY),
+                "%.1f" % ((tail_end - last) / LINE_NS) if tail_end else "",
+                "%.1f" % (busy * CORE_NS / LINE_NS),
+                "%.0f" % rate if rate else "",
+                "%.3f" % ((end - last) / 1e6),
+                "%d, %.1f" % (first[1], args.height - 1 - (after - first[0]) / LINE_NS)
+                if first and after is not None else "",
+                "%.1f" % margins[84] if 84 in margins else "",
+                "%.1f" % margins[4] if 4 in margins else "",
+                "%.1f (key %d)" % (latest[1], latest[0]) if latest else "",
+                ", ".join("%d: %d" % item for item in sorted(late.items())) or "0",
+            ]
+            print("| %d | %d | %s | %d | %d |" % (camera, frame, " | ".join(shown), marked, flagged))
+            if sum(late.values()) != marked:
+                failures.append("camera %d list %d: %d BAND_OVERWRITE results at the engine, %d records in the list"
+                                % (camera, frame, sum(late.values()), marked))
+    print()
+    print("| Camera | `BAND_OVERWRITE` records | `OVERWRITES` | `OVERRUNS` |")
+    print("|---|---|---|---|")
+    for camera in range(2):
+        print("| %d | %d | %s | %s |" % (camera, records[camera], "-" if overwrites is None else overwrites[camera],
+                                         "-" if overruns is None else overruns[camera]))
+    print()
+    if overwrites is None:
+        overwrites, overruns = [0, 0], [0, 0]
+    for camera in range(2):
+        if records[camera] != overwrites[camera]:
+            failures.append("camera %d: %d BAND_OVERWRITE records in the lists, OVERWRITES %d"
+                            % (camera, records[camera], overwrites[camera]))
+        if records[camera] or overwrites[camera] or overruns[camera]:
+            failures.append("camera %d: guard fired (%d BAND_OVERWRITE records, OVERWRITES %d, OVERRUNS %d)"
+                            % (camera, records[camera], overwrites[camera], overruns[camera]))
+    for line in failures:
+        print("FAIL " + line)
+    print("guard: %s" % ("PASS, silent" if not failures else "FAIL"))
+    return 0 if not failures else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     sub = parser.add_subparsers(dest="command", required=True)
@@ -131,8 +288,12 @@ def main():
     command.add_argument("--latency-ms", type=float, default=LATENCY_MS)
     command.add_argument("--min-frames", type=int, default=6)
     command.add_argument("log")
+    command = sub.add_parser("guard")
+    command.add_argument("--height", type=int, default=720)
+    command.add_argument("--plant", action="store_true", help="mark one TRACKED record as BAND_OVERWRITE")
+    command.add_argument("log")
     args = parser.parse_args()
-    return prepare(args) if args.command == "prepare" else figures(args)
+    return {"prepare": prepare, "figures": figures, "guard": guard}[args.command](args)
 
 
 if __name__ == "__main__":

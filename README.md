@@ -111,7 +111,7 @@ nextpnr packing). The test command is `make test`. Other targets:
 | `make ooc` | each unit alone, out of context |
 | `make model` | Murphi model (needs Debian's `rumur`) |
 | `make sta` | OpenSTA check of the subsystem's SDC (also a CI runner) |
-| `make full` | six 720p frames on both cameras against the model in Verilator (subsystem, and the whole prototype read through USB), the top-level USB bench, and link loss at 720p (`tb/top/run_full_loss`) |
+| `make full` | six 720p frames on both cameras against the model in Verilator (subsystem, and the whole prototype read through USB), the top-level USB bench, link loss at 720p (`tb/top/run_full_loss`), and the full-tail case through the SDRAM model at 30, 9 and 0 lines of blanking (`tb/top/run_full_tail`) |
 | `make accuracy` | the model's accuracy on the full-size sequences |
 | `make results` | all of the above from committed files, then line coverage, the netlist smoke test and the four-state run (`tb/top/run_release`): every result of the release |
 | `python3 tests/model/run.py` | the model tests without pytest |
@@ -469,10 +469,14 @@ release, each with the commit it ran on.
 21. **Vertical blanking**: the frame schedule at 19 a key needs at least 9
     lines of vertical blanking (specification, "Frame schedule"; the 720p60
     timing has 30), a figure from a line-time model of full tails followed
-    by full first keys (design review, row R1). The subsystem bench serves
-    reads and writes on separate channels and did not reproduce it: the
-    guard stayed silent down to no blanking in `full_tail`, and no run of
-    that case through the shared SDRAM model exists. At 0 and 1 lines the
+    by full first keys (design review, row R1). No bench reproduces it: the
+    subsystem bench serves reads and writes on separate channels, and
+    through the SDRAM model (`tb/top/run_full_tail`) the nearest reachable
+    case keeps the guard silent down to no blanking, with the tail 3.5 line
+    times longer than at 30 lines where the line-time model has 7.4. The
+    prototype's camera receiver itself needs 25 lines of blanking (its first
+    active line follows VS by 25 lines), so runs below that use a copy of
+    the receiver. At 0 and 1 lines the
     same case overran the pyramid's coarse tile queue in the frame after
     the first, because that frame's list of 1,112 `NEW` records went out
     beside the next frame's first coarse rows (`runs/tail_blanking`). A

@@ -135,3 +135,120 @@ writes.
 - R1 and R2 with a shared memory. That needs the SDRAM controller of the
   top-level bench, and `tb/top/run_full_top` takes only the `full720` images.
 - The overrun's onset, which was seen with one memory seed only.
+
+## Through the SDRAM model
+
+We ran the same images through the whole prototype in the USB bench. There
+`trk_top` sits between both deserializer models, the SDRAM controller with the
+SDRAM model behind its board traces, and the FX2 model as the host, which
+drains both cameras' lists and camera 0's level-1 preview at 20 MB/s (assumed
+host rate). The tracker's reads and writes, the USB readers and every other
+client share one SDR bus, so R1's mechanism can show here. Seven
+deserializer frames gave lists 0 to 5 on both cameras. List 0 holds the 1,112
+`NEW` records, and lists 1 to 5 follow a full tail of 99 tracks on both
+cameras, with keys 1 to 4 full, as in the subsystem runs.
+
+The deserializer models take the vertical blanking as `+vblank_lines=<n>`
+and cut the front porch first. The receiver finds the first active line 25
+lines after the rising edge of VS (`V_START`), so the prototype as built
+can't be run below 25 lines. For 9 and 0 lines the bench was built with a copy
+of `trk_camrx` whose `V_START` equals the blanking. Everything else is the
+prototype's RTL. The receiver bench (`tb/camrx`, Icarus) passed with the
+changed model at 30 and 25 lines, and with such copies at 9 and 0 lines. With
+the unchanged receiver at 9 lines it failed (`frame start inside a frame`).
+At the default of 30 lines the top-level faults `pix0` and `core` at 96 lines,
+which restart the deserializer's frame, passed with the changed model.
+
+```
+TOPTB_OUT=build/tailtop tb/top/run_full_tail 7 30 25 9 0
+```
+
+The runner wraps the bench in a module that prints every engine job and
+result with its cycle count, the SDRAM command counts every quarter line, and
+`OVERWRITES` and `OVERRUNS` at the end. `usb_full.py guard` turns these lines
+into the figures below. It fails if the `BAND_OVERWRITE` records in the lists
+differ from `OVERWRITES` or from the engine's results, or if any of the three
+counts is not zero. Its self-test fails as it should on a planted
+`BAND_OVERWRITE` record and on a log without the counts.
+
+### Results
+
+All four runs passed. Every list at the host equals its list in SDRAM and the
+bit-exact model, all six preview frames came whole, and the guard stayed
+silent. The figures are over lists 1 to 5 of both cameras, and key 84 is over
+lists 1 to 4, because list 5 has no next frame. Rows are timed at the
+deserializer pins, a little before they reach the subsystem, so the key
+margins are slightly understated.
+
+| Blanking (lines) | Result | Tail end after last row (line times) | Engine busy in the tail (line times) | SDRAM in the tail (MB/s) | Next frame's first job, at its row | Key 84 (line times) | Key 4 (line times) | `BAND_OVERWRITE`, `OVERWRITES`, `OVERRUNS` |
+|---|---|---|---|---|---|---|---|---|
+| 30 | pass | 26.5 to 26.9 | 23.8 to 24.0 | 309 to 314 | 8.9 to 10.0 | -35.8 to -36.1 | -4.8 to -5.5 | 0, 0, 0 |
+| 25 | pass | 26.4 to 26.8 | 23.8 to 24.0 | 309 to 314 | 13.9 to 15.1 | -30.7 to -31.1 | -4.7 to -5.4 | 0, 0, 0 |
+| 9 | pass | 28.6 to 29.2 | 23.8 to 24.0 | 312 to 316 | 30.0 to 31.1 | -14.7 to -15.1 | -4.8 to -5.5 | 0, 0, 0 |
+| 0 | pass | 29.9 to 30.5 | 23.8 to 24.0 | 310 to 317 | 39.7 to 41.1 | -5.3 to -5.6 | -4.8 to -5.5 | 0, 0, 0 |
+
+| Blanking (lines) | Lists 1 to 5 at the USB pins (ms) | List 0 at the USB pins (ms) | SDRAM, frames 1 to 6 (MB/s) | USB at the pins (MB/s) | Simulation (s) |
+|---|---|---|---|---|---|
+| 30 | 1.520 to 1.542 | 1.637 | 191.4 | 15.11 | 1,397 |
+| 25 | 1.521 to 1.543 | 1.642 | 192.7 | 15.22 | 1,325 |
+| 9 | 1.524 to 1.545 | 1.645 | 196.9 | 15.55 | 1,198 |
+| 0 | 1.550 to 1.576 | 1.670 | 199.4 | 15.74 | 919 |
+
+The latency runs from the last active line to the last word of both
+cameras' lists at the USB pins, against the limit of 3 ms. Lines of the run
+without blanking:
+
+```
+INFO latency: 12 lists, worst 1.670 ms (camera 1 list 0), limit 3.000 ms
+usb_check: usb check: PASS, 12 host lists and 12 SDRAM lists compared, 2199 packets, 20 commands answered, 6 complete preview frames
+| Camera | `BAND_OVERWRITE` records | `OVERWRITES` | `OVERRUNS` |
+| 0 | 0 | 0 | 0 |
+| 1 | 0 | 0 | 0 |
+guard: PASS, silent
+full tail, 0 lines: PASS
+```
+
+Against the specification and the subsystem bench:
+
+| Figure | Specification | Subsystem bench | Through the SDRAM model |
+|---|---|---|---|
+| tail at 30 lines of blanking (line times) | 39.0 (114 tracks) | 38.4 to 39.5 | 26.5 to 26.9 |
+| tail without blanking (line times) | 46.4 | 38.3 to 39.2 | 29.9 to 30.5 |
+| first job at 30 lines, at the next frame's row | 27 | 18.3 to 20.0 | 8.9 to 10.0 |
+| first job without blanking, at the next frame's row | 64 (R1) | 48.3 to 49.8 | 39.7 to 41.1 |
+| lists at the USB pins, 30 lines (ms) | 2.87 | not measured | 1.542 |
+| lists at the USB pins, no blanking (ms) | 3.03 (R2) | not measured | 1.576 |
+
+The tail is shorter than in both earlier figures because the SDRAM moves more
+than the schedule assumes. During the tail the bus carried 309 to 317 MB/s
+for all clients, or 78 % of its 400 MB/s, where the frame schedule leaves the
+tracker 258 MB/s. At 30 lines the engine was busy for 24 of the 26.7 line
+times, so the tail is close to the engine's own pace. R1's mechanism does
+show. The engine's work stays at 23.8 to 24.0 line times at every blanking,
+yet the tail grows by 3.5 line times from 30 lines to none, because the next
+frame's coarse rows and candidate patches then share the bus with it. The
+line-time model of the specification has it grow by 7.4.
+
+Key 4 is the tightest key in every list and its margin doesn't move with the
+blanking. Its jobs wait for row 79 whatever the blanking, and they end about
+5 line times before row 91 starts to come in. The next frame's first job
+reached the engine by row 41.1 at the latest, 14 line times before row 55,
+which key 1 waits for. So the tail, the list and seeding could together take
+about 14 line times more before key 1 waits for anything but its rows, and
+key 4's 5 line times come on top of that. Key 84 finishes 4.9 to 5.7 line
+times after the last active line, so its margin is the 11 line times plus the
+blanking, less that.
+
+The pyramid overrun that the subsystem bench showed at 0 and 1 line did not
+appear. `OVERRUNS` stayed 0 and header bit 31 was clear in every list, also
+in frame 1, the frame in which frame 0's list of all-new tracks goes out.
+
+### Not covered
+
+- Blanking below 25 lines on the prototype's own receiver, which can't
+  take it. The 9 and 0 line runs used the receiver copy described above.
+- R1's own case, with tails of 114 tracks, a full key 0 and the other keys at
+  12.5, and the USB readers at their limit of 20 MB/s. Here the readers moved
+  15.1 to 15.7 MB/s.
+- Other SDRAM board delays than the middle of their assumed range, other
+  pixel-clock drifts, and runs longer than seven frames.

@@ -241,6 +241,7 @@ the lost list, a track not marked lost and too few tracks at the loss.
 | `tb/top/run_usb` | the USB bench scenarios below, side by side, with the checker's self-tests |
 | `tb/top/run_full_top [FRAMES]` | the whole prototype at 1280 x 720 read through USB (below) |
 | `tb/top/run_full_loss [FRAMES]` | the top-level faults `lock` and `pclk` at 1280 x 720 with both cameras near the budget of 1,126 tracks, side by side (above) |
+| `tb/top/run_full_tail [FRAMES [BLANKING ...]]` | the USB bench at 1280 x 720 on the images of `full_tail`, once for each vertical blanking in lines (30, 9 and 0 by default, three at a time), which the deserializer models take as `+vblank_lines=<n>`. Each run is checked as in `run_full_top` and reports its tail, the margins of keys 84 and 4, the `BAND_OVERWRITE` records, `OVERWRITES` and `OVERRUNS`, and fails if any of them is not zero (runs/tail_blanking). The receiver finds the first active line 25 lines after VS, so below 25 lines the bench is built with a copy of `trk_camrx` whose `V_START` equals the blanking |
 | `tb/top/coverage` | line coverage of the RTL from every subsystem scenario, both 720p scenarios, the eight top-level faults and the seven USB scenarios, 25 Verilator runs merged (runs/coverage) |
 | `tb/top/netlist_smoke` | gate-level `synth_ecp5` netlist of `trk_top` at 96 lines with the ECP5 cell models (yosys's where they simulate, `netlist_cells.v` for the block RAM, multiplier, delay and I/O cells), in the top-level bench (fault `none`, 4 frames), and a run that must fail on one inverted LUT |
 | `tb/top/run_release` | coverage (90 % of RTL lines needed), netlist smoke test and four-state run, after the CI set |

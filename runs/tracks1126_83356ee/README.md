@@ -23,6 +23,10 @@ The thirteen runners include the new OpenSTA check (`flow/sta/run`, 600 s at
 that load), the subsystem bench with its 23 scenarios (574 s) and the
 top-level USB bench with `latency_not_found` (965 s).
 
+The same from clean clones of the later commits 6e343ef and a89fa26 (the
+floorplan move of the `FIFOADR1` register, documents, and the deserializer
+model's blanking plusarg): PASS in 14 min 45 s and 12 min 49 s.
+
 ## Full-length runs (`make full`)
 
 Subsystem bench at 1280 x 720 against the model, six frames on both

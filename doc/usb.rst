@@ -179,6 +179,20 @@ Any NACK ends the transfer with a STOP and status 1. A slave that holds SCL
 low for 2^20 ``clk`` cycles (21 ms) ends the transfer with status 1 as well,
 so a dead bus cannot hang the decoder.
 
+A START or repeated START is made only on a free bus, SDA seen high while
+SCL is high. A device can still hold SDA low when a command starts: a slave
+that a reset of this side cut in the middle of a read or of its acknowledge
+keeps driving its bit, because nothing resets it (interface document,
+section "Trace and I2C"). The master then withholds the START and clocks SCL
+instead, one pulse a START symbol, until it sees SDA high (I2C-bus
+specification and user manual, section "Bus clear"). Once it is free, the
+master makes a START, a STOP and a fresh START, so that the slave begins
+again from its idle state, and the command goes on as written. If SDA is
+still low after nine pulses, the command ends with status 1 and no transfer.
+So status 0 always means that the slave took the whole transfer: a command
+never reports bytes written that the slave did not take, nor read bytes
+from a transfer whose address the slave never saw.
+
 Every command gets one response packet (type 1) of four words: the start
 word, the status (bit 0 set on an APB error or timeout, an unmapped shell
 address, an I2C NACK or a bad command), then the 32-bit result, low half
@@ -531,9 +545,13 @@ SDA is set, SCL is released and the third quarter counts only once SCL is
 seen high, which is 40 to 60 ns after it rises (two-flop synchronizer).
 SDA is sampled at the end of the fourth quarter. A START or repeated START
 pulls SDA low in the fourth quarter of its own symbol with SCL high, and a
-STOP releases it there. The limits are those of the I2C-bus specification
-and user manual (section "Standard, Fast-mode and Fast-mode Plus devices",
-timing table). The bus is assumed to rise in 0.2 us (2.2 kOhm pull-ups to
+STOP releases it there. The START looks at SDA as seen at the end of the
+third quarter, with SCL high: if it is low, SDA is left released, the
+symbol counts as one clearing pulse and is repeated (section "Host
+commands"). A bus clear therefore takes up to nine symbols, 2.8 us each in
+fast mode and 19.2 us in standard mode, before the START, STOP and START.
+The limits are those of the I2C-bus specification and user manual (section
+"Standard, Fast-mode and Fast-mode Plus devices", timing table). The bus is assumed to rise in 0.2 us (2.2 kOhm pull-ups to
 1.8 V on the board and 100 pF), within the 1.0 and 0.3 us that the modes
 allow.
 

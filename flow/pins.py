@@ -28,6 +28,24 @@ RELEASED = {"D7/IO7", "D6/IO6", "D5/MISO2/IO5", "D4/MOSI2/IO4", "CS1N",
 # Pins whose I/O tile the bitstream database cannot set up with I/O registers
 NO_IO_REGISTER = {"WRITEN"}
 
+# Output slew that each group's pin timing budget assumes. The SDRAM and USB
+# budgets take the pin plan's "I/O register to pin, LVCMOS33, fast slew"
+# figure (memory controller document, section "SDRAM pin timing budget"; USB
+# bridge document, section "Pin timing"). The camera I2C and power-down
+# lines and the board's LEDs and trigger output have no pin timing budget and
+# keep the device's slow default, which rings least on long lines.
+BUDGET_SLEW = {
+    "sdram": "FAST",
+    "usb": "FAST",
+    "camera0": "SLOW",
+    "camera1": "SLOW",
+    "board": "SLOW",
+}
+# The device's setting where the LPF names none: the cleared bit of the
+# Trellis database's PIO SLEWRATE enumeration, which nextpnr leaves as it is
+DEFAULT_SLEW = "SLOW"
+SLEW_VALUES = ("FAST", "SLOW")
+
 GROUP_TITLES = [
     ("clocks", "Clocks"),
     ("board", "Board"),
@@ -156,6 +174,23 @@ def check(rows, pins):
                           "may only carry an output driven from the fabric")
         if role == "config_released" and bank != 8:
             errors.append(f"{where}: only bank 8 pins are configuration pins")
+
+        # Output slew against the slew that the group's budget assumes
+        attributes = dict(item.split("=", 1) if "=" in item else (item, "")
+                          for item in row["attributes"].split())
+        slew = attributes.get("SLEWRATE")
+        if slew is not None and slew not in SLEW_VALUES:
+            errors.append(f"{where}: bad SLEWRATE={slew}")
+        if row["direction"] in ("out", "inout"):
+            wanted = BUDGET_SLEW.get(row["group"])
+            actual = slew or DEFAULT_SLEW
+            if wanted is None:
+                errors.append(f"{where}: no slew is set down for the {row['group']} outputs")
+            elif actual != wanted:
+                errors.append(f"{where}: output slew {actual}{'' if slew else ' (default)'}, "
+                              f"but the {row['group']} budget assumes {wanted}")
+        elif slew is not None:
+            errors.append(f"{where}: SLEWRATE on an input")
     return errors
 
 

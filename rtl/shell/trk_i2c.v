@@ -5,6 +5,15 @@
 // that stretches the clock simply holds the third quarter. Any NACK ends the
 // transfer with a STOP. SCL held low for 2^20 cycles (21 ms) ends it with a
 // NACK, so the command decoder never hangs on a dead bus.
+//
+// A START or repeated START pulls SDA low only where SDA is seen high with
+// SCL high. A device that still holds SDA low, such as a slave cut in the
+// middle of a read by a reset of this side, is clocked free instead: every
+// symbol whose START is withheld is one SCL pulse, and once SDA is seen high
+// the master makes its START, a STOP and a fresh START before the address.
+// SDA still low after the ninth pulse ends the command with a NACK, so the
+// command never reports a transfer that the slave did not take (I2C-bus
+// specification and user manual, section "Bus clear").
 module trk_i2c #(
     // quarter periods in clk cycles at 50 MHz: 100 kHz and about 400 kHz
     parameter SLOW_QUARTER = 240,
@@ -63,6 +72,11 @@ module trk_i2c #(
     reg        scl_low_q;
     reg        sda_low_q;
     reg [19:0] held;
+    reg [3:0]  clears;
+    reg        blocked;
+    reg        cleared;
+    reg        restart;
+    reg        restart_rs;
 
     wire [7:0] quarter_len = fast_q ? FAST_QUARTER[7:0] : SLOW_QUARTER[7:0];
     wire       stretched = quarter == 2'd2 && !scl_seen;
@@ -98,6 +112,11 @@ module trk_i2c #(
             scl_low_q <= 1'b0;
             sda_low_q <= 1'b0;
             held <= 20'd0;
+            clears <= 4'd0;
+            blocked <= 1'b0;
+            cleared <= 1'b0;
+            restart <= 1'b0;
+            restart_rs <= 1'b0;
             done <= 1'b0;
             nack <= 1'b0;
             read_bytes <= 32'd0;
@@ -117,6 +136,9 @@ module trk_i2c #(
                     read_index <= 2'd0;
                     quarter <= 2'd0;
                     tick <= 8'd0;
+                    clears <= 4'd0;
+                    cleared <= 1'b0;
+                    restart <= 1'b0;
                     scl_low_q <= 1'b1;
                     phase <= P_START;
                 end
@@ -141,25 +163,43 @@ module trk_i2c #(
                     2'd1: sda_low_q <= (phase == P_START || phase == P_RSTART) ? 1'b0 :
                                        (phase == P_STOP) ? 1'b1 : !sda_bit;
                     2'd2: scl_low_q <= 1'b0;
-                    2'd3: sda_low_q <= (phase == P_START || phase == P_RSTART) ? 1'b1 :
+                    2'd3: sda_low_q <= (phase == P_START || phase == P_RSTART) ? sda_seen :
                                        (phase == P_STOP) ? 1'b0 : sda_low_q;
                 endcase
+
+                // A START only on a free bus: SDA seen high while SCL is high
+                if (quarter == 2'd2)
+                    blocked <= !sda_seen;
 
                 // Bit and byte sequencing at the end of a bit
                 if (quarter == 2'd3)
                     case (phase)
-                        P_START, P_RSTART: begin
-                            bit_count <= 4'd0;
-                            addressed <= 1'b0;
-                            phase <= P_WRITE;
-                            if (phase == P_START && (bytes_left != 3'd0 || reads_left == 3'd0)) begin
-                                shift <= {device_q, 1'b0};
-                                read_dir <= 1'b0;
+                        P_START, P_RSTART:
+                            if (blocked) begin
+                                // SDA held low: this symbol was one clearing pulse
+                                if (clears == 4'd8) begin
+                                    nack <= 1'b1;
+                                    done <= 1'b1;
+                                    phase <= P_IDLE;
+                                end else
+                                    clears <= clears + 1'b1;
+                            end else if (clears != 4'd0 && !cleared) begin
+                                // Freed after clearing: this START, a STOP, then a fresh START
+                                restart <= 1'b1;
+                                restart_rs <= phase == P_RSTART;
+                                phase <= P_STOP;
                             end else begin
-                                shift <= {device_q, 1'b1};
-                                read_dir <= 1'b1;
+                                bit_count <= 4'd0;
+                                addressed <= 1'b0;
+                                phase <= P_WRITE;
+                                if (phase == P_START && (bytes_left != 3'd0 || reads_left == 3'd0)) begin
+                                    shift <= {device_q, 1'b0};
+                                    read_dir <= 1'b0;
+                                end else begin
+                                    shift <= {device_q, 1'b1};
+                                    read_dir <= 1'b1;
+                                end
                             end
-                        end
                         P_WRITE:
                             if (!ack_bit) begin
                                 bit_count <= bit_count + 1'b1;
@@ -199,10 +239,15 @@ module trk_i2c #(
                                 if (last_read)
                                     phase <= P_STOP;
                             end
-                        P_STOP: begin
-                            phase <= P_IDLE;
-                            done <= 1'b1;
-                        end
+                        P_STOP:
+                            if (restart) begin
+                                restart <= 1'b0;
+                                cleared <= 1'b1;
+                                phase <= restart_rs ? P_RSTART : P_START;
+                            end else begin
+                                phase <= P_IDLE;
+                                done <= 1'b1;
+                            end
                         default: phase <= P_IDLE;
                     endcase
             end

@@ -105,7 +105,9 @@ block RAM sites.
 
 Every clock has a ``FREQUENCY`` line in the LPF. The pin lines and the
 frequency lines are written by ``flow/pins.py`` from ``flow/pins.csv`` (pin
-and bank plan).
+and bank plan), which also fails an output whose slew differs from the one
+its budget assumes. ``tests/cases/pins/run`` is its self-test in CI: the
+committed list passes and five lists with one wrong slew fail.
 
 ============= ========= ============================================
 Clock         MHz       Source

@@ -766,4 +766,9 @@ bus.
      - top-level USB bench ``commands`` (I2C commands sent back to back)
    * - A core reset during an I2C transfer
      - Both lines are released at once, and the command gives no response.
-     - none
+       The slave is not reset and can hold SDA low until it is clocked on.
+       The next I2C command clocks SCL until SDA is free, at most nine
+       pulses, then makes a START, a STOP and a fresh START and runs as
+       written; with SDA still low after nine pulses it ends with status 1
+       and no transfer (USB bridge document, section "Host commands").
+     - top-level USB bench ``i2c_reset_cut``

@@ -84,6 +84,11 @@ module trk_i2c #(
     wire       ack_bit = bit_count == 4'd8;
     wire       last_read = reads_left == 3'd1;
 
+    // Last quarter of a command: SCL stays released, so the idle bus is free
+    wire       finishing = quarter == 2'd3 &&
+                           ((phase == P_STOP && !restart) ||
+                            ((phase == P_START || phase == P_RSTART) && blocked && clears == 4'd8));
+
     // Value driven on SDA in the second quarter of a bit
     reg sda_bit;
 
@@ -159,7 +164,7 @@ module trk_i2c #(
 
                 // Quarter actions
                 case (quarter + 1'b1)
-                    2'd0: scl_low_q <= 1'b1;
+                    2'd0: scl_low_q <= !finishing;
                     2'd1: sda_low_q <= (phase == P_START || phase == P_RSTART) ? 1'b0 :
                                        (phase == P_STOP) ? 1'b1 : !sda_bit;
                     2'd2: scl_low_q <= 1'b0;

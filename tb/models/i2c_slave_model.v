@@ -1,7 +1,9 @@
 // Behavioural I2C register slave: pointer byte, then data bytes, with clock stretching
 //
 // The first byte written sets the pointer, and reads go on from it. After
-// every acknowledge the slave may hold SCL low for stretch_ns.
+// every acknowledge the slave may hold SCL low for stretch_ns. A bench can
+// clear the registers, hold SDA low with stuck, and drop a transfer in
+// progress with go_idle.
 module i2c_slave_model #(
     parameter [6:0] ADDRESS = 7'h2C
 ) (
@@ -12,8 +14,9 @@ module i2c_slave_model #(
 
     reg  sda_low;
     reg  scl_low;
+    reg  stuck;
 
-    assign sda = sda_low ? 1'b0 : 1'bz;
+    assign sda = sda_low || stuck ? 1'b0 : 1'bz;
     assign scl = scl_low ? 1'b0 : 1'bz;
 
     reg [7:0] registers [0:255];
@@ -29,11 +32,13 @@ module i2c_slave_model #(
     integer   stops;
     integer   writes;
     integer   stretches;
+    integer   addressed;
     integer   i;
 
     initial begin
         sda_low = 1'b0;
         scl_low = 1'b0;
+        stuck = 1'b0;
         pointer = 8'd0;
         shift = 8'd0;
         bit_count = 4'd0;
@@ -46,6 +51,7 @@ module i2c_slave_model #(
         stops = 0;
         writes = 0;
         stretches = 0;
+        addressed = 0;
         for (i = 0; i < 256; i = i + 1)
             registers[i] = i[7:0] ^ 8'h5A;
     end
@@ -56,7 +62,7 @@ module i2c_slave_model #(
     initial address_phase = 1'b0;
 
     always @(negedge sda)
-        if (scl === 1'b1) begin
+        if (scl === 1'b1 && !stuck) begin
             starts = starts + 1;
             bit_count = 4'd0;
             shift = 8'd0;
@@ -115,6 +121,7 @@ module i2c_slave_model #(
                     if (shift[7:1] != ADDRESS)
                         selected = 1'b0;
                     else begin
+                        addressed = addressed + 1;
                         reading = shift[0];
                         first = !shift[0];
                         in_ack = 1'b1;
@@ -140,5 +147,22 @@ module i2c_slave_model #(
             end else if (reading)
                 sda_low = !shift[7 - bit_count];
         end
+
+    // Bench controls
+    task zero_registers;
+        for (i = 0; i < 256; i = i + 1)
+            registers[i] = 8'd0;
+    endtask
+
+    task go_idle;
+        begin
+            selected = 1'b0;
+            reading = 1'b0;
+            in_ack = 1'b0;
+            address_phase = 1'b0;
+            bit_count = 4'd0;
+            sda_low = 1'b0;
+        end
+    endtask
 
 endmodule

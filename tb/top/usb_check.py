@@ -17,7 +17,9 @@ ID = 0x54524B01
 USB_ID = 0x55534201
 I2C_ADDRESS = {0: 0x2C, 1: 0x3A}
 TRACE_ENTRIES = 2048
-SCENARIOS = ("lists", "stall", "ifclk", "preview", "preview_loss", "commands", "full", "latency_not_found")
+SCENARIOS = ("lists", "stall", "ifclk", "preview", "preview_loss", "commands", "full", "latency_not_found",
+             "i2c_reset_cut")
+CLEAR_PULSES = 9
 
 
 # Log
@@ -282,9 +284,9 @@ class Registers:
 
 
 class I2cSlave:
-    def __init__(self, address):
+    def __init__(self, address, zero=False):
         self.address = address
-        self.registers = [i ^ 0x5A for i in range(256)]
+        self.registers = [0] * 256 if zero else [i ^ 0x5A for i in range(256)]
         self.pointer = 0
 
     def transfer(self, device, write_count, data, read_count):
@@ -306,13 +308,14 @@ class I2cSlave:
 
 # Checks
 
-def check_commands(args, log, responses, values, failures):
+def check_commands(args, log, responses, values, failures, slaves=None):
     """Every command against the register map, the I2C slaves and the trace
     windows. Returns the number of commands compared and the trace windows."""
     registers = Registers(args.max_tracks)
     if args.scenario == "latency_not_found":
         del registers.shell[0x030]
-    slaves = {camera: I2cSlave(address) for camera, address in I2C_ADDRESS.items()}
+    if slaves is None:
+        slaves = {camera: I2cSlave(address) for camera, address in I2C_ADDRESS.items()}
     sessions = trace_windows(args, log, failures)
     session = -1
     compared = 0
@@ -753,6 +756,135 @@ def check_memory_failure(args, log, lists, failures):
     return 0 if not failures else 1
 
 
+def check_bus_clear(args, log, failures):
+    """Camera 0's I2C commands after a board reset that cut a read, and on a
+    bus that the slave holds low (USB bridge document, section "Host
+    commands"). The slave's registers start at 0. After a cut the command
+    must clear the bus in at most nine SCL pulses and then run as written,
+    with the slave seeing a START and its address. On a bus held low it must
+    end with status 1 after at most nine pulses."""
+    cut_cases = ("read_bit2", "read_bit0", "write_bit2", "write_bit0")
+    cuts, buses, stored, downs = {}, {}, {}, []
+    for line in open(args.log).read().splitlines():
+        fields = line.split()
+        if not fields or fields[0] not in ("I2CCUT", "I2CBUS", "I2CREG", "LINK"):
+            continue
+        try:
+            if fields[0] == "I2CCUT" and len(fields) == 13:
+                cuts[fields[1]] = {"tag": int(fields[2]), "bit": int(fields[6]), "driven": int(fields[8]),
+                                   "held": int(fields[12])}
+            elif fields[0] == "I2CBUS" and len(fields) == 15:
+                buses[fields[1]] = {"tag": int(fields[2])}
+                buses[fields[1]].update((fields[i], int(fields[i + 1])) for i in range(3, 15, 2))
+            elif fields[0] == "I2CREG" and len(fields) == 4:
+                stored[fields[1]] = (int(fields[2]), int(fields[3]))
+            elif fields[0] == "LINK" and len(fields) == 3:
+                if fields[1] == "0":
+                    downs.append(int(fields[2]))
+            else:
+                failures.append("unparsed line: %s" % line)
+        except ValueError:
+            failures.append("unparsed line: %s" % line)
+    if "i2c_cases" not in log["marks"]:
+        failures.append("I2C: the cases did not finish before the end of the run")
+
+    # Host stream, resynchronised on the link packet after every reset
+    packets = packets_of(log["words"], downs, failures)
+    responses = {}
+    for packet in packets:
+        body = packet["body"]
+        if packet.get("cut"):
+            failures.append("packet of type %d at word %d cut by a reset" % (packet["type"], packet["at"]))
+        elif packet["type"] == 1 and len(body) == 4:
+            responses.setdefault(body[0] & 0x7FF, []).append(
+                {"type": 1, "status": body[1] & 1, "value": body[2] | body[3] << 16})
+        elif packet["type"] != 6:
+            failures.append("packet of type %d and %d words at word %d" % (packet["type"], len(body), packet["at"]))
+    links = sum(1 for packet in packets if packet["type"] == 6)
+    if len(downs) != len(cut_cases) or links != 1 + len(downs):
+        failures.append("I2C: %d link drops and %d link packets, expected %d and %d"
+                        % (len(downs), links, len(cut_cases), 1 + len(cut_cases)))
+
+    # Registers and the commands that run to the end, against a slave with
+    # every register 0. The cut commands have no response and the command on
+    # the bus held low makes no transfer, so both are judged below.
+    special = {cut["tag"] for cut in cuts.values()}
+    if "stuck" in buses:
+        special.add(buses["stuck"]["tag"])
+    plain = dict(log, commands=[command for command in log["commands"] if command["tag"] not in special])
+    slaves = {camera: I2cSlave(address, zero=True) for camera, address in I2C_ADDRESS.items()}
+    compared, _ = check_commands(args, plain, responses, {}, failures, slaves)
+    commands = {command["tag"]: command for command in log["commands"]}
+
+    for name in cut_cases + ("stuck", "released"):
+        bus = buses.get(name)
+        if bus is None:
+            failures.append("I2C %s: no I2CBUS line in the log" % name)
+            continue
+        command = commands.get(bus["tag"])
+        if command is None or command["kind"] != "i2c":
+            failures.append("I2C %s: no I2C command with tag %d" % (name, bus["tag"]))
+            continue
+        answers = responses.get(bus["tag"] & 0x7FF, [])
+        answer = answers[0] if len(answers) == 1 else {"status": None, "value": 0}
+        phases = (command["write_count"] > 0) + (command["read_count"] > 0)
+        print("INFO I2C %s (tag %d): status %s, result 0x%08x; the slave saw %d STARTs, %d address matches and "
+              "%d data bytes written; %d SCL pulses, %d with SDA low before the first START"
+              % (name, bus["tag"], answer["status"], answer["value"], bus["starts"], bus["addressed"], bus["writes"],
+                 bus["pulses"], bus["clearing"]))
+        label = "I2C %s (tag %d)" % (name, bus["tag"])
+        if name == "stuck":
+            if len(answers) != 1 or answer["status"] != 1:
+                failures.append("%s: %d responses, status %s, expected status 1 on a bus held low"
+                                % (label, len(answers), answer["status"]))
+            if not bus["sda_held"] or not 1 <= bus["pulses"] <= CLEAR_PULSES or bus["addressed"]:
+                failures.append("%s: SDA held %d, %d SCL pulses and %d addresses seen, expected SDA held, 1 to %d "
+                                "pulses and none" % (label, bus["sda_held"], bus["pulses"], bus["addressed"],
+                                                     CLEAR_PULSES))
+            continue
+        if bus["starts"] < 1 or bus["addressed"] != phases:
+            failures.append("%s: the slave saw %d STARTs and %d address matches, expected at least one START "
+                            "and %d matches" % (label, bus["starts"], bus["addressed"], phases))
+        if bus["clearing"] > CLEAR_PULSES:
+            failures.append("%s: %d SCL pulses with SDA low before the START, at most %d"
+                            % (label, bus["clearing"], CLEAR_PULSES))
+        if command["write_count"] > 1:
+            pointer, data = command["bytes"] & 0xFF, command["bytes"] >> 8 & 0xFF
+            if bus["writes"] != command["write_count"] - 1:
+                failures.append("%s: the slave took %d data bytes, %d written"
+                                % (label, bus["writes"], command["write_count"] - 1))
+            if name not in stored:
+                failures.append("%s: no I2CREG line in the log" % label)
+            elif stored[name] != (pointer, data):
+                failures.append("%s: the slave holds 0x%02x at 0x%02x, 0x%02x written"
+                                % (label, stored[name][1], stored[name][0], data))
+        if name == "released":
+            if bus["sda_held"]:
+                failures.append("%s: SDA still held when the bench let go" % label)
+            continue
+
+        # The cut itself: a 0 driven by the slave, still held after the reset
+        cut = cuts.get(name)
+        if cut is None:
+            failures.append("I2C %s: no I2CCUT line in the log" % name)
+            continue
+        print("INFO I2C %s: reset in bit %d of the first data byte (tag %d), SDA held after the reset %d and at "
+              "the next command %d" % (name, cut["bit"], cut["tag"], cut["held"], bus["sda_held"]))
+        if cut["driven"] != 0 or not cut["held"] or not bus["sda_held"] or bus["clearing"] < 1:
+            failures.append("%s: the slave drove %d and SDA was %s after the reset, so the bus had nothing to clear"
+                            % (label, cut["driven"], "held" if cut["held"] and bus["sda_held"] else "free"))
+        cut_answers = len(responses.get(cut["tag"] & 0x7FF, []))
+        if cut_answers:
+            failures.append("I2C %s: the command cut by the reset (tag %d) got %d responses"
+                            % (name, cut["tag"], cut_answers))
+
+    for line in failures:
+        print(line if line.startswith("    ") else "FAIL " + line)
+    print("usb check: %s, %d packets, %d commands answered, %d I2C cases"
+          % ("PASS" if not failures else "FAIL", len(packets), compared, len(buses)))
+    return 0 if not failures else 1
+
+
 def check(args):
     sofs, lists, _, problems, finished = top_check.parse(args.log)
     log = read_log(args.log)
@@ -773,6 +905,8 @@ def check(args):
     lists = {key: value for key, value in lists.items() if key[0] == 0}
     if args.scenario == "latency_not_found":
         return check_memory_failure(args, log, lists, failures)
+    if args.scenario == "i2c_reset_cut":
+        return check_bus_clear(args, log, failures)
     images = load_images(args)
     expected, replay_failures = model_lists(args, images, sofs, lists, ring_log(args.log))
     failures.extend(replay_failures)

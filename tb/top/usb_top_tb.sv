@@ -794,6 +794,145 @@ module usb_top_tb;
         end
     end
 
+    // I2C bus clear on camera 0. A board reset cuts a fast-mode read while
+    // the slave drives a 0 in the first data byte, so the slave still holds
+    // SDA low when the next command starts. Every register of the slave is 0.
+    // The cases run in turn, each from an idle slave, so that one that fails
+    // leaves the next a clean bus: reads and writes after a cut in bit 2 and
+    // in bit 0, then a slave that holds SDA low until the bench lets go.
+    reg [3:0] i2c_cut_bit;
+    reg [7:0] i2c_cut_pointer;
+    integer   i2c_starts_at = 0;
+    integer   i2c_rises = 0;
+    integer   i2c_clearing = 0;
+
+    // SCL pulses, and those with SDA low before the slave's first START
+    always @(posedge cam0_scl)
+        if (scenario == "i2c_reset_cut") begin
+            i2c_rises = i2c_rises + 1;
+            if (cam0_sda === 1'b0 && i2c0.starts == i2c_starts_at)
+                i2c_clearing = i2c_clearing + 1;
+        end
+
+    task i2c_command;
+        input string name;
+        input [2:0]  write_count;
+        input [31:0] bytes;
+        input [2:0]  read_count;
+        integer starts, addressed, writes;
+        reg     held;
+        begin
+            held = cam0_sda === 1'b0;
+            starts = i2c0.starts;
+            addressed = i2c0.addressed;
+            writes = i2c0.writes;
+            i2c_starts_at = i2c0.starts;
+            i2c_rises = 0;
+            i2c_clearing = 0;
+            host_i2c(1'b0, 1'b1, 7'h2C, write_count, bytes, read_count);
+            wait_response(2000);
+            $display("I2CBUS %0s %0d sda_held %0d starts %0d addressed %0d writes %0d pulses %0d clearing %0d",
+                     name, tag - 1, held, i2c0.starts - starts, i2c0.addressed - addressed,
+                     i2c0.writes - writes, i2c_rises, i2c_clearing);
+            if (write_count > 1)
+                $display("I2CREG %0s %0d %0d", name, bytes[7:0], i2c0.registers[bytes[7:0]]);
+        end
+    endtask
+
+    // Polled with a limit, so that a bus that never gets there ends the case
+    // with an error instead of hanging the run
+    task i2c_poll;
+        input integer what;
+        input integer limit_us;
+        output reg    reached;
+        integer waited;
+        begin
+            waited = 0;
+            reached = 1'b0;
+            while (!reached && waited < limit_us * 100) begin
+                case (what)
+                    0: reached = i2c0.selected && i2c0.reading && !i2c0.in_ack && i2c0.bit_count == i2c_cut_bit &&
+                                 i2c0.pointer == i2c_cut_pointer + 8'd1;
+                    1: reached = cam0_scl === 1'b0;
+                    2: reached = pin_state == 4;
+                    default: reached = pin_state != 4;
+                endcase
+                if (!reached) begin
+                    #10;
+                    waited = waited + 1;
+                end
+            end
+            if (!reached)
+                fail($sformatf("I2C: %0s not reached within %0d us", what == 0 ? "the cut bit" :
+                               what == 1 ? "SCL low" : what == 2 ? "the link drop" : "the link packet", limit_us));
+        end
+    endtask
+
+    task i2c_cut;
+        input string  name;
+        input integer bit_index;
+        reg     reached, held;
+        integer cut_tag;
+        begin
+            i2c0.go_idle;
+            i2c_cut_bit = bit_index[3:0];
+            i2c_cut_pointer = i2c0.pointer;
+            host_i2c(1'b0, 1'b1, 7'h2C, 3'd0, 32'd0, 3'd4);
+            cut_tag = tag - 1;
+
+            // The slave counts a bit on the rising edge and drives the next
+            // one 50 ns after the falling edge, so the cut comes 200 ns into
+            // SCL low, and releasing SCL gives the slave one more edge
+            i2c_poll(0, 1000, reached);
+            if (reached)
+                i2c_poll(1, 10, reached);
+            if (reached) begin
+                #200;
+                rst_btn_n = 1'b0;
+                #2000;
+                rst_btn_n = 1'b1;
+                held = cam0_sda === 1'b0;
+                $display("I2CCUT %0s %0d byte 0 bit %0d driven %0d at %0.3f sda_held %0d", name, cut_tag,
+                         bit_index, !i2c0.sda_low, $realtime, held);
+
+                // The next command goes after the link packet
+                i2c_poll(2, 100, reached);
+                if (reached)
+                    i2c_poll(3, 1000, reached);
+            end
+        end
+    endtask
+
+    initial begin
+        if (scenario == "i2c_reset_cut") begin
+            i2c0.zero_registers;
+            wait (rst_btn_n);
+            #120000;
+
+            // Reads after the cut
+            i2c_cut("read_bit2", 2);
+            i2c_command("read_bit2", 3'd1, 32'h00000000, 3'd2);
+            i2c_cut("read_bit0", 0);
+            i2c_command("read_bit0", 3'd1, 32'h00000010, 3'd2);
+
+            // Writes after the cut
+            i2c_cut("write_bit2", 2);
+            i2c_command("write_bit2", 3'd2, 32'h0000A540, 3'd0);
+            i2c_cut("write_bit0", 0);
+            i2c_command("write_bit0", 3'd2, 32'h00003C41, 3'd0);
+
+            // SDA held low until the bench lets go, then both writes read back
+            i2c0.go_idle;
+            i2c0.stuck = 1'b1;
+            #100;
+            i2c_command("stuck", 3'd1, 32'h00000040, 3'd2);
+            i2c0.stuck = 1'b0;
+            #10000;
+            i2c_command("released", 3'd1, 32'h00000040, 3'd2);
+            $display("MARK i2c_cases at %0t", $time);
+        end
+    end
+
     // APB at the subsystem boundary, against the phase of the register
     // clock: psel, penable and, within a transfer, paddr, pwrite and pwdata
     // change only on an edge with pclk_en, the setup phase is sampled at one

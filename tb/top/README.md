@@ -287,6 +287,7 @@ runs the scenarios side by side.
 | `commands` | 5 | register writes and read-backs, reset values, unmapped addresses and a bad opcode, `MEM_STATUS`; I2C on both cameras (write, read, wrong-address NACK, a slave that stretches SCL); two trace windows, by masked compare and by `trig_in`, every entry compared with the bus the bench sampled |
 | `corner_early`, `corner_late` | 5 | `commands` with every assumed pin, trace, PLL and bridge delay of the USB pin budget at its early or late end |
 | `latency_not_found` | 3 | SDRAM DQ5 reads low (`+sdram_stuck_dq=5`), so the read latency is never found; `MEM_STATUS` read through USB before and after the failure, SLVERR with the full beat count on every request, NOP and DQ undriven at the SDRAM after the failure, the memory error in `IRQ_STATUS`, no list at the host |
+| `i2c_reset_cut` | 0 | four board resets, each cutting a fast-mode I2C read of camera 0 while its slave drives a 0 (bit 2 or bit 0 of the first data byte), then a read or a write; a slave that holds SDA low, then a read-back of both writes once it lets go (below) |
 
 In `latency_not_found` the host must read `MEM_STATUS` as 0 at 100 us and
 with bit 1 set, bit 0 clear and an error count between the bench's counts
@@ -301,6 +302,23 @@ measurement has failed, because a frame's first active line follows its VS
 by 25 lines (0.55 ms), so this run sees only new requests. The memory unit
 bench's `latency_not_found` covers a request that waits for the measurement.
 
+In `i2c_reset_cut` every register of camera 0's slave is 0, and `rst_btn_n`
+is held low for 2 us while the slave drives its bit with SCL low, so the
+slave still holds SDA low after the reset. The next command is sent after the
+link packet that follows the reset. It must get status 0 and the right data,
+the slave must see a START and its address (twice for a write followed by a
+read) and take every byte written, and at most nine SCL pulses may come with
+SDA low before the START. The command that the reset cut must get no
+response. On a slave that holds SDA low the command must end with status 1
+after one to nine SCL pulses, and the next one, once the slave lets go, must
+read back both bytes written after the cuts. The bench counts the pulses at
+the pin and takes the STARTs, address matches and registers from the slave
+model. The run needs no frame, so the lists are not compared. The cut in
+bit 0 is there because of the previous `trk_i2c`, which made its START
+whether SDA was free or not. After that cut it got status 0 for a read with
+0xff07 and for a write that never reached the slave, and after the cut in
+bit 2 it got status 1. It also gave status 0 on the held bus after 48 pulses.
+
 The bridge model sits behind its traces (`tb/models/fx2_board.v`), which
 checks setup and hold at the bridge and at our input registers on every edge,
 and that `FIFOADR1` is stable for two edges before any strobe; short runs put
@@ -312,8 +330,11 @@ that each APB transfer at the subsystem boundary moves only on an edge with
 latency from a frame's last active line to the last word of its list at the USB
 pins. Each run shows the checker failing on a corrupted expected list, a list
 packet cut short, a 0.05 ms latency limit, a corrupted preview pixel, register
-value, I2C byte and trace entry, the APB rule on the opposite phase, and the
-memory failure check of `latency_not_found` on the log of `lists`.
+value, I2C byte and trace entry, the APB rule on the opposite phase, the
+memory failure check of `latency_not_found` on the log of `lists`, and the
+bus-clear check on copies of the `i2c_reset_cut` log without its `I2CBUS`
+lines, with SDA free after the first cut and with no address match in the
+first read.
 
 `tb/top/run_full_top` runs the same bench at 1280 x 720 with the images of
 `full720`: at least six frames on both cameras at 720p60 line timing with

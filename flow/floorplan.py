@@ -27,6 +27,7 @@ MOVED_PADS = [
     (re.compile(r"^usb_fifoadr1$"), ("I",)),
 ]
 SEARCH = 12
+RELOCATE = 40
 
 
 class FloorplanError(Exception):
@@ -189,20 +190,87 @@ def write_registers():
     return pads_of
 
 
+def bound_cell(bel):
+    cell = ctx.getBoundBelCell(bel)
+    return cell if cell is not None and hasattr(cell, "name") else None
+
+
+def lc_bels(x, y, slot):
+    half = f"X{x}/Y{y}/SLICE{'ABCD'[slot // 2]}"
+    return f"{half}.FF{slot % 2}", f"{half}.K{slot % 2}"
+
+
+def feeding_lut(flop):
+    data = port_net(flop, "DI")
+    lut = data.driver.cell if data is not None else None
+    return lut if lut is not None and str(lut.type) == "TRELLIS_COMB" else None
+
+
+def plain_lut(lut):
+    return "MODE" not in lut.params or str(lut.params["MODE"]) in ("", "LOGIC")
+
+
+def relocate(moves):
+    """Move every (cell, bel) at once, or undo all and return False unless each
+    new bel is free and its tile stays valid."""
+    old = [(cell, str(cell.bel)) for cell, _ in moves]
+    for _, bel in old:
+        ctx.unbindBel(bel)
+    targets = [bel for _, bel in moves]
+    done = False
+    if len(set(targets)) == len(targets) and all(ctx.checkBelAvail(bel) for bel in targets):
+        for cell, bel in moves:
+            ctx.bindBel(bel, cell, STRENGTH_USER)
+        done = all(ctx.isBelLocationValid(bel, False) for bel in targets)
+        if not done:
+            for bel in targets:
+                ctx.unbindBel(bel)
+    if not done:
+        for cell, bel in old:
+            ctx.bindBel(bel, cell, STRENGTH_WEAK)
+    return done
+
+
+def free_slot(unit, origin, avoid):
+    """Nearest logic cell for a flip-flop and the LUT on its DI, or a lone
+    flip-flop or LUT, outside the avoided tile."""
+    flop, lut = unit
+
+    def distance(tile):
+        return abs(tile[0] - origin[0]) + abs(tile[1] - origin[1])
+
+    for x, y in sorted((tile for tile in sites["TRELLIS_FF"] if tile != avoid and distance(tile) <= RELOCATE),
+                       key=lambda t: (distance(t), t)):
+        for slot in range(8):
+            ff_bel, lut_bel = lc_bels(x, y, slot)
+            moves = ([(flop, ff_bel)] if flop is not None else []) + ([(lut, lut_bel)] if lut is not None else [])
+            if relocate(moves):
+                return moves
+    return None
+
+
 # A region of a few tiles beside each pad made the static placer's final
 # legalisation run on without end on the whole design, so these registers are
 # moved once the placement is done. A register fed from a LUT through DI moves
-# with that LUT, which must share its slice.
+# with that LUT, which must share its slice. Every flip-flop of a logic tile
+# shares one clock and one set/reset net, so in a full device no tile near the
+# pads may be free for a register of the SDRAM clock. The register then takes
+# the nearest tile whose other flip-flops can be moved out, and they go to the
+# nearest room that their own nets allow.
 def move_write_registers():
     logic_tiles = sorted(sites["TRELLIS_FF"])
+    pads_of = write_registers()
+    moved_cells = set(pads_of)
+    for register in pads_of:
+        lut = feeding_lut(ctx.cells[register])
+        if lut is not None:
+            moved_cells.add(lut.name)
     moves = 0
-    for register, pads in sorted(write_registers().items(), key=lambda item: (len(item[1]) > 1, item[0])):
+    evicted = 0
+    for register, pads in sorted(pads_of.items(), key=lambda item: (len(item[1]) > 1, item[0])):
         flop = ctx.cells[register]
-        data = port_net(flop, "DI")
-        lut = data.driver.cell if data is not None else None
-        if lut is not None and str(lut.type) != "TRELLIS_COMB":
-            lut = None
-        if lut is not None and "MODE" in lut.params and str(lut.params["MODE"]) not in ("", "LOGIC"):
+        lut = feeding_lut(flop)
+        if lut is not None and not plain_lut(lut):
             raise FloorplanError(f"{register} is fed by {lut.name}, a LUT in {lut.params['MODE']} mode")
         rows = sorted(y for _, y in pads)
         anchor = (min(x for x, _ in pads), rows[len(rows) // 2])
@@ -210,37 +278,70 @@ def move_write_registers():
         def distance(tile):
             return abs(tile[0] - anchor[0]) + abs(tile[1] - anchor[1])
 
-        old = [(flop, str(flop.bel))] + ([(lut, str(lut.bel))] if lut is not None else [])
+        near = sorted((tile for tile in logic_tiles if distance(tile) <= SEARCH), key=lambda t: (distance(t), t))
+        old_bel = str(flop.bel)
         found = None
-        for x, y in sorted((tile for tile in logic_tiles if distance(tile) <= SEARCH), key=lambda t: (distance(t), t)):
+        for x, y in near:
             for slot in range(8):
-                new = [(flop, f"X{x}/Y{y}/SLICE{'ABCD'[slot // 2]}.FF{slot % 2}")]
-                if lut is not None:
-                    new.append((lut, f"X{x}/Y{y}/SLICE{'ABCD'[slot // 2]}.K{slot % 2}"))
-                if [bel for _, bel in old] == [bel for _, bel in new]:
-                    found = new
+                ff_bel, lut_bel = lc_bels(x, y, slot)
+                own = [(flop, ff_bel)] + ([(lut, lut_bel)] if lut is not None else [])
+                if [str(cell.bel) for cell, _ in own] == [bel for _, bel in own] or relocate(own):
+                    found = own
                     break
-                if not all(ctx.checkBelAvail(bel) for _, bel in new):
-                    continue
-                for _, bel in old:
-                    ctx.unbindBel(bel)
-                for cell, bel in new:
-                    ctx.bindBel(bel, cell, STRENGTH_USER)
-                if all(ctx.isBelLocationValid(bel, False) for _, bel in new):
-                    found = new
-                    break
-                for _, bel in new:
-                    ctx.unbindBel(bel)
-                for cell, bel in old:
-                    ctx.bindBel(bel, cell, STRENGTH_WEAK)
             if found:
                 break
+
+        # No room: clear a tile of the flip-flops that do not share our nets
         if found is None:
-            raise FloorplanError(f"no free slice for {register} within {SEARCH} tiles of its pads")
-        if found[0][1] != old[0][1]:
+            options = []
+            for x, y in near:
+                for slot in range(8):
+                    ff_bel, lut_bel = lc_bels(x, y, slot)
+                    units = []
+                    movable = True
+                    for other in range(8):
+                        other_ff, other_lut = lc_bels(x, y, other)
+                        occupant = bound_cell(other_ff)
+                        partner = bound_cell(other_lut)
+                        if occupant is not None and occupant.name in moved_cells:
+                            movable = movable and other != slot
+                            continue
+                        feeder = feeding_lut(occupant) if occupant is not None else None
+                        if feeder is not None and (partner is None or feeder.name != partner.name):
+                            movable = False
+                        take_lut = feeder is not None or (other == slot and lut is not None and partner is not None)
+                        if take_lut and partner is not None and (partner.name in moved_cells or not plain_lut(partner)):
+                            movable = False
+                        if occupant is not None or take_lut:
+                            units.append((occupant, partner if take_lut else None))
+                    if movable:
+                        options.append((len(units), distance((x, y)), (x, y), slot, units))
+            for _, _, (x, y), slot, units in sorted(options, key=lambda o: o[:4]):
+                ff_bel, lut_bel = lc_bels(x, y, slot)
+                shifted = []
+                for unit in units:
+                    origin = [(cell, str(cell.bel)) for cell in unit if cell is not None]
+                    if free_slot(unit, bel_location(origin[0][1]), (x, y)) is None:
+                        break
+                    shifted.append(origin)
+                else:
+                    own = [(flop, ff_bel)] + ([(lut, lut_bel)] if lut is not None else [])
+                    if relocate(own):
+                        found = own
+                        evicted += sum(len(origin) for origin in shifted)
+                        for origin in shifted:
+                            print(f"{'  moved aside ' + origin[0][0].name:<44} {origin[0][1]:>22} -> "
+                                  f"{origin[0][0].bel}")
+                        break
+                for origin in shifted:
+                    if not relocate(origin):
+                        raise FloorplanError(f"{origin[0][0].name} cannot go back to {origin[0][1]}")
+            if found is None:
+                raise FloorplanError(f"no slice for {register} within {SEARCH} tiles of its pads")
+        if found[0][1] != old_bel:
             moves += 1
-        print(f"{register:<44} {old[0][1]:>22} -> {found[0][1]}")
-    print(f"floorplan: {moves} I/O registers moved beside their pads")
+        print(f"{register:<44} {old_bel:>22} -> {found[0][1]}")
+    print(f"floorplan: {moves} I/O registers moved beside their pads, {evicted} other cells moved aside")
 
 
 if placed:

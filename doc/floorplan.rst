@@ -299,13 +299,28 @@ tiles or more away in the 1,126-track design (2.87 to 3.28 ns on four
 seeds at commit 83356ee), so ``flow/floorplan.py`` moves it after
 placement, and ``flow/io_route_check.py`` checks its route against 2.5 ns.
 
+Every flip-flop of a logic tile shares one clock and one set/reset net,
+which nextpnr checks for the whole tile, so a register of ``clk_sdram``
+fits only in a tile whose flip-flops are all on its own nets, or in a tile
+with none. With the device 82 % full, such a tile is not always left within
+12 tiles of the pads. After the I2C change of commit ca915d0 the placements
+of seeds 1, 101 and 202 had none for one register each
+(``sdram_io.data[9].off_reg`` or ``sdram_io.data[30].out_q``), and the
+script stopped the run. A register that finds no free slice now takes the
+nearest tile whose other flip-flops can be moved out, fewest first. Each of
+them goes, with the LUT on its DI input, to the nearest slice that its own
+nets allow. On the saved placements of seeds 1 and 202 one flip-flop and
+its LUT were moved aside for each register, by 3 and 4 tiles.
+
 A region of five by five tiles beside each pad was tried first. With these
 regions the static placer did not finish its final legalisation on the
 whole design on seed 1 or 202. The runs were stopped after more than 20
 minutes in it, where the unconstrained run gets through it within a few
-minutes. We did not find why, since these regions split no cluster, so the
-move after placement replaced them. The move changes nothing else in the
-placement, so a run with it places exactly as the run without it.
+minutes. The tile rule above is the likely cause: a small region holds few
+tiles that the camera logic around it leaves free of other clocks. The
+move after placement replaced the regions. Apart from the few cells moved
+aside, it changes nothing else in the placement, so a run with it places
+exactly as the run without it.
 
 ``flow/io_route_check.py`` checks the result on the routed design::
 

@@ -20,6 +20,10 @@ TRACE_ENTRIES = 2048
 SCENARIOS = ("lists", "stall", "ifclk", "preview", "preview_loss", "commands", "full", "latency_not_found",
              "i2c_reset_cut")
 CLEAR_PULSES = 9
+# One quarter of an SCL period in ns by the fast bit, and a margin that
+# covers the bench's sampling of done one clock later
+QUARTER_NS = {1: 700.0, 0: 4800.0}
+STOP_MARGIN_NS = 100.0
 
 
 # Log
@@ -756,14 +760,92 @@ def check_memory_failure(args, log, lists, failures):
     return 0 if not failures else 1
 
 
+def i2c_label(command):
+    return "I2C camera %d device 0x%02x write %d read %d (tag %d)" % (
+        command["camera"], command["device"], command["write_count"], command["read_count"], command["tag"])
+
+
+def i2c_log(path, failures):
+    """The bench's I2CIDLE and I2CSEQ lines by tag."""
+    windows, sequences = {}, {}
+    for line in open(path).read().splitlines():
+        fields = line.split()
+        if not fields or fields[0] not in ("I2CIDLE", "I2CSEQ"):
+            continue
+        try:
+            if (fields[0] == "I2CIDLE" and len(fields) == 14
+                    and fields[4:14:2] == ["scl0", "sda0", "scl1", "sda1", "excused"]):
+                entry = {"from": float(fields[2]), "to": float(fields[3])}
+                entry.update((fields[i], int(fields[i + 1])) for i in range(4, 14, 2))
+                windows.setdefault(int(fields[1]), []).append(entry)
+            elif (fields[0] == "I2CSEQ" and len(fields) == 11
+                    and fields[3:11:2] == ["conditions", "pulses", "held", "stop_ns"]):
+                sequences.setdefault(int(fields[1]), []).append(
+                    {"camera": int(fields[2]), "conditions": fields[4], "pulses": int(fields[6]),
+                     "held": int(fields[8]), "stop_ns": float(fields[10])})
+            else:
+                failures.append("unparsed line: %s" % line)
+        except ValueError:
+            failures.append("unparsed line: %s" % line)
+    return windows, sequences
+
+
+def check_idle(args, log, failures, skip=()):
+    """The bus between I2C commands (USB bridge document, section "I2C bus
+    timing"). Every command that runs a transfer must end one quarter after
+    its STOP, or without a STOP when it gives up on a bus held low, and from
+    its end until the next command starts SCL and SDA of both cameras must
+    stay high. SDA that the bench holds low through a slave's stuck is
+    reported apart."""
+    windows, sequences = i2c_log(args.log, failures)
+    expected = [command for command in log["commands"] if command["kind"] == "i2c"
+                and command["write_count"] <= 4 and command["read_count"] <= 4 and command["tag"] not in skip]
+    if not expected:
+        failures.append("I2C idle bus: no I2C command to check")
+    if not windows:
+        failures.append("I2C idle bus: no I2CIDLE line in the log")
+    lengths, excused, low = [], 0, 0
+    for command in expected:
+        label, tag = i2c_label(command), command["tag"] & 0x7FF
+        window, sequence = windows.pop(tag, []), sequences.pop(tag, [])
+        if len(window) != 1 or len(sequence) != 1:
+            failures.append("%s: %d I2CIDLE and %d I2CSEQ lines, so the bus after it was not checked"
+                            % (label, len(window), len(sequence)))
+            continue
+        window, sequence = window[0], sequence[0]
+        lengths.append((window["to"] - window["from"]) / 1000.0)
+        excused += window["excused"]
+        low += any(window[line] for line in ("scl0", "sda0", "scl1", "sda1"))
+        for line, name in (("scl0", "SCL of camera 0"), ("sda0", "SDA of camera 0"),
+                           ("scl1", "SCL of camera 1"), ("sda1", "SDA of camera 1")):
+            if window[line]:
+                failures.append("%s: %s low between its end and the next command (%d times from %.3f us)"
+                                % (label, name, window[line], window["from"] / 1000.0))
+        if sequence["camera"] != command["camera"]:
+            failures.append("%s: ran on camera %d" % (label, sequence["camera"]))
+        if sequence["conditions"].endswith("P"):
+            bound = QUARTER_NS[command["fast"]] + STOP_MARGIN_NS
+            if not 0.0 <= sequence["stop_ns"] <= bound:
+                failures.append("%s: ended %.1f ns after its STOP, limit %.0f ns (one quarter and %.0f ns)"
+                                % (label, sequence["stop_ns"], bound, STOP_MARGIN_NS))
+    for tag in sorted(set(windows) | set(sequences)):
+        failures.append("I2C idle bus: lines for tag %d, which was to run no transfer" % tag)
+    if lengths:
+        print("INFO I2C idle bus: %d commands, %d with a line of either camera low between their end and the next "
+              "start, windows of %.1f to %.1f us, %d SDA lows held by a slave's stuck"
+              % (len(lengths), low, min(lengths), max(lengths), excused))
+
+
 def check_bus_clear(args, log, failures):
-    """Camera 0's I2C commands after a board reset that cut a read, and on a
-    bus that the slave holds low (USB bridge document, section "Host
-    commands"). The slave's registers start at 0. After a cut the command
-    must clear the bus in at most nine SCL pulses and then run as written,
-    with the slave seeing a START and its address. On a bus held low it must
-    end with status 1 after at most nine pulses."""
-    cut_cases = ("read_bit2", "read_bit0", "write_bit2", "write_bit0")
+    """I2C commands after a board reset that cut a read, and on a bus that
+    the slave holds low (USB bridge document, section "Host commands"). The
+    slaves' registers start at 0. After a cut the command must clear the bus
+    in at most nine SCL pulses and then run as written, with the slave seeing
+    a START and its address. On a bus held low it must end with status 1
+    after at most nine pulses. A repeated START on a bus held low must wait
+    for SDA, then make a START, a STOP and a fresh START; on a bus held for
+    good it must end with status 1 after at most nine pulses."""
+    cut_cases = ("read_bit2", "read_bit0", "write_bit2", "write_bit0", "slow_bit2")
     cuts, buses, stored, downs = {}, {}, {}, []
     for line in open(args.log).read().splitlines():
         fields = line.split()
@@ -809,8 +891,9 @@ def check_bus_clear(args, log, failures):
     # every register 0. The cut commands have no response and the command on
     # the bus held low makes no transfer, so both are judged below.
     special = {cut["tag"] for cut in cuts.values()}
-    if "stuck" in buses:
-        special.add(buses["stuck"]["tag"])
+    for name in ("stuck", "rstart_held"):
+        if name in buses:
+            special.add(buses[name]["tag"])
     plain = dict(log, commands=[command for command in log["commands"] if command["tag"] not in special])
     slaves = {camera: I2cSlave(address, zero=True) for camera, address in I2C_ADDRESS.items()}
     compared, _ = check_commands(args, plain, responses, {}, failures, slaves)
@@ -877,6 +960,55 @@ def check_bus_clear(args, log, failures):
         if cut_answers:
             failures.append("I2C %s: the command cut by the reset (tag %d) got %d responses"
                             % (name, cut["tag"], cut_answers))
+
+    # Repeated START on camera 0's bus held low from the end of the slave's
+    # acknowledge of the pointer byte: for a few pulses, then for good, then
+    # a read once the bench has let go
+    _, sequences = i2c_log(args.log, [])
+    for name in ("rstart_short", "rstart_held", "after_held"):
+        bus = buses.get(name)
+        if bus is None:
+            failures.append("I2C %s: no I2CBUS line in the log" % name)
+            continue
+        label = "I2C %s (tag %d)" % (name, bus["tag"])
+        answers = responses.get(bus["tag"] & 0x7FF, [])
+        answer = answers[0] if len(answers) == 1 else {"status": None, "value": 0}
+        sequence = sequences.get(bus["tag"] & 0x7FF, [])
+        if len(sequence) != 1:
+            failures.append("%s: %d I2CSEQ lines in the log" % (label, len(sequence)))
+            continue
+        sequence = sequence[0]
+        print("INFO I2C %s (tag %d): status %s, result 0x%08x; conditions %s, %d SCL pulses, %d with SDA held; "
+              "the slave saw %d STARTs and %d address matches"
+              % (name, bus["tag"], answer["status"], answer["value"], sequence["conditions"], sequence["pulses"],
+                 sequence["held"], bus["starts"], bus["addressed"]))
+        if name == "rstart_short":
+            if not 1 <= sequence["held"] < CLEAR_PULSES - 1:
+                failures.append("%s: SDA held for %d SCL pulses at the repeated START, expected 1 to %d"
+                                % (label, sequence["held"], CLEAR_PULSES - 2))
+            if sequence["conditions"] != "SSPSP":
+                failures.append("%s: bus conditions %s, expected SSPSP (START, the START once SDA is free, STOP, "
+                                "fresh START, STOP)" % (label, sequence["conditions"]))
+            if answer["status"] != 0 or bus["addressed"] != 2 or bus["writes"]:
+                failures.append("%s: status %s, %d address matches and %d data bytes taken, expected status 0, "
+                                "2 and 0" % (label, answer["status"], bus["addressed"], bus["writes"]))
+        elif name == "rstart_held":
+            if len(answers) != 1 or answer["status"] != 1:
+                failures.append("%s: %d responses, status %s, expected status 1 on a bus held low"
+                                % (label, len(answers), answer["status"]))
+            if not 1 <= sequence["held"] <= CLEAR_PULSES:
+                failures.append("%s: %d SCL pulses with SDA held, expected 1 to %d"
+                                % (label, sequence["held"], CLEAR_PULSES))
+            if bus["addressed"] != 1:
+                failures.append("%s: %d address matches, expected only the one before the hold"
+                                % (label, bus["addressed"]))
+        else:
+            if bus["sda_held"] or bus["clearing"] or sequence["held"] or sequence["conditions"] != "SSP":
+                failures.append("%s: SDA held %d, %d clearing pulses and conditions %s, expected a free bus and SSP"
+                                % (label, bus["sda_held"], bus["clearing"], sequence["conditions"]))
+            if bus["addressed"] != 2:
+                failures.append("%s: %d address matches, expected 2" % (label, bus["addressed"]))
+    check_idle(args, log, failures, skip={cut["tag"] for cut in cuts.values()})
 
     for line in failures:
         print(line if line.startswith("    ") else "FAIL " + line)
@@ -1069,6 +1201,7 @@ def check(args):
         for needed in ("write", "read", "i2c", "trace"):
             if needed not in kinds:
                 failures.append("no %s command in the commands scenario" % needed)
+        check_idle(args, log, failures)
         stretches = [int(v) for v in log["stat"].get("i2c", ["stretches", "0", "0"])[1:3]]
         print("INFO I2C: SCL held by the slaves %d and %d times" % tuple(stretches))
         if stretches[1] == 0:

@@ -794,25 +794,51 @@ module usb_top_tb;
         end
     end
 
-    // I2C bus clear on camera 0. A board reset cuts a fast-mode read while
-    // the slave drives a 0 in the first data byte, so the slave still holds
-    // SDA low when the next command starts. Every register of the slave is 0.
-    // The cases run in turn, each from an idle slave, so that one that fails
-    // leaves the next a clean bus: reads and writes after a cut in bit 2 and
-    // in bit 0, then a slave that holds SDA low until the bench lets go.
+    // I2C bus clear. A board reset cuts a read while the slave drives a 0 in
+    // the first data byte, so the slave still holds SDA low when the next
+    // command starts. Every register of both slaves is 0. The cases run in
+    // turn, each from an idle slave, so that one that fails leaves the next a
+    // clean bus: on camera 0 in fast mode, reads and writes after a cut in
+    // bit 2 and in bit 0, then a slave that holds SDA low until the bench lets
+    // go; a cut on camera 1 in standard mode, whose slave stretches SCL; and
+    // on camera 0 a repeated START on a bus held low. i2c_camera and i2c_fast
+    // select the bus and mode of the commands below.
     reg [3:0] i2c_cut_bit;
     reg [7:0] i2c_cut_pointer;
+    reg       i2c_camera = 1'b0;
+    reg       i2c_fast = 1'b1;
+    reg       i2c_cases_done = 1'b0;
     integer   i2c_starts_at = 0;
     integer   i2c_rises = 0;
     integer   i2c_clearing = 0;
 
     // SCL pulses, and those with SDA low before the slave's first START
     always @(posedge cam0_scl)
-        if (scenario == "i2c_reset_cut") begin
+        if (scenario == "i2c_reset_cut" && !i2c_camera) begin
             i2c_rises = i2c_rises + 1;
             if (cam0_sda === 1'b0 && i2c0.starts == i2c_starts_at)
                 i2c_clearing = i2c_clearing + 1;
         end
+
+    always @(posedge cam1_scl)
+        if (scenario == "i2c_reset_cut" && i2c_camera) begin
+            i2c_rises = i2c_rises + 1;
+            if (cam1_sda === 1'b0 && i2c1.starts == i2c_starts_at)
+                i2c_clearing = i2c_clearing + 1;
+        end
+
+    // Slave counters and pins of the selected camera
+    function automatic integer slave_count(input integer which);
+        case (which)
+            0: return i2c_camera ? i2c1.starts : i2c0.starts;
+            1: return i2c_camera ? i2c1.addressed : i2c0.addressed;
+            default: return i2c_camera ? i2c1.writes : i2c0.writes;
+        endcase
+    endfunction
+
+    function automatic reg sda_pin_low();
+        return i2c_camera ? cam1_sda === 1'b0 : cam0_sda === 1'b0;
+    endfunction
 
     task i2c_command;
         input string name;
@@ -822,20 +848,21 @@ module usb_top_tb;
         integer starts, addressed, writes;
         reg     held;
         begin
-            held = cam0_sda === 1'b0;
-            starts = i2c0.starts;
-            addressed = i2c0.addressed;
-            writes = i2c0.writes;
-            i2c_starts_at = i2c0.starts;
+            held = sda_pin_low();
+            starts = slave_count(0);
+            addressed = slave_count(1);
+            writes = slave_count(2);
+            i2c_starts_at = starts;
             i2c_rises = 0;
             i2c_clearing = 0;
-            host_i2c(1'b0, 1'b1, 7'h2C, write_count, bytes, read_count);
+            host_i2c(i2c_camera, i2c_fast, i2c_camera ? 7'h3A : 7'h2C, write_count, bytes, read_count);
             wait_response(2000);
             $display("I2CBUS %0s %0d sda_held %0d starts %0d addressed %0d writes %0d pulses %0d clearing %0d",
-                     name, tag - 1, held, i2c0.starts - starts, i2c0.addressed - addressed,
-                     i2c0.writes - writes, i2c_rises, i2c_clearing);
+                     name, tag - 1, held, slave_count(0) - starts, slave_count(1) - addressed,
+                     slave_count(2) - writes, i2c_rises, i2c_clearing);
             if (write_count > 1)
-                $display("I2CREG %0s %0d %0d", name, bytes[7:0], i2c0.registers[bytes[7:0]]);
+                $display("I2CREG %0s %0d %0d", name, bytes[7:0],
+                         i2c_camera ? i2c1.registers[bytes[7:0]] : i2c0.registers[bytes[7:0]]);
         end
     endtask
 
@@ -851,9 +878,12 @@ module usb_top_tb;
             reached = 1'b0;
             while (!reached && waited < limit_us * 100) begin
                 case (what)
-                    0: reached = i2c0.selected && i2c0.reading && !i2c0.in_ack && i2c0.bit_count == i2c_cut_bit &&
+                    0: reached = i2c_camera ?
+                                 i2c1.selected && i2c1.reading && !i2c1.in_ack && i2c1.bit_count == i2c_cut_bit &&
+                                 i2c1.pointer == i2c_cut_pointer + 8'd1 :
+                                 i2c0.selected && i2c0.reading && !i2c0.in_ack && i2c0.bit_count == i2c_cut_bit &&
                                  i2c0.pointer == i2c_cut_pointer + 8'd1;
-                    1: reached = cam0_scl === 1'b0;
+                    1: reached = i2c_camera ? cam1_scl === 1'b0 : cam0_scl === 1'b0;
                     2: reached = pin_state == 4;
                     default: reached = pin_state != 4;
                 endcase
@@ -874,26 +904,32 @@ module usb_top_tb;
         reg     reached, held;
         integer cut_tag;
         begin
-            i2c0.go_idle;
+            if (i2c_camera) begin
+                i2c1.go_idle;
+                i2c_cut_pointer = i2c1.pointer;
+            end else begin
+                i2c0.go_idle;
+                i2c_cut_pointer = i2c0.pointer;
+            end
             i2c_cut_bit = bit_index[3:0];
-            i2c_cut_pointer = i2c0.pointer;
-            host_i2c(1'b0, 1'b1, 7'h2C, 3'd0, 32'd0, 3'd4);
+            host_i2c(i2c_camera, i2c_fast, i2c_camera ? 7'h3A : 7'h2C, 3'd0, 32'd0, 3'd4);
             cut_tag = tag - 1;
 
             // The slave counts a bit on the rising edge and drives the next
             // one 50 ns after the falling edge, so the cut comes 200 ns into
-            // SCL low, and releasing SCL gives the slave one more edge
+            // SCL low, and releasing SCL gives the slave one more edge. SCL
+            // stays high for 9.6 us in standard mode.
             i2c_poll(0, 1000, reached);
             if (reached)
-                i2c_poll(1, 10, reached);
+                i2c_poll(1, 20, reached);
             if (reached) begin
                 #200;
                 rst_btn_n = 1'b0;
                 #2000;
                 rst_btn_n = 1'b1;
-                held = cam0_sda === 1'b0;
+                held = sda_pin_low();
                 $display("I2CCUT %0s %0d byte 0 bit %0d driven %0d at %0.3f sda_held %0d", name, cut_tag,
-                         bit_index, !i2c0.sda_low, $realtime, held);
+                         bit_index, i2c_camera ? !i2c1.sda_low : !i2c0.sda_low, $realtime, held);
 
                 // The next command goes after the link packet
                 i2c_poll(2, 100, reached);
@@ -903,9 +939,40 @@ module usb_top_tb;
         end
     endtask
 
+    // Camera 0's slave holds SDA low from the falling edge that ends its
+    // acknowledge of the pointer byte, which is where the master's repeated
+    // START begins. With pulses set, it lets go 100 ns into SCL low after
+    // that many SCL pulses and goes on as a selected slave. With pulses 0 it
+    // is a dead device: it holds SDA until the bench lets go and takes no
+    // part in the transfer. A holder whose acknowledge never comes gives up
+    // when the next case begins.
+    integer i2c_case = 0;
+
+    task automatic i2c_hold_pointer_ack;
+        input integer pulses;
+        integer owner;
+        begin
+            owner = i2c_case;
+            wait ((i2c0.selected && i2c0.in_ack && !i2c0.reading && !i2c0.first) || i2c_case != owner);
+            if (i2c_case == owner) begin
+                @(negedge cam0_scl);
+                i2c0.stuck = 1'b1;
+                if (pulses == 0)
+                    i2c0.go_idle;
+                else begin
+                    repeat (pulses) @(posedge cam0_scl);
+                    @(negedge cam0_scl);
+                    #100;
+                    i2c0.stuck = 1'b0;
+                end
+            end
+        end
+    endtask
+
     initial begin
         if (scenario == "i2c_reset_cut") begin
             i2c0.zero_registers;
+            i2c1.zero_registers;
             wait (rst_btn_n);
             #120000;
 
@@ -929,9 +996,137 @@ module usb_top_tb;
             i2c0.stuck = 1'b0;
             #10000;
             i2c_command("released", 3'd1, 32'h00000040, 3'd2);
+
+            // Camera 1 in standard mode
+            i2c_camera = 1'b1;
+            i2c_fast = 1'b0;
+            i2c_cut("slow_bit2", 2);
+            i2c_command("slow_bit2", 3'd1, 32'h00000000, 3'd2);
+            i2c_camera = 1'b0;
+            i2c_fast = 1'b1;
+
+            // Repeated START on a bus held low: for three pulses, then for
+            // good, then the read once the bench lets go
+            i2c_case = 1;
+            i2c0.go_idle;
+            fork
+                i2c_hold_pointer_ack(3);
+            join_none
+            i2c_command("rstart_short", 3'd1, 32'h00000040, 3'd2);
+            i2c_case = 2;
+            i2c0.go_idle;
+            fork
+                i2c_hold_pointer_ack(0);
+            join_none
+            i2c_command("rstart_held", 3'd1, 32'h00000040, 3'd2);
+            i2c_case = 3;
+            i2c0.stuck = 1'b0;
+            #10000;
+            i2c_command("after_held", 3'd1, 32'h00000040, 3'd2);
             $display("MARK i2c_cases at %0t", $time);
+            i2c_cases_done = 1'b1;
         end
     end
+
+    // Between I2C commands the bus is free: from the end of a command (the
+    // master's done, one quarter after its STOP) until the next command
+    // starts, SCL and SDA of both cameras stay high. A line that is low when
+    // the window opens counts once, as does every fall in it, and SDA that a
+    // slave holds with stuck is counted apart. Each command also logs the START and STOP
+    // conditions on its bus, its SCL pulses, those with stuck set, and the
+    // time from its last STOP to its end.
+    integer i2c_running = -1;
+    reg     i2c_running_camera = 1'b0;
+    string  i2c_conditions = "";
+    integer i2c_pulses = 0;
+    integer i2c_held = 0;
+    real    i2c_stop_at = -1.0;
+    integer idle_tag = -1;
+    real    idle_from = 0.0;
+    integer idle_low [0:3];
+    integer idle_line;
+    integer idle_excused = 0;
+
+    task idle_close;
+        begin
+            if (idle_tag >= 0)
+                $display("I2CIDLE %0d %0.3f %0.3f scl0 %0d sda0 %0d scl1 %0d sda1 %0d excused %0d", idle_tag,
+                         idle_from, $realtime, idle_low[0], idle_low[1], idle_low[2], idle_low[3], idle_excused);
+            idle_tag = -1;
+        end
+    endtask
+
+    // Lines 0 to 3: SCL and SDA of camera 0, then of camera 1
+    task idle_mark;
+        input integer line;
+        begin
+            if (line == 1 && i2c0.stuck || line == 3 && i2c1.stuck)
+                idle_excused = idle_excused + 1;
+            else
+                idle_low[line] = idle_low[line] + 1;
+        end
+    endtask
+
+    always @(posedge dut.clk_core) begin
+        if (dut.usb.i2c_start != 2'b00) begin
+            idle_close;
+            i2c_running = dut.usb.commands.start_word[10:0];
+            i2c_running_camera = dut.usb.i2c_start[1];
+            i2c_conditions = "";
+            i2c_pulses = 0;
+            i2c_held = 0;
+            i2c_stop_at = -1.0;
+        end
+        if (dut.usb.i2c_done != 2'b00 && i2c_running >= 0) begin
+            $display("I2CSEQ %0d %0d conditions %0s pulses %0d held %0d stop_ns %0.1f", i2c_running,
+                     i2c_running_camera, i2c_conditions == "" ? "-" : i2c_conditions, i2c_pulses, i2c_held,
+                     i2c_stop_at < 0.0 ? -1.0 : $realtime - i2c_stop_at);
+            idle_tag = i2c_running;
+            idle_from = $realtime;
+            for (idle_line = 0; idle_line < 4; idle_line = idle_line + 1)
+                idle_low[idle_line] = 0;
+            idle_excused = 0;
+            if (cam0_scl !== 1'b1) idle_mark(0);
+            if (cam0_sda !== 1'b1) idle_mark(1);
+            if (cam1_scl !== 1'b1) idle_mark(2);
+            if (cam1_sda !== 1'b1) idle_mark(3);
+            i2c_running = -1;
+        end
+    end
+
+    always @(negedge cam0_scl) if (idle_tag >= 0) idle_mark(0);
+    always @(negedge cam0_sda) if (idle_tag >= 0) idle_mark(1);
+    always @(negedge cam1_scl) if (idle_tag >= 0) idle_mark(2);
+    always @(negedge cam1_sda) if (idle_tag >= 0) idle_mark(3);
+
+    task bus_condition;
+        input camera;
+        input stop;
+        begin
+            if (i2c_running >= 0 && i2c_running_camera == camera) begin
+                i2c_conditions = {i2c_conditions, stop ? "P" : "S"};
+                i2c_stop_at = stop ? $realtime : -1.0;
+            end
+        end
+    endtask
+
+    task bus_pulse;
+        input camera;
+        begin
+            if (i2c_running >= 0 && i2c_running_camera == camera) begin
+                i2c_pulses = i2c_pulses + 1;
+                if (camera ? i2c1.stuck : i2c0.stuck)
+                    i2c_held = i2c_held + 1;
+            end
+        end
+    endtask
+
+    always @(negedge cam0_sda) if (cam0_scl === 1'b1) bus_condition(1'b0, 1'b0);
+    always @(posedge cam0_sda) if (cam0_scl === 1'b1) bus_condition(1'b0, 1'b1);
+    always @(negedge cam1_sda) if (cam1_scl === 1'b1) bus_condition(1'b1, 1'b0);
+    always @(posedge cam1_sda) if (cam1_scl === 1'b1) bus_condition(1'b1, 1'b1);
+    always @(posedge cam0_scl) bus_pulse(1'b0);
+    always @(posedge cam1_scl) bus_pulse(1'b1);
 
     // APB at the subsystem boundary, against the phase of the register
     // clock: psel, penable and, within a transfer, paddr, pwrite and pwdata
@@ -1544,7 +1739,13 @@ module usb_top_tb;
                 waited = waited + 1;
             end
         end
-        #1500000;
+        // The I2C run reads its registers once its cases are over, well
+        // before the first frame that it takes could give a list
+        if (scenario == "i2c_reset_cut") begin
+            wait (i2c_cases_done);
+            #100000;
+        end else
+            #1500000;
         host_read(1'b0, 12'h100);
         host_read(1'b0, 12'h180);
         host_read(1'b0, 12'h114);
@@ -1557,6 +1758,7 @@ module usb_top_tb;
         host_read(1'b1, 12'h030);
         #500000;
         $display("MARK error_bursts_end %0d", error_bursts());
+        idle_close;
         $display("STAT lists %0d %0d sof %0d %0d", list_total[0], list_total[1], sof_count[0], sof_count[1]);
         $display("STAT host words %0d written %0d bridge packets %0d zero-length %0d bridge errors %0d",
                  usb_board.fx2.rx_count, written, usb_board.fx2.packets, usb_board.fx2.zero_packets, usb_board.fx2.errors);

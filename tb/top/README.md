@@ -242,7 +242,7 @@ the lost list, a track not marked lost and too few tracks at the loss.
 | `tb/top/run_full_top [FRAMES]` | the whole prototype at 1280 x 720 read through USB (below) |
 | `tb/top/run_full_loss [FRAMES]` | the top-level faults `lock` and `pclk` at 1280 x 720 with both cameras near the budget of 1,126 tracks, side by side (above) |
 | `tb/top/run_full_tail [FRAMES [BLANKING ...]]` | the USB bench at 1280 x 720 on the images of `full_tail`, once for each vertical blanking in lines (30, 9 and 0 by default, three at a time), which the deserializer models take as `+vblank_lines=<n>`. Each run is checked as in `run_full_top` and reports its tail, the margins of keys 84 and 4, the `BAND_OVERWRITE` records, `OVERWRITES` and `OVERRUNS`, and fails if any of them is not zero (runs/tail_blanking). The receiver finds the first active line 25 lines after VS, so below 25 lines the bench is built with a copy of `trk_camrx` whose `V_START` equals the blanking |
-| `tb/top/coverage` | line coverage of the RTL from every subsystem scenario, both 720p scenarios, the eight top-level faults and the seven USB scenarios, 25 Verilator runs merged (runs/coverage) |
+| `tb/top/coverage` | line coverage of the RTL from every subsystem scenario, the four 720p scenarios, the eight top-level faults and nine USB scenarios (those of `tb/top/run_usb` but `ifclk_hold`, `corner_early` and `corner_late`), 44 Verilator runs merged (runs/coverage) |
 | `tb/top/netlist_smoke` | gate-level `synth_ecp5` netlist of `trk_top` at 96 lines with the ECP5 cell models (yosys's where they simulate, `netlist_cells.v` for the block RAM, multiplier, delay and I/O cells), in the top-level bench (fault `none`, 4 frames), and a run that must fail on one inverted LUT |
 | `tb/top/run_release` | coverage (90 % of RTL lines needed), netlist smoke test and four-state run, after the CI set |
 | `tb/top/xcheck` | four-state Icarus run of 20,000 cycles with camera 0 streaming, no unknown control output or valid payload after reset |
@@ -284,10 +284,10 @@ runs the scenarios side by side.
 | `ifclk_hold` | 7 | the same with a PLL that keeps LOCK high and CLKOS running; the IFCLK watch resets the USB side within 7 `clk_usb` edges, nothing reaches the bridge until IFCLK has run 2048 edges again |
 | `preview` | 7 | level-1 preview of camera 0 with both cameras' lists; a host stall cuts frame 2 short; every pixel of every complete preview frame equals the model's level 1 |
 | `preview_loss` | 7 | the same stall, and camera 0's link lost in frame 3; the loss ends the preview in progress with status 1 |
-| `commands` | 5 | register writes and read-backs, reset values, unmapped addresses and a bad opcode, `MEM_STATUS`; I2C on both cameras (write, read, wrong-address NACK, a slave that stretches SCL); two trace windows, by masked compare and by `trig_in`, every entry compared with the bus the bench sampled |
+| `commands` | 5 | register writes and read-backs, reset values, unmapped addresses and a bad opcode, `MEM_STATUS`; I2C on both cameras (write, read, wrong-address NACK, a slave that stretches SCL) with the bus free between commands; two trace windows, by masked compare and by `trig_in`, every entry compared with the bus the bench sampled |
 | `corner_early`, `corner_late` | 5 | `commands` with every assumed pin, trace, PLL and bridge delay of the USB pin budget at its early or late end |
 | `latency_not_found` | 3 | SDRAM DQ5 reads low (`+sdram_stuck_dq=5`), so the read latency is never found; `MEM_STATUS` read through USB before and after the failure, SLVERR with the full beat count on every request, NOP and DQ undriven at the SDRAM after the failure, the memory error in `IRQ_STATUS`, no list at the host |
-| `i2c_reset_cut` | 0 | four board resets, each cutting a fast-mode I2C read of camera 0 while its slave drives a 0 (bit 2 or bit 0 of the first data byte), then a read or a write; a slave that holds SDA low, then a read-back of both writes once it lets go (below) |
+| `i2c_reset_cut` | 0 | four board resets, each cutting a fast-mode I2C read of camera 0 while its slave drives a 0 (bit 2 or bit 0 of the first data byte), then a read or a write; a slave that holds SDA low, then a read-back of both writes once it lets go; a fifth reset cutting a standard-mode read of camera 1; a repeated START on a bus held low for three pulses and for good (below) |
 
 In `latency_not_found` the host must read `MEM_STATUS` as 0 at 100 us and
 with bit 1 set, bit 0 clear and an error count between the bench's counts
@@ -302,7 +302,7 @@ measurement has failed, because a frame's first active line follows its VS
 by 25 lines (0.55 ms), so this run sees only new requests. The memory unit
 bench's `latency_not_found` covers a request that waits for the measurement.
 
-In `i2c_reset_cut` every register of camera 0's slave is 0, and `rst_btn_n`
+In `i2c_reset_cut` every register of both slaves is 0, and `rst_btn_n`
 is held low for 2 us while the slave drives its bit with SCL low, so the
 slave still holds SDA low after the reset. The next command is sent after the
 link packet that follows the reset. It must get status 0 and the right data,
@@ -319,6 +319,38 @@ whether SDA was free or not. After that cut it got status 0 for a read with
 0xff07 and for a write that never reached the slave, and after the cut in
 bit 2 it got status 1. It also gave status 0 on the held bus after 48 pulses.
 
+The fifth cut comes in bit 2 of a read on camera 1 in standard mode, whose
+slave stretches SCL for 3 us after every acknowledge, and a read follows it.
+The run then writes the pointer 0x40 and reads two bytes on camera 0 three
+times. In the first command the slave holds SDA low from the falling edge
+that ends its acknowledge of the pointer byte, where the repeated START
+begins, and lets go after three SCL pulses. The command must give status 0
+and 0x3ca5, with two address matches and the bus conditions `SSPSP`: the
+first START, the START made once SDA is free, a STOP, the fresh START and
+the final STOP. In the second a dead device holds SDA from the same point
+until the response, and the command must end with status 1 after one to nine
+pulses with SDA held and without a second address. The third reads the same
+bytes once the bench has let go. The bench logs every command's START and
+STOP conditions at the pins and its SCL pulses, those with SDA held among
+them (`I2CSEQ`). The previous `trk_i2c` gave status 1 and the conditions `SP`
+in the first and status 0 after 29 held pulses in the second.
+
+In `commands`, its two corners and `i2c_reset_cut` the bench also checks the
+bus between I2C commands. From the end of every command that runs a transfer
+(the master's `done`) until the decoder starts the next I2C command, SCL and
+SDA of both cameras must stay high. A line that is low when this window opens
+or falls in it fails the command that ended, by tag and name. The window
+opens one quarter after the command's last STOP (USB bridge document,
+section "I2C bus timing"), and a command whose end comes more than one
+quarter and 0.1 us after that STOP fails too. A command that gives up on a
+bus held low makes no STOP and is judged from its end. SDA held low through
+a slave's `stuck` is reported apart. Every command that should run a
+transfer needs exactly one `I2CIDLE` and one `I2CSEQ` line. The back-to-back
+commands of `commands` leave windows of 0.3 us, which still catch a master
+that keeps SCL low after its STOP, because such a line is low when the
+window opens. The `trk_i2c` of commit f2de7c6 pulled SCL low at the end of
+every STOP and fails every command of both scenarios here.
+
 The bridge model sits behind its traces (`tb/models/fx2_board.v`), which
 checks setup and hold at the bridge and at our input registers on every edge,
 and that `FIFOADR1` is stable for two edges before any strobe; short runs put
@@ -331,10 +363,14 @@ latency from a frame's last active line to the last word of its list at the USB
 pins. Each run shows the checker failing on a corrupted expected list, a list
 packet cut short, a 0.05 ms latency limit, a corrupted preview pixel, register
 value, I2C byte and trace entry, the APB rule on the opposite phase, the
-memory failure check of `latency_not_found` on the log of `lists`, and the
+memory failure check of `latency_not_found` on the log of `lists`, the
 bus-clear check on copies of the `i2c_reset_cut` log without its `I2CBUS`
 lines, with SDA free after the first cut and with no address match in the
-first read.
+first read, the repeated START check on copies without the `I2CSEQ` lines and
+with no STOP before the fresh START, and the idle-bus check on copies of the
+`commands` log without the `I2CIDLE` lines and with SCL low after the first
+command, and of the `i2c_reset_cut` log with a command that ends 1.4 us after
+its STOP.
 
 `tb/top/run_full_top` runs the same bench at 1280 x 720 with the images of
 `full720`: at least six frames on both cameras at 720p60 line timing with

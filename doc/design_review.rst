@@ -781,3 +781,70 @@ the frame schedule after a full tail.
      - ``tb/top/run_full_tail``: both lists of the full-tail case reach
        the USB pins at most 1.670 ms after the last active line, at no
        blanking, and 1.64 ms at 30 lines, against 3 ms.
+
+I2C bus and USB output slew
+---------------------------
+
+Two defects were found in the prototype after the 1,126-track runs, one in
+the I2C master and one in the pin list. Their tests found a third, and the
+new placement a fourth, in the floorplan script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A board reset that cuts an I2C read leaves the slave holding SDA low
+       in the middle of its byte. ``trk_i2c`` made its START without
+       looking at SDA, so the next command's START was no START, the slave
+       clocked out the rest of its old byte and the master reported status 0
+       for a transfer that the slave never took: junk read data, or a
+       deserializer setup write lost.
+     - high
+     - A START or repeated START is made only with SDA seen high. While SDA
+       is held the master clocks SCL, one pulse a START symbol, then makes
+       START, STOP and a fresh START. SDA still low after nine pulses ends
+       the command with status 1 (USB bridge document, "Host commands").
+     - Top-level USB bench ``i2c_reset_cut``: cuts in bit 2 and bit 0 of a
+       data byte followed by a read and by a write, a standard-mode cut on
+       camera 1, a slave that holds SDA for good, and SDA held at the
+       repeated START for three pulses and for good. Fails on the RTL
+       before commit f2de7c6.
+   * - B2
+     - ``trk_i2c`` pulled SCL low again in the quarter after its STOP and
+       held it there until the next command, so the bus was never free
+       between commands.
+     - medium
+     - The quarter that ends a command leaves SCL released.
+     - ``commands`` and ``i2c_reset_cut``: SCL and SDA of both cameras
+       high from the end of each command to the next. Fails on every I2C
+       command with the RTL of f2de7c6.
+   * - B3
+     - The USB outputs had no ``SLEWRATE`` in the pin list and were slow in
+       the bitstream, the device's default, while the USB output budget
+       takes the fast-slew delay. ``FIFOADR1`` has 0.16 ns of setup on that
+       figure. The pin check read bank, function and I/O standard only.
+     - high
+     - ``SLEWRATE=FAST`` on every USB output and bidirectional pin, with
+       the board rule in the pin and bank plan (section "Drive and slew").
+       ``flow/pins.py`` fails an output whose slew, named or by default,
+       differs from its group's budget.
+     - ``tests/cases/pins/run`` in CI. On the previous pin list the check
+       reports all 21 USB outputs.
+   * - B4
+     - After the I2C change, ``flow/floorplan.py`` found no legal slice
+       within 12 tiles of the SDRAM pads for one write register on seeds
+       1, 101 and 202 and stopped the run. Every flip-flop of a tile shares
+       one clock and one set/reset net, and no tile near the pads was left
+       free of other nets.
+     - high
+     - The register takes the nearest tile whose other flip-flops can move
+       out, and they move to the nearest slice that their own nets allow
+       (floorplan document, section "SDRAM write registers").
+     - ``make seeds`` on all four seeds, with ``flow/io_route_check.py``
+       on every routed run.

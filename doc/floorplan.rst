@@ -309,8 +309,10 @@ of seeds 1, 101 and 202 had none for one register each
 script stopped the run. A register that finds no free slice now takes the
 nearest tile whose other flip-flops can be moved out, fewest first. Each of
 them goes, with the LUT on its DI input, to the nearest slice that its own
-nets allow. On the saved placements of seeds 1 and 202 one flip-flop and
-its LUT were moved aside for each register, by 3 and 4 tiles.
+nets allow. In the four seeds of the layout of commit 9985b87 one
+flip-flop and its LUT were moved aside on each of seeds 1, 101 and 202, by
+1 to 4 tiles, and none on seed 303. Every seed then met every clock and
+every I/O route (run record of that layout).
 
 A region of five by five tiles beside each pad was tried first. With these
 regions the static placer did not finish its final legalisation on the

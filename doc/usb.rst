@@ -491,7 +491,9 @@ changes 2.0 to 11.0 ns after the ``IFCLK`` edge, and it reaches the register
 2.0 - c.
 
 Outputs. The bridge sees its own clock edge t before we do, and an output
-launched at c reaches it t + c + (1.5 to 5.0) + t after that edge. Setup at
+launched at c reaches it t + c + (1.5 to 5.0) + t after that edge. The
+1.5 to 5.0 ns is the fast-slew figure, so every USB output carries
+``SLEWRATE=FAST`` (pin and bank plan, section "Drive and slew"). Setup at
 the bridge has 20.83 - 10.0 - (2.0 + c + 5.0) = 3.83 - c, and hold has
 0.6 + c + 1.5 = 2.1 + c, both at the ends of the trace range.
 ``FIFOADR1`` adds up to 2.5 ns of fabric route, so its setup has 1.33 - c.

@@ -103,7 +103,7 @@ nextpnr packing). The test command is `make test`. Other targets:
 
 | Command | What it does |
 |---|---|
-| `make test` | every runner of `flow/tests.list` and `tb/*/run` side by side (unit benches, the subsystem and top-level benches, the top-level USB bench, the hold check's own tests) and `python3 -m pytest -q tests/model` |
+| `make test` | every runner of `flow/tests.list` and `tb/*/run` side by side (unit benches, the subsystem and top-level benches, the top-level USB bench, the hold, I/O route and pin checks' own tests) and `python3 -m pytest -q tests/model` |
 | `make mutation` | clock targets of the LPF and the planted faults of `tests/mutations.csv` |
 | `make pnr` | full place and route on the committed seed, timing check, placement picture |
 | `make seeds` | the committed seed and three others side by side |
@@ -123,6 +123,84 @@ model`. `.ci/run` installs numpy and
 pytest where they are missing; `make results` installs nothing, and a run
 without one of these tools fails at the step that needs it. `build/` holds
 every output and is never committed.
+
+## Layout at commit 9985b87: I2C bus clear and USB output slew
+
+After the 1,126-track runs two defects changed the RTL and the pin
+constraints of the placed design, so the prototype was placed and routed
+again and the release's sign-off checks were repeated on the new layout.
+The figures of this section come from `runs/layout_9985b87`: RTL of commit
+ca915d0, pin list of f2de7c6, floorplan script of 9985b87, benches of
+6045f76. The layout is a full place and route from the netlist, and the
+project holds no ECO script or patch.
+
+What changed:
+
+- **I2C START on a held bus** (USB bridge document, "Host commands";
+  design review, row B1): after a board reset that cut a read, the slave
+  could still hold SDA low, and the next command reported status 0 for a
+  transfer the slave never took. The master now makes a START only with
+  SDA seen high, clears a held bus with up to nine SCL pulses followed by
+  START, STOP and a fresh START, and ends with status 1 if SDA stays low.
+  The same holds for the repeated START.
+- **I2C bus released between commands** (row B2): the master held SCL low
+  from the end of one command to the start of the next, found by the new
+  test. The bus is now free between commands.
+- **USB output slew** (pin and bank plan, "Drive and slew"; row B3): the USB
+  outputs were slow slew in the bitstream while their budget takes the
+  fast-slew delay. They now carry `SLEWRATE=FAST`, and `flow/pins.py`
+  fails any output whose slew differs from its budget's (21 failures on the
+  previous pin list).
+- **Floorplan** (floorplan document, "SDRAM write registers"; row B4): the
+  new placement left no legal tile near the SDRAM pads for one write
+  register on three seeds, so the register move now clears the nearest
+  tile of flip-flops on other nets.
+
+### Met on this layout
+
+- **CI** (6045f76): `.ci/run` from a clean clone with an empty HOME and a
+  bare PATH passes in 485 s: lint, fourteen test runners (with the
+  top-level USB bench's `i2c_reset_cut` and the pin check's own test),
+  three planted faults caught, synthesis and packing.
+- **I2C**: `i2c_reset_cut` passes (cuts in bit 2 and bit 0 followed by a
+  read and a write, a standard-mode cut on camera 1, SDA held for good and
+  at the repeated START, the bus released after every command); its cases
+  fail on the master before f2de7c6 and its idle check on that of f2de7c6.
+- **Place and route** (`make seeds`): the committed seed and seeds 101,
+  202 and 303 meet every clock, setup and hold (`clk_core` 59.26 to 62.80
+  MHz against 50, `clk_sdram` 102.72 to 118.33 against 100, `clk_usb`
+  60.77 to 76.09 against 48, the cameras' PCLK 155.6 or more against 75),
+  hold at least 0.263 ns on the global clocks and 0.217 ns on the IFCLK
+  watch's toggle, every crossing within its bound (at most 6.28 ns against
+  10), the SDRAM write routes at most 2.009 ns against 3.0 and the
+  `FIFOADR1` route 1.106 to 1.198 ns against 2.5 (known issue 23). The
+  committed seed takes 68,826 of 83,640 logic cells, 207 of 208 block RAMs
+  and 61 multipliers.
+- **Bitstream**: `make bit` packs the committed seed (1,818,895 bytes);
+  its configuration sets fast slew on the 50 SDRAM and 21 USB pins and
+  writes no other slew.
+- **Line coverage** (`tb/top/coverage`, 6045f76): 96.7 % of 4,909 lines
+  over 44 runs, now with `latency_not_found` and `i2c_reset_cut`; `trk_i2c`
+  95.1 %. The uncovered lines were not grouped by cause again.
+- **Out of context**: `trk_usb`, the only unit that contains `trk_i2c`,
+  meets 112.73 and 157.55 MHz against 67 and 64.
+
+### Open
+
+- `clk_sdram` keeps only 0.27 ns on seed 202 (known issue 28).
+- Pin timing rests on assumed figures, and the fast USB edges on the
+  board have not been simulated (known issues 6 and 26).
+- The area estimate of 48,200 LUTs (known issue 2) and the full block RAM
+  (known issue 24).
+- Release 1.1 has not been made.
+
+### Not repeated on this layout
+
+`make full`, the other out-of-context units, the model's accuracy, the
+Murphi model, the netlist smoke test and the four-state run. Their figures
+stand from commit 83356ee (section below) and release 1.0; the netlist
+smoke test and the full-length prototype run include the changed I2C
+master and have not run on it.
 
 ## Since release 1.0: the 1,126-track budget
 
@@ -202,9 +280,8 @@ Run record `runs/tracks1126_83356ee` unless a line names another.
 
 ### Open
 
-- `make seeds` fails on the `FIFOADR1` route (known issue 23). The fix
-  that moves its register beside the pad is in `flow/floorplan.py`; see
-  known issue 23 for how far it has been run.
+- `make seeds` failed on the `FIFOADR1` route at 83356ee (known issue 23);
+  the layout of 9985b87 above meets it on all four seeds.
 - Release 1.1: the seed sweep, hold, out-of-context timing, floorplan
   document, coverage grouped by cause, netlist smoke test and four-state run
   at one commit with 1,126 tracks.
@@ -378,7 +455,8 @@ release, each with the commit it ran on.
    budget takes at 2.5 ns. `flow/io_route_check.py` now reads it from the
    routed design and fails above 2.5 ns: 1.11 to 1.40 ns on the four routed
    designs of release 1.0 (RTL of 66dfea9), so the margin there is larger.
-   How soon an ECP5 PLL drops its lock after its reference stops is not
+   The USB outputs now have the fast slew that this budget assumes (known
+   issue 26). How soon an ECP5 PLL drops its lock after its reference stops is not
    known; the IFCLK watch resets the USB side seven `clk_usb` cycles after
    the last IFCLK edge either way, and in those cycles the sequencer can
    read up to two frozen host words, which the crossing's reset drops in the
@@ -437,8 +515,10 @@ release, each with the commit it ran on.
     by 4.5 to 7 MHz on the two seeds compared at 2d87ea6, at the cost of
     `clk_capture` (about 200 MHz, still far above 100) and 30 to 64 % more
     routing time. Small regions beside the SDRAM pads stalled the static
-    placer's final legalisation for reasons not found, so those registers
-    are moved after placement instead.
+    placer's final legalisation, most likely because every flip-flop of a
+    logic tile must share one clock and one set/reset net and few tiles
+    there are free of the camera logic's nets, so those registers are moved
+    after placement instead (known issue 27).
 17. **SDRAM latency measurement failure** raises `init_failed`, shown in the
     shell register `MEM_STATUS`. The top-level USB run `latency_not_found`
     (a data bit stuck low in the SDRAM model) reads `MEM_STATUS` through USB
@@ -485,13 +565,53 @@ release, each with the commit it ran on.
     four passes over the cells, 6,573 cycles (0.13 ms) at most in the table
     testbench against 0.16 ms in the latency budget. Both cameras writing
     their `NEW` records at once was not measured.
-23. **`FIFOADR1` route**: at commit 83356ee the register of `FIFOADR1` was
-    placed 40 tiles or more from its pad on every seed, 2.87 to 3.28 ns
-    against the 2.5 ns that the USB pin budget assumes, which would miss
-    the single-cycle setup at the bridge at the far end of the assumed
-    ranges (`runs/tracks1126_83356ee`). `flow/floorplan.py` now moves it
-    beside its pad after placement, like the SDRAM write registers. That
-    run of the committed seed had not finished when this was written.
+23. **`FIFOADR1` route** (resolved): at commit 83356ee the register of
+    `FIFOADR1` was placed 40 tiles or more from its pad on every seed,
+    2.87 to 3.28 ns against the 2.5 ns that the USB pin budget assumes,
+    which would miss the single-cycle setup at the bridge at the far end of
+    the assumed ranges (`runs/tracks1126_83356ee`). `flow/floorplan.py`
+    now moves it beside its pad after placement, like the SDRAM write
+    registers, and on the layout of 9985b87 it routes in 1.106 to 1.198 ns
+    on all four seeds (`runs/layout_9985b87`).
 24. **Block RAM full**: the design places 207 of the device's 208 block
     RAMs. No unit can gain a block RAM without another giving one back, and
-    routing took 59 to 72 minutes a seed against 27 to 44 at release 1.0.
+    routing took 59 to 72 minutes a seed at 83356ee (28 to 46 minutes on
+    the layout of 9985b87 with less else running) against 27 to 44 at
+    release 1.0.
+25. **I2C after a reset that cut a read** (resolved): a slave cut in the
+    middle of a byte kept SDA low, and the next command's START was no
+    START, so it reported status 0 for a transfer that the slave never took
+    (junk read data, or a setup write lost). The master now makes a START
+    only on a free bus, clears a held bus with up to nine SCL pulses, and
+    ends the command with status 1 if SDA stays low (design review, row
+    B1). Its test found that the master also held SCL low between commands,
+    now released (row B2). The top-level USB bench `i2c_reset_cut` covers
+    cuts while SCL is low in fast and standard mode, holds at the START and
+    at the repeated START, and a slave that never lets go. It does not cut
+    a transfer while SCL is high or during an acknowledge, nor a selected
+    slave that takes the nine pulses as a data byte, and it makes the slave
+    model idle between its cases, which a real slave would not do. Its
+    idle-bus check starts at the master's end of command, a quarter after
+    the STOP, so a pulse within that quarter is not seen, and the bus-free
+    time from a STOP to the next START is not measured.
+26. **USB output slew** (resolved in the pin list): the USB outputs were
+    slow slew in the bitstream while their budget takes the fast-slew
+    delay (row B3). They now carry `SLEWRATE=FAST`, and `flow/pins.py`
+    fails any output whose slew differs from its budget's. Fast edges on
+    the bridge bus need the board rule of the pin and bank plan (section
+    "Drive and slew"): 50 ohm point-to-point traces with a series resistor
+    footprint at the FPGA, whose value and the overshoot at the bridge have
+    not been simulated with the parts' IBIS models, nor has the
+    simultaneous switching of the USB and SDRAM lines in banks 2, 3 and 8.
+27. **Register moves that clear a tile**: when no tile within 12 tiles of
+    the SDRAM pads is free of other clock and set/reset nets,
+    `flow/floorplan.py` moves the flip-flops of the nearest such tile aside
+    (row B4). The moved cells belong to other units and are timed only by
+    the full run's timing check, so a seed can lose a little slack on them.
+28. **`clk_sdram` margin**: on the layout of 9985b87 seed 202 meets
+    `clk_sdram` by 0.27 ns (102.72 MHz) and seed 303 by 0.76 ns, where the
+    four seeds of 83356ee gave 114 to 117 MHz. The critical path runs from
+    the SDRAM controller's initialisation state through ten LUT levels to
+    the enable of the address registers, spread over 35 rows beside the
+    pads (`runs/layout_9985b87`). It is met on every seed, but a small
+    change elsewhere can push it either way.

@@ -504,7 +504,8 @@ The figure is the clock-to-Q and route of its fabric register, which
 placer had put it near the pad by chance. With the 1,126-track design it
 sat 40 tiles or more away and took 2.87 to 3.28 ns, so ``flow/floorplan.py``
 now moves it beside its pad after placement, with the SDRAM write
-registers (floorplan document). It changes three cycles before the first
+registers (floorplan document). There it routes in 1.106 to 1.198 ns on
+the four seeds of the layout of commit 9985b87, which leaves 2.63 - c. It changes three cycles before the first
 strobe that uses it, though, which is why it and not a strobe takes that
 pin.
 

@@ -367,7 +367,10 @@ release, each with the commit it ran on.
   controller note); USB inputs 6.79 / 0.83 ns, outputs 2.66 / 0.56 ns and
   `FIFOADR1` 0.16 ns over traces of 0.3 to 1.0 ns (USB bridge note, design
   review rows U1-U5), each margin reproduced by the top-level USB bench at the
-  ends of the ranges; I2C within the bus specification's limits.
+  ends of the ranges; I2C within the bus specification's limits. The USB
+  output figures take fast slew, which the pin list of this release did not
+  set, so its bitstream drove the USB outputs at slow slew (known issue 26);
+  and its I2C master did not check for a held bus (known issue 25).
 - **Line coverage** (RTL of 66dfea9, `runs/release_1.0`): 95.9 % of the RTL's
   lines (4,561 of 4,756) from 27 Verilator runs, against 90 %, every run
   passing its own checks. The uncovered lines are listed with the kind of miss
@@ -454,9 +457,10 @@ release, each with the commit it ran on.
    0.16 ns of single-cycle setup on `FIFOADR1`, whose fabric route the
    budget takes at 2.5 ns. `flow/io_route_check.py` now reads it from the
    routed design and fails above 2.5 ns: 1.11 to 1.40 ns on the four routed
-   designs of release 1.0 (RTL of 66dfea9), so the margin there is larger.
-   The USB outputs now have the fast slew that this budget assumes (known
-   issue 26). How soon an ECP5 PLL drops its lock after its reference stops is not
+   designs of release 1.0 (RTL of 66dfea9) and 1.106 to 1.198 ns on those of
+   the layout of 9985b87, so the margin there is larger. The USB outputs
+   have had the fast slew that this budget assumes only since commit
+   f2de7c6 (known issue 26). How soon an ECP5 PLL drops its lock after its reference stops is not
    known; the IFCLK watch resets the USB side seven `clk_usb` cycles after
    the last IFCLK edge either way, and in those cycles the sequencer can
    read up to two frozen host words, which the crossing's reset drops in the

@@ -43,6 +43,7 @@ pnr: synth
 	python3 flow/timing_check.py $(OUT)/pnr/report.json $(OUT)/pnr/nextpnr.log constraints/trk_top.lpf
 	python3 flow/hold_check.py $(OUT)/pnr/routed.sdf $(OUT)/pnr/routed.json constraints/trk_top.lpf
 	python3 flow/io_route_check.py $(OUT)/pnr/routed.sdf $(OUT)/pnr/routed.json
+	python3 flow/slew_check.py $(OUT)/pnr/trk_top.config
 	python3 flow/place_png.py $(OUT)/pnr/routed.json $(OUT)/pnr/placement.png
 
 seeds: synth

@@ -106,8 +106,13 @@ block RAM sites.
 Every clock has a ``FREQUENCY`` line in the LPF. The pin lines and the
 frequency lines are written by ``flow/pins.py`` from ``flow/pins.csv`` (pin
 and bank plan), which also fails an output whose slew differs from the one
-its budget assumes. ``tests/cases/pins/run`` is its self-test in CI: the
-committed list passes and five lists with one wrong slew fail.
+its budget assumes. After routing, ``make pnr`` and every seed of ``make
+seeds`` run ``flow/slew_check.py OUT/trk_top.config``, which reads each
+output's slew from the routed configuration (the PIC tile that holds its
+slew bit must also set the PIO up, or the check fails) and compares it with
+the same budgets. ``tests/cases/pins/run`` is the self-test of both in CI:
+the committed list and a configuration excerpt pass, and five lists and
+four excerpts with one wrong or unreadable slew fail.
 
 ============= ========= ============================================
 Clock         MHz       Source

@@ -78,6 +78,15 @@ def load_iodb(path):
     return pins
 
 
+def load_iodb_sites(path):
+    """Column, row and PIO letter of every package pin."""
+    with open(path) as handle:
+        database = json.load(handle)
+    if PACKAGE not in database.get("packages", {}):
+        raise PinError(f"{path}: no package {PACKAGE}")
+    return database["packages"][PACKAGE]
+
+
 def load_list(path):
     rows = []
     with open(path, newline="") as handle:

@@ -31,8 +31,10 @@ for seed in $committed $others; do
         > "$dir.hold" 2>&1 || hold=FAIL
     io=PASS
     python3 flow/io_route_check.py "$dir/routed.sdf" "$dir/routed.json" > "$dir.io_route" 2>&1 || io=FAIL
+    slew=PASS
+    python3 flow/slew_check.py "$dir/trk_top.config" > "$dir.slew" 2>&1 || slew=FAIL
     verdict=FAIL
-    if [ $timing = PASS ] && [ $hold = PASS ] && [ $io = PASS ]; then
+    if [ $timing = PASS ] && [ $hold = PASS ] && [ $io = PASS ] && [ $slew = PASS ]; then
         verdict=PASS
         if [ "$seed" = "$committed" ]; then committed_ok=1; else others_ok=$((others_ok + 1)); fi
     fi
@@ -43,7 +45,10 @@ for seed in $committed $others; do
 
     # Fabric output registers, worst route and verdict
     grep -E ' pad inputs?; |^FAIL |^io route: ' "$dir.io_route" | sed 's/^/    /'
-    echo "seed $seed: $verdict (setup $timing, hold $hold, io route $io)"
+
+    # Output slew in the configuration
+    grep -E '^FAIL |^slew: ' "$dir.slew" | sed 's/^/    /'
+    echo "seed $seed: $verdict (setup $timing, hold $hold, io route $io, slew $slew)"
 done
 
 echo "seeds: committed seed $committed $([ $committed_ok = 1 ] && echo meets || echo misses) timing, $others_ok of 3 others meet it"

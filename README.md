@@ -176,9 +176,12 @@ What changed:
   `FIFOADR1` route 1.106 to 1.198 ns against 2.5 (known issue 23). The
   committed seed takes 68,826 of 83,640 logic cells, 207 of 208 block RAMs
   and 61 multipliers.
-- **Bitstream**: `make bit` packs the committed seed (1,818,895 bytes);
-  its configuration sets fast slew on the 50 SDRAM and 21 USB pins and
-  writes no other slew.
+- **Bitstream**: `make bit` packs the committed seed (1,818,895 bytes).
+  `flow/slew_check.py`, which `make pnr` and `make seeds` now run after
+  routing, reads the slew of all 82 outputs from the routed configurations
+  of the four seeds: fast on the 50 SDRAM and 21 USB outputs and slow on
+  the rest, as their budgets assume (run by hand on these runs, which
+  predate the check; it fails on a copy with the USB slew bits taken out).
 - **Line coverage** (`tb/top/coverage`, 6045f76): 96.7 % of 4,909 lines
   over 44 runs, now with `latency_not_found` and `i2c_reset_cut`; `trk_i2c`
   95.1 %. The uncovered lines were not grouped by cause again.
@@ -601,7 +604,8 @@ release, each with the commit it ran on.
 26. **USB output slew** (resolved in the pin list): the USB outputs were
     slow slew in the bitstream while their budget takes the fast-slew
     delay (row B3). They now carry `SLEWRATE=FAST`, and `flow/pins.py`
-    fails any output whose slew differs from its budget's. Fast edges on
+    fails any output whose slew differs from its budget's, as
+    `flow/slew_check.py` does in every routed configuration. Fast edges on
     the bridge bus need the board rule of the pin and bank plan (section
     "Drive and slew"): 50 ohm point-to-point traces with a series resistor
     footprint at the FPGA, whose value and the overshoot at the bridge have

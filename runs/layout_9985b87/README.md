@@ -29,6 +29,23 @@ none has any other slew setting written. The five bank 8 strobes were
 checked pad by pad: T3 (`FIFOADR1`, tile R95C18 PIOA), R1 and T1 (R95C4
 PIOA, R95C5 PIOB), U1 and V1 (R95C6 PIOA, R95C7 PIOB).
 
+`flow/slew_check.py`, added after these runs, reads each output's slew
+from the routed configuration. Run by hand on the configurations of all
+four seeds and of `make bit`, it passes on each:
+
+```
+board    SLOW  5 outputs
+camera0  SLOW  3 outputs
+camera1  SLOW  3 outputs
+sdram    FAST  50 outputs
+usb      FAST  21 outputs
+slew: PASS, 82 outputs as their budgets assume
+```
+
+On a copy of the committed seed's configuration with the 21 USB slew bits
+taken out, as the previous LPF left them, it fails with `usb SLOW 21
+outputs` and 21 errors.
+
 ## I2C after a reset that cut a read
 
 The top-level USB bench's `i2c_reset_cut` run against three versions of

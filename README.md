@@ -158,10 +158,12 @@ What changed:
 
 ### Met on this layout
 
-- **CI** (6045f76): `.ci/run` from a clean clone with an empty HOME and a
-  bare PATH passes in 485 s: lint, fourteen test runners (with the
-  top-level USB bench's `i2c_reset_cut` and the pin check's own test),
-  three planted faults caught, synthesis and packing.
+- **CI**: `.ci/run` from a clean clone with an empty HOME and a bare PATH
+  passes at 6045f76 in 485 s, at 97d5e3b in 450 s and at 6037f7f (the
+  slew check of the configuration) in 590 s beside the release checks:
+  lint, fourteen test runners (with the top-level USB bench's
+  `i2c_reset_cut` and the pin check's own test), three planted faults
+  caught, synthesis and packing.
 - **I2C**: `i2c_reset_cut` passes (cuts in bit 2 and bit 0 followed by a
   read and a write, a standard-mode cut on camera 1, SDA held for good and
   at the repeated START, the bus released after every command); its cases
@@ -182,9 +184,22 @@ What changed:
   of the four seeds: fast on the 50 SDRAM and 21 USB outputs and slow on
   the rest, as their budgets assume (run by hand on these runs, which
   predate the check; it fails on a copy with the USB slew bits taken out).
-- **Line coverage** (`tb/top/coverage`, 6045f76): 96.7 % of 4,909 lines
-  over 44 runs, now with `latency_not_found` and `i2c_reset_cut`; `trk_i2c`
-  95.1 %. The uncovered lines were not grouped by cause again.
+- **Release checks of the benches** (`tb/top/run_release` from a clean
+  clone of 6037f7f, 59 min): line coverage 96.7 % of 4,909 lines over 44
+  runs, now with `latency_not_found` and `i2c_reset_cut` (`trk_i2c` 95.1 %;
+  the uncovered lines were not grouped by cause again); the netlist smoke
+  test on the gate-level netlist with the new I2C master (44,836 LUT4, 207
+  DP16KD at 96 lines), four frames and 6 lists equal to the model, a
+  corrupted list and an inverted LUT both caught; the four-state run, no
+  unknown on 19,994 checked cycles.
+- **Full-length runs** (`make full` from a clean clone of 6037f7f, 44 min):
+  every subsystem scenario at 720p equal to the model, the top-level USB
+  bench, the whole prototype at 720p60 with the same figures as at 83356ee
+  (59.96 frames a second on both cameras, 193.0 MB/s of SDRAM, 15.16 MB/s
+  of USB, at most 1.684 ms to both lists at the USB pins), link loss by
+  LOCK and by PCLK (all 1,126 tracks `LINK_LOST` 94.0 and 95.3 us after the
+  fault) and the full-tail case at 30, 9 and 0 lines of blanking (lists at
+  the pins within 1.670 ms).
 - **Out of context**: `trk_usb`, the only unit that contains `trk_i2c`,
   meets 112.73 and 157.55 MHz against 67 and 64.
 
@@ -199,11 +214,10 @@ What changed:
 
 ### Not repeated on this layout
 
-`make full`, the other out-of-context units, the model's accuracy, the
-Murphi model, the netlist smoke test and the four-state run. Their figures
-stand from commit 83356ee (section below) and release 1.0; the netlist
-smoke test and the full-length prototype run include the changed I2C
-master and have not run on it.
+The out-of-context units other than `trk_usb`, none of which contains the
+I2C master, the model's accuracy and the Murphi model, which do not
+depend on the RTL. Their figures stand from commit 83356ee (section below)
+and release 1.0.
 
 ## Since release 1.0: the 1,126-track budget
 

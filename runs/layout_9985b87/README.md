@@ -138,15 +138,46 @@ four seeds gave 114 to 117 MHz.
 
 `placement.png` is the committed seed's placement.
 
+## Full-length runs and release checks of the benches
+
+From clean clones of 6037f7f, side by side on 2026-12-23 (load 2 to 24):
+
+`make full` (2,666 s): `full720`, `full_grid`, `full_stripes` and
+`full_tail` at 720p, 12 lists each equal to the model; the top-level USB
+bench; the whole prototype at 720p60 (`tb/top/run_full_top`, 655 s of
+simulation) with the figures of 83356ee unchanged:
+
+```
+| frames a second, camera 0 | 59.96 (camera 60.01), 7 frames, 6 lists at the host, 0 dropped |
+| SDRAM MB/s (READ and WRITE commands x 2 x 4 bytes) | 193.0 (100.1 read, 92.9 written; frames 1 to 6, 83.3 ms) |
+| latency, last active line to the last list word at the pins, worst | 1.684 ms | 3.0 ms |
+```
+
+link loss (`lock` 94.0 us and `pclk` 95.3 us to the 1,126-track
+`LINK_LOST` list, 14 lists equal each) and the full tail at 30, 9 and 0
+lines of blanking (guard silent, lists at the pins within 1.637, 1.645 and
+1.670 ms).
+
+`tb/top/run_release` (3,542 s):
+
+```
+coverage: pass (96.7% of RTL lines, 90% needed)
+netlist smoke: synthesis in 380.90 s, 1804820 KB peak: 7040 CCU2C, 207 DP16KD, 44836 LUT4, 61 MULT18X18D, 28289 TRELLIS_FF
+netlist top_none: pass (4 frames, 561 s, top check: PASS, 6 lists compared)
+netlist corrupted list: pass (caught: FAIL epoch 0 camera 0 list 0: 1 words differ)
+netlist inverted LUT: pass (caught: simulator exit 0, 12 ERROR lines, top check: FAIL, 2 lists compared)
+xcheck: pass (STAT cycles 20000 checked 19994 unknown 0 beats_sent 19993 writes 1600 reads 0 mem_errors 0)
+toptb release checks: PASS
+```
+
+CI from a clean clone of 6037f7f passed beside these in 590 s, and from
+97d5e3b in 450 s.
+
 ## Not repeated on this layout
 
-`make full`, `make ooc`, the model's accuracy, the Murphi model, the
-netlist smoke test and the four-state run were not run again. The RTL
-change is confined to `trk_i2c`, which only the top-level USB bench drives
-(run in CI above), but the netlist smoke test's netlist and the
-full-length prototype run include it and were not repeated. Of the
-out-of-context units only `trk_usb` contains `trk_i2c`, and it was run
-again (below). Their figures stand from 83356ee
+The out-of-context runs of the units other than `trk_usb`, none of which
+contains `trk_i2c`, the model's accuracy and the Murphi model, which do not
+depend on the RTL. Their figures stand from 83356ee
 (`runs/tracks1126_83356ee`) and release 1.0.
 
 ## Out of context, `trk_usb`

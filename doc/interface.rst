@@ -118,6 +118,12 @@ is free, but a read must return the data of every write whose response the
 memory has already given. A response with SLVERR aborts the frames of both cameras
 (section "Memory error" below).
 
+The outcomes in this document hold while the memory keeps the
+specification's budget (design specification, section "Budget"). It must
+carry 280 MB/s of the subsystem's traffic, 70 % of the port's 400 MB/s, and
+return the last beat of a read within 50 cycles of its address handshake on
+average under that load.
+
 Register slave (``apb_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -216,7 +222,7 @@ Bits   Field
 28:17  record count (at most ``2*MAX_TRACKS``, which needs 12 bits)
 32:29  flags: bit 29 link lost or geometry error, bit 30 memory error,
        bit 31 band overwrite or pyramid overrun seen, bit 32 overload
-       seen
+       seen. An abort list sets only bit 29 or bit 30.
 40:33  lists dropped since the previous list (saturating at 255)
 52:41  active tracks after this frame
 55:53  zero
@@ -233,7 +239,8 @@ Bits   Field
 30:27  status
 31     zero
 42:32  track slot
-52:43  best level-0 cost (zero where no level-0 search ran)
+52:43  best level-0 cost (zero where no level-0 search ran, and in
+       ``LINK_LOST`` and ``MEMORY_ERROR`` records)
 63:53  age in frames, saturating at 2047 (zero for a new track)
 ====== =====================================================================
 
@@ -281,7 +288,8 @@ Address Name               Acc Description
                                limit (19)
 0x020   ``PROBE_SEL``      RW  4 bits, debug bus select
 0x024   ``PATH_COST_MAX``  RW  12 bits, reset 560
-0x100+  ``FRAME_COUNT``    RO  lists written
+0x100+  ``FRAME_COUNT``    RO  32 bits, lists written, its low 16 bits the
+                               next list's frame number
 0x104+  ``ACTIVE``         RO  active tracks
 0x108+  ``OVERLOADS``      RO  tracks refused admission, cumulative
 0x10C+  ``OVERWRITES``     RO  band overwrite errors, cumulative
@@ -289,8 +297,9 @@ Address Name               Acc Description
 0x114+  ``LIST_STATE``     RO  bits 2i+1:2i state of ring slot i (0 free,
                                1 full, 2 locked, 3 being written),
                                bits 15:8 drops since reset
-0x118+  ``LIST_LOCK``      RW  bit 4 lock, bits 1:0 slot, reads the value last
-                               written (``LIST_STATE`` shows the lock)
+0x118+  ``LIST_LOCK``      RW  bit 4 lock, bits 1:0 slot, reads bits 4 and 1:0
+                               as last written and the other bits zero
+                               (``LIST_STATE`` shows the lock)
 0x11C+  ``LIST_ACK``       WO  writing slot s (bits 1:0) marks it sent (free)
 0x120+  ``LAST_LIST``      RO  bits 1:0 slot and 31:16 frame number of the
                                newest complete list
@@ -310,13 +319,14 @@ List ring
 ~~~~~~~~~
 
 When a list starts, the writer takes the next slot after the previous list's
-slot, in ring order, whose state is free. When no slot is free, it takes the
-oldest full slot that is not locked, and counts one drop. A locked slot is
-never written. With one slot locked and the other three full, the oldest of
-the three is dropped. The reader locks the slot that it is sending through
-``LIST_LOCK`` and frees it through ``LIST_ACK``. A lock or an
-acknowledgement that reaches the ring in the cycle of a list start applies
-before the choice (section "Concurrent requests").
+slot, in ring order, whose state is free, so the search takes the previous
+list's slot last. When no slot is free, it takes the oldest full slot that is
+not locked, and counts one drop. A locked slot is never written. With one slot
+locked and the other three full, the oldest of the three is dropped. The
+reader locks the slot that it is sending through ``LIST_LOCK`` and frees it
+through ``LIST_ACK``. A lock or an acknowledgement that reaches the ring in
+the cycle of a list start applies before the choice (section "Concurrent
+requests").
 
 The first list after reset goes to slot 0. One slot at most is locked: a
 ``LIST_LOCK`` write with bit 4 set locks the slot in bits 1:0 and releases
@@ -338,11 +348,12 @@ row of a frame aborts the next frame instead.
 Memory error
 ~~~~~~~~~~~~
 
-A response with SLVERR aborts the frame in progress on both cameras. Each
-list holds the tracks active at its frame start with status
-``MEMORY_ERROR`` and header flag bit 30, and ``IRQ_STATUS`` bit 4 is set.
-Both tables are empty afterwards. An error that comes after a camera's list
-has issued its header aborts that camera's next list instead (section
+A response with SLVERR aborts the frame in progress on both cameras. Any
+response other than OKAY is taken as an error, and a read burst counts once,
+at its last beat. Each list holds the tracks active at its frame start with
+status ``MEMORY_ERROR`` and header flag bit 30, and ``IRQ_STATUS`` bit 4 is
+set. Both tables are empty afterwards. An error that comes after a camera's
+list has issued its header aborts that camera's next list instead (section
 "Concurrent requests").
 
 Concurrent requests
@@ -405,12 +416,12 @@ requests that meet at a register are a host access and the hardware.
        shows the lock as the ring holds it.
      - register testbench (read-back of the written value)
    * - The registers of one list against its event
-     - ``ACTIVE``, ``OVERLOADS`` and ``OVERWRITES`` change in the cycle in
-       which the header write is issued. ``FRAME_COUNT`` changes three
-       cycles after the header's ``mem_bvalid``, ``LAST_LIST``,
-       ``LIST_STATE``, ``IRQ_STATUS`` and ``irq`` one cycle later, and
-       ``evt_valid`` rises one cycle after that at the earliest. A host that
-       reads them after ``irq`` or the event finds the list counted.
+     - ``ACTIVE``, ``OVERLOADS`` and ``OVERWRITES`` take their new values at
+       the end of the cycle in which the header write is issued.
+       ``FRAME_COUNT`` changes three cycles after the header's ``mem_bvalid``,
+       ``LAST_LIST``, ``LIST_STATE``, ``IRQ_STATUS`` and ``irq`` one cycle
+       later, and ``evt_valid`` rises one cycle after that at the earliest. A
+       host that reads them after ``irq`` or the event finds the list counted.
        ``LOSSES`` counts a link-loss list when the list starts, and
        ``OVERRUNS`` counts each overrun when the pyramid finds it, also in a
        frame that gives no list.
@@ -443,17 +454,24 @@ Memory and list ring
        accepted.
      - arbiter testbench (write data never ahead of its address)
    * - A read and a write of one address in flight together
-     - Never from the subsystem. A frame reads the other frame slot, a
-       frame's list starts after every write response of the frame before,
-       and a list header follows the responses of its records. The order of
-       reads and writes at the memory is therefore free, but a read must
-       return every write whose response has been given.
+     - Never from the subsystem while the memory keeps that budget. A frame
+       reads the other frame slot, a frame's list starts after every write
+       response of the frame before, and a list header follows the responses
+       of its records. The order of reads and writes at the memory is
+       therefore free, but a read must return every write whose response has
+       been given. With a slower memory, the tail of frame N can read an
+       address of slot N-1 while or after frame N+1 writes it, and the
+       overwrite guard then lists the tracks concerned as
+       ``BAND_OVERWRITE``.
      - top-level subsystem bench (frame slots), top-level bench (memory
        path)
    * - Frame N+1's writes against the tail of frame N, which reads frame
        slot N - 1
-     - They never meet on an address (design specification, section "Frame
-       slots in memory").
+     - They never meet on an address while the memory keeps that budget
+       (design specification, section "Frame slots in memory"). With a
+       slower memory, the tail of frame N can read an address of slot N-1
+       while or after frame N+1 writes it, and the overwrite guard then
+       lists the tracks concerned as ``BAND_OVERWRITE``.
      - top-level subsystem bench (frame slots, ``dense_bottom`` without
        vertical blanking, ``full720``)
    * - The subsystem and the USB readers at the memory bridge (prototype)
@@ -462,10 +480,11 @@ Memory and list ring
      - USB testbench (memory, non-blocking)
    * - An error response while a list of a camera has not issued its header
      - Each camera aborts the list it has open. Every track active at its
-       frame start is listed as ``MEMORY_ERROR`` with header flag bit 30, and
-       ``IRQ_STATUS`` bit 4 is set in the cycle after the error. A camera
-       with no list open or queued writes a ``MEMORY_ERROR`` list of its
-       tracks (no records when it has none), stopped by ``CTRL`` or not.
+       frame start is listed as ``MEMORY_ERROR`` with header flag bit 30,
+       and ``IRQ_STATUS`` bit 4 is set two cycles after the error response.
+       A camera with no list open or queued writes a ``MEMORY_ERROR`` list
+       of its tracks (no records when it has none), stopped by ``CTRL`` or
+       not.
      - table testbench (errors during the sort, dispatch and seed selection
        and between frames), top-level subsystem bench ``slverr``, top-level
        bench ``sdram``
@@ -520,7 +539,12 @@ Memory and list ring
      - When the error joins a list that is open or queued, the loss gives a
        ``LINK_LOST`` list of its own after it and ``LOSSES`` counts one. When
        both would start a list, one ``MEMORY_ERROR`` list covers both and
-       ``LOSSES`` does not count the loss, as for one frame.
+       ``LOSSES`` does not count the loss, as for one frame. In different
+       cycles, a frame list that has not issued its header takes the error,
+       and the loss gives its ``LINK_LOST`` list after it. Otherwise the
+       earlier cause gives its list, and the later one either joins it or
+       gives an empty list of its own right after it. Which of the two is
+       free.
      - table testbench (on an idle table and with a list open), subsystem
        scenarios ``dep_loss_err_idle`` and ``dep_loss_err_open``
    * - A loss or an error response that finds a table's queue of four
@@ -530,7 +554,10 @@ Memory and list ring
      - table testbench (a loss and an error behind a held header)
    * - A list start and a ``LIST_LOCK`` pulse in one cycle
      - The lock applies first, so the writer chooses among the other slots and
-       the locked slot is not written.
+       the locked slot is not written. A stand-alone abort list, on a
+       camera with no list in progress or queued, starts three cycles after
+       its error response, and lock and acknowledge pulses up to that cycle
+       apply before the choice.
      - table testbench (lock at the list start)
    * - A list start and a ``LIST_ACK`` pulse in one cycle
      - The acknowledgement applies first, so the acknowledged slot is free for
@@ -643,8 +670,15 @@ Streams
        its last listed frame. ``camN_lost`` high between the restart and
        that frame start is handled as after the camera's last frame. The
        dropped beats are not taken as stray beats, because that would drop
-       the tracks of a healthy link.
-     - subsystem scenario ``dep_ctrl_restart``
+       the tracks of a healthy link. ``camN_lost`` is not held off by the
+       gate's enable, so a loss that comes and goes while the gate is closed
+       is seen as after the camera's last frame wherever the pipeline's
+       clock runs: always in the prototype, whose gate cell passes the
+       clock, and behind a gating cell only in a cycle that a ``LIST_LOCK``
+       or ``LIST_ACK`` write or an error response opens. Otherwise it is not
+       seen.
+     - subsystem scenario ``dep_ctrl_restart``, none for a loss while the
+       gate is closed
    * - ``LIST_LOCK``, ``LIST_ACK`` or a memory error for a stopped camera
      - The pulse opens the camera's clock gate for its cycle, so the ring
        follows the command and an error gives its list.
@@ -656,9 +690,11 @@ Streams
      - frame test, pyramid testbench ``short_reset``, table testbench,
        top-level subsystem bench ``core_reset``
    * - List events of both cameras in one cycle, or with ``evt_ready`` low
-     - Both queue. When both cameras have events waiting, the camera not
-       served last goes first (camera 0 after reset). An event that arrives
-       at a full queue as the output register takes one replaces nothing.
+     - Both queue. A list's event enters its queue at the edge that sets its
+       ``IRQ_STATUS`` bit. When both cameras have events waiting, the camera
+       not served last goes first (camera 0 after reset). An event that
+       arrives at a full queue as the output register takes one replaces
+       nothing.
      - register testbench (both cameras in one cycle, a stalled reader)
    * - The lists of both cameras and the other packets on the one USB
        endpoint

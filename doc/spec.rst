@@ -215,7 +215,8 @@ A track that passes every gate is ``TRACKED``: S becomes c, V becomes D, the
 age goes up by one (saturating at 2047), and the 13 x 13 level-0 patch of
 the current frame centred on C is stored for the next frame. Because C is
 inside the margin of 8, the patch never needs clamping. A rejected track is
-dropped and its slot freed.
+dropped and its slot freed. The patch of a track that the backward check
+rejects is also written, and nothing reads it.
 
 Records and status
 ~~~~~~~~~~~~~~~~~~
@@ -668,17 +669,19 @@ delivers. The other camera is not affected. When the loss arrives after the
 last row of a frame, that frame finishes normally and the loss aborts the
 next one, whose list then reports the surviving and new tracks as lost.
 
-After a reset of the subsystem, and after an aborted frame, a camera waits
-for a frame start with an empty table. Beats without ``sof`` that arrive
-while it waits (the rest of a frame cut by the reset or by the loss) are
-discarded and give no list, because no frame was started. A link loss while
-it waits gives no list either. A memory error gives a ``MEMORY_ERROR`` list
-on both cameras, waiting or not, with no records when the table is empty.
-So the first list after a reset is either the list of the first frame whose
-start the camera saw or a memory-error list, and its frame number is 0. Only
-a camera that has finished a frame treats a beat without ``sof`` before the
-next frame start as a geometry error, which aborts that next frame with a
-list.
+After a reset of the subsystem, and after a frame aborted by a link loss or a
+geometry error, a camera waits for a frame start with an empty table. Beats
+without ``sof`` that arrive while it waits (the rest of a frame cut by the
+reset or by the loss) are discarded and give no list, because no frame was
+started. A link loss while it waits gives no list either. A memory error gives
+a ``MEMORY_ERROR`` list on both cameras, waiting or not, with no records when
+the table is empty. A stand-alone ``MEMORY_ERROR`` list between frames does
+not make the camera wait, so a loss before its next frame start aborts that
+frame with a ``LINK_LOST`` list, which is empty after the error. So the first
+list after a reset is either the list of the first frame whose start the
+camera saw or a memory-error list, and its frame number is 0. Only a camera
+that has finished a frame treats a beat without ``sof`` before the next frame
+start as a geometry error, which aborts that next frame with a list.
 
 A memory error response aborts both cameras' frames the same way with
 ``MEMORY_ERROR`` and header flag bit 30, since the reference data can no
@@ -741,6 +744,16 @@ the controller's measured efficiency on this mix matters (memory controller
 document). At 1,024 tracks and the first release's limit of 14 the average
 was 188.3 MB/s and the peak 217.6.
 
+Reads are also limited by their number, because the arbiter keeps at most
+eight outstanding. A track reads its coarse rows as 27 requests, of which a
+quarter on average cross a tile and go as two single beats, and its patch as
+one, about 35 requests. A run of full stripes on both cameras then asks
+2 x 19 x 35 / 8,889 = 0.150 read requests a cycle, and 0.151 with the USB
+readers' 32-beat bursts at 20 MB/s. Eight outstanding reads carry that at a
+mean round trip of 53 cycles, so the budget asks the memory for the last
+beat of a read within 50 cycles of its address handshake on average under
+this load.
+
 Frame slots in memory
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -760,8 +773,11 @@ ends of the frame:
 - Track patches are written by the engine only, one track at a time, so frame
   N+1's first patch write follows frame N's last read.
 
-The rule that verification checks is the one behind it: every read of slot
-N-1 by frame N happens before frame N+1 writes the same address. The
+The rule that verification checks is the one behind it: every read of slot N-1
+by frame N happens before frame N+1 writes the same address, while the memory
+keeps the budget of section "Budget". With a slower memory, the tail of frame
+N can read an address of slot N-1 while or after frame N+1 writes it, and the
+overwrite guard then lists the tracks concerned as ``BAND_OVERWRITE``. The
 top-level testbench's memory model records the last writer of every word and
 fails on a read that returns data written by a later frame than the one the
 reader expects.

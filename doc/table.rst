@@ -364,8 +364,9 @@ Port                   Dir Description
 ``idle``               out nothing queued, nothing in flight
 ====================== === ====================================================
 
-The event FIFO lives in the register block. ``FRAME_COUNT`` counts every
-list, including aborted ones, and equals the next frame number.
+The event FIFO lives in the register block. ``FRAME_COUNT`` has 32 bits and
+counts every list written, including aborted ones, and its low 16 bits are
+the next list's frame number.
 ``OVERLOADS`` and ``OVERWRITES`` count the records of completed lists only,
 as the model does. ``LOSSES`` counts link-loss lists, and ``ACTIVE`` is the
 count after the newest list. ``res_slot`` is not used, because the order

@@ -116,8 +116,9 @@ IFCLK stopped   As a USB reset, within seven ``clk_usb`` cycles of the
                 plan) or at the loss of the USB PLL's lock, whichever comes
                 first. Host words read from the stopped bridge in those
                 cycles are dropped with the crossing's reset.
-                The USB side restarts by itself once ``IFCLK`` has run again
-                for 2048 cycles and the PLL is locked.
+                The USB side restarts by itself once the USB PLL is locked
+                and, where the IFCLK watch has acted, once ``IFCLK`` has run
+                for 2048 cycles.
 core            Everything in ``trk_usb`` restarts with the subsystem. The
                 crossing resets with it, and host words still in the bridge
                 are read once the core is up again.
@@ -197,7 +198,7 @@ Every command gets one response packet (type 1) of four words: the start
 word, the status (bit 0 set on an APB error or timeout, an unmapped shell
 address, an I2C NACK or a bad command), then the 32-bit result, low half
 first. The result is the read data, the I2C read bytes (first byte in bits
-7:0) or the ``ID`` value for PING. A TRACE command is answered by a trace
+7:0) or ``USB_ID`` for PING. A TRACE command is answered by a trace
 packet (type 5) instead: the start word, the status, the entry count, then
 five words an entry (bits 15:0 first, bits 71:64 in the low byte of the
 fifth).
@@ -734,32 +735,32 @@ the run and runs the model. The bridge model sits behind its traces
 the bridge and at our input registers against the pin timing budget above.
 The scenarios run four at a time (``USBTOP_JOBS``).
 
-================ ====== ======================================================
-Scenario         Frames What it exercises
-================ ====== ======================================================
-``lists``        6      every list of both cameras, register reads, latency
-``lists11``      11     the same over eleven frames, the reference for
-                        ``stall``
-``stall``        11     the host stops for six frames and the ring overruns
-``ifclk``        7      ``IFCLK`` stopped for 3 ms with a list on its way up
-``ifclk_hold``   7      the same with a PLL that keeps its lock and CLKOS
-                        running, so only the IFCLK watch stops the USB side
-``preview``      7      lists and the preview of camera 0, with the host
-                        stalled from 200 us into the preview of frame 2 until
-                        line 8 of frame 4, so that frame 2 is cut short
-``preview_loss`` 7      the same stall from the start of frame 2's preview
-                        until line 20 of frame 4, with camera 0's link lost
-                        for 5 us in frame 3, so that only a flagged event can
-                        end frame 2
-``commands``     5      register writes, read-backs and unmapped addresses,
-                        I2C on both cameras, a compare trigger and a
-                        ``trig_in`` trigger of the trace, ``MEM_STATUS``
-``corner_early`` 5      ``commands`` with every delay of the pin timing
-``corner_late``         budget at its early or late end
-``latency_not_  3       an SDRAM data bit read low, so the controller finds
-found``                 no read latency: ``MEM_STATUS`` through USB before
-                        and after the failure, SLVERR on every request
-================ ====== ======================================================
+===================== ====== ======================================================
+Scenario              Frames What it exercises
+===================== ====== ======================================================
+``lists``             6      every list of both cameras, register reads, latency
+``lists11``           11     the same over eleven frames, the reference for
+                             ``stall``
+``stall``             11     the host stops for six frames and the ring overruns
+``ifclk``             7      ``IFCLK`` stopped for 3 ms with a list on its way up
+``ifclk_hold``        7      the same with a PLL that keeps its lock and CLKOS
+                             running, so only the IFCLK watch stops the USB side
+``preview``           7      lists and the preview of camera 0, with the host
+                             stalled from 200 us into the preview of frame 2 until
+                             line 8 of frame 4, so that frame 2 is cut short
+``preview_loss``      7      the same stall from the start of frame 2's preview
+                             until line 20 of frame 4, with camera 0's link lost
+                             for 5 us in frame 3, so that only a flagged event can
+                             end frame 2
+``commands``          5      register writes, read-backs and unmapped addresses,
+                             I2C on both cameras, a compare trigger and a
+                             ``trig_in`` trigger of the trace, ``MEM_STATUS``
+``corner_early``      5      ``commands`` with every delay of the pin timing
+``corner_late``              budget at its early or late end
+``latency_not_found`` 3      an SDRAM data bit read low, so the controller finds
+                             no read latency: ``MEM_STATUS`` through USB before
+                             and after the failure, SLVERR on every request
+===================== ====== ======================================================
 
 Short runs also put the clock and the bridge at opposite ends of their
 ranges, which gives the input setup and hold margins of the budget, and one

@@ -49,11 +49,11 @@ formats are in doc/interface.rst. Its only cells are the generic ones of
 | `gen_clkgate` | clock gate of each camera's pipeline, closed only when the camera is disabled and idle |
 | `gen_clkdiv` | divide-by-two of the register clock, with the phase enable `pclk_en` |
 | `gen_rst_sync` | reset synchronizer, asynchronous assertion and synchronous release |
+| `gen_ram_sp` | single-port RAM, one clock, read data in the cycle after the edge that samples `en`, held while `en` is low, undefined after a write cycle: not used by the subsystem |
 
 `rtl/cells` holds behavioural models of these cells, which the testbenches
-use, and three more that the subsystem does not use: `gen_ram_dc` and
-`gen_sync`, which only the shell instantiates, and `gen_ram_sp`, which
-nothing instantiates. Everything else is the FPGA prototype and stays out of the SoC: the
+use, and two more that only the shell instantiates, `gen_ram_dc` and
+`gen_sync`. Nothing instantiates `gen_ram_sp`. Everything else is the FPGA prototype and stays out of the SoC: the
 FPGA versions of the cells (`rtl/fpga`), and the shell in `rtl/shell`
 (camera receivers, SDRAM controller and memory crossing, USB bridge, I2C,
 trace, AXI mux, I/O rings, PLLs and `trk_top`). The subsystem has no clock
@@ -437,9 +437,10 @@ release, each with the commit it ran on.
    appears. The SDRAM path measured at the top level (23 to 30 cycles on
    average) is well inside this, and every bench scenario passes, but the
    arbiter's limit of eight outstanding reads leaves no room for a slower
-   memory. At 19 a key a run of full stripes asks about 0.13 to 0.16 read
-   requests a cycle, which eight outstanding reads carry only with a mean
-   round trip of 50 to 61 cycles under load, so this margin is smaller than
+   memory. At 19 a key a run of full stripes asks about 0.15 read requests
+   a cycle, which eight outstanding reads carry only with a mean round trip
+   of 53 cycles or less under load, so the memory budget asks for 50
+   (design specification, section "Budget") and this margin is smaller than
    at the first release.
 2. **Area.** The whole prototype packs to 66,671 logic cells at release 1.0
    (`runs/release_1.0`) and to 68,715 with the 1,126-track design
@@ -637,3 +638,23 @@ release, each with the commit it ran on.
     the enable of the address registers, spread over 35 rows beside the
     pads (`runs/layout_9985b87`). It is met on every seed, but a small
     change elsewhere can push it either way.
+29. **Link loss behind a closed clock gate**: `camN_lost` reaches the
+    pyramid without the gate's enable, although every other input that can
+    change state behind the gate is held off by it. A loss that comes and
+    goes while `CTRL` has stopped a camera and its gate is closed is
+    therefore taken as after the camera's last frame in the prototype,
+    whose gate cell passes the clock, which lists the camera's tracks as
+    `LINK_LOST` at once. Behind a gating cell it is taken only in a cycle
+    that a `LIST_LOCK` or `LIST_ACK` write or an error response opens, and
+    otherwise not seen. The two builds of the subsystem thus differ. It was
+    found by reading the RTL and seen in a simulation outside the project's
+    benches. No bench covers it, and the RTL is unchanged (interface,
+    "Concurrent requests", row "`CTRL` starts a camera during a frame").
+30. **Model and RTL after a memory error between frames**: the model puts a
+    camera into its waiting state after every abort, a memory error
+    included, so beats without `sof` after a stand-alone `MEMORY_ERROR`
+    list give no list, and `tests/model/test_format.py` asserts that. The
+    RTL does not wait after a memory error (specification, "Aborted
+    frames") and takes such beats, like a link loss, as a geometry error
+    with an empty `LINK_LOST` list. No bench sends them, so no run compares
+    the two here.

@@ -303,16 +303,10 @@ Every flip-flop of a logic tile shares one clock and one set/reset net,
 which nextpnr checks for the whole tile, so a register of ``clk_sdram``
 fits only in a tile whose flip-flops are all on its own nets, or in a tile
 with none. With the device 82 % full, such a tile is not always left within
-12 tiles of the pads. After the I2C change of commit ca915d0 the placements
-of seeds 1, 101 and 202 had none for one register each
-(``sdram_io.data[9].off_reg`` or ``sdram_io.data[30].out_q``), and the
-script stopped the run. A register that finds no free slice now takes the
+12 tiles of the pads. A register that finds no free slice then takes the
 nearest tile whose other flip-flops can be moved out, fewest first. Each of
 them goes, with the LUT on its DI input, to the nearest slice that its own
-nets allow. In the four seeds of the layout of commit 9985b87 one
-flip-flop and its LUT were moved aside on each of seeds 1, 101 and 202, by
-1 to 4 tiles, and none on seed 303. Every seed then met every clock and
-every I/O route (run record of that layout).
+nets allow.
 
 A region of five by five tiles beside each pad was tried first. With these
 regions the static placer did not finish its final legalisation on the

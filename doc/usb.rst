@@ -550,8 +550,7 @@ seen high, which is 40 to 60 ns after it rises (two-flop synchronizer).
 SDA is sampled at the end of the fourth quarter. A START or repeated START
 pulls SDA low in the fourth quarter of its own symbol with SCL high, and a
 STOP releases it there, and SCL then stays released, so the bus is free
-between commands (the first design pulled SCL low again at the end of the
-STOP and held it there until the next command). The START looks at SDA as seen at the end of the
+between commands. The START looks at SDA as seen at the end of the
 third quarter, with SCL high: if it is low, SDA is left released, the
 symbol counts as one clearing pulse and is repeated (section "Host
 commands"). A bus clear therefore takes up to nine symbols, 2.8 us each in

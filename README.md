@@ -386,8 +386,9 @@ release, each with the commit it ran on.
   review rows U1-U5), each margin reproduced by the top-level USB bench at the
   ends of the ranges; I2C within the bus specification's limits. The USB
   output figures take fast slew, which the pin list of this release did not
-  set, so its bitstream drove the USB outputs at slow slew (known issue 26);
-  and its I2C master did not check for a held bus (known issue 25).
+  set, so its bitstream drove the USB outputs at slow slew, and its I2C
+  master did not check for a held bus. Both are mended in the layout of
+  9985b87 (`runs/layout_9985b87`).
 - **Line coverage** (RTL of 66dfea9, `runs/release_1.0`): 95.9 % of the RTL's
   lines (4,561 of 4,756) from 27 Verilator runs, against 90 %, every run
   passing its own checks. The uncovered lines are listed with the kind of miss
@@ -600,32 +601,22 @@ release, each with the commit it ran on.
     routing took 59 to 72 minutes a seed at 83356ee (28 to 46 minutes on
     the layout of 9985b87 with less else running) against 27 to 44 at
     release 1.0.
-25. **I2C after a reset that cut a read** (resolved): a slave cut in the
-    middle of a byte kept SDA low, and the next command's START was no
-    START, so it reported status 0 for a transfer that the slave never took
-    (junk read data, or a setup write lost). The master now makes a START
-    only on a free bus, clears a held bus with up to nine SCL pulses, and
-    ends the command with status 1 if SDA stays low (design review, row
-    B1). Its test found that the master also held SCL low between commands,
-    now released (row B2). The top-level USB bench `i2c_reset_cut` covers
+25. **I2C bench limits**: the top-level USB bench `i2c_reset_cut` covers
     cuts while SCL is low in fast and standard mode, holds at the START and
     at the repeated START, and a slave that never lets go. It does not cut
     a transfer while SCL is high or during an acknowledge, nor a selected
-    slave that takes the nine pulses as a data byte, and it makes the slave
-    model idle between its cases, which a real slave would not do. Its
-    idle-bus check starts at the master's end of command, a quarter after
-    the STOP, so a pulse within that quarter is not seen, and the bus-free
-    time from a STOP to the next START is not measured.
-26. **USB output slew** (resolved in the pin list): the USB outputs were
-    slow slew in the bitstream while their budget takes the fast-slew
-    delay (row B3). They now carry `SLEWRATE=FAST`, and `flow/pins.py`
-    fails any output whose slew differs from its budget's, as
-    `flow/slew_check.py` does in every routed configuration. Fast edges on
-    the bridge bus need the board rule of the pin and bank plan (section
-    "Drive and slew"): 50 ohm point-to-point traces with a series resistor
-    footprint at the FPGA, whose value and the overshoot at the bridge have
-    not been simulated with the parts' IBIS models, nor has the
-    simultaneous switching of the USB and SDRAM lines in banks 2, 3 and 8.
+    slave that takes the nine pulses of the bus clear as a data byte, and
+    it makes the slave model idle between its cases, which a real slave
+    would not do. Its idle-bus check starts at the master's end of command,
+    a quarter after the STOP, so a pulse within that quarter is not seen,
+    and the bus-free time from a STOP to the next START is not measured.
+26. **Board signal integrity of the USB outputs**: the USB outputs carry
+    `SLEWRATE=FAST`, as their budget assumes. Fast edges on the bridge bus
+    need the board rule of the pin and bank plan (section "Drive and
+    slew"): 50 ohm point-to-point traces with a series resistor footprint
+    at the FPGA, whose value and the overshoot at the bridge have not been
+    simulated with the parts' IBIS models, nor has the simultaneous
+    switching of the USB and SDRAM lines in banks 2, 3 and 8.
 27. **Register moves that clear a tile**: when no tile within 12 tiles of
     the SDRAM pads is free of other clock and set/reset nets,
     `flow/floorplan.py` moves the flip-flops of the nearest such tile aside

@@ -120,6 +120,11 @@ seeds: committed seed 1 meets timing, 3 of 3 others meet it
 | cells moved aside by the floorplan | 2 | 2 | 2 | 0 |
 | router s | 2,014 | 2,734 | 1,651 | 1,930 |
 
+Each move in the row "cells moved aside" is one flip-flop with the LUT on
+its DI input, taken 1 to 4 tiles out of a tile that an SDRAM write register
+needed, on the same seeds as the first attempt's errors above. Seed 303
+needed none.
+
 The `FIFOADR1` register now sits beside its pad on every seed (X18/Y93
 against the pad at X18/Y95), where it took 2.87 to 3.28 ns at 83356ee.
 

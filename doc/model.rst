@@ -122,11 +122,22 @@ Member                             Content
 ================================== ========================================
 ``frame(img8)``                    process a complete frame and return its
                                    ``TrackList``
-``lost()``, ``memerr()``           aborted frame, returns its list
+``lost()``                         aborted frame, returns its list, and
+                                   the camera then waits
+``memerr(in_frame=False,``         memory error list. Between frames the
+``lost=False)``                    camera keeps its waiting state. With
+                                   ``in_frame`` the error came during a
+                                   frame, which the pyramid still takes
+                                   to its end, so the camera no longer
+                                   waits. With ``lost`` the list also
+                                   takes the abort of a loss in the same
+                                   cycle, and the camera waits
 ``beats()``                        beats without a frame start: ``None``
                                    while the camera waits, else a loss
-``event(kind, img8=None)``         ``'frame'``, ``'lost'``, ``'memerr'`` or
-                                   ``'beats'``
+``event(kind, img8=None)``         ``'frame'``, ``'lost'``, ``'memerr'``,
+                                   ``'frame_memerr'`` (``memerr`` with
+                                   ``in_frame``), ``'lost_memerr'``
+                                   (with ``lost``) or ``'beats'``
 ``texture_min``                    register value, sampled at each frame
                                    start and cut to the register width
 ``unique_ratio``, ``harris_min``   the same

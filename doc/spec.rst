@@ -675,9 +675,12 @@ without ``sof`` that arrive while it waits (the rest of a frame cut by the
 reset or by the loss) are discarded and give no list, because no frame was
 started. A link loss while it waits gives no list either. A memory error gives
 a ``MEMORY_ERROR`` list on both cameras, waiting or not, with no records when
-the table is empty. A stand-alone ``MEMORY_ERROR`` list between frames does
-not make the camera wait, so a loss before its next frame start aborts that
-frame with a ``LINK_LOST`` list, which is empty after the error. So the first
+the table is empty, and it never makes a camera wait. Between frames the
+camera keeps its state, and a frame during which the error came is still
+taken to its end by the pyramid, so it counts as finished although it gives
+no list of its own. A loss or a beat without ``sof`` after a finished frame
+and its ``MEMORY_ERROR`` list therefore aborts the next frame with a
+``LINK_LOST`` list, which is empty after the error. So the first
 list after a reset is either the list of the first frame whose start the
 camera saw or a memory-error list, and its frame number is 0. Only a camera
 that has finished a frame treats a beat without ``sof`` before the next frame

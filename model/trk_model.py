@@ -889,6 +889,9 @@ class Camera:
         return self._finish_list(slot, records, flags)
 
     def _abort(self, status, flag):
+        """Write the abort list and empty the table. Whether the camera then
+        waits for a frame start is the caller's, because it follows the
+        pyramid, which a memory error does not stop."""
         slot = self._start_list()
         records = []
         for track in np.flatnonzero(self.active):
@@ -900,7 +903,6 @@ class Camera:
         self.batch = None
         self.candidates = None
         self.seeds = []
-        self.waiting = True
         return self._finish_list(slot, records, flag)
 
     def lost(self):
@@ -909,12 +911,25 @@ class Camera:
         waits for a frame start is no event, because the pyramid raises no
         abort then."""
         self.losses += 1
-        return self._abort(LINK_LOST, FLAG_LINK_LOST)
+        result = self._abort(LINK_LOST, FLAG_LINK_LOST)
+        self.waiting = True
+        return result
 
-    def memerr(self):
-        """A frame aborted by a memory error response."""
+    def memerr(self, in_frame=False, lost=False):
+        """A memory error response and its MEMORY_ERROR list. Between frames
+        the camera keeps its waiting state. With in_frame the error came while
+        a frame streamed in; the pyramid still takes that frame to its end, so
+        the camera no longer waits, but the frame gives no list of its own.
+        With lost a loss or geometry error aborted the frame in the same cycle
+        and the table wrote the one MEMORY_ERROR list for both, which counts
+        no loss, and the camera waits as after any loss."""
         self.memory_errors += 1
-        return self._abort(MEMORY_ERROR, FLAG_MEMORY_ERROR)
+        result = self._abort(MEMORY_ERROR, FLAG_MEMORY_ERROR)
+        if in_frame:
+            self.waiting = False
+        if lost:
+            self.waiting = True
+        return result
 
     def beats(self):
         """Beats without a frame start. A waiting camera discards them and
@@ -931,6 +946,10 @@ class Camera:
             return self.lost()
         if kind == "memerr":
             return self.memerr()
+        if kind == "frame_memerr":
+            return self.memerr(in_frame=True)
+        if kind == "lost_memerr":
+            return self.memerr(lost=True)
         if kind == "beats":
             return self.beats()
         raise ValueError("unknown event %r" % (kind,))

@@ -3,6 +3,7 @@
 from collections import Counter
 
 import numpy as np
+import pytest
 
 import spec_ref
 from common import (LINK_LOST, MEMORY_ERROR, NEW, OVERLOAD, TRACKED, History, custom_sequence,
@@ -285,9 +286,12 @@ def test_static_scene_refuses_no_new_track():
 
 
 def abort_check(history, track_list, status, flag):
+    assert track_list is not None, "no list"
     before = dict(history.position)
     header, rows = history.feed(track_list)
-    assert header[flag] == 1
+    other = {"link_lost": "memory_error", "memory_error": "link_lost"}[flag]
+    assert header[flag] == 1 and header[other] == 0
+    assert header["band_overwrite"] == header["overload"] == 0
     assert header["active"] == 0 and header["count"] == len(before)
     assert [r["slot"] for r in rows] == sorted(before)
     for r in rows:
@@ -312,8 +316,9 @@ def test_link_lost_and_memory_error_lists():
 
 
 def test_beats_without_frame_start():
-    # Waiting after reset and after an abort, the camera drops such beats
-    # without a list. After a finished frame they abort the next frame.
+    # Waiting after reset and after a loss, the camera drops such beats without
+    # a list. After a finished frame, or after a memory-error list between
+    # frames, they abort the next frame.
     seq = sequence("drift", 28, 1280, 96, 6)
     history = camera(seq)
     assert history.camera.beats() is None
@@ -329,8 +334,11 @@ def test_beats_without_frame_start():
     header, rows = history.frame(seq.render(2))
     assert header["frame"] == 3 and rows and all(r["status"] == NEW for r in rows)
     abort_check(history, history.camera.memerr(), MEMORY_ERROR, "memory_error")
+    track_list = history.camera.beats()
+    abort_check(history, track_list, LINK_LOST, "link_lost")
+    assert track_list.records == [] and history.camera.losses == 2
     assert history.camera.beats() is None
-    assert [h["frame"] for h, _, _ in history.lists] == list(range(5))
+    assert [h["frame"] for h, _, _ in history.lists] == list(range(6))
 
     # A reset is a new camera: the cut frame gives nothing and numbering restarts
     history = camera(seq)
@@ -338,6 +346,165 @@ def test_beats_without_frame_start():
     header, rows = history.frame(seq.render(3))
     assert header["frame"] == 0 and rows and all(r["status"] == NEW for r in rows)
 
+
+def check_counters(history, losses, memory_errors):
+    cam = history.camera
+    registers = cam.registers()
+    last = history.lists[-1][2]
+    assert registers["FRAME_COUNT"] == cam.frame_count == len(history.lists)
+    assert registers["LAST_LIST"] == last.slot | (last.frame << 16)
+    assert registers["ACTIVE"] == len(history.position)
+    assert registers["LOSSES"] == cam.losses == losses
+    assert cam.memory_errors == memory_errors
+
+
+def numbering(history):
+    """Frame number, ring slot and abort flags (29, 30) of every list."""
+    return [(h["frame"], t.slot, h["link_lost"], h["memory_error"]) for h, _, t in history.lists]
+
+
+def seeds_only(history, image):
+    header, rows = history.frame(image)
+    assert rows and all(r["status"] == NEW for r in rows)
+    assert [r["slot"] for r in rows] == list(range(len(rows)))
+    assert header["count"] == header["active"] == len(rows)
+    return header
+
+
+@pytest.mark.parametrize("cut", ["beats", "lost"])
+def test_loss_after_memory_error_between_frames(cut):
+    seq = sequence("drift", 31, 1280, 96, 3)
+    history = camera(seq)
+    history.frame(seq.render(0))
+    header, _ = history.frame(seq.render(1))
+    held = header["active"]
+    assert held > 0
+
+    # stand-alone error list, every held track at S in slot order
+    abort_check(history, history.camera.memerr(), MEMORY_ERROR, "memory_error")
+    assert history.lists[2][0]["count"] == held
+    check_counters(history, losses=0, memory_errors=1)
+
+    # The error list leaves the camera running, so the cut aborts the next frame
+    # with a list of the now empty table.
+    track_list = getattr(history.camera, cut)()
+    abort_check(history, track_list, LINK_LOST, "link_lost")
+    assert track_list.records == []
+    check_counters(history, losses=1, memory_errors=1)
+    assert history.camera.beats() is None
+
+    seeds_only(history, seq.render(2))
+    check_counters(history, losses=1, memory_errors=1)
+    assert numbering(history) == [(0, 0, 0, 0), (1, 1, 0, 0), (2, 2, 0, 1), (3, 3, 1, 0),
+                                  (4, 0, 0, 0)]
+
+
+@pytest.mark.parametrize("after", ["reset", "loss"])
+def test_memory_error_while_waiting(after):
+    seq = sequence("drift", 32, 1280, 96, 3)
+    history = camera(seq)
+    if after == "loss":
+        history.frame(seq.render(0))
+        history.frame(seq.render(1))
+        abort_check(history, history.camera.lost(), LINK_LOST, "link_lost")
+    losses = history.camera.losses
+    first = len(history.lists)
+
+    # no records, since the table is empty
+    track_list = history.camera.memerr()
+    abort_check(history, track_list, MEMORY_ERROR, "memory_error")
+    assert track_list.records == [] and track_list.frame == first
+    check_counters(history, losses=losses, memory_errors=1)
+
+    # still waiting, so stray beats give nothing
+    assert history.camera.beats() is None
+    assert history.camera.event("beats") is None
+    check_counters(history, losses=losses, memory_errors=1)
+
+    header = seeds_only(history, seq.render(2))
+    assert header["frame"] == first + 1
+    check_counters(history, losses=losses, memory_errors=1)
+    expected = [(0, 0, 0, 0), (1, 1, 0, 0), (2, 2, 1, 0)] if after == "loss" else []
+    expected += [(first, first % 4, 0, 1), (first + 1, (first + 1) % 4, 0, 0)]
+    assert numbering(history) == expected
+
+
+def test_memory_error_within_frame():
+    seq = sequence("drift", 33, 1280, 96, 3)
+    history = camera(seq)
+    history.frame(seq.render(0))
+    header, _ = history.frame(seq.render(1))
+    held = header["active"]
+    assert held > 0
+
+    # The cut frame gives only the error list, and the pyramid still takes it
+    # to its end, so stray beats after it abort the next frame.
+    abort_check(history, history.camera.memerr(in_frame=True), MEMORY_ERROR, "memory_error")
+    assert history.lists[2][0]["count"] == held
+    track_list = history.camera.beats()
+    abort_check(history, track_list, LINK_LOST, "link_lost")
+    assert track_list.records == []
+    check_counters(history, losses=1, memory_errors=1)
+    assert history.camera.beats() is None
+
+    seeds_only(history, seq.render(2))
+    assert numbering(history) == [(0, 0, 0, 0), (1, 1, 0, 0), (2, 2, 0, 1), (3, 3, 1, 0),
+                                  (4, 0, 0, 0)]
+
+    # first frame after reset, waiting before it
+    history = camera(seq)
+    abort_check(history, history.camera.memerr(in_frame=True), MEMORY_ERROR, "memory_error")
+    track_list = history.camera.beats()
+    abort_check(history, track_list, LINK_LOST, "link_lost")
+    check_counters(history, losses=1, memory_errors=1)
+    assert numbering(history) == [(0, 0, 0, 1), (1, 1, 1, 0)]
+
+
+def test_memory_error_events():
+    seq = sequence("drift", 34, 1280, 96, 1)
+    image = seq.render(0)
+    between, within = camera(seq), camera(seq)
+    for history, kind in ((between, "memerr"), (within, "frame_memerr")):
+        history.frame(image)
+        abort_check(history, history.camera.event("beats"), LINK_LOST, "link_lost")
+        abort_check(history, history.camera.event(kind), MEMORY_ERROR, "memory_error")
+        check_counters(history, losses=1, memory_errors=1)
+
+    # waiting after the loss: only the error within a frame ends that
+    assert between.camera.event("beats") is None
+    abort_check(within, within.camera.event("beats"), LINK_LOST, "link_lost")
+    check_counters(within, losses=2, memory_errors=1)
+
+    with pytest.raises(ValueError):
+        between.camera.event("memory_error")
+
+
+
+@pytest.mark.parametrize("call", ["memerr", "event"])
+def test_memory_error_with_a_loss(call):
+    seq = sequence("drift", 35, 1280, 96, 3)
+    history = camera(seq)
+    history.frame(seq.render(0))
+    header, _ = history.frame(seq.render(1))
+    held = header["active"]
+    assert held > 0
+
+    # A loss and an error in one cycle give one MEMORY_ERROR list and count no loss
+    cam = history.camera
+    track_list = cam.memerr(lost=True) if call == "memerr" else cam.event("lost_memerr")
+    abort_check(history, track_list, MEMORY_ERROR, "memory_error")
+    assert len(track_list.records) == held
+    check_counters(history, losses=0, memory_errors=1)
+
+    # the loss cut the pyramid, so the camera waits for a frame start
+    assert cam.beats() is None
+    assert cam.event("beats") is None
+    check_counters(history, losses=0, memory_errors=1)
+
+    header = seeds_only(history, seq.render(2))
+    assert header["frame"] == 3
+    check_counters(history, losses=0, memory_errors=1)
+    assert numbering(history) == [(0, 0, 0, 0), (1, 1, 0, 0), (2, 2, 0, 1), (3, 3, 0, 0)]
 
 def ring_run(reader, frames, actions=None):
     seq = sequence("static", 26, 320, 96, 1)

@@ -539,14 +539,16 @@ Memory and list ring
      - When the error joins a list that is open or queued, the loss gives a
        ``LINK_LOST`` list of its own after it and ``LOSSES`` counts one. When
        both would start a list, one ``MEMORY_ERROR`` list covers both and
-       ``LOSSES`` does not count the loss, as for one frame. In different
+       ``LOSSES`` does not count the loss, as for one frame. The camera then
+       waits for a frame start as after any loss. In different
        cycles, a frame list that has not issued its header takes the error,
        and the loss gives its ``LINK_LOST`` list after it. Otherwise the
        earlier cause gives its list, and the later one either joins it or
        gives an empty list of its own right after it. Which of the two is
        free.
      - table testbench (on an idle table and with a list open), subsystem
-       scenarios ``dep_loss_err_idle`` and ``dep_loss_err_open``
+       scenarios ``dep_loss_err_idle``, ``dep_loss_err_idle_stray`` (a beat
+       without ``sof`` after the one list) and ``dep_loss_err_open``
    * - A loss or an error response that finds a table's queue of four
        frames and aborts full
      - It waits until an entry is free and is then taken as if it had just
@@ -632,9 +634,15 @@ Streams
        ``loss_at_end`` and ``loss_at_end_stray`` (3 and 2 cycles after the
        last beat)
    * - ``camN_lost``, or beats without ``camN_sof``, while the camera waits
-       after a reset or an abort
-     - Discarded without a list.
-     - model test ``test_beats_without_frame_start``, pyramid testbench
+       after a reset, a link loss or a geometry error
+     - Discarded without a list. A memory error leaves the camera as it
+       was, so after a finished frame and a ``MEMORY_ERROR`` list they abort
+       the next frame with an empty ``LINK_LOST`` list.
+     - model tests ``test_beats_without_frame_start``,
+       ``test_loss_after_memory_error_between_frames``,
+       ``test_memory_error_while_waiting`` and
+       ``test_memory_error_with_a_loss``, subsystem scenarios
+       ``dep_err_between`` and ``dep_loss_err_idle_stray``, pyramid testbench
        ``short_geometry`` (the rest of the cut frame) and ``short_lost`` (the
        loss held while waiting)
    * - A beat with ``camN_sof`` and ``camN_lost`` high together
@@ -670,15 +678,13 @@ Streams
        its last listed frame. ``camN_lost`` high between the restart and
        that frame start is handled as after the camera's last frame. The
        dropped beats are not taken as stray beats, because that would drop
-       the tracks of a healthy link. ``camN_lost`` is not held off by the
-       gate's enable, so a loss that comes and goes while the gate is closed
-       is seen as after the camera's last frame wherever the pipeline's
-       clock runs: always in the prototype, whose gate cell passes the
-       clock, and behind a gating cell only in a cycle that a ``LIST_LOCK``
-       or ``LIST_ACK`` write or an error response opens. Otherwise it is not
-       seen.
-     - subsystem scenario ``dep_ctrl_restart``, none for a loss while the
-       gate is closed
+       the tracks of a healthy link. ``camN_lost`` opens the clock gate
+       while it is high, so a loss while the camera is stopped is handled
+       the same way: a camera that has finished a frame lists its tracks as
+       ``LINK_LOST`` and then waits for a frame start.
+     - subsystem scenarios ``dep_ctrl_restart`` and ``dep_ctrl_stop_loss``
+       (a loss while the gate is closed, with the gate cell and with the
+       pass-through cell), camera gate testbench
    * - ``LIST_LOCK``, ``LIST_ACK`` or a memory error for a stopped camera
      - The pulse opens the camera's clock gate for its cycle, so the ring
        follows the command and an error gives its list.

@@ -140,13 +140,18 @@ Each camera's pyramid, bands, engine and table run on the output of a
 ``gen_clkgate``. Its enable is low only when CTRL disables the camera and the
 camera is idle:
 
-* the pyramid waits for a frame (``cam_waiting``),
+* the pyramid waits for a frame and has no frame start or abort on its way
+  to the table (``cam_waiting``),
 * the engine is idle (``eng_idle``) and the table is idle,
 * no memory transfer of the camera's three clients is open,
-* no ``LIST_LOCK``, ``LIST_ACK`` or ``mem_err`` pulse is present.
+* no ``LIST_LOCK``, ``LIST_ACK`` or ``mem_err`` pulse is present,
+* ``camN_lost`` is low.
 
 The pulses open the gate for the cycle they arrive in, so the table still
-tracks its list ring while the camera is stopped. While the gate is closed
+tracks its list ring while the camera is stopped. A loss holds the gate open
+while ``camN_lost`` is high, and the pyramid takes it as with the camera
+running: after a finished frame the table lists its tracks as ``LINK_LOST``,
+which keeps the gate open until the list is written. While the gate is closed
 the camera stream is taken and dropped (``camN_ready`` high), to avoid
 filling the receiver's FIFO. After CTRL enables the camera again, it joins at
 the next frame start with the tracks it held. From the closing of the gate
@@ -159,12 +164,23 @@ The FPGA build passes the gated clock straight through. Logic behind the gate
 must therefore hold its state by its own enables whenever the gate enable is
 low, and ``trk_camera`` masks the stream valid with the gate enable for that
 reason. Every other input of the four units is either idle in that state or
-one of the pulses that open the gate. A simulation-only check in
+one of the signals that open the gate. A simulation-only check in
 ``trk_camera`` compares every unit output across each edge at which the gate
 was closed, and it also flags any band write, candidate read, job or result
 handshake and memory request while the gate is closed. Either prints an
 error. With the real gate the output comparison holds by construction, so it
 is meant for simulations with the FPGA version of the cell.
+
+The camera gate testbench checks the rule from outside. It runs one
+``trk_camera`` at 256 x 96 in both builds on the same seeded stimulus and
+compares every output cycle by cycle. After two frames the camera is stopped,
+and for 60,000 cycles with the gate closed the stream, every setting but the
+enable, ``list_command``, the memory readies and the shared read bus change
+at random, while losses of 1 to 500 cycles and ``LIST_LOCK``, ``LIST_ACK``
+and error pulses open the gate at random points. The loss must give a
+``LINK_LOST`` list of the held tracks within a frame time, and after a
+restart the camera must keep its tracks. A difference between the builds or
+a closed-gate error fails the run.
 
 Reset
 -----
@@ -221,8 +237,8 @@ Verification
 ------------
 
 ``tb/subsys/run`` lints ``trk_mem_arb`` and ``trk_regs`` alone and the whole
-subsystem with Verilator, then runs three testbenches in Icarus and a frame
-test in Verilator. It exits with zero only if every step passes. In the
+subsystem with Verilator, then runs three testbenches in Icarus, and a frame
+test and the camera gate testbench in Verilator. It exits with zero only if every step passes. In the
 whole-subsystem lint only warnings in this document's four modules fail, and
 the other units' warnings are counted. ``tb/subsys/mutate`` plants thirteen faults in copies of the
 four modules and fails unless the run catches every one.

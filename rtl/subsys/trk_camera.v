@@ -3,7 +3,8 @@
 // when CTRL disables the camera and the whole pipeline is idle with no memory
 // transfer open. While the gate is closed the stream is taken and dropped.
 // Because an FPGA build passes the gated clock straight through, every input
-// that could change state behind the gate is held off by the same enable.
+// that could change state behind the gate either opens the gate (a link loss,
+// an error response, LIST_LOCK and LIST_ACK) or is held off by the enable.
 module trk_camera #(
     parameter        FRAME_W     = 1280,
     parameter        FRAME_H     = 720,
@@ -79,7 +80,7 @@ module trk_camera #(
     wire memory_open;
 
     wire gate_enable = cfg_enable || !(cam_waiting && eng_idle && table_idle) ||
-                       memory_open || list_lock || list_ack || mem_err;
+                       memory_open || list_lock || list_ack || mem_err || cam_lost;
 
     gen_clkgate gate (
         .clk     (clk),

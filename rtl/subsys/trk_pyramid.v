@@ -176,7 +176,6 @@ module trk_pyramid #(
     wire start_hold = cam_valid && cam_sof && !cam_lost && !in_frame && !next_free;
 
     assign cam_ready   = rst_n && !start_hold;
-    assign cam_waiting = !in_frame;
 
     wire accept      = cam_valid && cam_ready;
     wire start_beat  = accept && cam_sof && !cam_lost && !in_frame;
@@ -753,6 +752,11 @@ module trk_pyramid #(
             if (done3 && live3 && {25'd0, r5[9:3]} == ROWS3 - 1)
                 frm_end <= 1'b1;
         end
+
+    // Idle for the clock gate only once no frame start or abort is still on
+    // its way to the table, because a closed gate would hold it back.
+    assign cam_waiting = !in_frame && start_pipe == {START_DELAY{1'b0}} && !abort_wait &&
+                         !late_abort && !frm_start && !frm_abort;
 
     // ------------------------------------------------------------------
     // Tile rows to write, in the order the rows complete

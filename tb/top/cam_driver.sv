@@ -15,6 +15,10 @@ module cam_driver #(
     output reg        eol,
     output reg        lost,
 
+    // loss and restart of a stopped camera, placed by the bench
+    input             loss_start,
+    input             resume,
+
     output integer    event_index,
     output integer    line,
     output reg        done,
@@ -23,6 +27,7 @@ module cam_driver #(
     output reg        frame_end,
     output integer    end_index,
     output reg        lost_rise,
+    output reg        stray_rise,
     output integer    backlog_max,
     output integer    sof_wait_max,
     output integer    errors
@@ -43,12 +48,13 @@ module cam_driver #(
     integer line_cycles, active_cycles, vblank_lines, valid_gap, start_offset;
     integer loss_camera, loss_line, loss_cycles, loss_after_end;
     integer stray_camera, stray_after_end;
+    integer stop_camera, stop_event, stop_cycles;
     integer rng;
 
     // Production
     integer slot_cycle, accumulator, produced, sent, lost_left, waiting_sof;
     integer loss_wait, stray_wait;
-    reg     producing, wait_start, gap, stray_on, stray_taken;
+    reg     producing, wait_start, gap, stray_on, stray_taken, paused, stray_in_loss;
     integer delay;
 
     initial begin
@@ -72,6 +78,9 @@ module cam_driver #(
         if (!$value$plusargs("loss_after_end=%d", loss_after_end)) loss_after_end = -1;
         if (!$value$plusargs("stray_camera=%d", stray_camera)) stray_camera = -1;
         if (!$value$plusargs("stray_after_end=%d", stray_after_end)) stray_after_end = -1;
+        if (!$value$plusargs("stop_loss_camera=%d", stop_camera)) stop_camera = -1;
+        if (!$value$plusargs("stop_loss_event=%d", stop_event)) stop_event = -1;
+        if (!$value$plusargs("stop_loss_cycles=%d", stop_cycles)) stop_cycles = 0;
         if (active_cycles < BEATS || line_cycles < active_cycles) begin
             $display("ERROR cam%0d: line timing %0d/%0d cannot carry %0d beats", CAMERA,
                      active_cycles, line_cycles, BEATS);
@@ -90,8 +99,10 @@ module cam_driver #(
         stray_wait = 0;
         stray_on = 1'b0;
         stray_taken = 1'b0;
+        stray_in_loss = 1'b0;
         waiting_sof = 0;
         producing = 1'b0;
+        paused = 1'b0;
         wait_start = 1'b1;
         delay = start_offset;
         done = 1'b0;
@@ -99,6 +110,7 @@ module cam_driver #(
         unstarted = 0;
         frame_end = 1'b0;
         lost_rise = 1'b0;
+        stray_rise = 1'b0;
         backlog_max = 0;
         sof_wait_max = 0;
         errors = 0;
@@ -133,9 +145,23 @@ module cam_driver #(
         end
     endfunction
 
+    // The loss of a stopped camera takes no frame slot. The stream pauses
+    // before it until the bench starts the camera again.
+    function loss_stopped;
+        input integer index;
+        begin
+            loss_stopped = index < events && kinds[index] == LOST && CAMERA == stop_camera &&
+                           index == stop_event;
+        end
+    endfunction
+
     // Start the next event at the current cycle
     task begin_event;
         begin
+            if (stray_on) begin
+                $display("ERROR cam%0d: stray beat not taken before event %0d starts", CAMERA, event_index);
+                errors = errors + 1;
+            end
             if (stray_after(event_index))
                 event_index = event_index + 1;
             if (event_index >= events) begin
@@ -166,6 +192,7 @@ module cam_driver #(
     always @(posedge clk) begin
         frame_end <= 1'b0;
         lost_rise <= 1'b0;
+        stray_rise <= 1'b0;
         taken = valid && ready;
 
         // A core reset drops the frame in flight, and the next event starts
@@ -204,10 +231,23 @@ module cam_driver #(
                 loss_wait = loss_after_end;
             if (sent == FRAME_BEATS && stray_after(event_index + 1))
                 stray_wait = stray_after_end;
+
+            // A stray beat in the slot of a loss counts from the same last beat
+            if (sent == FRAME_BEATS && loss_after(event_index + 1) && stray_after(event_index + 2)) begin
+                stray_wait = stray_after_end;
+                stray_in_loss = 1'b1;
+            end
         end
 
         // Frame timer
-        if (wait_start) begin
+        if (paused) begin
+            if (resume) begin
+                paused = 1'b0;
+                event_index = event_index + 1;
+                wait_start = 1'b1;
+                delay = 0;
+            end
+        end else if (wait_start) begin
             if (delay > 0)
                 delay = delay - 1;
             else if (!lost) begin
@@ -256,7 +296,10 @@ module cam_driver #(
 
                     // A loss that began after the previous frame's last beat
                     // takes this frame's whole slot, so nothing of it is sent.
-                    if (loss_after(event_index)) begin
+                    if (loss_stopped(event_index)) begin
+                        producing = 1'b0;
+                        paused = 1'b1;
+                    end else if (loss_after(event_index)) begin
                         producing = 1'b0;
                         line = 0;
                         slot_cycle = 0;
@@ -270,7 +313,12 @@ module cam_driver #(
             end
         end
 
-        if (lost_left > 0) begin
+        if (loss_start && CAMERA == stop_camera) begin
+            lost <= 1'b1;
+            lost_rise <= 1'b1;
+            lost_left = stop_cycles;
+            unstarted <= unstarted + 1;
+        end else if (lost_left > 0) begin
             lost_left = lost_left - 1;
             if (lost_left == 0)
                 lost <= 1'b0;
@@ -293,7 +341,18 @@ module cam_driver #(
             if (stray_wait == 0) begin
                 stray_on = 1'b1;
                 lost_rise <= 1'b1;
-                unstarted <= unstarted + 1;
+                stray_rise <= 1'b1;
+
+                // After the loss the camera waits, so this beat aborts no frame
+                // and must fall between the end of the loss and the next frame.
+                if (!stray_in_loss) begin
+                    unstarted <= unstarted + 1;
+                end else if (lost || producing) begin
+                    $display("ERROR cam%0d: stray beat of event %0d not between the end of the loss and the next frame",
+                             CAMERA, event_index);
+                    errors = errors + 1;
+                end
+                stray_in_loss = 1'b0;
             end
         end
 

@@ -95,6 +95,11 @@ def events_for(scenario, camera):
             events[loss["event"] + 1] = "lost"
         else:
             events[loss["event"]] = "lost"
+    stop = scenario.get("stop_loss")
+    if stop and stop["camera"] == camera:
+        if not 1 <= stop["event"] < count - 1:
+            fail("the loss of a stopped camera needs a frame before and after it")
+        events[stop["event"]] = "lost"
     stray = scenario.get("stray_beat")
     if stray and stray["camera"] == camera:
         if stray["event"] + 1 >= count:
@@ -102,7 +107,7 @@ def events_for(scenario, camera):
         events[stray["event"] + 1] = "beats"
     error = scenario.get("slverr")
     if error:
-        events[error["event"]] = "memerr"
+        events[error["event"]] = "frame_memerr"
     reset = scenario.get("core_reset")
     if reset:
         events[reset["event"]] = "reset"
@@ -121,6 +126,20 @@ def after_loss(loss, timing, height):
         fail("a loss of %d cycles from %d cycles after the last beat must cover the next "
              "frame start (%d cycles on) and end within that frame"
              % (loss["cycles"], loss["after_end"], to_start))
+
+
+def stray_in_loss(stray, loss, timing, height):
+    """A stray beat after a loss's event falls in that loss's frame slot, so it
+    must come after the loss has ended and before the next frame start. Both
+    count from the same last beat."""
+    if "after_end" not in loss:
+        fail("a stray beat after a lost event needs a loss after the end")
+    to_start = (timing["vblank_lines"] + 1) * timing["line_cycles"] - timing["active_cycles"]
+    next_start = to_start + (height + timing["vblank_lines"]) * timing["line_cycles"]
+    if not loss["after_end"] + loss["cycles"] < stray["after_end"] < next_start:
+        fail("a stray beat in the slot of a loss must come after the loss ends (%d cycles "
+             "after the last beat) and before the next frame start (%d cycles)"
+             % (loss["after_end"] + loss["cycles"], next_start))
 
 
 def reader_entry(scenario, camera, number, model, result, index, kind):
@@ -291,9 +310,11 @@ def directed_events(scenario, camera, events):
     for index, actions in enumerate(outcomes):
         if not actions or any(action not in OUTCOMES for action in actions):
             fail("camera %d event %d: outcome %r" % (camera, index, actions))
+        if events[index] == "beats" and actions[0] not in ("lost", "none"):
+            fail("camera %d event %d: beats without a frame start give lost or none" % (camera, index))
         # an aborted frame's list is not timed from the frame's end
         if events[index] == "frame" and actions[0] == "memerr":
-            events[index] = "memerr"
+            events[index] = "frame_memerr"
     return events, outcomes
 
 
@@ -310,12 +331,27 @@ def expected_outcomes(scenario, camera, images, events, outcomes, directed):
     for index, actions in enumerate(outcomes):
         full_keys.append(set())
         for position, action in enumerate(actions):
-            if action == "none":
+            stray = position == 0 and events[index] == "beats"
+            if action == "none" and not stray:
                 continue
             if ack and ack["camera"] == camera and started == ack["list"]:
                 model.ack(ack["slot"])
             kind = "frame" if action in ("frame", "noevent") else action
+
+            # The error of a frame that streams in stands for that frame, a
+            # later one comes between frames, and one that takes the abort of
+            # a loss leaves the camera waiting. Beats without a frame start are
+            # left to the model, which must agree with the outcome.
+            if position == 0 and events[index] in ("frame_memerr", "beats"):
+                kind = events[index]
+            if position == 0 and events[index] == "lost" and action == "memerr":
+                kind = "lost_memerr"
             result = model.event(kind, images[index] if kind == "frame" else None)
+            if (result is None) != (action == "none"):
+                print("ERROR camera %d event %d: the model gives %s for %s, the outcome is %s"
+                      % (camera, index, "no list" if result is None else "a list", kind, action))
+            if result is None:
+                continue
             started += 1
 
             # A header that fails gives no event and frees its slot
@@ -498,6 +534,8 @@ def main():
 
     plusargs = ["+dir=%s" % os.path.abspath(args.out)]
     summary = {"name": scenario["name"], "lists": []}
+    stray = scenario.get("stray_beat")
+    stray_lists = None
     stripes = []
     directed = {}
     for camera, setup in enumerate(scenario["cameras"]):
@@ -514,6 +552,16 @@ def main():
         stripes.append(full_keys)
         if "hold_tracks" in scenario:
             hold_check(scenario, camera, images, events, entries)
+        stop = scenario.get("stop_loss")
+        if stop and stop["camera"] == camera and "tracks" in stop:
+            low, high = stop["tracks"]
+            counts = [len(e["words"]) - 1 for e in entries if e["event"] == stop["event"]]
+            if len(counts) != 1 or not low <= counts[0] <= high:
+                fail("camera %d: the loss of the stopped camera lists %s tracks, the scenario needs %d to %d"
+                     % (camera, counts, low, high))
+            print("camera %d: %d tracks kept through the stop" % (camera, counts[0]))
+        if stray and stray["camera"] == camera and stray.get("after_list"):
+            stray_lists = sum(1 for entry in entries if entry["event"] <= stray["event"])
         if args.corrupt and camera == 0:
             summary["corrupted"] = corrupt(entries, camera)
 
@@ -525,8 +573,8 @@ def main():
         with open(os.path.join(folder, "expect.hex"), "w") as out:
             out.write("\n".join("%016x" % word for word in words) + "\n")
 
-        codes = {"frame": 0, "lost": 1, "memerr": 2, "reset": 3, "beats": 4, "stopped": 6,
-                 "sof_eol": 7}
+        codes = {"frame": 0, "lost": 1, "memerr": 2, "frame_memerr": 2, "reset": 3, "beats": 4,
+                 "stopped": 6, "sof_eol": 7}
         with open(os.path.join(folder, "events.hex"), "w") as out:
             out.write("\n".join("%x" % codes[event] for event in events) + "\n")
 
@@ -588,12 +636,27 @@ def main():
     elif loss:
         plusargs += ["+loss_camera=%d" % loss["camera"], "+loss_line=%d" % loss["line"],
                      "+loss_cycles=%d" % loss["cycles"]]
-    stray = scenario.get("stray_beat")
     if stray:
         if stray["after_end"] < 1:
             fail("a stray beat comes at least one cycle after the last beat")
+        if loss and loss["camera"] == stray["camera"] and loss["event"] + 1 == stray["event"]:
+            stray_in_loss(stray, loss, timing, scenario["height"])
         plusargs += ["+stray_camera=%d" % stray["camera"],
                      "+stray_after_end=%d" % stray["after_end"]]
+        if stray_lists is not None:
+            plusargs.append("+stray_lists=%d" % stray_lists)
+
+    # a loss or stray beat that must come after the event of the list before it
+    after_list = sum(1 << abort["camera"] for abort in (loss, stray) if abort and abort.get("after_list"))
+    if after_list:
+        plusargs.append("+abort_after_list=%d" % after_list)
+    stop = scenario.get("stop_loss")
+    if stop:
+        frame_cycles = (height + timing["vblank_lines"]) * timing["line_cycles"]
+        if stop["after_stop"] < 1 or not 1 <= stop["cycles"] < frame_cycles:
+            fail("the loss of a stopped camera comes after the stop and lasts less than a frame time")
+        plusargs += ["+stop_loss_camera=%d" % stop["camera"], "+stop_loss_event=%d" % stop["event"],
+                     "+stop_loss_after=%d" % stop["after_stop"], "+stop_loss_cycles=%d" % stop["cycles"]]
     error = scenario.get("slverr")
     if error:
         plusargs += ["+slverr_line=%d" % error["line"],

@@ -121,18 +121,21 @@ module subsys_tb;
     integer    backlog_max [0:1];
     integer    sof_wait_max [0:1];
     integer    driver_errors [0:1];
-    wire [1:0] driver_done, frame_end, lost_rise;
+    wire [1:0] driver_done, frame_end, lost_rise, stray_rise;
     wire       cam0_line_end, cam1_line_end;
     wire [31:0] started0, started1, unstarted0, unstarted1;
+    reg  [1:0]  stop_loss_start = 2'b00;
+    reg  [1:0]  stop_loss_resume = 2'b00;
 
     cam_driver #(.CAMERA(0), .FRAME_W(FRAME_W), .FRAME_H(FRAME_H)) camera0 (
         .clk (clk), .rst_n (rst_n),
         .valid (cam0_valid), .ready (cam0_ready), .data (cam0_data),
         .sof (cam0_sof), .eol (cam0_line_end), .lost (cam0_lost),
+        .loss_start (stop_loss_start[0]), .resume (stop_loss_resume[0]),
         .event_index (event_index[0]), .line (line[0]), .done (driver_done[0]),
         .started (started0), .unstarted (unstarted0),
         .frame_end (frame_end[0]), .end_index (end_index[0]),
-        .lost_rise (lost_rise[0]), .backlog_max (backlog_max[0]),
+        .lost_rise (lost_rise[0]), .stray_rise (stray_rise[0]), .backlog_max (backlog_max[0]),
         .sof_wait_max (sof_wait_max[0]), .errors (driver_errors[0])
     );
 
@@ -140,10 +143,11 @@ module subsys_tb;
         .clk (clk), .rst_n (rst_n),
         .valid (cam1_valid), .ready (cam1_ready), .data (cam1_data),
         .sof (cam1_sof), .eol (cam1_line_end), .lost (cam1_lost),
+        .loss_start (stop_loss_start[1]), .resume (stop_loss_resume[1]),
         .event_index (event_index[1]), .line (line[1]), .done (driver_done[1]),
         .started (started1), .unstarted (unstarted1),
         .frame_end (frame_end[1]), .end_index (end_index[1]),
-        .lost_rise (lost_rise[1]), .backlog_max (backlog_max[1]),
+        .lost_rise (lost_rise[1]), .stray_rise (stray_rise[1]), .backlog_max (backlog_max[1]),
         .sof_wait_max (sof_wait_max[1]), .errors (driver_errors[1])
     );
 
@@ -497,6 +501,9 @@ module subsys_tb;
         end
     end
 
+    // Stray beat marked after_list, against the list events before it
+    integer stray_camera, stray_lists, stray_cycle, stray_seen;
+
     // Port sum
     // A placed event is checked against a run without it, and the two runs
     // must agree at every port up to the cycle before the event.
@@ -789,6 +796,83 @@ module subsys_tb;
         gate_before <= probe_gate;
     end
 
+    // CTRL stop with a loss behind the closed gate
+    // The camera is stopped after the list before its loss event, with its
+    // stream paused, and the loss comes a set number of cycles after the
+    // stop. From the stop to the end of the loss the reader holds its list
+    // reads, because a LIST_LOCK or LIST_ACK pulse would open the gate.
+    integer stop_loss_camera, stop_loss_event, stop_loss_after, stop_loss_cycles;
+    integer stop_written, gate_closed_at, loss_at, loss_gate, loss_lists, restart_written;
+    integer quiet_writes, quiet_errors;
+
+    initial begin
+        if (!$value$plusargs("stop_loss_camera=%d", stop_loss_camera)) stop_loss_camera = -1;
+        if (!$value$plusargs("stop_loss_event=%d", stop_loss_event)) stop_loss_event = -1;
+        if (!$value$plusargs("stop_loss_after=%d", stop_loss_after)) stop_loss_after = 0;
+        if (!$value$plusargs("stop_loss_cycles=%d", stop_loss_cycles)) stop_loss_cycles = 0;
+        stop_written = -1;
+        gate_closed_at = -1;
+        loss_at = -1;
+        loss_gate = -1;
+        loss_lists = -1;
+        restart_written = -1;
+        quiet_writes = 0;
+        quiet_errors = 0;
+    end
+
+    function automatic bit reader_quiet();
+        reader_quiet = stop_written >= 0 && (loss_at < 0 || cycle <= loss_at + stop_loss_cycles + 1);
+    endfunction
+
+    function automatic bit stop_loss_due();
+        stop_loss_due = stop_loss_camera >= 0 &&
+                        (stop_written < 0 && listed(stop_loss_camera) == stop_loss_event - 1 ||
+                         loss_at >= 0 && restart_written < 0 && cycle >= loss_at + frame_cycles);
+    endfunction
+
+    always @(posedge clk) begin
+        stop_loss_start <= 2'b00;
+        if (stop_loss_camera >= 0 && stop_written >= 0) begin
+            if (gate_closed_at < 0 && gate_before[stop_loss_camera] && !probe_gate[stop_loss_camera]) begin
+                gate_closed_at = cycle;
+                $display("NOTE cycle %0d: camera %0d clock gate closed, %0d cycles after the CTRL stop",
+                         cycle, stop_loss_camera, cycle - stop_written);
+            end
+            if (loss_at < 0 && cycle == stop_written + stop_loss_after)
+                stop_loss_start[stop_loss_camera] <= 1'b1;
+
+            // The driver raises camN_lost at this edge, so the enable seen
+            // here is the one of the cycle before the loss.
+            if (stop_loss_start[stop_loss_camera]) begin
+                loss_at = cycle;
+                loss_gate = probe_gate[stop_loss_camera];
+                loss_lists = captured[stop_loss_camera];
+                if (gate_closed_at < 0)
+                    $display("NOTE cycle %0d: camera %0d lost for %0d cycles, its clock gate not closed since the stop, gate enable %0d",
+                             cycle, stop_loss_camera, stop_loss_cycles, loss_gate);
+                else
+                    $display("NOTE cycle %0d: camera %0d lost for %0d cycles, %0d cycles after its clock gate closed, gate enable %0d",
+                             cycle, stop_loss_camera, stop_loss_cycles, cycle - gate_closed_at, loss_gate);
+                if (loss_gate)
+                    fail($sformatf("camera %0d clock gate enable high when the loss started", stop_loss_camera));
+            end
+            if (loss_at >= 0 && cycle == loss_at + frame_cycles && captured[stop_loss_camera] == loss_lists)
+                fail($sformatf("camera %0d gave no list within one frame time (%0d cycles) of the loss at cycle %0d",
+                               stop_loss_camera, frame_cycles, loss_at));
+
+            // Nothing may open the gate from the stop to the end of the loss
+            if (reader_quiet() && apb_psel && !apb_penable && apb_pwrite &&
+                (apb_paddr == 12'h118 || apb_paddr == 12'h11C || apb_paddr == 12'h198 || apb_paddr == 12'h19C)) begin
+                quiet_writes = quiet_writes + 1;
+                window_fail($sformatf("write to 0x%03x between the CTRL stop and the end of the loss", apb_paddr));
+            end
+            if (reader_quiet() && (mem_bvalid && mem_bresp != 2'b00 || mem_rvalid && mem_rresp != 2'b00)) begin
+                quiet_errors = quiet_errors + 1;
+                window_fail("error response between the CTRL stop and the end of the loss");
+            end
+        end
+    end
+
     // Timed host actions
     function automatic bit host_due();
         integer e;
@@ -797,6 +881,8 @@ module subsys_tb;
             if (ack_at >= 0 && cycle == ack_at - 5)
                 host_due = 1'b1;
             if (failed_due >= 0 && cycle >= failed_due)
+                host_due = 1'b1;
+            if (stop_loss_due())
                 host_due = 1'b1;
             if (ctrl_camera >= 0) begin
                 e = event_index[ctrl_camera];
@@ -851,6 +937,21 @@ module subsys_tb;
                                    value, camera, camera));
                 failed_checked = 1;
                 $display("NOTE cycle %0d: registers after the failed header checked", cycle);
+            end else if (stop_loss_due()) begin
+                // The gate can close while the write is read back
+                if (stop_written < 0) begin
+                    stop_written = cycle;
+                    ctrl_value = ctrl_value & ~(1 << stop_loss_camera);
+                end else begin
+                    restart_written = cycle;
+                    ctrl_value = ctrl_value | (1 << stop_loss_camera);
+                end
+                $display("NOTE cycle %0d: CTRL 0x%0x written, camera %0d %0s", cycle, ctrl_value, stop_loss_camera,
+                         restart_written < 0 ? "stopped after its last list" : "started one frame time after the loss");
+                apb.write(12'h004, ctrl_value);
+                apb_read_check(12'h004, ctrl_value, 32'h3, "CTRL");
+                if (restart_written >= 0)
+                    stop_loss_resume[stop_loss_camera] <= 1'b1;
             end else begin
                 e = event_index[ctrl_camera];
                 if (e + 1 < 32 && ctrl_events[e + 1] && !stop_done[e + 1]) begin
@@ -938,9 +1039,28 @@ module subsys_tb;
                         window_fail($sformatf("camera %0d clock gate did not close after the list of event %0d",
                                               ctrl_camera, q - 1));
                 end
+            if (stop_loss_camera >= 0) begin
+                $display("STAT window camera %0d CTRL stop at %0d, gate closed at %0d (+%0d), loss at %0d (+%0d after the gate closed, enable %0d), restart at %0d, quiet writes %0d errors %0d",
+                         stop_loss_camera, stop_written, gate_closed_at, gate_closed_at - stop_written, loss_at,
+                         loss_at - gate_closed_at, loss_gate, restart_written, quiet_writes, quiet_errors);
+                if (stop_written < 0 || loss_at < 0 || restart_written < 0)
+                    window_fail($sformatf("camera %0d CTRL stop, loss or restart not made", stop_loss_camera));
+                else if (gate_closed_at < 0 || loss_at - gate_closed_at < 100 || loss_at - gate_closed_at > 2000)
+                    window_fail($sformatf("camera %0d loss not 100 to 2,000 cycles after its clock gate closed",
+                                          stop_loss_camera));
+            end
             if (ctrl_camera >= 0 && (stop_done != ctrl_events || restart_done != ctrl_events))
                 window_fail($sformatf("CTRL stops 0x%0x and restarts 0x%0x, events 0x%0x", stop_done,
                                       restart_done, ctrl_events));
+            if (stray_lists >= 0) begin
+                $display("STAT window camera %0d stray beat at %0d after %0d list events, placed after %0d",
+                         stray_camera, stray_cycle, stray_seen, stray_lists);
+                if (stray_cycle < 0)
+                    window_fail($sformatf("camera %0d stray beat never came", stray_camera));
+                else if (stray_seen != stray_lists)
+                    window_fail($sformatf("camera %0d stray beat came after %0d list events, not after list %0d's",
+                                          stray_camera, stray_seen, stray_lists - 1));
+            end
             $display("STAT window errors %0d", window_errors);
         end
     endtask
@@ -1030,6 +1150,8 @@ module subsys_tb;
     // Frame ends and losses, for the latency figures
     integer end_cycle [0:1][0:255];
     integer lost_cycle [0:1];
+    integer rise_lists [0:1];
+    integer abort_after_list;
     integer last_beat_cycle [0:1];
     integer sof_cycle [0:1][0:255];
     reg [31:0] started_before [0:1];
@@ -1037,6 +1159,13 @@ module subsys_tb;
     initial begin
         lost_cycle[0] = 0;
         lost_cycle[1] = 0;
+        rise_lists[0] = -1;
+        rise_lists[1] = -1;
+        if (!$value$plusargs("abort_after_list=%d", abort_after_list)) abort_after_list = 0;
+        if (!$value$plusargs("stray_camera=%d", stray_camera)) stray_camera = -1;
+        if (!$value$plusargs("stray_lists=%d", stray_lists)) stray_lists = -1;
+        stray_cycle = -1;
+        stray_seen = -1;
         last_beat_cycle[0] = 0;
         last_beat_cycle[1] = 0;
         started_before[0] = 0;
@@ -1048,6 +1177,12 @@ module subsys_tb;
         if (frame_end[1]) end_cycle[1][end_index[1] & 255] = cycle;
         if (lost_rise[0]) lost_cycle[0] = cycle;
         if (lost_rise[1]) lost_cycle[1] = cycle;
+        if (lost_rise[0]) rise_lists[0] = captured[0];
+        if (lost_rise[1]) rise_lists[1] = captured[1];
+        if (stray_rise != 2'b00) begin
+            stray_cycle = cycle;
+            stray_seen = captured[stray_rise[1]];
+        end
         if (lost_rise[0])
             $display("NOTE cycle %0d: camera 0 loss or stray beat %0d cycles after the last eol beat",
                      cycle, cycle - last_beat_cycle[0]);
@@ -1272,6 +1407,9 @@ module subsys_tb;
                     if (latency > frame_cycles)
                         fail($sformatf("camera %0d lost-link list left %0d cycles after the loss, one frame is %0d",
                                        camera, latency, frame_cycles));
+                    if (abort_after_list[camera] && rise_lists[camera] != index)
+                        window_fail($sformatf("camera %0d loss or stray beat came after %0d list events, not after list %0d's",
+                                              camera, rise_lists[camera], index - 1));
                 end
 
                 // Reader actions, as the model took them
@@ -1373,7 +1511,7 @@ module subsys_tb;
                 access_after_reset;
             end else if (host_due() && rst_n) begin
                 host_action;
-            end else if (event_head != event_tail && rst_n) begin
+            end else if (event_head != event_tail && rst_n && !reader_quiet()) begin
                 check_list(event_entry[event_head % EVENT_QUEUE], event_cycle[event_head % EVENT_QUEUE]);
                 event_head = event_head + 1;
             end

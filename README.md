@@ -629,23 +629,3 @@ release, each with the commit it ran on.
     the enable of the address registers, spread over 35 rows beside the
     pads (`runs/layout_9985b87`). It is met on every seed, but a small
     change elsewhere can push it either way.
-29. **Link loss behind a closed clock gate**: `camN_lost` reaches the
-    pyramid without the gate's enable, although every other input that can
-    change state behind the gate is held off by it. A loss that comes and
-    goes while `CTRL` has stopped a camera and its gate is closed is
-    therefore taken as after the camera's last frame in the prototype,
-    whose gate cell passes the clock, which lists the camera's tracks as
-    `LINK_LOST` at once. Behind a gating cell it is taken only in a cycle
-    that a `LIST_LOCK` or `LIST_ACK` write or an error response opens, and
-    otherwise not seen. The two builds of the subsystem thus differ. It was
-    found by reading the RTL and seen in a simulation outside the project's
-    benches. No bench covers it, and the RTL is unchanged (interface,
-    "Concurrent requests", row "`CTRL` starts a camera during a frame").
-30. **Model and RTL after a memory error between frames**: the model puts a
-    camera into its waiting state after every abort, a memory error
-    included, so beats without `sof` after a stand-alone `MEMORY_ERROR`
-    list give no list, and `tests/model/test_format.py` asserts that. The
-    RTL does not wait after a memory error (specification, "Aborted
-    frames") and takes such beats, like a link loss, as a geometry error
-    with an empty `LINK_LOST` list. No bench sends them, so no run compares
-    the two here.

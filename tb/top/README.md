@@ -39,9 +39,9 @@ and the frames each camera has started.
 | registers | `TEXTURE_MIN`, `UNIQUE_RATIO`, `HARRIS_MIN` or `PATH_COST_MAX` after reset differ from the model's defaults, `CAPACITY` or `ID` is wrong, an unmapped address answers without `pslverr`, or `IRQ_STATUS` and `irq` do not show a finished list |
 | end state | `FRAME_COUNT`, `ACTIVE`, `OVERLOADS`, `LOSSES` differ from the model, or `OVERWRITES` is not zero |
 | engine | a result reports more than 320 cycles (`res_cycles`, read through `probes.vh`) |
-| latency | a list leaves more than 60,000 cycles (1.2 ms) after its frame's last active line, which leaves 1.8 ms of the 3 ms for both lists over USB, or a link-loss list leaves more than one frame time after the loss |
+| latency | a list leaves more than 60,000 cycles (1.2 ms) after its frame's last active line, which leaves 1.8 ms of the 3 ms for both lists over USB, or a link-loss list leaves more than one frame time after the loss, or a camera lost while stopped gives no list within that time |
 | reset | a ready output is high, a request valid is high or a response ready is low while `rst_n` is low |
-| window | a placed error finds no response to carry it, the run leaves the first run's ports before the placed event, a probed cycle moves, a frame start is not 7 cycles after its first beat, a frame starts before the placed errors reach an idle table, a `LIST_ACK` misses the list start, an aborted list's header is written without flag bit 30, or a `CTRL` stop or start is not made |
+| window | a placed error finds no response to carry it, the run leaves the first run's ports before the placed event, a probed cycle moves, a frame start is not 7 cycles after its first beat, a frame starts before the placed errors reach an idle table, a `LIST_ACK` misses the list start, an aborted list's header is written without flag bit 30, or a `CTRL` stop or start is not made. For a loss of a stopped camera it also fails when the camera's clock gate enable is high as the loss starts, when the gate did not close 100 to 2,000 cycles before it, or when a `LIST_LOCK` or `LIST_ACK` write or an error response comes between the stop and the end of the loss. An abort marked `after_list` fails when it comes before the event of the camera's list before it, and a stray beat so marked also when it never comes or comes after a later list event |
 | failed header | `FRAME_COUNT`, `LAST_LIST`, the slot's state in `LIST_STATE` or `IRQ_STATUS` read 8 cycles after SLVERR to a header write differ from the model's, the slot free and bit 4 set without the list bit |
 
 A list difference prints the header or the first records that differ,
@@ -74,6 +74,9 @@ first beat of a frame through the reset.
 | `dep_sof_eol` | 4 at 1280 x 96 | camera 0's frame 2 starts with a beat that also ends its line: a `LINK_LOST` list of its start tracks and one count in `LOSSES` |
 | `dep_loss_err_open` | 4 at 1280 x 96 | a loss 3 cycles after camera 0's frame 1 and an error reach the table in one cycle while the frame's list is open: a `MEMORY_ERROR` list, then a `LINK_LOST` list of its own |
 | `dep_loss_err_idle` | 4 at 1280 x 96 | the same 40,000 cycles after the frame, on an idle table: one `MEMORY_ERROR` list and no count in `LOSSES` |
+| `dep_loss_err_idle_stray` | 5 at 1280 x 96 | the same, and a stray beat on camera 0 100,000 cycles after frame 1's last beat, once the loss has ended and after the `MEMORY_ERROR` list's event. The loss cut the pyramid, so the camera waits: no list for the beat, and the next frame is numbered 3 and seeds only |
+| `dep_ctrl_stop_loss` | 8 at 1280 x 96 | `CTRL` stops camera 1 after its list 3, with 139 tracks and its stream paused, at 10 lines of vertical blanking. Its clock gate closes 4 cycles after the write, and 1,200 cycles after the write `cam1_lost` is high for 300 cycles: a `LINK_LOST` list of the 139 tracks within one frame time. A frame time after the loss `CTRL` starts the camera, and its next frame seeds only. Run also with the pass-through gate cell, where the closed-gate check of `trk_camera` must stay silent |
+| `dep_err_between` | 6 at 1280 x 96 | an error 3,000 cycles after camera 0's list 1, on its idle table, while camera 1 streams frame 2: a stand-alone `MEMORY_ERROR` list on camera 0 and one for camera 1's frame 2. A stray beat on camera 0 before its frame 2 and a loss on camera 1 after its frame 2, each after the camera's error list, then give empty `LINK_LOST` lists, and each camera's next frame seeds only |
 | `full720` | 6 at 1280 x 720 | full-size frames with up to 1,126 tracks a camera (`run_full`) |
 | `full_stripes` | 6 at 1280 x 720 | the worst case of the memory budget (`run_full`): 59 stripe keys at the admission limit of 19 (1,121 tracks a camera) on both cameras in phase, aligned with the candidate cell rows, and a memory that sustains 276 MB/s on this mix |
 | `full_grid` | 6 at 1280 x 720 | a corner in every cell of a static scene on both cameras in phase (`run_full`): 1,126 tracks a camera on every list |
@@ -107,9 +110,17 @@ with the outcomes of the interface document's tables of concurrent requests.
 Each camera's `outcomes` give the model's result for every frame: `frame`,
 `memerr`, `lost`, `none` (no list) or `noevent` (a list whose header write
 fails, so it raises no event and its slot is freed). A second word is a list
-of its own that follows. The memory model answers SLVERR in a given cycle,
-with the oldest write response early if none is due, or else on the last
-beat of a read burst, and it fails the run when there is neither. A write
+of its own that follows. The model takes `memerr` as the first word of a frame
+as an error while that frame streams in (`frame_memerr`), and as a second
+word as an error between frames. On a lost event, `memerr` is the one list of a
+loss and an error that reach the table in one cycle (`lost_memerr`), after
+which the model waits for a frame start as after any loss. For beats without a frame start the model
+decides whether a list follows, and where it differs from the outcome the
+preparation writes an ERROR line, which fails the run.
+
+The memory model answers SLVERR in a given cycle, with the oldest write
+response early if none is due, or else on the last beat of a read burst, and
+it fails the run when there is neither. A write
 reserve (`reserve` in the JSON file) keeps the last write response back for
 up to that many cycles until a later write completes, so that a response is
 at hand in a quiet stretch. The model can also fail the n-th header write of
@@ -124,6 +135,24 @@ places the event at its offset and fails unless its ports match the first
 run's up to the cycle before the event. Errors placed against a first beat
 (`frame_error`) or a list event (`list_error`) are set during the run. Every
 run prints the probe cycles, the placed event and each error response.
+
+A loss of a stopped camera (`stop_loss`) takes no frame slot. The bench
+writes `CTRL` to stop the camera once the list before the loss event is
+checked, and the camera's stream pauses after that frame. The loss comes
+`after_stop` cycles after the write and lasts `cycles` cycles. From the write
+to the end of the loss the reader holds its list reads, because a `LIST_LOCK`
+or `LIST_ACK` write would open the gate. One frame time after the loss the
+bench starts the camera again, and its stream goes on at once with the next
+frame. Preparation fails unless the loss lists a number of tracks within
+`tracks`. A stray beat or a loss after a frame's end can be marked
+`after_list`, and must then come after the event of the camera's list before
+it.
+
+A stray beat whose `event` is the lost event of a loss after the end falls in
+that loss's frame slot. It is counted from the same last beat as the loss,
+and preparation fails unless it comes after the loss has ended and before the
+next frame start. The camera is waiting by then, so the memory model does not
+count the beat as a frame start.
 
 ## Top-level bench
 
@@ -236,20 +265,21 @@ the lost list, a track not marked lost and too few tracks at the loss.
 
 | Command | What it runs |
 |---|---|
-| `tb/top/run` | the CI set: both subsystem heights and the top-level bench built in parallel, every scenario above but the three at 1280 x 720, the eight top-level faults, a self-test of the comparison on a corrupted expected list, and a self-test of `top_check.py` on corrupted copies of the `core` log |
+| `tb/top/run` | the CI set: both subsystem heights, the 96-line bench with the pass-through gate cell of the FPGA build (`tb/subsys/clkgate_pass.v`, for `dep_ctrl_stop_loss` only) and the top-level bench built in parallel, every scenario above but the four at 1280 x 720, the eight top-level faults, a self-test of the comparison on a corrupted expected list, and a self-test of `top_check.py` on corrupted copies of the `core` log |
 | `tb/top/run_full [FRAMES]` | every `tests/cases/top_full*.json` at 1280 x 720 (`full720`, `full_grid`, `full_stripes`, `full_tail`), one after the other |
 | `tb/top/run_usb` | the USB bench scenarios below, side by side, with the checker's self-tests |
 | `tb/top/run_full_top [FRAMES]` | the whole prototype at 1280 x 720 read through USB (below) |
 | `tb/top/run_full_loss [FRAMES]` | the top-level faults `lock` and `pclk` at 1280 x 720 with both cameras near the budget of 1,126 tracks, side by side (above) |
 | `tb/top/run_full_tail [FRAMES [BLANKING ...]]` | the USB bench at 1280 x 720 on the images of `full_tail`, once for each vertical blanking in lines (30, 9 and 0 by default, three at a time), which the deserializer models take as `+vblank_lines=<n>`. Each run is checked as in `run_full_top` and reports its tail, the margins of keys 84 and 4, the `BAND_OVERWRITE` records, `OVERWRITES` and `OVERRUNS`, and fails if any of them is not zero (runs/tail_blanking). The receiver finds the first active line 25 lines after VS, so below 25 lines the bench is built with a copy of `trk_camrx` whose `V_START` equals the blanking |
-| `tb/top/coverage` | line coverage of the RTL from every subsystem scenario, the four 720p scenarios, the eight top-level faults and nine USB scenarios (those of `tb/top/run_usb` but `ifclk_hold`, `corner_early` and `corner_late`), 44 Verilator runs merged (runs/coverage) |
+| `tb/top/coverage` | line coverage of the RTL from every subsystem scenario, the four 720p scenarios, the eight top-level faults and nine USB scenarios (those of `tb/top/run_usb` but `ifclk_hold`, `corner_early` and `corner_late`), 47 Verilator runs merged (runs/coverage) |
 | `tb/top/netlist_smoke` | gate-level `synth_ecp5` netlist of `trk_top` at 96 lines with the ECP5 cell models (yosys's where they simulate, `netlist_cells.v` for the block RAM, multiplier, delay and I/O cells), in the top-level bench (fault `none`, 4 frames), and a run that must fail on one inverted LUT |
 | `tb/top/run_release` | coverage (90 % of RTL lines needed), netlist smoke test and four-state run, after the CI set |
 | `tb/top/xcheck` | four-state Icarus run of 20,000 cycles with camera 0 streaming, no unknown control output or valid payload after reset |
 
 Everything is written under `build/toptb`, or under `$TOPTB_OUT` when it is
 set. A scenario passes only with a PASS line, a zero exit status and no ERROR
-line, and a scenario that cannot be prepared, built or run fails.
+line in the run or its preparation, and a scenario that cannot be prepared,
+built or run fails.
 
 The self-test of the comparison is conclusive only when `short96` passes
 uncorrupted, and it reports so otherwise. The self-test of `top_check.py`

@@ -848,3 +848,85 @@ new placement a fourth, in the floorplan script.
        (floorplan document, section "SDRAM write registers").
      - ``make seeds`` on all four seeds, with ``flow/io_route_check.py``
        on every routed run.
+
+Link loss of a stopped camera and the model after a memory error
+----------------------------------------------------------------
+
+Two defects were found by reading the RTL and the model against the
+interface document. The test of the second found a third in the model, and
+the camera gate testbench two more ways past the gate. The layout of these
+changes missed ``clk_sdram`` on two seeds, which the last row mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B5
+     - ``camN_lost`` reached the pyramid without the clock gate's enable.
+       A loss that came and went while ``CTRL`` had stopped a camera and its
+       gate was closed was never seen behind the generic gate cell, so the
+       table kept its tracks and the next frame was matched against the last
+       listed one. The FPGA build, whose gate cell passes the clock, listed
+       the tracks as ``LINK_LOST``, so the two builds differed.
+     - high
+     - ``camN_lost`` opens the gate while it is high, as an error response
+       does. Every other input of the gated units was checked to be held off
+       by the enable or to open the gate (subsystem design note, section
+       "Clock gate").
+     - Subsystem scenario ``dep_ctrl_stop_loss`` with the gate cell and
+       with the pass-through cell, and the camera gate testbench. Both
+       fail on the RTL before the fix.
+   * - B6
+     - The model made a camera wait for a frame start after every abort. A
+       memory error does not stop the pyramid, so after a stand-alone
+       ``MEMORY_ERROR`` list a beat without ``sof`` or a loss before the next
+       frame start gives an empty ``LINK_LOST`` list in the RTL, and the
+       model gave none.
+     - medium
+     - ``Camera.memerr`` keeps the waiting state between frames and ends it
+       for an error within a frame, which the pyramid takes to its end.
+     - Model tests ``test_beats_without_frame_start``,
+       ``test_loss_after_memory_error_between_frames``,
+       ``test_memory_error_within_frame`` and ``test_memory_error_events``,
+       subsystem scenario ``dep_err_between``. The first two (with beats)
+       and the scenario fail on the model before the fix, and the other two
+       need its new argument.
+   * - B7
+     - When a loss and an error reach an idle table in one cycle, one
+       ``MEMORY_ERROR`` list covers both and the camera waits, because the
+       loss cut the pyramid. After B6 the model did not wait there.
+     - low
+     - ``Camera.memerr(lost=True)``, which the subsystem bench uses for an
+       error that takes a loss's abort.
+     - Model test ``test_memory_error_with_a_loss``, subsystem scenario
+       ``dep_loss_err_idle_stray``. Both fail without the fix.
+   * - B8
+     - The gate's idle term took the pyramid as idle once no frame was in
+       progress. A ``camN_lost`` of one cycle cut the pyramid, but its abort
+       reached the table a cycle later, when the gate had closed again. A
+       start beat taken in a cycle that a ``LIST_ACK`` opened sat in the
+       pyramid's start pipeline as the gate closed. Behind a gating cell
+       both waited for the next opening, and the FPGA build went on.
+     - medium
+     - ``cam_waiting`` also needs the start pipeline empty and no abort
+       pending or on its way to the table.
+     - Camera gate testbench (trace comparison of the two builds), which
+       fails on the RTL without this term.
+   * - B9
+     - On the layout of these changes seeds 101 and 202 missed ``clk_sdram``
+       by 0.023 and 0.118 ns. The calibration select of the write data
+       multiplexer was ``cal_write``, decoded from the initialisation state
+       and its 15-bit hold count beside the pads, while the multiplexer sat
+       beside the write staging RAM about 45 columns away, so the path went
+       there and back (8.4 ns of routing).
+     - medium
+     - The multiplexer selects the calibration words with ``running``, a
+       register that is low until calibration ends. No write is issued
+       before it rises, so the pins carry the same data.
+     - ``tb/mem/run`` and the top-level bench; ``make seeds`` on the
+       layout of these changes.

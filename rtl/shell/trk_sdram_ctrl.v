@@ -548,11 +548,15 @@ module trk_sdram_ctrl #(
 
             // Write data, low word with the command. The data registers load
             // every cycle, so the scheduler does not fan out to their enables.
+            // The calibration word is chosen by running, a register, and not
+            // by cal_write, because the word multiplexer sits beside the
+            // staging RAM, far from the pads, and the select would travel
+            // there and back in one cycle. No write is issued before running.
             sdram_dq_oe  <= issue_write || cal_write || write_second;
             write_second <= issue_write || cal_write;
             sdram_dq_out <= write_second ? write_high :
-                            cal_write ? CAL_LOW : stage_data[stage_out][31:0];
-            write_high   <= cal_write ? CAL_HIGH : stage_data[stage_out][63:32];
+                            !running ? CAL_LOW : stage_data[stage_out][31:0];
+            write_high   <= !running ? CAL_HIGH : stage_data[stage_out][63:32];
 
             line_valid <= {line_valid[LINE_W-2:0], issue_col && (!cur_write || last_col)};
             line_write <= {line_write[LINE_W-2:0], cur_write};

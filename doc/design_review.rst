@@ -854,8 +854,8 @@ Link loss of a stopped camera and the model after a memory error
 
 Two defects were found by reading the RTL and the model against the
 interface document. The test of the second found a third in the model, and
-the camera gate testbench two more ways past the gate. The layout of these
-changes missed ``clk_sdram`` on two seeds, which the last row mends.
+the camera gate testbench more ways past the gate. A layout of these
+changes missed ``clk_sdram`` on two seeds, which row B9 mends.
 
 .. list-table::
    :header-rows: 1
@@ -930,3 +930,18 @@ changes missed ``clk_sdram`` on two seeds, which the last row mends.
        before it rises, so the pins carry the same data.
      - ``tb/mem/run`` and the top-level bench; ``make seeds`` on the
        layout of these changes.
+   * - B10
+     - After B8 the gate could still close on a cut frame's work. A frame
+       that starts as ``CTRL`` stops the camera is disabled, and when it is
+       cut the table closes its entry and is idle two cycles after the
+       abort, with the last steps still in the level pipeline, Harris unit
+       and cell merge. A frame of a running camera stopped and then cut
+       leaves its tile rows and patch jobs queued, and the table's abort
+       list can finish before a slow memory has taken them.
+     - medium
+     - ``cam_waiting`` also needs 13 cycles since the last step and the
+       tile row and patch job queues empty.
+     - Camera gate testbench, ``+drain`` run (seven directed cases with a
+       slow memory client), which fails on the RTL without these terms;
+       ``tb/subsys/mutate`` takes out the queue terms and the whole idle
+       term.

@@ -50,7 +50,8 @@ Signal              Width  Meaning
 ``frm_abort``       1      pulse, the frame was cut by a lost link or a
                            geometry error; ``frm_end`` and ``frm_mem_done``
                            do not follow
-``cam_waiting``     1      level, no frame in progress (lost or idle)
+``cam_waiting``     1      level, no frame in progress and no frame status
+                           or queued work left (clock gate)
 =================== ====== ==================================================
 
 A job whose ``frm_seq`` differs from the pyramid's current one belongs to a

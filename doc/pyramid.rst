@@ -142,7 +142,12 @@ Event              Cycle (c = cycle in which the beat is accepted)
 ``frm_rows`` and ``frm_base`` carry level 0 in their low bits. ``frm_abs0``
 counts complete level-0 rows since reset, including the complete rows of an
 aborted frame, which is also how the ring positions run on. ``cam_waiting``
-is high outside a frame, from the cycle after the frame's last beat.
+tells the clock gate that the pyramid is idle. It is high outside a frame
+once no frame start or abort is still on its way to the table, the last step
+has left the cell merge (13 cycles after it started) and no tile row or
+patch job is queued. A cut frame's queued work is still written, and the
+table can be idle right after the abort, so these terms keep the gate open
+until the writer has taken it.
 
 ``frm_par`` is sampled in the ``frm_start`` cycle. It must then give the
 parity of the frame number that the frame's list will carry, and all memory

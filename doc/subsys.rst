@@ -140,8 +140,8 @@ Each camera's pyramid, bands, engine and table run on the output of a
 ``gen_clkgate``. Its enable is low only when CTRL disables the camera and the
 camera is idle:
 
-* the pyramid waits for a frame and has no frame start or abort on its way
-  to the table (``cam_waiting``),
+* the pyramid waits for a frame, has no frame start or abort on its way to
+  the table and no work of a cut frame left (``cam_waiting``),
 * the engine is idle (``eng_idle``) and the table is idle,
 * no memory transfer of the camera's three clients is open,
 * no ``LIST_LOCK``, ``LIST_ACK`` or ``mem_err`` pulse is present,
@@ -179,8 +179,13 @@ enable, ``list_command``, the memory readies and the shared read bus change
 at random, while losses of 1 to 500 cycles and ``LIST_LOCK``, ``LIST_ACK``
 and error pulses open the gate at random points. The loss must give a
 ``LINK_LOST`` list of the held tracks within a frame time, and after a
-restart the camera must keep its tracks. A difference between the builds or
-a closed-gate error fails the run.
+restart the camera must keep its tracks. A second run of each build
+(``+drain``) stops the camera in a frame and cuts that frame, or the next,
+by a loss, a beat with ``sof`` or an early ``eol``, with the pyramid's
+memory client granted about once in 500 cycles in some of the cases, and
+checks at every closing of the gate that the pyramid has no step, tile row
+or patch job pending. A difference between the builds, a closed-gate error
+or pending work fails the run.
 
 Reset
 -----
@@ -240,8 +245,8 @@ Verification
 subsystem with Verilator, then runs three testbenches in Icarus, and a frame
 test and the camera gate testbench in Verilator. It exits with zero only if every step passes. In the
 whole-subsystem lint only warnings in this document's four modules fail, and
-the other units' warnings are counted. ``tb/subsys/mutate`` plants thirteen faults in copies of the
-four modules and fails unless the run catches every one.
+the other units' warnings are counted. ``tb/subsys/mutate`` plants sixteen faults in copies of the
+four modules and ``trk_pyramid`` and fails unless the run catches every one.
 
 The arbiter testbench drives six random clients (random directions,
 addresses and bursts of 1 to 32 beats within 1 KB) against a memory model

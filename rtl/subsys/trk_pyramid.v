@@ -753,11 +753,6 @@ module trk_pyramid #(
                 frm_end <= 1'b1;
         end
 
-    // Idle for the clock gate only once no frame start or abort is still on
-    // its way to the table, because a closed gate would hold it back.
-    assign cam_waiting = !in_frame && start_pipe == {START_DELAY{1'b0}} && !abort_wait &&
-                         !late_abort && !frm_start && !frm_abort;
-
     // ------------------------------------------------------------------
     // Tile rows to write, in the order the rows complete
 
@@ -1006,6 +1001,27 @@ module trk_pyramid #(
     end
 
     wire head_tag = patch_jobs[0][1];
+
+    // ------------------------------------------------------------------
+    // Idle for the clock gate
+    //
+    // A closed gate would hold back a frame start or abort on its way to the
+    // table, and the work of a cut frame. The table can go idle right after
+    // the abort, so the last steps (13 cycles to the cell merge's store) and
+    // the tile rows and patch jobs still queued count here.
+    reg [3:0] settle;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            settle <= 4'd0;
+        else if (step)
+            settle <= 4'd13;
+        else if (settle != 4'd0)
+            settle <= settle - 4'd1;
+
+    assign cam_waiting = !in_frame && start_pipe == {START_DELAY{1'b0}} && !abort_wait &&
+                         !late_abort && !frm_start && !frm_abort && settle == 4'd0 &&
+                         tile_count == 4'd0 && patch_count == 2'd0;
 
     // ------------------------------------------------------------------
     // Memory writes and their accounting

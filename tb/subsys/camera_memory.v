@@ -5,7 +5,7 @@ module camera_memory (
     input              rst_n,
     input      [31:0]  seed,
     input              noise,
-    input              slow_grant,
+    input      [2:0]   slow_grant,
     input              slow_response,
 
     input      [2:0]   mc_req_valid,
@@ -66,20 +66,22 @@ module camera_memory (
     reg [31:0] cycle;
     reg [1:0]  next_client;
 
-    // Request grants, round robin, one a cycle. A slowed memory grants in
-    // one cycle of 256 on average, as if the other camera kept it busy.
+    // Request grants, round robin, one a cycle. A slowed client is granted
+    // in about one cycle of 500, as if other traffic kept it waiting.
     reg [2:0] grant;
     reg [1:0] candidate;
     integer   step;
 
-    wire grant_open = !slow_grant || draw_grant[23:16] == 8'd0;
+    // Writes stay open until their response, as in the arbiter
+    wire [4:0] writes_open = write_count + {1'b0, done_tail - done_head};
 
     always @(*) begin
         grant = 3'd0;
         for (step = 0; step < 3; step = step + 1) begin
             candidate = (next_client + step) % 3;
-            if (grant == 3'd0 && grant_open && mc_req_valid[candidate] && draw_grant[candidate] &&
-                (mc_req_write[candidate] ? write_count < 5'd8 : read_count < 5'd8))
+            if (grant == 3'd0 && mc_req_valid[candidate] && draw_grant[candidate] &&
+                (!slow_grant[candidate] || draw_grant[23:16] == 8'd0) &&
+                (mc_req_write[candidate] ? writes_open < 5'd8 : read_count < 5'd8))
                 grant = 3'd1 << candidate;
         end
     end

@@ -24,6 +24,8 @@ module tb_camera_gate;
     reg         list_lock = 1'b0, list_ack = 1'b0;
     reg  [2:0]  list_command = 3'd0;
     reg         mem_err = 1'b0;
+    reg  [2:0]  slow_grant = 3'd0;
+    reg         slow_response = 1'b0;
 
     // Camera outputs
     wire         cam_ready;
@@ -82,6 +84,7 @@ module tb_camera_gate;
 
     camera_memory memory (
         .clk(clk), .rst_n(rst_n), .seed(seed ^ 32'h5EED0001), .noise(!dut.gate_enable),
+        .slow_grant(slow_grant), .slow_response(slow_response),
         .mc_req_valid(mc_req_valid), .mc_req_ready(mc_req_ready), .mc_req_write(mc_req_write),
         .mc_req_addr(mc_req_addr), .mc_req_len(mc_req_len), .mc_wvalid(mc_wvalid),
         .mc_wready(mc_wready), .mc_wdata(mc_wdata), .mc_wlast(mc_wlast), .mc_wdone(mc_wdone),
@@ -98,6 +101,39 @@ module tb_camera_gate;
             errors = errors + 1;
         end
     endtask
+
+    // Pyramid work behind the closed gate
+    // Neither the frame status nor the table's idle flag shows the level
+    // pipeline, Harris, the cell merge or the writer, so they are looked at
+    // directly. One error is printed per closing.
+    wire [5:0] level_busy  = {dut.pyramid.stage, dut.pyramid.step};
+    wire       harris_busy = dut.pyramid.harris_go || dut.pyramid.harris.valid_pipe != 5'd0 ||
+                             dut.pyramid.harris_valid || dut.pyramid.cells.flush_q ||
+                             dut.pyramid.cells.final_q || dut.pyramid.cells.store_q;
+    wire       writer_busy = dut.pyramid.tile_push || dut.pyramid.tile_count != 4'd0 ||
+                             dut.pyramid.patch_count != 2'd0 || dut.pyramid.writer.state != 3'd0;
+    wire       writer_quiet = dut.pyramid.writer.state == 3'd0 && dut.pyramid.tile_count == 4'd0 &&
+                              dut.pyramid.patch_count == 2'd0 && !dut.memory_open;
+    reg        pending_shown = 1'b0;
+
+    always @(posedge clk)
+        if (dut.gate_enable)
+            pending_shown <= 1'b0;
+        else if (rst_n && !pending_shown &&
+                 (level_busy != 6'd0 || harris_busy || writer_busy || dut.pyramid.overrun)) begin
+            $display("ERROR at %0t: gate closed with pyramid work pending (level %b, Harris %b, tile rows %0d, patch jobs %0d, writer state %0d)",
+                     $time, level_busy, harris_busy, dut.pyramid.tile_count,
+                     dut.pyramid.patch_count, dut.pyramid.writer.state);
+            errors = errors + 1;
+            pending_shown <= 1'b1;
+        end
+
+    // Frame starts seen by the table
+    integer starts = 0;
+
+    always @(posedge clk)
+        if (dut.frm_start)
+            starts = starts + 1;
 
     // Output trace, one line a cycle
     reg [8*256-1:0] trace_name;
@@ -218,27 +254,84 @@ module tb_camera_gate;
         end
     endfunction
 
+    // Frame shape: CTRL drops at the first beat of stop_row, the pyramid's
+    // memory client is slowed from slow_row, and a cut (1 loss, 2 beat with
+    // sof, 3 beat with eol) ends the frame at beat 10 of cut_row or later.
+    // With cut_when 1 the cut waits for a cycle in which the pyramid writer
+    // has nothing queued and no transfer open while a step of an odd row
+    // enters the level pipeline, which writes level 1 three cycles later.
+    // With cut_when 2 it waits for a patch job held back by the pacing, with
+    // no tile row queued and no transfer open.
+    integer stop_row = -1, slow_row = -1, cut_row = -1, cut = 0, cut_when = 0;
+
+    wire cut_ready = cut_when == 0 ||
+                     (cut_when == 1 && writer_quiet && dut.pyramid.step) ||
+                     (cut_when == 2 && dut.pyramid.writer.state == 3'd0 &&
+                      dut.pyramid.tile_count == 4'd0 && dut.pyramid.patch_count != 2'd0 &&
+                      !dut.memory_open);
+
     task send_frame;
         input integer shift;
         integer row, beat;
+        reg     cutting;
         begin
-            for (row = 0; row < FRAME_H; row = row + 1) begin
+            cutting = 1'b0;
+            row = 0;
+            beat = 0;
+            while (row < FRAME_H && !cutting) begin
                 beat = 0;
-                while (beat < BEATS) begin
+                while (beat < BEATS && !cutting) begin
                     @(negedge clk);
-                    draw_stream;
-                    cam_valid = stream_random[3:0] != 4'd0;
-                    cam_sof = row == 0 && beat == 0;
-                    cam_eol = beat == BEATS - 1;
-                    cam_data = {pixel(2 * beat + 1 - shift, row), pixel(2 * beat - shift, row)};
-                    @(posedge clk);
-                    if (cam_valid && cam_ready)
-                        beat = beat + 1;
+                    if (row == stop_row && beat == 0)
+                        cfg_enable = 1'b0;
+                    if (row == slow_row && beat == 0)
+                        slow_grant = 3'b001;
+                    if (cut != 0 && (row > cut_row || (row == cut_row && beat >= 10)) &&
+                        beat < BEATS - 1 && cut_ready && (cut_when != 1 || row % 2 == 1))
+                        cutting = 1'b1;
+                    else begin
+                        draw_stream;
+                        cam_valid = stream_random[3:0] != 4'd0;
+                        cam_sof = row == 0 && beat == 0;
+                        cam_eol = beat == BEATS - 1;
+                        cam_data = {pixel(2 * beat + 1 - shift, row), pixel(2 * beat - shift, row)};
+                        @(posedge clk);
+                        if (cam_valid && cam_ready)
+                            beat = beat + 1;
+                    end
                 end
-                @(negedge clk);
-                cam_valid = 1'b0;
-                repeat (BLANK) @(negedge clk);
+                if (!cutting) begin
+                    @(negedge clk);
+                    cam_valid = 1'b0;
+                    repeat (BLANK) @(negedge clk);
+                    row = row + 1;
+                end
             end
+
+            // The cut is driven in the cycle it was chosen, so the beat
+            // before it is not repeated
+            if (cutting) begin
+                $display("frame cut %0d at row %0d beat %0d, cycle %0d", cut, row, beat, cycle);
+                cam_sof = 1'b0;
+                cam_eol = 1'b0;
+                if (cut == 1) begin
+                    cam_valid = 1'b0;
+                    cam_lost = 1'b1;
+                    @(negedge clk);
+                    cam_lost = 1'b0;
+                end else begin
+                    cam_valid = 1'b1;
+                    cam_sof = cut == 2;
+                    cam_eol = cut == 3;
+                    @(posedge clk);
+                    while (!cam_ready)
+                        @(posedge clk);
+                    @(negedge clk);
+                    cam_valid = 1'b0;
+                end
+            end
+            if (cut != 0 && !cutting)
+                fail("frame not cut");
             cam_sof = 1'b0;
             cam_eol = 1'b0;
         end
@@ -385,6 +478,162 @@ module tb_camera_gate;
     integer tracks_held, first_list, tracked, record_index;
     reg [63:0] record;
 
+    // Stops with pyramid work left over. CTRL drops during a frame that is
+    // then cut (cases 1 to 3) or finished (6) while the pyramid's memory
+    // client is slow. In cases 4, 5 and 7 the camera is stopped near the end
+    // of a frame, the next frame starts while the table is still busy and is
+    // cut after the table has gone idle: with steps in the level pipeline
+    // and the writer quiet, with the tile queue backed up, and with a patch
+    // job waiting for its pacing. Cases 3 and 6 also slow every response.
+    integer shift, list_before, starts_before;
+
+    task drain_case;
+        input integer number;
+        begin
+            $display("drain case %0d at cycle %0d", number, cycle);
+            list_before = events;
+            tracks_held = active_tracks;
+            stop_row = -1;
+            slow_row = -1;
+            cut_row = -1;
+            cut = 0;
+            cut_when = 0;
+            slow_response = number == 3 || number == 6;
+
+            if (number == 4 || number == 5 || number == 7) begin
+                stop_row = 80;
+                send_frame(shift);
+                shift = shift + 1;
+                stop_row = -1;
+                starts_before = starts;
+                slow_row = number == 5 ? 50 : -1;
+                cut_row = 61;
+                cut = number == 4 ? 1 : number == 5 ? 3 : 2;
+                cut_when = number == 4 ? 1 : number == 5 ? 0 : 2;
+                send_frame(shift);
+                if (starts == starts_before)
+                    fail("frame after the stop did not start");
+            end else begin
+                stop_row = 16;
+                slow_row = 8;
+                if (number != 6) begin
+                    cut_row = 48;
+                    cut = number;
+                end
+                send_frame(shift);
+            end
+            shift = shift + 1;
+
+            // Cut frames of a running camera give a LINK_LOST list of the
+            // tracks held, the others a list of their own
+            wait_events(list_before + 1, 4 * FRAME_CYCLES);
+            if (events > list_before) begin
+                if (number <= 3) begin
+                    if (event_flags[list_before] !== 4'b0001 || event_count[list_before] != tracks_held)
+                        fail("cut frame gave no LINK_LOST list of the tracks held");
+                end else if (event_flags[list_before][1:0] !== 2'b00)
+                    fail("finished frame gave an aborted list");
+            end
+
+            // Closed gate, then a restart with a fast memory
+            wait_gate_closed(4 * FRAME_CYCLES);
+            repeat (3000) @(negedge clk);
+            if (events != list_before + 1)
+                fail("list count after the stop");
+            stop_row = -1;
+            slow_row = -1;
+            cut = 0;
+            cut_when = 0;
+            slow_grant = 3'd0;
+            slow_response = 1'b0;
+            cfg_enable = 1'b1;
+            repeat (100) @(negedge clk);
+            send_frame(shift);
+            shift = shift + 1;
+            wait_events(list_before + 2, 4 * FRAME_CYCLES);
+            if (events > list_before + 1 &&
+                (event_flags[list_before + 1][1:0] !== 2'b00 || event_count[list_before + 1] == 12'd0))
+                fail("no list of tracks after the restart");
+        end
+    endtask
+
+    // Random openers behind the closed gate
+    task random_stops;
+        begin
+            // Stop, and losses, list commands and errors behind the closed gate
+            @(negedge clk);
+            cfg_enable = 1'b0;
+            wait_gate_closed(4 * FRAME_CYCLES);
+            first_list = events;
+            closed_gate(60000, 4, 0, 30000);
+            if (opened_by[0] == 0 || opened_by[1] == 0 || opened_by[2] == 0 || opened_by[3] == 0)
+                fail("an opener was never pulsed");
+            if (closed_cycles < 20000)
+                fail("clock gate mostly open in the closed phase");
+
+            // The stopped camera lists its tracks as lost within a frame time
+            if (events <= first_list)
+                fail("no list after the loss at the stopped camera");
+            else begin
+                $display("loss at cycle %0d, list at cycle %0d", loss_cycle, event_cycle[first_list]);
+                if (event_flags[first_list] !== 4'b0001 || event_count[first_list] != tracks_held)
+                    fail("first list after the loss is not a LINK_LOST list of the held tracks");
+                else if (event_cycle[first_list] - loss_cycle > FRAME_CYCLES)
+                    fail("LINK_LOST list later than a frame time after the loss");
+            end
+
+            // Restart and two frames
+            wait_gate_closed(4 * FRAME_CYCLES);
+            @(negedge clk);
+            cfg_enable = 1'b1;
+            repeat (100) @(negedge clk);
+            first_list = events;
+            send_frame(2);
+            wait_events(first_list + 1, 4 * FRAME_CYCLES);
+            send_frame(3);
+            wait_events(first_list + 2, 4 * FRAME_CYCLES);
+            if (events >= first_list + 2) begin
+                if (event_flags[first_list] !== 4'd0 || event_count[first_list] == 12'd0)
+                    fail("first list after the restart is not a list of new tracks");
+                if (event_flags[first_list + 1] !== 4'd0)
+                    fail("second list after the restart is flagged");
+            end
+
+            // Stop again with list commands only, so the tracks are kept, and
+            // match a frame against the one before the stop
+            @(negedge clk);
+            cfg_enable = 1'b0;
+            wait_gate_closed(4 * FRAME_CYCLES);
+            tracks_held = active_tracks;
+            closed_gate(20000, 2, 1, -1);
+            if (closed_cycles < 15000)
+                fail("clock gate mostly open with list commands only");
+            wait_gate_closed(4 * FRAME_CYCLES);
+            @(negedge clk);
+            cfg_enable = 1'b1;
+            repeat (100) @(negedge clk);
+            first_list = events;
+            send_frame(4);
+            wait_events(first_list + 1, 4 * FRAME_CYCLES);
+            if (events > first_list) begin
+                tracked = 0;
+                for (record_index = 0; record_index < event_count[first_list];
+                     record_index = record_index + 1) begin
+                    record = memory.memory[(24'h300000 + event_slot[first_list] * 24'h8000) / 8 +
+                                           1 + record_index];
+                    if (record[30:27] == 4'd0)
+                        tracked = tracked + 1;
+                end
+                $display("list after the second restart: %0d records, %0d TRACKED, %0d tracks held",
+                         event_count[first_list], tracked, tracks_held);
+                if (tracked == 0)
+                    fail("no track kept across the second stop");
+            end
+        end
+    endtask
+
+    integer drain_choice, case_number;
+
     initial begin
         $display("seed %0d", seed);
         stream_random = seed ^ 32'h0000_5A5A;
@@ -420,75 +669,13 @@ module tb_camera_gate;
         if (tracks_held == 0)
             fail("no tracks before the stop");
 
-        // Stop, and losses, list commands and errors behind the closed gate
-        @(negedge clk);
-        cfg_enable = 1'b0;
-        wait_gate_closed(4 * FRAME_CYCLES);
-        first_list = events;
-        closed_gate(60000, 4, 0, 30000);
-        if (opened_by[0] == 0 || opened_by[1] == 0 || opened_by[2] == 0 || opened_by[3] == 0)
-            fail("an opener was never pulsed");
-        if (closed_cycles < 20000)
-            fail("clock gate mostly open in the closed phase");
-
-        // The stopped camera lists its tracks as lost within a frame time
-        if (events <= first_list)
-            fail("no list after the loss at the stopped camera");
-        else begin
-            $display("loss at cycle %0d, list at cycle %0d", loss_cycle, event_cycle[first_list]);
-            if (event_flags[first_list] !== 4'b0001 || event_count[first_list] != tracks_held)
-                fail("first list after the loss is not a LINK_LOST list of the held tracks");
-            else if (event_cycle[first_list] - loss_cycle > FRAME_CYCLES)
-                fail("LINK_LOST list later than a frame time after the loss");
-        end
-
-        // Restart and two frames
-        wait_gate_closed(4 * FRAME_CYCLES);
-        @(negedge clk);
-        cfg_enable = 1'b1;
-        repeat (100) @(negedge clk);
-        first_list = events;
-        send_frame(2);
-        wait_events(first_list + 1, 4 * FRAME_CYCLES);
-        send_frame(3);
-        wait_events(first_list + 2, 4 * FRAME_CYCLES);
-        if (events >= first_list + 2) begin
-            if (event_flags[first_list] !== 4'd0 || event_count[first_list] == 12'd0)
-                fail("first list after the restart is not a list of new tracks");
-            if (event_flags[first_list + 1] !== 4'd0)
-                fail("second list after the restart is flagged");
-        end
-
-        // Stop again with list commands only, so the tracks are kept, and
-        // match a frame against the one before the stop
-        @(negedge clk);
-        cfg_enable = 1'b0;
-        wait_gate_closed(4 * FRAME_CYCLES);
-        tracks_held = active_tracks;
-        closed_gate(20000, 2, 1, -1);
-        if (closed_cycles < 15000)
-            fail("clock gate mostly open with list commands only");
-        wait_gate_closed(4 * FRAME_CYCLES);
-        @(negedge clk);
-        cfg_enable = 1'b1;
-        repeat (100) @(negedge clk);
-        first_list = events;
-        send_frame(4);
-        wait_events(first_list + 1, 4 * FRAME_CYCLES);
-        if (events > first_list) begin
-            tracked = 0;
-            for (record_index = 0; record_index < event_count[first_list];
-                 record_index = record_index + 1) begin
-                record = memory.memory[(24'h300000 + event_slot[first_list] * 24'h8000) / 8 +
-                                       1 + record_index];
-                if (record[30:27] == 4'd0)
-                    tracked = tracked + 1;
-            end
-            $display("list after the second restart: %0d records, %0d TRACKED, %0d tracks held",
-                     event_count[first_list], tracked, tracks_held);
-            if (tracked == 0)
-                fail("no track kept across the second stop");
-        end
+        if ($value$plusargs("drain=%d", drain_choice)) begin
+            shift = 2;
+            for (case_number = 1; case_number <= 7; case_number = case_number + 1)
+                if (drain_choice == 0 || drain_choice == case_number)
+                    drain_case(case_number);
+        end else
+            random_stops;
 
         repeat (100) @(negedge clk);
         if (memory_errors != 0)

@@ -945,3 +945,17 @@ changes missed ``clk_sdram`` on two seeds, which row B9 mends.
        slow memory client), which fails on the RTL without these terms;
        ``tb/subsys/mutate`` takes out the queue terms and the whole idle
        term.
+   * - B11
+     - Once the gate had closed, ``trk_camera`` passed a frame start in any
+       cycle with the gate enable high, which a ``LIST_LOCK`` or
+       ``LIST_ACK`` pulse, an error response, ``camN_lost`` or the list of
+       an error or a loss makes. A stopped camera then received the frame
+       (coarse levels and patches written, about 1,400 bursts at 96 lines),
+       and with a frame tail longer than the blanking every frame after it.
+       After a loss it no longer waited, so a second loss gave a list.
+     - medium
+     - A frame start after the gate has closed is passed only with
+       ``cfg_enable`` high, and only a passed one ends the resync.
+     - Subsystem scenarios ``dep_stop_ack_sof``, ``dep_stop_err_sof`` and
+       ``dep_stop_loss_sof``, with the gate cell and with the pass-through
+       cell. All six runs fail on the RTL without the fix.

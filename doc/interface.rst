@@ -671,9 +671,9 @@ Streams
        test (stopped camera), table testbench (a disabled frame), subsystem
        scenario ``dep_ctrl_tail`` (stops in a frame's tail)
    * - ``CTRL`` starts a camera during a frame
-     - Once the clock gate has closed, beats are taken and dropped up to the
-       next beat with ``camN_sof`` and ``camN_lost`` low, also after ``CTRL``
-       starts the camera again. The camera keeps its tracks, as when it is
+     - Once the clock gate has closed, beats are taken and dropped until
+       ``CTRL`` has started the camera again and a beat with ``camN_sof``
+       and ``camN_lost`` low arrives. The camera keeps its tracks, as when it is
        started in vertical blanking, and its next frame is matched against
        its last listed frame. ``camN_lost`` high between the restart and
        that frame start is handled as after the camera's last frame. The
@@ -687,8 +687,12 @@ Streams
        pass-through cell), camera gate testbench
    * - ``LIST_LOCK``, ``LIST_ACK`` or a memory error for a stopped camera
      - The pulse opens the camera's clock gate for its cycle, so the ring
-       follows the command and an error gives its list.
-     - smoke test (acknowledge to a stopped camera)
+       follows the command and an error gives its list. A frame start that
+       arrives while only the pulse, a loss or the list of an error or a
+       loss holds the gate open is dropped.
+     - smoke test (acknowledge to a stopped camera), subsystem scenarios
+       ``dep_stop_ack_sof``, ``dep_stop_err_sof`` and ``dep_stop_loss_sof``
+       (with the gate cell and with the pass-through cell)
    * - A reset against the camera stream
      - ``camN_ready`` is low in reset. A beat with ``camN_sof`` in the first
        cycle after the release starts frame 0, and the rest of a frame cut

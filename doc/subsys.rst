@@ -155,10 +155,13 @@ which keeps the gate open until the list is written. While the gate is closed
 the camera stream is taken and dropped (``camN_ready`` high), to avoid
 filling the receiver's FIFO. After CTRL enables the camera again, it joins at
 the next frame start with the tracks it held. From the closing of the gate
-``trk_camera`` drops every beat up to one with ``camN_sof`` high and
-``camN_lost`` low, also once the gate is open again, because the pyramid
-would take a beat from the middle of a frame as a stray beat and abort the
-next frame with a ``LINK_LOST`` list.
+``trk_camera`` drops every beat until CTRL has enabled the camera and a beat
+with ``camN_sof`` high and ``camN_lost`` low arrives. The pyramid would take
+a beat from the middle of a frame as a stray beat and abort the next frame
+with a ``LINK_LOST`` list. A frame start in a cycle in which only a pulse, a
+loss or a list holds the gate open is dropped as well, because the stopped
+camera would otherwise receive that frame, and with a frame tail longer than
+the blanking every frame after it.
 
 The FPGA build passes the gated clock straight through. Logic behind the gate
 must therefore hold its state by its own enables whenever the gate enable is

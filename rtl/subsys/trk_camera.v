@@ -115,21 +115,24 @@ module trk_camera #(
     assign memory_open = open_count != 15'd0;
 
     // Stream, dropped while the gate is closed
-    // Once the gate has closed, beats are dropped up to the next frame start,
-    // also after a restart, because the pyramid would take a beat from the
-    // middle of a frame as a stray beat and abort the next frame.
+    // Once the gate has closed, beats are dropped up to the first frame start
+    // with the camera enabled. A frame start in a cycle that only a pulse, a
+    // loss or a list holds the gate open for is dropped too, or the stopped
+    // camera would take the whole frame. A beat from the middle of a frame
+    // would abort the next frame as a stray beat.
     wire pyramid_ready;
     reg  resync;
 
     wire frame_start = cam_sof && !cam_lost;
-    wire stream_on   = gate_enable && (!resync || frame_start);
+    wire rejoin      = frame_start && cfg_enable;
+    wire stream_on   = gate_enable && (!resync || rejoin);
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             resync <= 1'b0;
         else if (!gate_enable)
             resync <= 1'b1;
-        else if (cam_valid && frame_start && pyramid_ready)
+        else if (cam_valid && rejoin && pyramid_ready)
             resync <= 1'b0;
 
     assign cam_ready = stream_on ? pyramid_ready : 1'b1;

@@ -286,6 +286,95 @@ OUTCOMES = ("frame", "memerr", "lost", "none", "noevent")
 PROBES = {"header": 1, "start": 2, "abort": 3, "frame": 4}
 
 
+# A stopped camera's frame start placed against a LIST_ACK pulse, an error
+# response or a loss. After an error or a loss the placed frame starts this
+# many cycles after the response or after the loss ends, inside the list of
+# about 140 tracks, and the bench checks that the list is still being written.
+ERROR_LIST_WINDOW = (43, 690)
+LOSS_LIST_WINDOW = (69, 755)
+LOSS_CYCLES = (13, 48)
+
+
+def stopped_events(stopped, events):
+    """The stream pauses at `event`, and the placed frame and the frames up
+    to the restart are the stopped camera's. A pause after the placed frame
+    takes the event after it."""
+    first = stopped["event"]
+    restart = stopped["restart"]["event"]
+    pause = 1 if "pause" in stopped else 0
+    if not 1 <= first < first + 1 + pause < restart < len(events) - 1:
+        fail("a stopped camera needs a frame before its pause, the placed frame, and a frame "
+             "after the one it restarts in")
+    events[first] = "lost" if "loss" in stopped else "paused"
+    events[first + 1] = "stopped"
+    if pause:
+        events[first + 2] = "paused"
+    for index in range(first + 2 + pause, restart + 1):
+        events[index] = "stopped"
+
+
+def stopped_plusargs(stopped, other):
+    openers = [key for key in ("ack", "error", "loss") if key in stopped]
+    if len(openers) != 1:
+        fail("a stopped camera's frame is placed against one of ack, error and loss")
+    camera = stopped["camera"]
+    plusargs = ["+stopped_camera=%d" % camera, "+stopped_event=%d" % stopped["event"],
+                "+stopped_closed=%d" % stopped["closed"],
+                "+restart_event=%d" % stopped["restart"]["event"],
+                "+restart_line=%d" % stopped["restart"]["line"],
+                # the driver pauses the stream at the event and raises the loss
+                "+stop_loss_camera=%d" % camera, "+stop_loss_event=%d" % stopped["event"],
+                "+stop_loss_cycles=%d" % stopped.get("loss", 0)]
+    if "ack" in stopped:
+        plusargs.append("+stopped_ack=%d" % stopped["ack"])
+    else:
+        low, high = ERROR_LIST_WINDOW if "error" in stopped else LOSS_LIST_WINDOW
+        if not low <= stopped["after"] <= high:
+            fail("the placed frame must start %d to %d cycles after the %s"
+                 % (low, high, "error response" if "error" in stopped else "loss ends"))
+        plusargs.append("+stopped_after=%d" % stopped["after"])
+    if "error" in stopped:
+        other_outcome = other.get("outcomes", [])[stopped["error"]["event"]:][:1]
+        if other_outcome != ["memerr"]:
+            fail("the error on camera %d's event %d needs the outcome memerr there"
+                 % (1 - camera, stopped["error"]["event"]))
+        plusargs += ["+stopped_error_event=%d" % stopped["error"]["event"],
+                     "+stopped_error_line=%d" % stopped["error"]["line"]]
+    if "loss" in stopped:
+        if not LOSS_CYCLES[0] <= stopped["loss"] <= LOSS_CYCLES[1]:
+            fail("the loss of the stopped camera lasts %d to %d cycles" % LOSS_CYCLES)
+        plusargs.append("+stopped_loss=%d" % stopped["loss"])
+    if "pause" in stopped:
+        plusargs.append("+stopped_pause=%d" % stopped["pause"])
+    second = stopped.get("second_loss")
+    if second:
+        if not stopped["event"] + 1 < second["event"] < stopped["restart"]["event"]:
+            fail("the second loss comes in a frame of the stopped camera after the placed one")
+        plusargs += ["+second_loss_event=%d" % second["event"], "+second_loss_line=%d" % second["line"],
+                     "+second_loss_cycles=%d" % second["cycles"]]
+    return plusargs
+
+
+def stopped_tracks(stopped, entries):
+    """Fails unless the list before the stop leaves the scenario's track count
+    active, and an error or loss list holds exactly those tracks."""
+    low, high = stopped["tracks"]
+    before = [e for e in entries if e["event"] == stopped["event"] - 1 and e["kind"] == "frame"]
+    if len(before) != 1:
+        fail("camera %d: no frame list before the stop" % stopped["camera"])
+    active = (before[0]["words"][0] >> 41) & 0xFFF
+    if not low <= active <= high:
+        fail("camera %d holds %d tracks at the stop, the scenario needs %d to %d"
+             % (stopped["camera"], active, low, high))
+    aborted = [len(e["words"]) - 1 for e in entries
+               if e["kind"] in ("memerr", "lost") and stopped["event"] - 1 <= e["event"] <= stopped["event"]]
+    if ("error" in stopped or "loss" in stopped) and aborted != [active]:
+        fail("camera %d: the list of the stopped camera's tracks holds %s records, %d tracks are active"
+             % (stopped["camera"], aborted, active))
+    print("camera %d: %d tracks at the stop, %s in the list behind the closed gate"
+          % (stopped["camera"], active, aborted or "none"))
+
+
 def directed_events(scenario, camera, events):
     """Driver events with the directed kinds, and the model's outcomes."""
     events = list(events)
@@ -299,9 +388,12 @@ def directed_events(scenario, camera, events):
                 fail("a stopped event needs an event before it")
             if events[index] == "frame":
                 events[index] = "stopped"
+    stopped = scenario.get("stopped_frame")
+    if stopped and stopped["camera"] == camera:
+        stopped_events(stopped, events)
     outcomes = scenario["cameras"][camera].get("outcomes")
     if outcomes is None:
-        if any(event in ("sof_eol", "stopped") for event in events):
+        if any(event in ("sof_eol", "stopped", "paused") for event in events):
             fail("camera %d: a stopped frame or a start beat that ends its line needs outcomes" % camera)
         return events, None
     if len(outcomes) != len(events):
@@ -312,6 +404,9 @@ def directed_events(scenario, camera, events):
             fail("camera %d event %d: outcome %r" % (camera, index, actions))
         if events[index] == "beats" and actions[0] not in ("lost", "none"):
             fail("camera %d event %d: beats without a frame start give lost or none" % (camera, index))
+        if events[index] == "paused" and actions != ["none"] or \
+                stopped and stopped["camera"] == camera and events[index] == "stopped" and actions != ["none"]:
+            fail("camera %d event %d: a pause or a frame of the stopped camera gives no list" % (camera, index))
         # an aborted frame's list is not timed from the frame's end
         if events[index] == "frame" and actions[0] == "memerr":
             events[index] = "frame_memerr"
@@ -328,8 +423,11 @@ def expected_outcomes(scenario, camera, images, events, outcomes, directed):
     full_keys = []
     number = 0
     started = 0
+    stopped = scenario.get("stopped_frame")
     for index, actions in enumerate(outcomes):
         full_keys.append(set())
+        if stopped and stopped["camera"] == camera and index == stopped["event"] and "ack" in stopped:
+            model.ack(stopped["ack"])
         for position, action in enumerate(actions):
             stray = position == 0 and events[index] == "beats"
             if action == "none" and not stray:
@@ -560,6 +658,9 @@ def main():
                 fail("camera %d: the loss of the stopped camera lists %s tracks, the scenario needs %d to %d"
                      % (camera, counts, low, high))
             print("camera %d: %d tracks kept through the stop" % (camera, counts[0]))
+        stopped = scenario.get("stopped_frame")
+        if stopped and stopped["camera"] == camera:
+            stopped_tracks(stopped, entries)
         if stray and stray["camera"] == camera and stray.get("after_list"):
             stray_lists = sum(1 for entry in entries if entry["event"] <= stray["event"])
         if args.corrupt and camera == 0:
@@ -573,7 +674,7 @@ def main():
         with open(os.path.join(folder, "expect.hex"), "w") as out:
             out.write("\n".join("%016x" % word for word in words) + "\n")
 
-        codes = {"frame": 0, "lost": 1, "memerr": 2, "frame_memerr": 2, "reset": 3, "beats": 4,
+        codes = {"frame": 0, "lost": 1, "paused": 1, "memerr": 2, "frame_memerr": 2, "reset": 3, "beats": 4,
                  "stopped": 6, "sof_eol": 7}
         with open(os.path.join(folder, "events.hex"), "w") as out:
             out.write("\n".join("%x" % codes[event] for event in events) + "\n")
@@ -657,6 +758,11 @@ def main():
             fail("the loss of a stopped camera comes after the stop and lasts less than a frame time")
         plusargs += ["+stop_loss_camera=%d" % stop["camera"], "+stop_loss_event=%d" % stop["event"],
                      "+stop_loss_after=%d" % stop["after_stop"], "+stop_loss_cycles=%d" % stop["cycles"]]
+    stopped = scenario.get("stopped_frame")
+    if stopped:
+        if stop:
+            fail("a scenario stops a camera once")
+        plusargs += stopped_plusargs(stopped, scenario["cameras"][1 - stopped["camera"]])
     error = scenario.get("slverr")
     if error:
         plusargs += ["+slverr_line=%d" % error["line"],

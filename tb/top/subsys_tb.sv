@@ -126,12 +126,22 @@ module subsys_tb;
     wire [31:0] started0, started1, unstarted0, unstarted1;
     reg  [1:0]  stop_loss_start = 2'b00;
     reg  [1:0]  stop_loss_resume = 2'b00;
+    reg  [1:0]  stopped_loss_start = 2'b00;
+    reg  [1:0]  stopped_resume = 2'b00;
+
+    // A loss that the bench raises on its own takes no frame number
+    wire        cam0_link_lost, cam1_link_lost;
+    reg  [1:0]  bench_lost = 2'b00;
+
+    assign cam0_lost = cam0_link_lost || bench_lost[0];
+    assign cam1_lost = cam1_link_lost || bench_lost[1];
 
     cam_driver #(.CAMERA(0), .FRAME_W(FRAME_W), .FRAME_H(FRAME_H)) camera0 (
         .clk (clk), .rst_n (rst_n),
         .valid (cam0_valid), .ready (cam0_ready), .data (cam0_data),
-        .sof (cam0_sof), .eol (cam0_line_end), .lost (cam0_lost),
-        .loss_start (stop_loss_start[0]), .resume (stop_loss_resume[0]),
+        .sof (cam0_sof), .eol (cam0_line_end), .lost (cam0_link_lost),
+        .loss_start (stop_loss_start[0] || stopped_loss_start[0]),
+        .resume (stop_loss_resume[0] || stopped_resume[0]),
         .event_index (event_index[0]), .line (line[0]), .done (driver_done[0]),
         .started (started0), .unstarted (unstarted0),
         .frame_end (frame_end[0]), .end_index (end_index[0]),
@@ -142,8 +152,9 @@ module subsys_tb;
     cam_driver #(.CAMERA(1), .FRAME_W(FRAME_W), .FRAME_H(FRAME_H)) camera1 (
         .clk (clk), .rst_n (rst_n),
         .valid (cam1_valid), .ready (cam1_ready), .data (cam1_data),
-        .sof (cam1_sof), .eol (cam1_line_end), .lost (cam1_lost),
-        .loss_start (stop_loss_start[1]), .resume (stop_loss_resume[1]),
+        .sof (cam1_sof), .eol (cam1_line_end), .lost (cam1_link_lost),
+        .loss_start (stop_loss_start[1] || stopped_loss_start[1]),
+        .resume (stop_loss_resume[1] || stopped_resume[1]),
         .event_index (event_index[1]), .line (line[1]), .done (driver_done[1]),
         .started (started1), .unstarted (unstarted1),
         .frame_end (frame_end[1]), .end_index (end_index[1]),
@@ -808,7 +819,8 @@ module subsys_tb;
     initial begin
         if (!$value$plusargs("stop_loss_camera=%d", stop_loss_camera)) stop_loss_camera = -1;
         if (!$value$plusargs("stop_loss_event=%d", stop_loss_event)) stop_loss_event = -1;
-        if (!$value$plusargs("stop_loss_after=%d", stop_loss_after)) stop_loss_after = 0;
+        // The driver's pause alone serves the stopped camera's placed frame below
+        if (!$value$plusargs("stop_loss_after=%d", stop_loss_after)) stop_loss_camera = -1;
         if (!$value$plusargs("stop_loss_cycles=%d", stop_loss_cycles)) stop_loss_cycles = 0;
         stop_written = -1;
         gate_closed_at = -1;
@@ -873,6 +885,326 @@ module subsys_tb;
         end
     end
 
+    // CTRL stop, then a frame start against a pulse, an error or a loss
+    // The stream pauses at the stop. Once the gate has been closed for a set
+    // time, a LIST_ACK write, an error response or a loss opens it, and the
+    // stream resumes so that the next frame's first beat comes in the pulse
+    // cycle or while the error or loss list is written.
+    integer stopped_camera, stopped_event, stopped_closed, stopped_ack, stopped_after;
+    integer stopped_error_event, stopped_error_line, stopped_loss, stopped_pause;
+    integer second_loss_event, second_loss_line, second_loss_cycles;
+    integer restart_event, restart_line;
+    integer stopped_at, closed_at, checked_at, opened_at, ack_called, access_at, pulse_at;
+    integer response_at, rise_at, fall_at, resume_at, resumes, beat_at, beat_event, pause_at, pause_beat;
+    integer list_start_at, list_event_at, header_at, record_first, record_last;
+    integer second_at, second_left, second_lists, second_extra;
+    integer restart_at, enabled_at, ready_low, behind_requests, behind_bands, behind_first;
+    reg     beat_lost;
+`ifndef NETLIST
+    wire [1:0] probe_list_ack = {dut.camera1.list_ack, dut.camera0.list_ack};
+    wire [1:0] probe_idle     = {dut.camera1.cam_waiting && dut.camera1.eng_idle && dut.camera1.table_idle,
+                                 dut.camera0.cam_waiting && dut.camera0.eng_idle && dut.camera0.table_idle};
+    // Pyramid and engine clients, the list writer being the third
+    wire [1:0] probe_requests = {dut.camera1.mc_req_valid[1:0] != 2'b00 || dut.camera1.mc_wvalid[1:0] != 2'b00,
+                                 dut.camera0.mc_req_valid[1:0] != 2'b00 || dut.camera0.mc_wvalid[1:0] != 2'b00};
+    wire [1:0] probe_bands    = {dut.camera1.probe_valid[3], dut.camera0.probe_valid[3]};
+    wire [1:0] probe_writer   = {dut.camera1.mc_req_valid[2] && dut.camera1.mc_req_ready[2],
+                                 dut.camera0.mc_req_valid[2] && dut.camera0.mc_req_ready[2]};
+`else
+    wire [1:0] probe_list_ack = 2'b00;
+    wire [1:0] probe_idle     = 2'b00;
+    wire [1:0] probe_requests = 2'b11;
+    wire [1:0] probe_bands    = 2'b11;
+    wire [1:0] probe_writer   = 2'b00;
+`endif
+
+    initial begin
+        if (!$value$plusargs("stopped_camera=%d", stopped_camera)) stopped_camera = -1;
+        if (!$value$plusargs("stopped_event=%d", stopped_event)) stopped_event = -1;
+        if (!$value$plusargs("stopped_closed=%d", stopped_closed)) stopped_closed = 0;
+        if (!$value$plusargs("stopped_ack=%d", stopped_ack)) stopped_ack = -1;
+        if (!$value$plusargs("stopped_after=%d", stopped_after)) stopped_after = 0;
+        if (!$value$plusargs("stopped_error_event=%d", stopped_error_event)) stopped_error_event = -1;
+        if (!$value$plusargs("stopped_error_line=%d", stopped_error_line)) stopped_error_line = -1;
+        if (!$value$plusargs("stopped_loss=%d", stopped_loss)) stopped_loss = 0;
+        if (!$value$plusargs("stopped_pause=%d", stopped_pause)) stopped_pause = 0;
+        if (!$value$plusargs("second_loss_event=%d", second_loss_event)) second_loss_event = -1;
+        if (!$value$plusargs("second_loss_line=%d", second_loss_line)) second_loss_line = -1;
+        if (!$value$plusargs("second_loss_cycles=%d", second_loss_cycles)) second_loss_cycles = 0;
+        if (!$value$plusargs("restart_event=%d", restart_event)) restart_event = -1;
+        if (!$value$plusargs("restart_line=%d", restart_line)) restart_line = 0;
+        stopped_at = -1;
+        closed_at = -1;
+        checked_at = -1;
+        opened_at = -1;
+        ack_called = -1;
+        access_at = -1;
+        pulse_at = -1;
+        response_at = -1;
+        rise_at = -1;
+        fall_at = -1;
+        resume_at = -1;
+        resumes = 0;
+        beat_at = -1;
+        beat_event = -1;
+        beat_lost = 1'b0;
+        pause_at = -1;
+        pause_beat = -1;
+        list_start_at = -1;
+        list_event_at = -1;
+        header_at = -1;
+        record_first = -1;
+        record_last = -1;
+        second_at = -1;
+        second_left = 0;
+        second_lists = -1;
+        second_extra = -1;
+        restart_at = -1;
+        enabled_at = -1;
+        ready_low = 0;
+        behind_requests = 0;
+        behind_bands = 0;
+        behind_first = -1;
+    end
+
+    function automatic bit stopped_due();
+        integer c;
+        begin
+            c = stopped_camera;
+            stopped_due = c >= 0 &&
+                          (stopped_at < 0 && listed(c) == stopped_event - 1 ||
+                           stopped_ack >= 0 && checked_at >= 0 && ack_called < 0 ||
+                           restart_at < 0 && beat_at >= 0 && event_index[c] == restart_event &&
+                           line[c] >= restart_line && line[c] < FRAME_H);
+        end
+    endfunction
+
+    task stopped_action;
+        integer c, wait_cycles;
+        begin
+            c = stopped_camera;
+            if (stopped_at < 0) begin
+                stopped_at = cycle;
+                ctrl_value = ctrl_value & ~(1 << c);
+                $display("NOTE cycle %0d: CTRL 0x%0x written, camera %0d stopped after its list of event %0d",
+                         cycle, ctrl_value, c, stopped_event - 1);
+                apb.write(12'h004, ctrl_value);
+                apb_read_check(12'h004, ctrl_value, 32'h3, "CTRL");
+            end else if (stopped_ack >= 0 && ack_called < 0) begin
+                // A write called on an edge with pclk_en high reaches the
+                // camera five cycles on, and the driver offers its first beat
+                // five cycles after the resume.
+                wait_cycles = pclk_en ? 2 : 1;
+                ack_called = cycle + wait_cycles;
+                resume_at = ack_called;
+                repeat (wait_cycles) @(posedge clk);
+                if (!pclk_en)
+                    window_fail($sformatf("LIST_ACK of camera %0d called with pclk_en low", c));
+                $display("NOTE cycle %0d: camera %0d LIST_ACK of slot %0d written, stream resumed", cycle, c,
+                         stopped_ack);
+                apb.write(12'h11C + c * 12'h80, stopped_ack);
+            end else begin
+                restart_at = cycle;
+                ctrl_value = ctrl_value | (1 << c);
+                $display("NOTE cycle %0d: CTRL 0x%0x written, camera %0d started at event %0d line %0d",
+                         cycle, ctrl_value, c, event_index[c], line[c]);
+                apb.write(12'h004, ctrl_value);
+                apb_read_check(12'h004, ctrl_value, 32'h3, "CTRL");
+            end
+        end
+    endtask
+
+    always @(posedge clk) begin : stopped_frame
+        integer c;
+        reg lost_now, valid_now, sof_now, ready_now;
+        stopped_loss_start <= 2'b00;
+        stopped_resume <= 2'b00;
+        c = stopped_camera;
+        if (c >= 0 && stopped_at >= 0) begin
+            lost_now = c ? cam1_lost : cam0_lost;
+            valid_now = c ? cam1_valid : cam0_valid;
+            sof_now = c ? cam1_sof : cam0_sof;
+            ready_now = c ? cam1_ready : cam0_ready;
+
+            if (closed_at < 0 && gate_before[c] && !probe_gate[c]) begin
+                closed_at = cycle;
+                $display("NOTE cycle %0d: camera %0d clock gate closed, %0d cycles after the CTRL stop",
+                         cycle, c, cycle - stopped_at);
+            end
+
+            // Idle and closed, then the loss or the error
+            if (cycle == stopped_at + stopped_closed) begin
+                checked_at = cycle;
+                $display("NOTE cycle %0d: camera %0d gate enable %0d, idle %0d, %0d cycles after the CTRL stop",
+                         cycle, c, probe_gate[c], probe_idle[c], stopped_closed);
+                if (closed_at < 0 || probe_gate[c] || !probe_idle[c])
+                    window_fail($sformatf("camera %0d not idle behind a closed gate %0d cycles after the CTRL stop",
+                                          c, stopped_closed));
+                if (stopped_loss > 0)
+                    stopped_loss_start[c] <= 1'b1;
+            end
+            if (checked_at >= 0 && opened_at < 0 && cycle > checked_at && probe_gate[c]) begin
+                opened_at = cycle;
+                $display("NOTE cycle %0d: camera %0d clock gate opened", cycle, c);
+            end
+            if (stopped_error_event >= 0 && checked_at >= 0 && error_at < 0 &&
+                event_index[1 - c] == stopped_error_event && line[1 - c] == stopped_error_line) begin
+                error_at = cycle + 1;
+                ram.error_at = error_at;
+                ram.error_count = 1;
+                errors_planned = 1;
+                $display("NOTE cycle %0d: camera %0d event %0d line %0d, error placed at cycle %0d",
+                         cycle, 1 - c, stopped_error_event, stopped_error_line, error_at);
+            end
+
+            // The placed frame, counted from the opener
+            if (ack_called >= 0 && access_at < 0 && apb_psel && apb_penable && pclk_en && apb_pwrite &&
+                apb_paddr == 12'h11C + c * 12'h80)
+                access_at = cycle;
+            if (ack_called >= 0 && pulse_at < 0 && probe_list_ack[c])
+                pulse_at = cycle;
+            if (stopped_error_event >= 0 && error_at >= 0 && response_at < 0 &&
+                (mem_bvalid && mem_bresp == 2'b10 || mem_rvalid && mem_rlast && mem_rresp == 2'b10)) begin
+                response_at = cycle;
+                resume_at = cycle + stopped_after - 5;
+            end
+            if (stopped_loss > 0 && checked_at >= 0 && rise_at < 0 && lost_now)
+                rise_at = cycle;
+            if (rise_at >= 0 && fall_at < 0 && !lost_now) begin
+                fall_at = cycle;
+                resume_at = cycle + stopped_after - 5;
+            end
+            if (cycle == resume_at) begin
+                stopped_resume[c] <= 1'b1;
+                resumes = resumes + 1;
+                $display("NOTE cycle %0d: camera %0d stream resumed", cycle, c);
+
+                // The driver pauses at one event, so the pause after the
+                // placed frame moves it on
+                if (stopped_pause > 0 && resumes == 1) begin
+                    if (c)
+                        camera1.stop_event = stopped_event + 2;
+                    else
+                        camera0.stop_event = stopped_event + 2;
+                end
+            end
+            if (resumes > 0 && beat_at < 0 && valid_now && sof_now) begin
+                beat_at = cycle;
+                beat_lost = lost_now;
+                beat_event = event_index[c];
+                $display("NOTE cycle %0d: camera %0d first beat of event %0d offered, lost %0d, ready %0d",
+                         cycle, c, beat_event, beat_lost, ready_now);
+            end
+            if (opened_at >= 0 && list_start_at < 0 && probe_pick[c])
+                list_start_at = cycle;
+            if (opened_at >= 0 && list_event_at < 0 && probe_list[c])
+                list_event_at = cycle;
+
+            // Record bursts come before the header is issued
+            if (list_start_at >= 0 && header_at < 0 && header_state[c] && !header_before[c])
+                header_at = cycle - 1;
+            if (list_start_at >= 0 && header_at < 0 && probe_writer[c]) begin
+                if (record_first < 0)
+                    record_first = cycle;
+                record_last = cycle;
+            end
+            if (stopped_pause > 0 && beat_at >= 0 && pause_at < 0 && event_index[c] == stopped_event + 2) begin
+                pause_at = cycle;
+                resume_at = cycle + stopped_pause;
+                $display("NOTE cycle %0d: camera %0d stream paused for %0d cycles", cycle, c, stopped_pause);
+            end
+            if (pause_at >= 0 && pause_beat < 0 && valid_now && sof_now)
+                pause_beat = cycle;
+
+            // A loss raised by the bench, which takes no frame number
+            if (second_loss_event >= 0 && second_at < 0 && event_index[c] == second_loss_event &&
+                line[c] == second_loss_line) begin
+                second_at = cycle;
+                second_left = second_loss_cycles;
+                second_lists = captured[c];
+                bench_lost[c] <= 1'b1;
+                $display("NOTE cycle %0d: camera %0d lost for %0d cycles, stopped and waiting", cycle, c,
+                         second_loss_cycles);
+            end else if (second_left > 0) begin
+                second_left = second_left - 1;
+                if (second_left == 0)
+                    bench_lost[c] <= 1'b0;
+            end
+
+            // Nothing but lists from the gate closing to the restart
+            if (restart_at >= 0 && enabled_at < 0 && probe_enable[c]) begin
+                enabled_at = cycle;
+                if (second_at >= 0)
+                    second_extra = captured[c] - second_lists;
+            end
+            if (closed_at >= 0 && enabled_at < 0) begin
+                if (!ready_now)
+                    ready_low = ready_low + 1;
+                if (probe_requests[c])
+                    behind_requests = behind_requests + 1;
+                if (probe_bands[c])
+                    behind_bands = behind_bands + 1;
+                if (behind_first < 0 && (!ready_now || probe_requests[c] || probe_bands[c]))
+                    behind_first = cycle;
+            end
+        end
+    end
+
+    task stopped_report;
+        integer c, opener_end;
+        begin
+            c = stopped_camera;
+            opener_end = stopped_loss > 0 ? fall_at : response_at;
+            $display("STAT window camera %0d CTRL stop at %0d, gate closed at %0d (+%0d), checked at %0d, opened at %0d, first beat of event %0d at %0d (lost %0d), restart at %0d, enabled at %0d",
+                     c, stopped_at, closed_at, closed_at - stopped_at, checked_at, opened_at, beat_event,
+                     beat_at, beat_lost, restart_at, enabled_at);
+            $display("STAT window camera %0d behind the stopped gate: ready low %0d, pyramid or engine requests %0d, band writes %0d, first at %0d",
+                     c, ready_low, behind_requests, behind_bands, behind_first);
+            if (stopped_at < 0 || checked_at < 0 || restart_at < 0 || enabled_at < 0)
+                window_fail($sformatf("camera %0d CTRL stop, idle check or restart not made", c));
+            if (beat_at < 0 || beat_lost || beat_event != stopped_event + 1)
+                window_fail($sformatf("camera %0d placed frame not offered after the opener", c));
+            if (ready_low != 0 || behind_requests != 0 || behind_bands != 0)
+                window_fail($sformatf("camera %0d stalled its stream or wrote more than lists behind the stopped gate", c));
+            if (stopped_ack >= 0) begin
+                $display("STAT window camera %0d LIST_ACK access at %0d, pulse at %0d, first beat at %0d",
+                         c, access_at, pulse_at, beat_at);
+                if (pulse_at < 0 || pulse_at != access_at + 1 || opened_at != pulse_at || beat_at != pulse_at)
+                    window_fail($sformatf("camera %0d first beat not in the LIST_ACK pulse cycle", c));
+            end else begin
+                $display("STAT window camera %0d %0s at %0d, first beat +%0d, list start +%0d, record bursts +%0d to +%0d, header issued +%0d, list event +%0d",
+                         c, stopped_loss > 0 ? "loss end" : "error response", opener_end, beat_at - opener_end,
+                         list_start_at - opener_end, record_first - opener_end, record_last - opener_end,
+                         header_at - opener_end, list_event_at - opener_end);
+                if (list_start_at < 0 || record_first < 0 || list_start_at > beat_at || list_event_at <= beat_at)
+                    window_fail($sformatf("camera %0d placed frame started outside its list write", c));
+            end
+            if (stopped_error_event >= 0 &&
+                (response_at < 0 || opened_at != response_at + 1 || beat_at - response_at != stopped_after))
+                window_fail($sformatf("camera %0d placed frame not %0d cycles after the error that opened the gate",
+                                      c, stopped_after));
+            if (stopped_loss > 0) begin
+                $display("STAT window camera %0d loss from %0d to %0d (%0d cycles)", c, rise_at, fall_at,
+                         fall_at - rise_at);
+                if (rise_at < 0 || fall_at - rise_at != stopped_loss || opened_at != rise_at ||
+                    beat_at - fall_at != stopped_after)
+                    window_fail($sformatf("camera %0d placed frame not %0d cycles after a loss of %0d cycles",
+                                          c, stopped_after, stopped_loss));
+            end
+            if (stopped_pause > 0) begin
+                $display("STAT window camera %0d paused at %0d for %0d cycles, next first beat at %0d (+%0d)",
+                         c, pause_at, stopped_pause, pause_beat, pause_beat - pause_at);
+                if (pause_at < 0 || resumes != 2 || pause_beat - pause_at != stopped_pause + 5)
+                    window_fail($sformatf("camera %0d stream not paused after the placed frame", c));
+            end
+            if (second_loss_event >= 0) begin
+                $display("STAT window camera %0d second loss at %0d, lists after it %0d", c, second_at, second_extra);
+                if (second_at < 0 || second_extra != 0)
+                    window_fail($sformatf("camera %0d gave a list for a loss while waiting, or the loss was not made", c));
+            end
+        end
+    endtask
+
     // Timed host actions
     function automatic bit host_due();
         integer e;
@@ -883,6 +1215,8 @@ module subsys_tb;
             if (failed_due >= 0 && cycle >= failed_due)
                 host_due = 1'b1;
             if (stop_loss_due())
+                host_due = 1'b1;
+            if (stopped_due())
                 host_due = 1'b1;
             if (ctrl_camera >= 0) begin
                 e = event_index[ctrl_camera];
@@ -952,6 +1286,8 @@ module subsys_tb;
                 apb_read_check(12'h004, ctrl_value, 32'h3, "CTRL");
                 if (restart_written >= 0)
                     stop_loss_resume[stop_loss_camera] <= 1'b1;
+            end else if (stopped_due()) begin
+                stopped_action;
             end else begin
                 e = event_index[ctrl_camera];
                 if (e + 1 < 32 && ctrl_events[e + 1] && !stop_done[e + 1]) begin
@@ -1049,6 +1385,8 @@ module subsys_tb;
                     window_fail($sformatf("camera %0d loss not 100 to 2,000 cycles after its clock gate closed",
                                           stop_loss_camera));
             end
+            if (stopped_camera >= 0)
+                stopped_report;
             if (ctrl_camera >= 0 && (stop_done != ctrl_events || restart_done != ctrl_events))
                 window_fail($sformatf("CTRL stops 0x%0x and restarts 0x%0x, events 0x%0x", stop_done,
                                       restart_done, ctrl_events));

@@ -199,10 +199,11 @@ Changes since that layout (design review rows B5 to B10):
 
 ### Open
 
+- The change of `trk_camera` after this layout, by which a stopped camera
+  takes no frame start until `CTRL` enables it (design review row B11),
+  has not been placed and routed.
 - `flow/hold_check.py` fails seed 202 on the IFCLK watch's toggle
   register for want of common-path credit (known issue 19).
-- A stopped camera takes a frame start that arrives in a cycle a pulse
-  opens its gate (known issue 29).
 - Pin timing rests on assumed figures, and the fast USB edges on the
   board have not been simulated (known issues 6 and 26).
 - The area estimate of 48,200 LUTs (known issue 2) and the full block RAM
@@ -629,16 +630,7 @@ release, each with the commit it ran on.
     over the rows beside the pads and its worst paths take 8.5 to 10 ns on
     some layouts, so a small change elsewhere can push one of them either
     way (`runs/layout_5668e65`).
-29. **A stopped camera can take a frame**: a beat with `camN_sof` that
-    arrives in a cycle in which a `LIST_LOCK` or `LIST_ACK` write or an
-    error response opens a stopped camera's clock gate is taken as a frame
-    start. The camera then receives that frame like one that starts with
-    `CTRL` low (coarse levels and patches written, no list of its own), in
-    both builds alike. A cut of such a frame gives a `LINK_LOST` list of
-    the camera's tracks, which no bench compares with the model. Taking a
-    frame start only with the camera enabled would avoid it; the RTL is
-    unchanged, because that needs another layout run.
-30. **Limits of the camera gate testbench**: it compares the outputs of
+29. **Limits of the camera gate testbench**: it compares the outputs of
     `trk_camera` in the two builds, so state behind the gate that reaches
     no output is not seen (the pyramid's free-running `row_gap` counter,
     which restarts at every row end before it is used). It runs in
@@ -646,4 +638,16 @@ release, each with the commit it ran on.
     in for `trk_mem_arb`, and its drain cases slow only the pyramid's
     client. In the subsystem bench the stray-beat window check reads a
     count set in another always block on the same edge, so a stray beat in
-    the cycle of a list event could be counted on either side of it.
+    the cycle of a list event could be counted on either side of it. The
+    camera driver pauses its stream at one event, and for the second pause
+    of `dep_stop_ack_sof` the bench sets the driver's pause event from
+    outside.
+30. **A camera stopped while it streams**: the clock gate closes only once
+    the camera is idle, and a frame that starts before then is received
+    without a list (interface document, "Concurrent requests"). A received
+    frame's tail runs 29 rows of patch pacing past its last row, so with
+    less vertical blanking than that each next frame starts with the gate
+    open and is received too, until the stream pauses for longer than the
+    tail. Lists and tracks are not affected, but the stopped camera keeps
+    writing its coarse levels and patches. This follows from the design
+    and has not been run in a bench with a stream that never pauses.

@@ -179,7 +179,7 @@ not used for it. Its memory responder stands in for `trk_mem_arb`, and the
 drain cases slow only the pyramid's client, so a writer frozen behind a
 real gate with its request up against the real arbiter was not simulated.
 It sees state behind the gate only where it reaches an output of
-`trk_camera` or the closed-gate check (README, known issue 30).
+`trk_camera` or the closed-gate check (README at 5668e65, known issue 30).
 
 Not repeated: the model's accuracy (the model changed only in the waiting state after an
 abort, which the accuracy sequences never reach) and the Murphi model of

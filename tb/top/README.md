@@ -77,6 +77,9 @@ first beat of a frame through the reset.
 | `dep_loss_err_idle_stray` | 5 at 1280 x 96 | the same, and a stray beat on camera 0 100,000 cycles after frame 1's last beat, once the loss has ended and after the `MEMORY_ERROR` list's event. The loss cut the pyramid, so the camera waits: no list for the beat, and the next frame is numbered 3 and seeds only |
 | `dep_ctrl_stop_loss` | 8 at 1280 x 96 | `CTRL` stops camera 1 after its list 3, with 139 tracks and its stream paused, at 10 lines of vertical blanking. Its clock gate closes 4 cycles after the write, and 1,200 cycles after the write `cam1_lost` is high for 300 cycles: a `LINK_LOST` list of the 139 tracks within one frame time. A frame time after the loss `CTRL` starts the camera, and its next frame seeds only. Run also with the pass-through gate cell, where the closed-gate check of `trk_camera` must stay silent |
 | `dep_err_between` | 6 at 1280 x 96 | an error 3,000 cycles after camera 0's list 1, on its idle table, while camera 1 streams frame 2: a stand-alone `MEMORY_ERROR` list on camera 0 and one for camera 1's frame 2. A stray beat on camera 0 before its frame 2 and a loss on camera 1 after its frame 2, each after the camera's error list, then give empty `LINK_LOST` lists, and each camera's next frame seeds only |
+| `dep_stop_ack_sof` | 9 at 1280 x 96 | `CTRL` stops camera 1 after its list 2, with 139 tracks and its stream paused, at 10 lines of vertical blanking, and 3,000 cycles later its gate is closed. A `LIST_ACK` write of slot 2 then reaches the camera in the cycle of the next frame's first beat. After that frame and its blanking the stream pauses for 60,000 cycles. The camera drops every beat up to the next frame start after `CTRL` starts it at line 40 of the frame after the pause, and that frame matches against the frame of list 2. Run also with the pass-through gate cell |
+| `dep_stop_err_sof` | 9 at 1280 x 96 | the same stop with 142 tracks, then SLVERR to camera 0's traffic at line 70 of its frame 3: a `MEMORY_ERROR` list on camera 0 for that frame and one of camera 1's 142 tracks. Camera 1's next frame starts 300 cycles after the response, while that list is written, and is dropped like the frames up to the restart. Camera 1's first frame after the restart seeds only. Run also with the pass-through gate cell |
+| `dep_stop_loss_sof` | 9 at 1280 x 96 | the same stop with 142 tracks, then `cam1_lost` high for 30 cycles: a `LINK_LOST` list of the 142 tracks, and the next frame starts 300 cycles after the loss ends, while that list is written. A second loss of 4 cycles at line 50 of the frame after gives no list, because the camera waits for a frame start. Run also with the pass-through gate cell |
 | `full720` | 6 at 1280 x 720 | full-size frames with up to 1,126 tracks a camera (`run_full`) |
 | `full_stripes` | 6 at 1280 x 720 | the worst case of the memory budget (`run_full`): 59 stripe keys at the admission limit of 19 (1,121 tracks a camera) on both cameras in phase, aligned with the candidate cell rows, and a memory that sustains 276 MB/s on this mix |
 | `full_grid` | 6 at 1280 x 720 | a corner in every cell of a static scene on both cameras in phase (`run_full`): 1,126 tracks a camera on every list |
@@ -147,6 +150,25 @@ frame. Preparation fails unless the loss lists a number of tracks within
 `tracks`. A stray beat or a loss after a frame's end can be marked
 `after_list`, and must then come after the event of the camera's list before
 it.
+
+A stopped camera's frame start (`stopped_frame`) is placed against whatever
+opens the closed gate. The camera is stopped as for `stop_loss`, after the
+list before `event`, and its stream pauses. `closed` cycles after the write
+the camera must be idle behind its closed gate. Then one opener follows: a
+`LIST_ACK` write of slot `ack`, with the next frame's first beat in the cycle
+in which the pulse reaches the camera, or an error response at line `line` of
+the other camera's `event` (`error`), or a loss of `loss` cycles. After an
+error or a loss the next frame starts `after` cycles after the response or
+after the loss ends (43 to 690 and 69 to 755 cycles), and it must start
+between that list's start and its event. The stream can pause for `pause`
+cycles after the placed frame, a `second_loss` is raised by the bench in a
+later frame without taking a frame number, and `CTRL` starts the camera at
+`line` of the `restart` event. From the closing of the gate until the
+restart, `camN_ready` must stay high and the camera may make no request of its
+pyramid and engine clients and no band write. A second loss must give no
+list. Preparation fails unless the list before the stop leaves a number of
+tracks within `tracks` active, and an error or loss list holds exactly those
+tracks.
 
 A stray beat whose `event` is the lost event of a loss after the end falls in
 that loss's frame slot. It is counted from the same last beat as the loss,
@@ -265,13 +287,13 @@ the lost list, a track not marked lost and too few tracks at the loss.
 
 | Command | What it runs |
 |---|---|
-| `tb/top/run` | the CI set: both subsystem heights, the 96-line bench with the pass-through gate cell of the FPGA build (`tb/subsys/clkgate_pass.v`, for `dep_ctrl_stop_loss` only) and the top-level bench built in parallel, every scenario above but the four at 1280 x 720, the eight top-level faults, a self-test of the comparison on a corrupted expected list, and a self-test of `top_check.py` on corrupted copies of the `core` log |
+| `tb/top/run` | the CI set: both subsystem heights, the 96-line bench with the pass-through gate cell of the FPGA build (`tb/subsys/clkgate_pass.v`, for `dep_ctrl_stop_loss`, `dep_stop_ack_sof`, `dep_stop_err_sof` and `dep_stop_loss_sof`) and the top-level bench built in parallel, every scenario above but the four at 1280 x 720, the eight top-level faults, a self-test of the comparison on a corrupted expected list, and a self-test of `top_check.py` on corrupted copies of the `core` log |
 | `tb/top/run_full [FRAMES]` | every `tests/cases/top_full*.json` at 1280 x 720 (`full720`, `full_grid`, `full_stripes`, `full_tail`), one after the other |
 | `tb/top/run_usb` | the USB bench scenarios below, side by side, with the checker's self-tests |
 | `tb/top/run_full_top [FRAMES]` | the whole prototype at 1280 x 720 read through USB (below) |
 | `tb/top/run_full_loss [FRAMES]` | the top-level faults `lock` and `pclk` at 1280 x 720 with both cameras near the budget of 1,126 tracks, side by side (above) |
 | `tb/top/run_full_tail [FRAMES [BLANKING ...]]` | the USB bench at 1280 x 720 on the images of `full_tail`, once for each vertical blanking in lines (30, 9 and 0 by default, three at a time), which the deserializer models take as `+vblank_lines=<n>`. Each run is checked as in `run_full_top` and reports its tail, the margins of keys 84 and 4, the `BAND_OVERWRITE` records, `OVERWRITES` and `OVERRUNS`, and fails if any of them is not zero (runs/tail_blanking). The receiver finds the first active line 25 lines after VS, so below 25 lines the bench is built with a copy of `trk_camrx` whose `V_START` equals the blanking |
-| `tb/top/coverage` | line coverage of the RTL from every subsystem scenario, the four 720p scenarios, the eight top-level faults and nine USB scenarios (those of `tb/top/run_usb` but `ifclk_hold`, `corner_early` and `corner_late`), 47 Verilator runs merged (runs/coverage) |
+| `tb/top/coverage` | line coverage of the RTL from every subsystem scenario, the four 720p scenarios, the eight top-level faults and nine USB scenarios (those of `tb/top/run_usb` but `ifclk_hold`, `corner_early` and `corner_late`), 50 Verilator runs merged (runs/coverage) |
 | `tb/top/netlist_smoke` | gate-level `synth_ecp5` netlist of `trk_top` at 96 lines with the ECP5 cell models (yosys's where they simulate, `netlist_cells.v` for the block RAM, multiplier, delay and I/O cells), in the top-level bench (fault `none`, 4 frames), and a run that must fail on one inverted LUT |
 | `tb/top/run_release` | coverage (90 % of RTL lines needed), netlist smoke test and four-state run, after the CI set |
 | `tb/top/xcheck` | four-state Icarus run of 20,000 cycles with camera 0 streaming, no unknown control output or valid payload after reset |

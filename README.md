@@ -124,99 +124,85 @@ pytest where they are missing; `make results` installs nothing, and a run
 without one of these tools fails at the step that needs it. `build/` holds
 every output and is never committed.
 
-## Layout at commit 5668e65: stopped cameras behind a real clock gate
+## Layout at commit 1ca1bb5: a stopped camera takes no frame start
 
-The figures of this section come from `runs/layout_5668e65`, made on the
-RTL, model and benches of commit 5668e65 unless a line names another. The
+The figures of this section come from `runs/layout_1ca1bb5`, made on the
+RTL, model and benches of commit 1ca1bb5 unless a line names another. The
 layout is a full place and route from the netlist. The project holds no
-ECO script or patch. The layout before it, at commit 9985b87 (I2C bus
-clear, USB output slew), is recorded in `runs/layout_9985b87`.
+ECO script or patch. The layout before it, at commit 5668e65 (stopped
+cameras behind a real clock gate, design review rows B5 to B10), is
+recorded in `runs/layout_5668e65`.
 
-Changes since that layout (design review rows B5 to B10):
+Changes since that layout (design review row B11):
 
-- **Clock gate of a stopped camera** (interface, "Concurrent requests";
-  subsystem design note, "Clock gate"): `camN_lost` opens the camera's
-  clock gate while it is high, and the gate stays open until the pyramid
-  has no frame start or abort on its way to the table and no work of a
-  cut frame left. A stopped camera that holds tracks lists them as
-  `LINK_LOST` within a frame time of a loss, behind the generic gate cell
-  as in the FPGA build.
-- **Model after a memory error** (specification, "Aborted frames"): a
-  memory error keeps a camera's waiting state between frames, ends it
-  for an error during a frame and sets it when the one error list also
-  takes a loss.
-- **SDRAM write data**: the calibration words are selected by a register,
-  which takes a route across the device out of the `clk_sdram` paths.
+- **Frame start of a stopped camera** (interface, "Concurrent requests";
+  subsystem design note, "Clock gate"): once the clock gate has closed,
+  `trk_camera` takes a frame start only with the camera enabled. A frame
+  whose first beat arrives while only a `LIST_LOCK` or `LIST_ACK` pulse,
+  an error response, a loss or the list of an error or a loss holds the
+  gate open is taken and dropped like every other beat, and the camera
+  still waits for a frame start afterwards.
 
 ### Met on this layout
 
 - **CI**: `.ci/run` from a clean clone with an empty HOME and a bare PATH
-  passes at 5668e65 in 530 s (and at d9a2351 in 550 s): lint, fourteen
-  test runners (with the camera gate testbench in `tb/subsys/run` and the
-  new subsystem scenarios in `tb/top/run`), three planted faults caught,
-  synthesis and packing.
-- **Clock gate and model**: the camera gate testbench (both builds, every
-  output compared in every cycle, a random run and seven directed drain
-  cases), the subsystem scenarios `dep_ctrl_stop_loss` (with the gate cell
-  and with the pass-through cell), `dep_err_between` and
-  `dep_loss_err_idle_stray`, and the new model tests pass, and each fails
-  on the design before its fix. `tb/subsys/mutate` catches all sixteen
-  planted faults.
+  passes at 1ca1bb5 in 454 s: lint, fourteen test runners, three planted
+  faults caught, synthesis and packing.
+- **Stopped camera**: the subsystem scenarios `dep_stop_ack_sof`,
+  `dep_stop_err_sof` and `dep_stop_loss_sof` pass with the gate cell and
+  with the pass-through cell, and all six runs fail on the RTL before the
+  change. The scenarios of the layout of 5668e65 (`dep_ctrl_stop_loss`
+  in both builds, `dep_err_between`, `dep_loss_err_idle_stray`) and the
+  camera gate testbench still pass.
 - **Place and route** (`make seeds`): the committed seed and seeds 101,
-  202 and 303 meet every clock's setup (`clk_core` 58.90 to 62.16 MHz
-  against 50, `clk_sdram` 117.81 to 123.37 against 100, `clk_usb` 67.08 to
-  74.83 against 48, the cameras' PCLK 147.8 or more against 75), hold at
-  least 0.263 ns on the global clocks, every crossing within its bound (at
-  most 6.00 ns against 10), the SDRAM write routes at most 2.065 ns against
-  3.0 and the `FIFOADR1` route 1.106 to 1.186 ns against 2.5. Seed 202
-  fails the hold check on one end, the IFCLK watch's toggle register, with
-  -0.178 ns; the check gives no credit for the clock route that launch and
-  capture share, here all of it, and the register's own slack is 0.469 ns
-  (known issue 19). The other seeds give 0.149 to 0.201 ns there. `make
-  seeds` passes (the committed seed and two others). The committed seed
-  takes 68,804 of 83,640 logic cells, 207 of 208 block RAMs and 61
-  multipliers.
-- **Bitstream**: `make bit` packs the committed seed (1,817,156 bytes), and
+  202 and 303 meet every clock's setup (`clk_core` 58.15 to 61.04 MHz
+  against 50, `clk_sdram` 115.53 to 123.40 against 100, `clk_usb` 68.48 to
+  72.11 against 48, the cameras' PCLK 126.82 or more against 75) and hold
+  (at least 0.358 ns on the global clocks, 0.149 ns on the IFCLK watch),
+  every crossing within its bound (at most 5.09 ns against 10), the SDRAM
+  write routes at most 2.057 ns against 3.0 and the `FIFOADR1` route
+  1.106 to 1.317 ns against 2.5. `make seeds` passes on all four seeds.
+  The committed seed takes 68,845 of 83,640 logic cells, 207 of 208 block
+  RAMs and 61 multipliers.
+- **Bitstream**: `make bit` packs the committed seed (1,821,417 bytes), and
   the slew check reads fast slew on the 50 SDRAM and 21 USB outputs and
   slow on the rest in all four routed configurations.
 - **Release checks of the benches** (`tb/top/run_release` from a clean
-  clone, 59 min): line coverage 96.7 % of 4,916 lines over 47 runs, with
-  the three new scenarios; the netlist smoke test on the gate-level netlist (44,893
-  LUT4, 207 DP16KD at 96 lines), four frames and 6 lists equal to the
-  model, a corrupted list and an inverted LUT both caught; the four-state
-  run, no unknown on 19,994 checked cycles.
-- **Full-length runs** (`make full` from a clean clone, 46 min): every
-  subsystem scenario at 720p equal to the model, the top-level USB bench, the whole
-  prototype at 720p60 (59.96 frames a second on both cameras, 193.0 MB/s
-  of SDRAM, 15.16 MB/s of USB, at most 1.684 ms to both lists at the USB
-  pins), link loss by LOCK and by PCLK (all 1,126 tracks `LINK_LOST` 94.0
-  and 95.3 us after the fault) and the full-tail case at 30, 9 and 0 lines
-  of blanking (lists at the pins within 1.670 ms), the same figures as at
-  83356ee.
-- **Out of context**: `trk_pyramid` meets 76.53 MHz against 67 at
-  5668e65, and `trk_sdram_top` 111.45 and 141.60 MHz against 67 and 133
-  at d9a2351, whose SDRAM RTL is unchanged since.
+  clone, 53 min): line coverage 96.7 % of 4,916 lines over 50 runs, with
+  the three new scenarios; the netlist smoke test on the gate-level
+  netlist (44,885 LUT4, 207 DP16KD at 96 lines), four frames and 6 lists
+  equal to the model, a corrupted list and an inverted LUT both caught;
+  the four-state run, no unknown on 19,994 checked cycles.
+- **Full-length runs** (`make full` from a clean clone, 41 min): every
+  subsystem scenario at 720p equal to the model, the top-level USB bench,
+  the whole prototype at 720p60 (59.96 frames a second on both cameras,
+  193.0 MB/s of SDRAM, 15.16 MB/s of USB, at most 1.684 ms to both lists
+  at the USB pins), link loss by LOCK and by PCLK (all 1,126 tracks
+  `LINK_LOST` 94.0 and 95.3 us after the fault) and the full-tail case at
+  30, 9 and 0 lines of blanking (lists at the pins within 1.670 ms), the
+  same figures as at 83356ee.
+- **Out of context**: not run again, because no unit of `flow/ooc.list`
+  changed. `trk_pyramid` met 76.53 MHz against 67 at 5668e65, and
+  `trk_sdram_top` 111.45 and 141.60 MHz against 67 and 133 at d9a2351.
 
 ### Open
 
-- The change of `trk_camera` after this layout, by which a stopped camera
-  takes no frame start until `CTRL` enables it (design review row B11),
-  has not been placed and routed.
-- `flow/hold_check.py` fails seed 202 on the IFCLK watch's toggle
-  register for want of common-path credit (known issue 19).
+- `flow/hold_check.py` still gives no common-path credit (known issue
+  19); it passes every seed of this layout.
 - Pin timing rests on assumed figures, and the fast USB edges on the
   board have not been simulated (known issues 6 and 26).
 - The area estimate of 48,200 LUTs (known issue 2) and the full block RAM
   (known issue 24).
+- A camera stopped while its stream never pauses keeps receiving frames
+  (known issue 30).
 - Release 1.1 has not been made.
 
 ### Not repeated on this layout
 
-The out-of-context units other than `trk_pyramid` and `trk_sdram_top`,
-which did not change, the model's accuracy, whose sequences never reach the
-changed waiting state, and the Murphi model of the unchanged memory
-crossing. Their figures stand from commit 83356ee (section below) and
-release 1.0.
+The out-of-context units, none of which changed, the model's accuracy (the
+model did not change) and the Murphi model of the unchanged memory
+crossing. Their figures stand from the layout of 5668e65, commit 83356ee
+(section below) and release 1.0.
 
 ## Since release 1.0: the 1,126-track budget
 
@@ -561,8 +547,10 @@ release, each with the commit it ran on.
     toggle register is clocked through the fabric and feeds itself, so
     launch and capture share its whole clock route and the check
     understates its slack by that route's spread. On the layout of 5668e65
-    this fails seed 202 with -0.178 ns, where the register's own slack is
-    0.701 - 0.232 = 0.469 ns (`runs/layout_5668e65`). Giving full credit
+    this failed seed 202 with -0.178 ns, where the register's own slack is
+    0.701 - 0.232 = 0.469 ns (`runs/layout_5668e65`). On the layout of
+    1ca1bb5 every seed passes there with 0.149 to 0.214 ns
+    (`runs/layout_1ca1bb5`), but a later layout can fail again. Giving full credit
     to a register that launches into itself needs the check to keep such
     launches apart from others of the same clock branch, which it does not.
 20. **Bench time limits and load**: the simulations of the benches have
@@ -625,11 +613,11 @@ release, each with the commit it ran on.
     `flow/floorplan.py` moves the flip-flops of the nearest such tile aside
     (row B4). The moved cells belong to other units and are timed only by
     the full run's timing check, so a seed can lose a little slack on them.
-28. **`clk_sdram` margin**: on the layout of 5668e65 the four seeds give
-    117.81 to 123.37 MHz against 100. The SDRAM controller's logic spreads
+28. **`clk_sdram` margin**: on the layout of 1ca1bb5 the four seeds give
+    115.53 to 123.40 MHz against 100. The SDRAM controller's logic spreads
     over the rows beside the pads and its worst paths take 8.5 to 10 ns on
     some layouts, so a small change elsewhere can push one of them either
-    way (`runs/layout_5668e65`).
+    way (`runs/layout_5668e65`, `runs/layout_1ca1bb5`).
 29. **Limits of the camera gate testbench**: it compares the outputs of
     `trk_camera` in the two builds, so state behind the gate that reaches
     no output is not seen (the pyramid's free-running `row_gap` counter,
